@@ -1,0 +1,439 @@
+..
+   ===========================================================================
+   specification.rst: CLEAT-TF datasheet
+   ===========================================================================
+
+=======================================
+CLEAT-TF track finder and fitter
+=======================================
+
+1. Overview
+===========
+
+CLEAT-TF finds and fits tracks for one detector half of a collider trigger
+processor. Clusters enter on a 64-bit valid/ready stream on the west edge. A
+feeder converts each cluster into a hit word and hands it to the tile of its
+azimuth sector. Each of four identical tiles (``cleat_tile``) fills a Hough
+accumulator, flags up to four roads, captures one hit per layer for each road
+from its cluster buffer and fits the road against a constant set with four
+multiply-accumulate units. A merger sends the fitted tracks and one trailer per
+event out on a 64-bit valid/ready stream on the east edge. Constants, settings
+and status are reached over AHB-Lite on the fabric clock from the south edge.
+
+The block is built on IHP SG13G2 in two levels. The tile is hardened once and
+placed four times (``u_tile0`` to ``u_tile3``, sector 0 to 3 from west to east).
+The top ``cleat_tf`` holds the tiles, the eight constant SRAMs and the
+top-level units.
+
+The main figures are given in the following table.
+
+======================================  ======================================
+Item                                    Value
+======================================  ======================================
+Compute clock ``clk``                   140 MHz (7.142 ns), slow corner
+Fabric clock ``ahb_hclk``               50 MHz, asynchronous to ``clk``
+Scan shift                              25 MHz (40 ns) on both clocks
+Sustained rate                          one event every 112 cycles or less
+Event                                   192 clusters, 48 and four roads a tile
+Tracks per event                        at most 16 (four per tile)
+Azimuth bins per row (``NBINS``)        16
+Accumulator                             8 rows x ``NBINS`` bins x 8 layers
+Constant sets                           27 per tile (3 eta regions x 9 patterns)
+Macros                                  4 x 256x32 (tiles), 8 x 256x64 (top)
+======================================  ======================================
+
+2. Data formats
+===============
+
+2.1 Cluster word
+----------------
+
+Each beat of ``clu_data`` carries two cluster words, bits 31:0 first. An
+empty slot has eta region 3 and is ignored. The azimuth is local to the
+sector, 0 to 4095 across it. The slope index is the hit's azimuth shift per
+curvature row in azimuth counts, a signed number.
+
+=========  =======  ==================================================
+Bits       Field    Meaning
+=========  =======  ==================================================
+31:29      layer    detector layer 0 to 7
+28:27      sector   azimuth sector, which selects the tile
+26:25      eta      eta region 0 to 2, 3 marks an empty slot
+24:13      az       azimuth, unsigned
+12:0       slope    slope index, two's complement
+=========  =======  ==================================================
+
+2.2 Hit word
+------------
+
+The feeder converts each cluster into a hit word, which is what a tile
+receives and stores in its cluster buffer. Positions are in bins with
+``POS_FRAC`` = 2 fraction bits.
+
+=========  =======  ==================================================
+Bits       Field    Meaning
+=========  =======  ==================================================
+31:29      layer    as in the cluster
+28:27      eta      as in the cluster
+26:15      az       as in the cluster
+14:6       start    boundary 0 position, 9-bit two's complement
+5:0        step     boundary step per row, 6-bit two's complement
+=========  =======  ==================================================
+
+The conversion uses arithmetic shifts, which round towards minus infinity:
+
+* ``pos  = (az * NBINS) >>> 10``, 0 to 4 x ``NBINS`` - 1
+* ``step = clamp((slope * NBINS) >>> 10, -32, 31)``
+* ``start = pos - 4 * step``
+
+With ``NBINS`` = 16 the products are shifts. The start lies between -124
+and 191, so it never saturates.
+
+2.3 Row masks
+-------------
+
+Boundary ``r`` of a hit lies at ``b(r) = start + r * step`` for ``r`` = 0 to 8,
+so boundary 4 is the hit's own position. Curvature row ``r`` (0 to 7) spans
+the bins from ``lo = min(b(r), b(r+1)) >>> 2`` to
+``hi = max(b(r), b(r+1)) >>> 2``, both included. The row mask has bit ``k``
+set for every bin ``k`` of 0 to ``NBINS`` - 1 with ``lo <= k <= hi``. A row
+that lies wholly off the grid gives an empty mask, and bins off the grid are
+never clamped onto its edge. The boundaries lie between -380 and 447 and need
+11 bits.
+
+2.4 Constant word and set
+-------------------------
+
+A constant word is 128 bits wide and holds one column of a set for all eight
+rows. Row ``i`` stands at bits ``16i+15:16i`` as a signed 16-bit number with
+12 fraction bits (offsets are integers, see below). Rows 0 to 3 lie in the low
+SRAM (bits 63:0) and rows 4 to 7 in the high SRAM (bits 127:64). Rows 0 to 4
+give the five track parameters and rows 5 to 7 the three chi-square terms.
+
+A set has nine words at address ``9 * set``. Word 0 holds the eight offsets,
+signed 16-bit integers in parameter units, and word ``1 + j`` holds the
+column that multiplies the coordinate of layer ``j``. The set of a road is
+``set = 9 * eta + pattern``, so 27 sets use addresses 0 to 242 of 256.
+
+The hand-off format of a constant set, as the reference model reads and
+writes it, is given in section 11.
+
+2.5 Track record
+----------------
+
+A track leaves in two beats of ``trk_data``. Beat 0 holds parameters 0 to 3
+and beat 1 the rest.
+
+=====  =========  ==========================================================
+Beat   Bits       Field
+=====  =========  ==========================================================
+0      15:0       parameter 0, two's complement
+0      31:16      parameter 1
+0      47:32      parameter 2
+0      63:48      parameter 3
+1      15:0       parameter 4
+1      39:16      chi-square, unsigned, saturated at 2^24 - 1
+1      51:40      event number
+1      55:52      pattern 0 to 8
+1      57:56      road index 0 to 3 within the tile
+1      59:58      sector
+1      61:60      0
+1      63:62      record type 01
+=====  =========  ==========================================================
+
+2.6 Event trailer
+-----------------
+
+Every event ends with a trailer of two beats, with ``trk_last`` on the second,
+even when it has no track. Counts are sums over the four tiles.
+
+=====  =========  ==========================================================
+Beat   Bits       Field
+=====  =========  ==========================================================
+0      15:0       tracks sent for the event
+0      31:16      clusters dropped beyond 128 in a tile, saturated
+0      47:32      roads lost beyond four in a tile, saturated
+0      55:48      roads not fitted (two or more layers missing)
+0      63:56      tracks dropped by the chi-square cut
+1      39:0       0
+1      51:40      event number
+1      61:52      0
+1      63:62      record type 10
+=====  =========  ==========================================================
+
+Each tile ends its own output for an event with a tile trailer of the same
+layout, holding its own counts and its sector in bits 59:58 of beat 1. The
+merger adds the tile trailers into the event trailer and sends no tile
+trailer.
+
+Event numbers count from 0 after a compute reset, one per event, and wrap at
+4096. Every tile and the merger count the same events, so all agree.
+
+3. Function
+===========
+
+3.1 Feeder
+----------
+
+The feeder takes a beat when ``clu_valid`` and ``clu_ready`` are both high.
+Each cluster of eta region 0 to 2 is converted (section 2.2) and written into
+the FIFO of the tile that its sector names, bits 31:0 before bits 63:32. The
+beat with ``clu_last`` closes the event, and every tile then gets one
+end-of-event beat (``hit_last`` high, no hit) after that event's hits, also a
+tile that got no hit. Clusters of one event may come in any sector order.
+
+Each tile FIFO holds ``FEED_DEPTH`` = 24 hit words and takes two words a
+cycle. A tile takes one word a cycle, so a stream sorted by sector takes
+``4 * (48 - 24) = 96`` cycles for an event of 192 clusters, the same as the
+96 beats of its input (section 12.2).
+
+``clu_ready`` is low while the compute domain or any tile is in reset, and
+when a FIFO might not hold the next beat.
+
+3.2 Tile
+--------
+
+A tile keeps three events in flight. Event N+1 fills the accumulator while
+event N replays from the cluster buffer and event N-1 is fitted.
+
+Fill
+   Each hit of the event passes ``bin_range`` and sets its layer bit in each
+   bin of its row masks. The first 128 hits of an event are written into the
+   event's half of the cluster buffer. A hit beyond the 128th is dropped
+   before the accumulator too, and counted.
+
+Road finding
+   At the end-of-event beat the layer bits of each bin are counted. A bin
+   whose count is at least ``CFG_LAYER_MIN`` is flagged. The first four
+   flagged bins in row-major order (row 0 bin 0 first, bin index
+   ``r * NBINS + k``) become roads 0 to 3, and the rest are counted as
+   overflow. The accumulator is cleared in the same cycle for the next event.
+
+Replay
+   The event's hits are read back in arrival order from the cluster buffer in
+   the cycles that the link leaves free. Each passes the second ``bin_range``.
+   For each road and layer, the first hit of that layer whose row mask for
+   the road's row has the road's bin set gives the layer's coordinate (its
+   azimuth).
+
+Pattern and set
+   A road with all eight layers has pattern 0. With layer ``j`` alone missing
+   it has pattern ``1 + j`` and coordinate ``j`` is 0. A road with two or more
+   layers missing is not fitted and is counted. The road's eta region is that
+   of its hit in the lowest layer that is present.
+
+Fit
+   Each row ``i`` of the road is
+   ``acc(i) = offset(i) * 4096 + sum over j of C(j, i) * x(j)``, exact in 36
+   bits. The value ``v(i)`` is ``acc(i) / 4096`` rounded to nearest, ties away
+   from zero. Parameters 0 to 4 are ``v(0)`` to ``v(4)`` saturated to 16 bits.
+   The chi-square is ``v(5)^2 + v(6)^2 + v(7)^2`` from the unsaturated values
+   (20 bits each, the sum in 38 bits). A track whose chi-square is greater
+   than ``CFG_CHI2_CUT`` is dropped and counted. The record's chi-square
+   field saturates at 2^24 - 1.
+
+Output
+   A tile sends its tracks in road order and then its tile trailer. The
+   merger sends the tracks of tiles 0, 1, 2 and 3 of an event in that order,
+   and then the event trailer.
+
+3.3 Pipeline and cycle budget
+-----------------------------
+
+The budget for one event of 48 clusters and four roads a tile is given in the
+following table.
+
+======================  ====================================================
+Unit                    Cycles per event
+======================  ====================================================
+Hit link                48 hits and one end-of-event beat
+Cluster buffer          48 writes and 48 reads of the 112 cycles
+Road finder             at most 6 after the end-of-event beat
+Fit                     4 roads x 19 = 76
+Input stream            96 beats
+======================  ====================================================
+
+The fit runs each road in two passes of eight columns. In pass ``p``, MAC
+``m`` accumulates row ``4p + m``. Each pass reads column 0 first, then the
+offsets word, then columns 1 to 7, so a road takes 18 constant reads. The
+sequencer leaves one constant cycle free after each road, which a waiting
+constant load or read-back takes. The accumulator register of each MAC is
+fed back through the offset-load select, a 3:2 compressor with the
+carry-save product and a 36-bit parallel-prefix adder, and the loop closes in
+one cycle. In a road's first accumulate cycle the select gives
+``offset * 4096`` in place of the feedback.
+
+A road is issued when the fit sequencer starts its constant requests. From
+that cycle to the one in which column 0 stands in the tile's ``cst_data``
+register is five cycles, and at most six: the tile's ``cst_addr`` register
+(1), the top's SRAM input register (2), the SRAM (3), the top's output
+register at the macro (4) and the tile's ``cst_data`` register (5). Returned
+data comes with ``cst_valid``, and the tile assumes no fixed latency. An
+assertion in the tile checks the bound and prints the maximum that it saw.
+
+4. Clocks
+=========
+
+=============  ==========  =========================================
+Clock          Period      Domain
+=============  ==========  =========================================
+``clk``        7.142 ns    tiles, feeder, constant stores, merger,
+                           control registers, constant loader,
+                           compute side of the handshake
+``ahb_hclk``   20 ns       AHB-Lite slave, fabric side of the
+                           handshake
+=============  ==========  =========================================
+
+The clocks are asynchronous. They meet only in ``cdc_request`` and the reset
+synchronizers. Every register bank with an enable is clocked through
+``clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+
+5. Resets
+=========
+
+5.1 Compute reset ``rst_n``
+---------------------------
+
+``rst_n`` is active low. Both its assertion and its release pass a two-stage
+synchronizer in the compute domain, so the compute domain enters and leaves
+reset on a clock edge. ``scan_mode`` bypasses the synchronizer. Each tile
+synchronizes the top's compute reset again with two stages of its own.
+
+The assertion is synchronized so that an SRAM access that the pin registers
+present at a clock edge completes at that edge, and the next edge finds the
+pin registers cleared with the macro disabled. An asynchronous clear could
+change an SRAM's address or data inside its hold window and corrupt stored
+constants (section 12.4).
+
+A compute reset alone clears the tiles, the feeder, the merger, the control
+registers, the constant loader and the compute side of the handshake.
+SRAM contents are kept. ``clu_ready`` and ``trk_valid`` are low, and the
+fabric side answers every compute-side access with an ERROR response.
+
+The minimum length of ``rst_n`` low is 100 ns with ``clk`` running, which
+is 14 compute cycles and five fabric cycles, long enough for the fabric side
+to see the reset.
+
+After a compute reset the cluster source must start with the first beat of a
+new event. The track sink discards a partial record or event that it holds.
+The first record after the reset is beat 0 of a record of event 0.
+
+5.2 Fabric reset ``ahb_hresetn``
+--------------------------------
+
+``ahb_hresetn`` is released synchronously to ``ahb_hclk`` by the AHB-Lite
+rules, so it drives the fabric domain directly. A transfer in the first cycle
+after its release is taken. A fabric reset alone clears the AHB slave and the
+fabric side of the handshake. The compute domain does not use the fabric
+reset. Its minimum length is 16 fabric cycles (320 ns), which covers the
+longest compute-side access (section 5.3).
+
+5.3 Handshake phases
+--------------------
+
+A compute-side access crosses in a four-phase handshake. The fabric side
+holds the address, write flag and write data in registers without reset and
+raises ``req``. The compute side copies them on the synchronized rising edge
+of ``req``, performs the access, holds any read data in registers without
+reset and raises ``ack``. The fabric side copies the read data on the
+synchronized rising edge of ``ack`` and drops ``req``, and the compute side
+then drops ``ack``. After its own reset the compute side takes no request
+until it has seen ``req`` low. The outcome of each reset in each phase is
+given in the following table.
+
+=====  ==============================  ===========================  ============================
+Phase  State                           Compute reset alone          Fabric reset alone
+=====  ==============================  ===========================  ============================
+0      idle                            no effect on a transfer      no effect on a transfer
+1      ``req`` high, not yet seen      not performed, ERROR         not performed, no response
+2      seen, access under way          write or read may or may     completes from the compute
+                                       not be done, ERROR           side's copy, no response
+3      ``ack`` high, not yet seen      done, ERROR                  done, no response
+4      ``ack`` seen                    done, OKAY with held data    done, response already given
+=====  ==============================  ===========================  ============================
+
+A compute reset clears the loader's copy, so an access that was under way is
+lost or completes within the edge on which the reset asserts, and no torn
+word is written (section 5.1). Neither reset makes a read return cleared data
+with OKAY. A compute-side access takes at most 22 compute cycles when a
+constant load waits for the free cycle after a road, plus four cycles of
+handshake on each side.
+
+6. Test modes
+=============
+
+============  =============  ============  ======================================
+Mode          ``scan_mode``  ``scan_en``   Use
+============  =============  ============  ======================================
+``func``      0              0             mission mode
+``shift``     1              1             scan shift, both clocks at 40 ns
+============  =============  ============  ======================================
+
+Every flop is a scan flop, and every flop but the handshake's held data has
+a reset. Chains hold one clock domain each and at most about 1,000 flops. Each
+tile has four chains on its own top-level pins (``scan_in[4t+3:4t]``). The top
+adds seven compute chains and one fabric chain (``scan_in[23:16]``). No chain
+ends on a synchronizer's first stage. In ``scan_mode`` the reset
+synchronizers are bypassed and the clock gates are open while ``scan_en`` is
+high.
+
+7. Memories
+===========
+
+==================================  =====  =================  ==================
+Macro                               Count  Size (um)          Use
+==================================  =====  =================  ==================
+RM_IHPSG13_1P_256x32_c2_bm_bist     4      416.64 x 118.78    cluster buffer
+RM_IHPSG13_1P_256x64_c2_bm_bist     8      784.48 x 118.78    constants
+==================================  =====  =================  ==================
+
+The cluster buffer holds two halves of 128 words, one for each event in fill
+and replay, and writes take priority over replay reads. The constant store of
+each tile holds the low and the high SRAM, read side by side as 128-bit words.
+A fetch and a load share the one port. A load or read-back waits for a cycle
+without a fetch request, which comes at the latest after the current road.
+
+Every SRAM read is captured by a register at the macro pins with no logic
+between, because the slow-corner clock to output is about 5.2 ns. Inputs are
+driven from registers beside the macro. BIST inputs are tied inactive and
+``A_DLY`` is tied to 1.
+
+8. Floorplan
+============
+
+Section 8 is written with the floorplan scripts.
+
+9. Power
+========
+
+The tile grid uses Metal1 rails, Metal4 and Metal5 straps and Metal5 pins.
+The top grid uses TopMetal1 straps over the whole die except the keep-out,
+Metal5 stripes across the SRAMs' Metal4 supply pins, and Metal1 rails. The
+chip's TopMetal2 straps are assumed to cross the block every 150 um and feed it
+there. The 3% static drop is shared as 1.5% in a tile and 1.5% at the top.
+
+11. Constant-set format
+=======================
+
+Section 11 is written with the reference model.
+
+12. Derivations
+===============
+
+12.2 Feeder FIFO depth
+----------------------
+
+A stream sorted by sector gives one tile two clusters a beat for 24 beats,
+while the tile takes one a cycle. With ``D`` words of FIFO the sector takes
+``48 - D`` cycles, so four sectors take ``4 * (48 - D)``. The 112-cycle rate
+needs ``D >= 20``. With ``D`` = 24 the sorted stream takes 96 cycles, the
+same as its 96 beats, so the sector order costs no throughput.
+
+12.4 Compute reset and the SRAMs
+--------------------------------
+
+The constant macros need their address held about 0.85 ns and their data and
+mask 1.05 ns after the clock at the slow corner. An asynchronous clear of the
+pin registers at an arbitrary time can break that window. With the assertion
+synchronized, the clear is launched by a clock edge like any other data and
+static timing checks it at the macro pins.
