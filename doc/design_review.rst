@@ -1,0 +1,133 @@
+..
+   ===========================================================================
+   design_review.rst: review findings, fixes and covering runs
+   ===========================================================================
+
+==========================
+CLEAT-TF design review
+==========================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements before design work. Each
+finding below has a failing case worked through the plan, a severity, the fix
+that the design carries and the bench run or flow run that covers it. Bench
+runs are named as in the testbench (``+test=NAME``) and flow runs as in the
+table of runs. A run marked as planned has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - ``trk_ready`` captured in a flop alone loses or repeats a beat on a one-cycle stall.
+     - Outputs come from flops and ``trk_ready`` drives only the load enables of the output and skid registers.
+     - bench ``stalls``
+   * - R2
+     - high
+     - With every AHB input registered first, a read followed by IDLE gets no wait state, because ``ahb_hreadyout`` loads before HTRANS is seen.
+     - ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` decode into the next state of ``ahb_hreadyout`` and ``ahb_hresp`` within the 10 ns budget.
+     - bench ``ahb``
+   * - R3
+     - high
+     - A NONSEQ write in the first cycle after ``ahb_hresetn`` rises is sampled by registers that a synchronizer still holds in reset, and completes OKAY unwritten.
+     - The fabric domain takes ``ahb_hresetn`` directly and its release is timed as an AHB input.
+     - bench ``first_access``
+   * - R4
+     - high
+     - A fabric reset during a waiting constant write clears the held address and data, and the compute side writes zeros to address 0. A compute reset after the read acknowledge returns cleared data with OKAY.
+     - Held handshake data has no reset, each receiver copies it on the synchronized request edge, and a request whose edge was seen completes (specification section 5.3).
+     - bench ``reset_compute``, ``reset_fabric``, ``reset_both``
+   * - R5
+     - medium
+     - A backlog draining at the fit's rate makes every cycle a constant read, so a load waits for the whole backlog while the bus stalls.
+     - One constant cycle is left free after each road, and a waiting load takes it (19 cycles a road).
+     - bench ``ahb`` (``const_load_wait_cycles``)
+   * - R6
+     - high
+     - The stack of south strip, tile and three SRAM rows did not fit the die, and the die left the top at 43% utilization.
+     - The die follows the area sums, and channels are sized from their own registers.
+     - flow run ``top-floorplan`` (planned with the top placement)
+   * - R7
+     - high
+     - The channel above the tiles has 166 east-west tracks where the links need about 360 between tiles 2 and 3.
+     - Long east-west links run on Metal5 over the SRAM rows. Tile 3's constants drop through the gap beside the keep-out.
+     - flow run top global route (planned)
+   * - R8
+     - medium
+     - Tile chains strung through four tiles give chains of about 2,900 flops.
+     - Each tile chain has its own top-level pins.
+     - flow runs ``tile-place`` and ``top-place`` with ``check_floorplan``
+   * - R9
+     - medium
+     - With the offsets word read first, column 0 reaches the operand register at edge 6 and the 6-cycle limit has no margin.
+     - Column 0 is read first and the offsets word second.
+     - bench ``workload`` (``road_to_column_max``)
+   * - R10
+     - medium
+     - The constant macros' data and mask need 1.05 ns of hold at the slow corner, which would take 1,000 to 2,000 delay cells.
+     - Each constant macro's clock is planned about 0.8 ns ahead of its pin registers.
+     - flow run top clock tree (planned)
+   * - R11
+     - medium
+     - Clamping boundaries into the grid puts a row west of the sector into bin 0, and phantom roads take all four slots.
+     - A row off the grid gives an empty mask in both ``bin_range`` instances and in the model.
+     - bench ``edges``, model test
+   * - R12
+     - low
+     - With the offset-load select after the add, column 0's product is lost (C = 1.0 and x = 100 give 0).
+     - The select feeds the compressor.
+     - bench ``extreme``, model test
+   * - R13
+     - low
+     - Chi-square from saturated residuals keeps a track whose row 5 rounds to 40,000 under a cut of 1.5e9.
+     - Residuals are squared before saturation and summed to 38 bits.
+     - bench ``extreme``, model test
+   * - R14
+     - low
+     - An address map built on 64-bit halves cannot reach rows 4 to 7.
+     - Four AHB words per constant word, with bits that select the SRAM and its half.
+     - bench ``quarters``
+   * - R15
+     - low
+     - Five macros per sector were listed, and the TopMetal1 straps ran into the keep-out.
+     - Three macros per sector, and no metal in the keep-out.
+     - flow run ``top-place`` with ``check_floorplan``
+
+2. Cases from a second reading of the plan
+==========================================
+
+Three more cases were worked through the plan by reading, and each held. They
+are entered below with the fix that the design carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - high
+     - An asynchronous assertion of ``rst_n`` 0.3 ns after a constant macro's clock edge clears its address, enable and mask registers inside the macro's hold window, so a stored word can be corrupted. Static timing does not check that clear against the macro, and RTL simulation shows no damage.
+     - The compute reset is asserted as well as released through the reset synchronizer, so the clear is launched by a clock edge and timed at the macro pins like data. The access presented at that edge completes (specification section 5.1).
+     - bench ``reset_compute`` (constant read-back after resets in every phase); top timing at the SRAM pins (planned with routing)
+   * - R17
+     - high
+     - Clusters sorted by sector give one tile two clusters a beat for 24 beats. With 8-word feeder FIFOs an event takes 160 cycles, against 112.
+     - Clusters may arrive in any sector order, and each tile FIFO holds 24 words, so a sorted event takes 96 cycles (specification section 12.2). The FIFOs are in the top's area and floorplan.
+     - bench ``sorted`` (``cycles_per_event_sorted``)
+   * - R18
+     - medium
+     - A compute reset after 40 of 96 beats leaves the source sending beat 41, which the feeder takes as a new event, and leaves the sink pairing a stale first beat.
+     - After a compute reset the source starts a new event, the sink discards its partial record and event, and event numbers restart at 0 (specification section 5.1).
+     - bench ``reset_compute`` (mid-event and mid-record)
