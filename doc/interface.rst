@@ -107,9 +107,9 @@ transfer of another size, at an unaligned or unmapped address, or to the
 compute side while the compute domain is in reset, gets a two-cycle ERROR
 response. IDLE and BUSY transfers get a zero-wait OKAY. Fabric-side
 registers answer with no wait state. A compute-side access inserts wait
-states until the handshake completes, typically 10 to 14 fabric cycles, and
-up to 22 compute cycles more for a constant access that waits for a free
-cycle. ``ahb_hreadyout`` and ``ahb_hresp`` are registered. Their next state
+states until the handshake completes, six to eight fabric cycles for a
+register or an idle constant store, and up to 15 when a constant access waits
+22 compute cycles for a free cycle. ``ahb_hreadyout`` and ``ahb_hresp`` are registered. Their next state
 is decoded from ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` in the
 address phase, so a read followed by IDLE still gets its wait states.
 
@@ -138,7 +138,8 @@ SRAM's bit mask, and a read returns them.
 -------------
 
 The registers are listed in the following table. Reserved bits read 0 and
-ignore writes. Writes to read-only registers are ignored with OKAY. Status
+ignore writes. Unlisted word offsets inside 0x0000-0x0FFF and 0x1000-0x1FFF
+read 0 and ignore writes with OKAY. Writes to read-only registers are ignored with OKAY. Status
 counters are 32 bits wide, wrap, and clear on a compute reset.
 
 =======  ===================  ====  ===========  ==================================================
@@ -183,8 +184,9 @@ Two constant or register accesses               AHB-Lite carries one transfer at
                                                 meet in the handshake.
 AHB access to the compute side during a         ERROR response, nothing is changed.
 compute reset
-AHB access in the first cycle after             Taken. A fabric-side register is written or read.
-``ahb_hresetn`` rises
+AHB access in the first cycle after             Taken. A fabric-side register is written or read. A
+``ahb_hresetn`` rises                           compute-side access in the first two cycles gets ERROR
+                                                while ``STATUS`` bit 0 is still 0.
 AHB access in the first cycle after ``rst_n``   ERROR until ``STATUS`` bit 0 reads 1, then taken.
 rises
 Settings write during traffic                   ``CFG_LAYER_MIN`` applies from the next end-of-event
