@@ -33,8 +33,11 @@ module cluster_feeder
     return width;
   endfunction
 
-  localparam int PTR_W = width_of(FEED_DEPTH);
-  localparam int CNT_W = width_of(FEED_DEPTH + 1);
+  // Four words beyond FEED_DEPTH hold what is still in flight behind the
+  // registered clu_ready, so that a sector-sorted event keeps the rate.
+  localparam int ENTRIES = FEED_DEPTH + 4;
+  localparam int PTR_W   = width_of(ENTRIES);
+  localparam int CNT_W   = width_of(ENTRIES + 1);
 
   // ---------------------------------------------------------------------------
   // Slope converter
@@ -184,7 +187,7 @@ module cluster_feeder
     logic [PTR_W-1:0] read_ptr;
     logic [CNT_W-1:0] count;
     logic [CNT_W-1:0] pending;
-    logic [32:0]      storage [FEED_DEPTH];
+    logic [32:0]      storage [ENTRIES];
     logic             out_load;
     logic [32:0]      out_word;
     logic             out_clk;
@@ -193,11 +196,11 @@ module cluster_feeder
     assign first_word  = conv_write0[t] ? {conv_end, conv_hit0} : {1'b0, conv_hit1};
     assign second_word = {1'b0, conv_hit1};
 
-    assign write_ptr_one = (write_ptr == PTR_W'(FEED_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-    assign write_ptr_two = (write_ptr_one == PTR_W'(FEED_DEPTH - 1)) ? '0 : write_ptr_one + 1'b1;
+    assign write_ptr_one = (write_ptr == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr + 1'b1;
+    assign write_ptr_two = (write_ptr_one == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr_one + 1'b1;
 
     // storage, one gated bank per entry
-    for (genvar i = 0; i < FEED_DEPTH; i++) begin : g_entry
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       logic write_first;
       logic write_second;
       logic        entry_clk;
@@ -240,7 +243,7 @@ module cluster_feeder
           default: write_ptr <= write_ptr_two;
         endcase
         if (out_load) begin
-          read_ptr <= (read_ptr == PTR_W'(FEED_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+          read_ptr <= (read_ptr == PTR_W'(ENTRIES - 1)) ? '0 : read_ptr + 1'b1;
         end
         count        <= count + CNT_W'(writes) - CNT_W'(out_load);
         hit_valid[t] <= out_load | (hit_valid[t] & ~hit_ready[t]);
@@ -266,16 +269,17 @@ module cluster_feeder
     assign hit_last[t] = out_word[32];
     assign hit_data[t] = out_word[31:0];
 
-    // Words already on their way to this FIFO, stored or not. The check
-    // leaves room for the beat on the pins, the next beat and its end
-    // marker, because clu_ready is registered.
+    // Words already on their way to this FIFO, stored or not, less the one
+    // leaving now. The check leaves room for the beat on the pins, the next
+    // beat and its end marker, because clu_ready is registered.
     assign pending = count
                    + CNT_W'(writes)
                    + CNT_W'(in_write0[t])
-                   + CNT_W'(in_write1[t]);
+                   + CNT_W'(in_write1[t])
+                   - CNT_W'(out_load);
 
-    assign fits_idle[t] = pending <= CNT_W'(FEED_DEPTH - 3);
-    assign fits_busy[t] = pending <= CNT_W'(FEED_DEPTH - 5);
+    assign fits_idle[t] = pending <= CNT_W'(ENTRIES - 3);
+    assign fits_busy[t] = pending <= CNT_W'(ENTRIES - 5);
   end
 
   // ---------------------------------------------------------------------------

@@ -90,6 +90,7 @@ module constant_store
     logic        enable_q;
     logic        write_q;
     logic        read_q;
+    logic        read_done;
     logic [7:0]  addr_q;
     logic [31:0] wdata_q;
     logic [1:0]  mask_q;
@@ -107,13 +108,15 @@ module constant_store
     // enables
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        enable_q <= 1'b0;
-        write_q  <= 1'b0;
-        read_q   <= 1'b0;
+        enable_q  <= 1'b0;
+        write_q   <= 1'b0;
+        read_q    <= 1'b0;
+        read_done <= 1'b0;
       end else begin
-        enable_q <= enable_d;
-        write_q  <= write_d;
-        read_q   <= read_d;
+        enable_q  <= enable_d;
+        write_q   <= write_d;
+        read_q    <= read_d;
+        read_done <= enable_q & read_q;
       end
     end
 
@@ -165,7 +168,7 @@ module constant_store
     // output register, straight from the macro pins
     clock_gate u_dout_gate (
       .clk         (clk),
-      .enable      (enable_q & read_q),
+      .enable      (read_done),
       .test_enable (scan_en),
       .gated_clk   (dout_clk)
     );
