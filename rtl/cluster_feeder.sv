@@ -199,6 +199,14 @@ module cluster_feeder
     assign write_ptr_one = (write_ptr == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr + 1'b1;
     assign write_ptr_two = (write_ptr_one == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr_one + 1'b1;
 
+    // The two words of a cycle go to neighbouring entries, whose parities
+    // differ because ENTRIES is even, so the data select is made once for
+    // the even and once for the odd entries.
+    logic [1:0][32:0] parity_word;
+
+    assign parity_word[0] = write_ptr[0] ? second_word : first_word;
+    assign parity_word[1] = write_ptr[0] ? first_word : second_word;
+
     // storage, one gated bank per entry
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
       logic write_first;
@@ -220,7 +228,7 @@ module cluster_feeder
         if (!rst_n) begin
           entry_reg <= 33'd0;
         end else begin
-          entry_reg <= write_first ? first_word : second_word;
+          entry_reg <= parity_word[i % 2];
         end
       end
 
