@@ -182,10 +182,11 @@ beat with ``clu_last`` closes the event, and every tile then gets one
 end-of-event beat (``hit_last`` high, no hit) after that event's hits, also a
 tile that got no hit. Clusters of one event may come in any sector order.
 
-Each tile FIFO holds ``FEED_DEPTH`` = 24 hit words and takes two words a
-cycle. A tile takes one word a cycle, so a stream sorted by sector takes
-``4 * (48 - 24) = 96`` cycles for an event of 192 clusters, the same as the
-96 beats of its input (section 12.2).
+Each tile FIFO holds ``FEED_DEPTH`` = 28 hit words and takes two words a
+cycle. A tile takes one word a cycle, so a stream sorted by sector takes 104
+cycles for an event of 192 clusters (section 12.2). ``clu_ready`` is low for
+one cycle after each beat with ``clu_last``, which gives the end-of-event
+beats their slot, so an event of 96 beats takes at least 97 cycles.
 
 ``clu_ready`` is low while the compute domain or any tile is in reset, and
 when a FIFO might not hold the next beat.
@@ -424,10 +425,14 @@ Section 11 is written with the reference model.
 ----------------------
 
 A stream sorted by sector gives one tile two clusters a beat for 24 beats,
-while the tile takes one a cycle. With ``D`` words of FIFO the sector takes
-``48 - D`` cycles, so four sectors take ``4 * (48 - D)``. The 112-cycle rate
-needs ``D >= 20``. With ``D`` = 24 the sorted stream takes 96 cycles, the
-same as its 96 beats, so the sector order costs no throughput.
+while the tile takes one a cycle. With ``D`` words of FIFO that are free
+the moment a beat is decided, the sector takes ``48 - D`` cycles, so four
+sectors take ``4 * (48 - D)`` and the 112-cycle rate needs ``D >= 20``.
+The feeder decides ``clu_ready`` from a register, and the input register and
+the converters hold up to four more words in flight, so ``D`` words of
+storage act as ``D - 4`` of free space. With 24 words a sorted event took 120
+cycles in the feeder's unit bench, with 26 it took 112, and with 28 it takes
+104. The feeder therefore holds 28 words a tile.
 
 12.4 Compute reset and the SRAMs
 --------------------------------

@@ -33,9 +33,7 @@ module cluster_feeder
     return width;
   endfunction
 
-  // Four words beyond FEED_DEPTH hold what is still in flight behind the
-  // registered clu_ready, so that a sector-sorted event keeps the rate.
-  localparam int ENTRIES = FEED_DEPTH + 4;
+  localparam int ENTRIES = FEED_DEPTH;
   localparam int PTR_W   = width_of(ENTRIES);
   localparam int CNT_W   = width_of(ENTRIES + 1);
 
