@@ -99,15 +99,22 @@ module road_finder
   logic [NROWS-1:0][NBINS-1:0] pick;
   logic                        flags_clk;
 
+  // layer count of one bin as a carry-save tree
+  function automatic logic [3:0] layer_count(input logic [NLAYERS-1:0] layers);
+    logic sum_a, carry_a, sum_b, carry_b, sum_c, carry_c, carry_d, sum_e, carry_e, carry_f;
+    {carry_a, sum_a} = layers[0] + layers[1] + layers[2];
+    {carry_b, sum_b} = layers[3] + layers[4] + layers[5];
+    {carry_c, sum_c} = sum_a + sum_b + layers[6];
+    carry_d          = sum_c & layers[7];
+    {carry_e, sum_e} = carry_a + carry_b + carry_c;
+    carry_f          = sum_e & carry_d;
+    return {carry_e & carry_f, carry_e ^ carry_f, sum_e ^ carry_d, sum_c ^ layers[7]};
+  endfunction
+
   always_comb begin
     for (int r = 0; r < NROWS; r++) begin
       for (int k = 0; k < NBINS; k++) begin
-        logic [3:0] count;
-        count = '0;
-        for (int l = 0; l < NLAYERS; l++) begin
-          count = count + 4'(acc[r][k][l]);
-        end
-        flags_new[r][k] = count >= layer_min;
+        flags_new[r][k] = layer_count(acc[r][k]) >= layer_min;
       end
     end
   end
