@@ -1,0 +1,280 @@
+# =============================================================================
+# test_model.py: hand-worked checks of the reference model
+# =============================================================================
+
+import os
+import subprocess
+import sys
+import tempfile
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import cleat_model as m
+
+ZERO_WORD = [0] * m.NROWS
+
+
+def single_column(row, value, layer=0):
+    columns = [list(ZERO_WORD) for _ in range(m.NLAYERS)]
+    columns[layer][row] = value
+    return columns
+
+
+def coordinates(first, rest=0):
+    return [first] + [rest] * (m.NLAYERS - 1)
+
+
+# -----------------------------------------------------------------------------
+# Fit arithmetic
+# -----------------------------------------------------------------------------
+
+def test_unit_constant():
+    fit = m.fit_road(ZERO_WORD, single_column(0, 4096), coordinates(100))
+    assert fit.sums[0] == 409600
+    assert fit.values[0] == 100
+    assert fit.params[0] == 100
+
+
+def test_rounding_ties():
+    assert m.round_fraction(3 * 4096 + 2048) == 4
+    assert m.round_fraction(-(3 * 4096 + 2048)) == -4
+    assert m.round_fraction(2047) == 0
+    assert m.round_fraction(-2047) == 0
+    assert m.round_fraction(2048) == 1
+    assert m.round_fraction(-2048) == -1
+
+    # 2048 * 7 = 3 * 4096 + 2048
+    assert m.fit_road(ZERO_WORD, single_column(1, 2048), coordinates(7)).values[1] == 4
+    assert m.fit_road(ZERO_WORD, single_column(1, -2048), coordinates(7)).values[1] == -4
+
+    # offset -2048 and 2048 * 4095 leave -2048
+    offsets = [0, -2048, 0, 0, 0, 0, 0, 0]
+    fit = m.fit_road(offsets, single_column(1, 2048), coordinates(4095))
+    assert fit.sums[1] == -2048 and fit.values[1] == -1
+
+
+def test_parameter_saturation():
+    # 7241 * 4096 + 32767 * 4095 = 163840001, which rounds to 40000
+    offsets = [7241, -7241, 0, 0, 0, 0, 0, 0]
+    columns = single_column(0, 32767)
+    columns[0][1] = -32767
+    fit = m.fit_road(offsets, columns, coordinates(4095))
+    assert fit.sums[0] == 163840001
+    assert fit.values[:2] == [40000, -40000]
+    assert fit.params[:2] == [32767, -32768]
+
+
+def test_extreme_sums_fit():
+    offsets = [-32768] * m.NROWS
+    columns = [[-32768] * m.NROWS for _ in range(m.NLAYERS)]
+    fit = m.fit_road(offsets, columns, [4095] * m.NLAYERS)
+    assert fit.values[0] == -32768 - 8 * 8 * 4095
+    assert fit.params == [-32768] * 5
+    assert fit.chi2 == 3 * 294848 ** 2
+    assert fit.chi2_field == 2 ** 24 - 1
+
+
+# -----------------------------------------------------------------------------
+# Feeder and row masks
+# -----------------------------------------------------------------------------
+
+def test_conversion():
+    sector, hit = m.convert_cluster(m.cluster_word(5, 2, 1, 4095, -4096))
+    assert sector == 2
+    assert m.hit_layer(hit) == 5 and m.hit_eta(hit) == 1 and m.hit_az(hit) == 4095
+    assert m.hit_step(hit) == -32
+    assert m.hit_start(hit) == 63 + 128
+
+    # -1500 * 16 / 1024 = -23.4 rounds down to -24
+    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 100, -1500))
+    assert m.hit_step(hit) == -24 and m.hit_start(hit) == 1 + 96
+
+    assert m.convert_cluster(m.cluster_word(7, 3, 3, 1234, 55)) is None
+
+
+def test_off_grid_rows():
+    # az 0, slope 1500: start -92, step 23
+    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 0, 1500))
+    assert m.boundaries(hit) == [-92, -69, -46, -23, 0, 23, 46, 69, 92]
+    assert m.row_masks(hit) == [0, 0, 0, 0x0001, 0x003F, 0x0FE0, 0xF800, 0]
+
+    # az 4095, slope 1500: own position 63, rows 5 to 7 beyond bin 15
+    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 4095, 1500))
+    masks = m.row_masks(hit)
+    assert masks[4] == 0x8000
+    assert masks[5:] == [0, 0, 0]
+
+
+def test_nbins_from_package():
+    text = m.PACKAGE_PATH.read_text().replace("NBINS        = 16;", "NBINS        = 32;")
+    assert "NBINS        = 32;" in text
+    with tempfile.TemporaryDirectory() as folder:
+        package = Path(folder) / "cleat_pkg.sv"
+        package.write_text(text)
+        script = ("import cleat_model as m; _, h = m.convert_cluster(m.cluster_word(0, 0, 0, 4095, 0)); "
+                  "print(m.NBINS, m.hit_start(h), m.row_masks(h)[0] >> 31)")
+        output = subprocess.run([sys.executable, "-c", script], check=True, capture_output=True, text=True,
+                                cwd=Path(__file__).resolve().parent,
+                                env=dict(os.environ, CLEAT_PACKAGE=str(package))).stdout.split()
+    assert output == ["32", "127", "1"]
+
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+
+def road_hits(az=1000, eta=0):
+    return [m.convert_cluster(m.cluster_word(layer, 0, eta, az, 0))[1] for layer in range(m.NLAYERS)]
+
+
+def unit_store(pattern=0):
+    store = m.ConstantStore()
+    block = m.ConstantSet(0, pattern, list(ZERO_WORD), single_column(0, 4096), tile=0)
+    for address, data in block.writes():
+        _, word, sram, half = m.decode_quarter_address(address)
+        store.write_quarter(word, sram, half, data)
+    return store
+
+
+def test_chi2_from_unsaturated_residual():
+    # 32767 * 4096 + 29626 * 1000 = 163839632, which rounds to 40000
+    store = m.ConstantStore()
+    offsets = [0, 0, 0, 0, 0, 32767, 0, 0]
+    columns = [list(ZERO_WORD) for _ in range(m.NLAYERS)]
+    columns[0][5] = 29626
+    block = m.ConstantSet(0, 0, offsets, columns, tile=0)
+    for address, data in block.writes():
+        _, word, sram, half = m.decode_quarter_address(address)
+        store.write_quarter(word, sram, half, data)
+
+    result = m.run_tile(road_hits(), 0, 0, 7, 1_500_000_000, store)
+    road = result.roads[0]
+    assert road.fit.values[5] == 40000
+    assert road.fit.chi2 == 1_600_000_000
+    assert road.status == "rejected"
+    assert road.fit.chi2_field == 0xFFFFFF
+
+    result = m.run_tile(road_hits(), 0, 0, 7, 1_600_000_000, store)
+    assert result.roads[0].status == "track"
+
+
+def test_road_order_and_overflow():
+    # az 1000 is bin 3 in every row, so rows 0 to 7 flag bin 3
+    result = m.run_tile(road_hits(), 1, 5, 7, m.RESET_CHI2_CUT, unit_store())
+    assert result.flagged == [row * m.NBINS + 3 for row in range(m.NROWS)]
+    assert [(road.row, road.bin) for road in result.roads] == [(0, 3), (1, 3), (2, 3), (3, 3)]
+    assert result.overflow == 4
+    assert result.roads[0].fit.params[0] == 1000
+
+
+def test_missing_layers():
+    hits = road_hits()
+    one = [hit for hit in hits if m.hit_layer(hit) != 2]
+    result = m.run_tile(one, 0, 0, 6, m.RESET_CHI2_CUT, unit_store(pattern=3))
+    assert result.roads[0].pattern == 3 and result.roads[0].coordinates[2] == 0
+
+    two = [hit for hit in hits if m.hit_layer(hit) not in (2, 6)]
+    result = m.run_tile(two, 0, 0, 6, m.RESET_CHI2_CUT, unit_store())
+    assert all(road.status == "unfitted" for road in result.roads)
+
+
+def test_lowest_layer_gives_eta():
+    hits = road_hits(eta=1)
+    hits[0] = m.convert_cluster(m.cluster_word(0, 0, 2, 1000, 0))[1]
+    store = unit_store()
+    try:
+        m.run_tile(hits, 0, 0, 7, m.RESET_CHI2_CUT, store)
+    except m.ModelError as error:
+        assert "word 162" in str(error)
+    else:
+        assert False, "set 18 is not loaded, so the fit must fail"
+
+
+def test_cluster_limit():
+    filler = [m.convert_cluster(m.cluster_word(0, 0, 0, 3000, 0))[1]] * 125
+    hits = filler + road_hits()
+    result = m.run_tile(hits, 0, 0, 7, m.RESET_CHI2_CUT, unit_store())
+    assert result.dropped == 5
+    assert result.flagged == []
+
+
+# -----------------------------------------------------------------------------
+# Constants and AHB
+# -----------------------------------------------------------------------------
+
+def test_set_address():
+    assert m.quarter_address(2, 9 * 13 + 4, 1, 1) == 0x679C
+    assert m.decode_quarter_address(0x679C) == (2, 121, 1, 1)
+
+    column = [10 * row - 35 for row in range(m.NROWS)]
+    columns = [list(ZERO_WORD) for _ in range(m.NLAYERS)]
+    columns[3] = column
+    block = m.ConstantSet(1, 4, list(ZERO_WORD), columns, tile=2)
+    writes = dict(block.writes())
+    assert len(writes) == 36
+    assert writes[0x679C] == ((25 & 0xFFFF) | ((35 & 0xFFFF) << 16))
+    assert writes[0x6790] == ((-35 & 0xFFFF) | ((-25 & 0xFFFF) << 16))
+
+
+def test_text_format():
+    columns = [[(layer + 1) * (row - 4) * 100 for row in range(m.NROWS)] for layer in range(m.NLAYERS)]
+    sets = [m.ConstantSet(2, 7, [-32768, 32767, 0, 1, -1, 5, 6, 7], columns),
+            m.ConstantSet(0, 0, list(ZERO_WORD), columns, tile=3)]
+    text = m.write_constant_sets(sets, ["example"])
+    assert "set 25 eta 2 pattern 7" in text and "tile 3 set 0 eta 0 pattern 0" in text
+    assert m.read_constant_sets(text) == sets
+
+    broken = text.replace("set 25 eta 2", "set 24 eta 2")
+    try:
+        m.read_constant_sets(broken)
+    except m.ModelError:
+        pass
+    else:
+        assert False, "a wrong set number must be refused"
+
+
+def test_register_access():
+    block = m.Block()
+    assert block.access(False, 0x0000) == (m.OKAY, 0xC1EA0100)
+    assert block.access(True, 0x1000, 0xFFFFFFF5) == (m.OKAY, 5)
+    assert block.access(False, 0x1004) == (m.OKAY, 0xFFFFFFFF)
+    assert block.access(False, 0x2000)[0] == m.ERROR
+    assert block.access(False, 0x8000)[0] == m.ERROR
+    assert block.access(False, 0x4002)[0] == m.ERROR
+    assert block.access(True, 0x4014, 0x12345678) == (m.OKAY, 0x12345678)
+
+
+def test_empty_events_and_numbers():
+    block = m.Block()
+    empty = m.cluster_word(0, 0, 3, 0, 0)
+    beats = [(1, empty | empty << 32)] * 4097
+    events = block.run(beats)
+    assert events[0].beats == [(0, 0), (1, 2 << 62)]
+    assert events[1].beats[1] == (1, 2 << 62 | 1 << 40)
+    assert events[4096].number == 0
+    assert block.counters["events"] == 4097
+
+
+# -----------------------------------------------------------------------------
+# Runner
+# -----------------------------------------------------------------------------
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except Exception:
+            failed += 1
+            print(f"FAIL {test.__name__}", flush=True)
+            traceback.print_exc()
+            sys.stderr.flush()
+    sys.stdout.flush()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
