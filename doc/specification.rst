@@ -416,7 +416,59 @@ there. The 3% static drop is shared as 1.5% in a tile and 1.5% at the top.
 11. Constant-set format
 =======================
 
-Section 11 is written with the reference model.
+Constant sets are handed off as plain text, which the reference model reads
+and writes. A file holds any number of sets, each a block of ten lines. Blank
+lines and any text after ``#`` are ignored, and fields are separated by
+spaces. The lines of a block are given in the following table.
+
+=====================================  ==========================================
+Line                                   Contents
+=====================================  ==========================================
+``set S eta E pattern P``              header, with ``S = 9 * E + P``
+``tile T set S eta E pattern P``       header of a set for tile ``T`` alone
+``offsets`` and 8 integers             offsets of rows 0 to 7 (word 0)
+``column J`` and 8 integers            column ``J`` of rows 0 to 7 (word ``1 + J``)
+=====================================  ==========================================
+
+The header comes first and is followed by the offsets line and the column
+lines for ``J`` = 0 to 7 in order. Every value is a signed decimal integer from
+-32768 to 32767. Offsets are in parameter units and column values are the raw
+constants with 12 fraction bits, so 4096 stands for 1.0. A set without a tile
+is loaded into all four tiles. An example block is shown below.
+
+.. code-block:: text
+
+   set 0 eta 0 pattern 0
+   offsets      -2048       0   -2048   -1024     512       0       0       0
+   column 0      512   -5097    2742   -1655  -12871    4980   -3967    4379
+   column 1      512   -4369    2423   -1382  -11051    2537    2316   -5955
+   column 2      512   -1456    1149    -290   -3769   -3477    5463    -587
+   column 3      512    -728     831     -17   -1948   -4041    2951    2163
+   column 4      512     728     193     529    1692   -4041   -2951    2163
+   column 5      512    1456    -125     802    3513   -3477   -5463    -587
+   column 6      512    4369   -1399    1894   10795    2537   -2316   -5955
+   column 7      512    5097   -1718    2167   12615    4980    3967    4379
+
+Word ``w`` of set ``S`` is stored at constant word ``9 * S + w`` of its tile
+and is loaded in four quarter-word writes at
+``0x4000 + tile * 0x1000 + (9 * S + w) * 0x10 + sram * 8 + half * 4``. Each
+write carries two rows as 16-bit two's complement values, which are listed in
+the following table.
+
+======  ======  ==============  ==============
+sram    half    Bits 15:0       Bits 31:16
+======  ======  ==============  ==============
+0       0       row 0           row 1
+0       1       row 2           row 3
+1       0       row 4           row 5
+1       1       row 6           row 7
+======  ======  ==============  ==============
+
+The model writes a set word by word from word 0 and each word in the order of
+the table, so a set takes 36 writes in each tile that it is loaded into. A
+fit reads all nine words of its set, so a set must be loaded in full before an
+event uses it. Rows of an SRAM that were never written are unknown after power
+up.
 
 12. Derivations
 ===============
