@@ -128,25 +128,22 @@ def road_hits(az=1000, eta=0):
     return [m.convert_cluster(m.cluster_word(layer, 0, eta, az, 0))[1] for layer in range(m.NLAYERS)]
 
 
-def unit_store(pattern=0):
+def store_for(block):
     store = m.ConstantStore()
-    block = m.ConstantSet(0, pattern, list(ZERO_WORD), single_column(0, 4096), tile=0)
     for address, data in block.writes():
         _, word, sram, half = m.decode_quarter_address(address)
         store.write_quarter(word, sram, half, data)
     return store
 
 
+def unit_store(pattern=0):
+    return store_for(m.ConstantSet(0, pattern, list(ZERO_WORD), single_column(0, 4096), tile=0))
+
+
 def test_chi2_from_unsaturated_residual():
     # 32767 * 4096 + 29626 * 1000 = 163839632, which rounds to 40000
-    store = m.ConstantStore()
     offsets = [0, 0, 0, 0, 0, 32767, 0, 0]
-    columns = [list(ZERO_WORD) for _ in range(m.NLAYERS)]
-    columns[0][5] = 29626
-    block = m.ConstantSet(0, 0, offsets, columns, tile=0)
-    for address, data in block.writes():
-        _, word, sram, half = m.decode_quarter_address(address)
-        store.write_quarter(word, sram, half, data)
+    store = store_for(m.ConstantSet(0, 0, offsets, single_column(5, 29626), tile=0))
 
     result = m.run_tile(road_hits(), 0, 0, 7, 1_500_000_000, store)
     road = result.roads[0]
