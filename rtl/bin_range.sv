@@ -17,7 +17,6 @@ module bin_range
   input  logic signed [STEP_W-1:0]     in_step,
   input  logic [TAG_W-1:0]             in_tag,
 
-  output logic                         out_valid,
   output logic [NROWS-1:0][NBINS-1:0]  out_mask,
   output logic [TAG_W-1:0]             out_tag
 );
@@ -37,14 +36,12 @@ module bin_range
     if (!rst_n) begin
       valid_1   <= 1'b0;
       valid_2   <= 1'b0;
-      out_valid <= 1'b0;
       tag_1     <= '0;
       tag_2     <= '0;
       out_tag   <= '0;
     end else begin
       valid_1   <= in_valid;
       valid_2   <= valid_1;
-      out_valid <= valid_2;
       tag_1     <= in_valid ? in_tag : '0;
       tag_2     <= tag_1;
       out_tag   <= tag_2;

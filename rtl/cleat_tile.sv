@@ -114,7 +114,6 @@ module cleat_tile
     .in_start  (beat_data[HIT_START_LSB +: START_W]),
     .in_step   (beat_data[HIT_STEP_LSB +: STEP_W]),
     .in_tag    ({end_take, NLAYERS'(hit_take) << beat_data[HIT_LAYER_LSB +: 3]}),
-    .out_valid (),
     .out_mask  (fill_mask),
     .out_tag   ({fill_end, fill_layer})
   );
@@ -204,7 +203,6 @@ module cleat_tile
     .in_step   (rd_data[HIT_STEP_LSB +: STEP_W]),
     .in_tag    ({rd_end, rd_valid, rd_data[HIT_LAYER_LSB +: 3], rd_data[HIT_ETA_LSB +: 2],
                  rd_data[HIT_AZ_LSB +: COORD_W]}),
-    .out_valid (),
     .out_mask  (replay_mask),
     .out_tag   ({replay_end, replay_valid, replay_layer, replay_eta, replay_az})
   );

@@ -66,7 +66,8 @@ module cluster_buffer
 
   // hit counts of the stored events
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic count_clk;
+    logic       count_clk;
+    logic [7:0] count;
 
     clock_gate u_count_gate (
       .clk         (clk),
@@ -77,11 +78,13 @@ module cluster_buffer
 
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
-        half_count[h] <= '0;
+        count <= '0;
       end else begin
-        half_count[h] <= wr_index;
+        count <= wr_index;
       end
     end
+
+    assign half_count[h] = count;
 
     // A half is released once its last replay read has been issued. The
     // port register keeps the order, so a write behind it cannot overtake.

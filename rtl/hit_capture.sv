@@ -141,13 +141,15 @@ module hit_capture
   assign coord_in = replay_start ? '0 : replay_az;
 
   for (genvar i = 0; i < NROADS; i++) begin : g_road
+    logic [31:0]        row_mask;
     logic               road_hit;
     logic [NLAYERS-1:0] take;
     logic               lowest;
     logic               eta_clk;
+    logic [1:0]         eta;
 
-    assign road_hit = capturing & replay_valid & cap_road_valid[i]
-                    & replay_mask[cap_row[i]][cap_bin[i]];
+    assign row_mask = 32'(replay_mask[cap_row[i]]);
+    assign road_hit = capturing & replay_valid & cap_road_valid[i] & row_mask[cap_bin[i]];
     assign take     = hit_layer & ~cap_present[i] & {NLAYERS{road_hit}};
     assign lowest   = !(|(cap_present[i] & below_layer));
 
@@ -170,16 +172,19 @@ module hit_capture
 
     always_ff @(posedge eta_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cap_eta[i] <= '0;
+        eta <= '0;
       end else if (replay_start) begin
-        cap_eta[i] <= '0;
+        eta <= '0;
       end else begin
-        cap_eta[i] <= replay_eta;
+        eta <= replay_eta;
       end
     end
 
+    assign cap_eta[i] = eta;
+
     for (genvar l = 0; l < NLAYERS; l++) begin : g_layer
-      logic coord_clk;
+      logic               coord_clk;
+      logic [COORD_W-1:0] coord;
 
       clock_gate u_coord_gate (
         .clk         (clk),
@@ -190,11 +195,13 @@ module hit_capture
 
       always_ff @(posedge coord_clk or negedge rst_n) begin
         if (!rst_n) begin
-          cap_coord[i][l] <= '0;
+          coord <= '0;
         end else begin
-          cap_coord[i][l] <= coord_in;
+          coord <= coord_in;
         end
       end
+
+      assign cap_coord[i][l] = coord;
     end
   end
 

@@ -187,7 +187,10 @@ module road_finder
   // ---------------------------------------------------------------------------
 
   for (genvar i = 0; i < NROADS; i++) begin : g_road
-    logic road_clk;
+    logic       road_clk;
+    logic       valid;
+    logic [2:0] row;
+    logic [4:0] bin;
 
     clock_gate u_road_gate (
       .clk         (clk),
@@ -198,15 +201,19 @@ module road_finder
 
     always_ff @(posedge road_clk or negedge rst_n) begin
       if (!rst_n) begin
-        road_valid[i] <= 1'b0;
-        road_row[i]   <= '0;
-        road_bin[i]   <= '0;
+        valid <= 1'b0;
+        row   <= '0;
+        bin   <= '0;
       end else begin
-        road_valid[i] <= found;
-        road_row[i]   <= pick_row;
-        road_bin[i]   <= pick_bin;
+        valid <= found;
+        row   <= pick_row;
+        bin   <= pick_bin;
       end
     end
+
+    assign road_valid[i] = valid;
+    assign road_row[i]   = row;
+    assign road_bin[i]   = bin;
   end
 
   // ---------------------------------------------------------------------------
