@@ -19,6 +19,9 @@ all: tile top
 model:
 	$(PYTHON) model/test_model.py
 
+cases:
+	$(PYTHON) model/gen_cases.py --check
+
 # -----------------------------------------------------------------------------
 # Sign-off groups that need only the sources
 # -----------------------------------------------------------------------------
@@ -48,7 +51,7 @@ early: tile-place top-synth
 check: tile-place
 	$(TILE_CHECK)
 
-ci: model bench mutants early check
+ci: model cases bench mutants early check
 
 clean:
 	rm -rf $(BUILD)/cleat_tile $(BUILD)/cleat_tf $(BUILD)/signoff

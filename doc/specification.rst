@@ -87,7 +87,8 @@ The conversion uses arithmetic shifts, which round towards minus infinity:
 * ``start = pos - 4 * step``
 
 With ``NBINS`` = 16 the products are shifts. The start lies between -124
-and 191, so it never saturates.
+and ``4 * NBINS + 123``, which fits 9 bits for every ``NBINS`` up to 24, so it
+never saturates.
 
 2.3 Row masks
 -------------
