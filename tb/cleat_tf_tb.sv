@@ -686,14 +686,14 @@ module cleat_tf_tb;
   endtask
 
   // STATUS bit 0 rises at most four fabric cycles after the compute domain
-  // leaves reset. The bound adds three compute cycles for the synchronizer
-  // and one fabric cycle for the registered read.
+  // leaves reset. The bound adds five compute cycles for the top and tile
+  // synchronizers and one fabric cycle for the registered read.
   task automatic wait_ready(input realtime release_time, input bit check_bound);
     logic [31:0] data;
     int          resp;
     realtime     start;
     realtime     bound;
-    bound = release_time + 3.0 * clk_period + 5.0 * HCLK_PERIOD;
+    bound = release_time + 5.0 * clk_period + 5.0 * HCLK_PERIOD;
     for (int poll = 0; poll < 80; poll++) begin
       start = $realtime;
       ahb_read(ADDR_STATUS, data, resp);
@@ -709,7 +709,11 @@ module cleat_tf_tb;
     fatal("STATUS bit 0 never rose after reset");
   endtask
 
+  // Both resets fall after time zero. A reset that is low from the start
+  // gives no falling edge, and registers behind a closed clock gate would
+  // then keep their initial values in simulation.
   task automatic power_on();
+    #2;
     rst_n       = 1'b0;
     ahb_hresetn = 1'b0;
     fabric_hold = 24;
@@ -1020,20 +1024,31 @@ module cleat_tf_tb;
     ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     ahb_check(ADDR_STATUS, 32'h1);
 
-    // settings and counters
-    ahb_check(ADDR_LAYER_MIN, LAYER_MIN_RESET, EXPECT_OKAY, 2);
-    ahb_check(ADDR_CHI2_CUT, CHI2_CUT_RESET, EXPECT_OKAY, 2);
-    ahb_write(ADDR_LAYER_MIN, 32'hFFFF_FFF5, EXPECT_OKAY, 2);
-    ahb_check(ADDR_LAYER_MIN, 32'h5, EXPECT_OKAY, 2);
-    ahb_write(ADDR_CHI2_CUT, 32'h2468_ACE1, EXPECT_OKAY, 2);
-    ahb_check(ADDR_CHI2_CUT, 32'h2468_ACE1, EXPECT_OKAY, 2);
+    // unlisted offsets read 0
+    ahb_write(16'h000C, 32'hFFFF_FFFF, EXPECT_OKAY, 0, 0);
+    ahb_check(16'h000C, 32'h0, EXPECT_OKAY, 0, 0);
+    ahb_write(16'h0FFC, 32'hFFFF_FFFF, EXPECT_OKAY, 0, 0);
+    ahb_check(16'h0FFC, 32'h0, EXPECT_OKAY, 0, 0);
+
+    // settings and counters, six to eight wait states on an idle block
+    ahb_check(ADDR_LAYER_MIN, LAYER_MIN_RESET, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_CHI2_CUT, CHI2_CUT_RESET, EXPECT_OKAY, 6, 8);
+    ahb_write(ADDR_LAYER_MIN, 32'hFFFF_FFF5, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_LAYER_MIN, 32'h5, EXPECT_OKAY, 6, 8);
+    ahb_write(ADDR_CHI2_CUT, 32'h2468_ACE1, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_CHI2_CUT, 32'h2468_ACE1, EXPECT_OKAY, 6, 8);
     for (logic [15:0] address = ADDR_EVENTS; address < ADDR_TILES; address += 4)
-      ahb_check(address, 32'h0, EXPECT_OKAY, 2);
-    ahb_check(ADDR_TILES, 32'h0000_00FF, EXPECT_OKAY, 2);
-    ahb_write(ADDR_EVENTS, 32'h0000_1234, EXPECT_OKAY, 2);
-    ahb_check(ADDR_EVENTS, 32'h0, EXPECT_OKAY, 2);
-    ahb_write(spare, 32'h1357_9BDF, EXPECT_OKAY, 2);
-    ahb_check(spare, 32'h1357_9BDF, EXPECT_OKAY, 2);
+      ahb_check(address, 32'h0, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_TILES, 32'h0000_00FF, EXPECT_OKAY, 6, 8);
+    ahb_write(ADDR_EVENTS, 32'h0000_1234, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_EVENTS, 32'h0, EXPECT_OKAY, 6, 8);
+    ahb_write(16'h1008, 32'hFFFF_FFFF, EXPECT_OKAY, 6, 8);
+    ahb_check(16'h1008, 32'h0, EXPECT_OKAY, 6, 8);
+    ahb_write(16'h1FFC, 32'hFFFF_FFFF, EXPECT_OKAY, 6, 8);
+    ahb_check(16'h1FFC, 32'h0, EXPECT_OKAY, 6, 8);
+    ahb_check(ADDR_LAYER_MIN, 32'h5, EXPECT_OKAY, 6, 8);
+    ahb_write(spare, 32'h1357_9BDF, EXPECT_OKAY, 6, 8);
+    ahb_check(spare, 32'h1357_9BDF, EXPECT_OKAY, 6, 8);
 
     // read followed by IDLE, selected and not selected
     ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, ADDR_CHI2_CUT, '0, EXPECT_OKAY, 1'b1,
@@ -1117,9 +1132,9 @@ module cleat_tf_tb;
     check_counters();
     check_sample(16);
 
-    // The handshake takes typically 10 to 14 fabric cycles and a waiting
-    // constant access up to 22 compute cycles more.
-    limit = int'($ceil((14.0 * HCLK_PERIOD + 22.0 * clk_period) / HCLK_PERIOD));
+    // A constant access that waits 22 compute cycles for a free cycle may
+    // take 15 wait states, one cycle more from the address phase.
+    limit = 16;
     $display("%0d constant accesses during the stream, limit %0d fabric cycles",
              traffic_count, limit);
     $display("FIGURE const_load_wait_cycles %0d", traffic_worst + 1);
@@ -1138,6 +1153,7 @@ module cleat_tf_tb;
     load_case("random");
 
     // fabric reset release with a write in its first cycle
+    #2;
     rst_n         = 1'b0;
     ahb_hresetn   = 1'b0;
     fabric_hold   = 24;
@@ -1195,7 +1211,7 @@ module cleat_tf_tb;
                 LAYER_MIN_RESET, 0, 255, id);
       ahb_wait(id);
       if (result_resp[id % RESULT_DEPTH] == RESP_ERROR) errors++;
-      if ($realtime > compute_release + 3.0 * clk_period + 5.0 * HCLK_PERIOD + 40.0) begin
+      if ($realtime > compute_release + 5.0 * clk_period + 5.0 * HCLK_PERIOD + 40.0) begin
         check_fail($sformatf("STATUS bit 0 still 0 at %0.0f ns after rst_n rose",
                              $realtime - compute_release));
         break;
@@ -1382,6 +1398,7 @@ module cleat_tf_tb;
       quarter    = quarter_of(address);
       data       = 32'h6900_0001 ^ (32'(step) << 8) ^ 32'(seed << 20);
       ahb_write(ADDR_SCRATCH, 32'h5C00_0000 | 32'(step), EXPECT_OKAY, 0, 0);
+      ahb_check(ADDR_SCRATCH, 32'h5C00_0000 | 32'(step), EXPECT_OKAY, 0, 0);
       if (write) begin
         ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, address, data, EXPECT_ANY, 1'b0, '0, 0,
                   255, id);
@@ -1483,8 +1500,8 @@ module cleat_tf_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    rst_n       = 1'b0;
-    ahb_hresetn = 1'b0;
+    rst_n       = 1'b1;
+    ahb_hresetn = 1'b1;
     clu_valid   = 1'b0;
     clu_data    = '0;
     clu_last    = 1'b0;
