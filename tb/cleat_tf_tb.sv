@@ -22,7 +22,7 @@ module cleat_tf_tb;
   localparam real         RST_MIN_NS      = 100.0;
   localparam int          HRESET_MIN      = 16;
   localparam real         STALL_LIMIT_NS  = 60000.0;
-  localparam real         RUN_LIMIT_NS    = 30.0e6;
+  localparam real         RUN_LIMIT_NS    = 2.0e6;
 
   localparam logic [15:0] ADDR_ID         = 16'h0000;
   localparam logic [15:0] ADDR_STATUS     = 16'h0004;
@@ -595,6 +595,11 @@ module cleat_tf_tb;
   logic [64:0] sink_held     = '0;
   longint      trailer_cycle [4096];
   int          trailer_count = 0;
+
+  function automatic string choose(input bit condition, input string yes, input string no);
+    if (condition) return yes;
+    return no;
+  endfunction
 
   function automatic string beat_text(input logic [64:0] beat);
     return $sformatf("%0d_%016h", beat[64], beat[63:0]);
@@ -1304,18 +1309,18 @@ module cleat_tf_tb;
       end
       wait_ready(compute_release, 1'b1);
       check_word(address);
-      $display("  %-5s 0x%04h, reset %5.1f ns after the address phase: %s, word %s", write ? "write" : "read",
-               address, delay, result_resp[id % RESULT_DEPTH] == RESP_OKAY ? "OKAY " : "ERROR",
-               !write ? "kept" : constant_value[quarter] == data ? "new" : "old");
+      $display("  %-5s 0x%04h, reset %5.1f ns after the address phase: %-5s, word %s",
+               choose(write, "write", "read"), address, delay,
+               choose(result_resp[id % RESULT_DEPTH] == RESP_OKAY, "OKAY", "ERROR"),
+               choose(!write, "kept", choose(constant_value[quarter] == data, "new", "old")));
     end
     $display("compute reset sweep: %0d ERROR, %0d OKAY of %0d", error_count, okay_count, steps);
     if (error_count == 0) check_fail("compute reset sweep: no access was answered with ERROR");
   endtask
 
   task automatic test_reset_compute();
-    logic [31:0] data;
-    int          resp;
     int          limit;
+    string       place;
     load_case("random");
     power_on();
     run_ahb_list(LIST_ALL);
@@ -1331,9 +1336,9 @@ module cleat_tf_tb;
     while (limit < cluster_count && cluster_list[limit][64]) limit++;
     source_limit = limit;
     repeat (60) @(posedge clk);
-    $display("compute reset at track beat %0d (beat 0 of a record taken), cluster beat %0d%s",
-             sink_next, source_next,
-             cluster_list[source_next][64] ? ", at an event boundary" : ", inside an event");
+    place = choose(cluster_list[source_next][64], "at an event boundary", "inside an event");
+    $display("compute reset at track beat %0d (beat 0 of a record taken), cluster beat %0d %s",
+             sink_next, source_next, place);
     freeze_stream();
     rst_n = 1'b0;
     repeat (6) @(posedge clk);
@@ -1419,16 +1424,16 @@ module cleat_tf_tb;
       end else begin
         completed++;
         if (result_resp[id % RESULT_DEPTH] != RESP_OKAY)
-          check_fail($sformatf("fabric reset sweep: %s 0x%04h got ERROR", write ? "write" : "read",
-                               address));
+          check_fail($sformatf("fabric reset sweep: %s 0x%04h got ERROR",
+                               choose(write, "write", "read"), address));
         else if (write) mirror_write(address, data);
       end
       wait_ready(0.0, 1'b0);
       check_word(address);
-      $display("  %-5s 0x%04h, reset at wait state %2d: %s, word %s", write ? "write" : "read",
-               address, wait_state,
-               result_resp[id % RESULT_DEPTH] == RESP_NONE ? "no response" : "completed first",
-               !write ? "kept" : constant_value[quarter] == data ? "new" : "old");
+      $display("  %-5s 0x%04h, reset at wait state %2d: %s, word %s",
+               choose(write, "write", "read"), address, wait_state,
+               choose(result_resp[id % RESULT_DEPTH] == RESP_NONE, "no response", "completed first"),
+               choose(!write, "kept", choose(constant_value[quarter] == data, "new", "old")));
     end
     $display("fabric reset sweep: %0d without response, %0d completed first, of %0d", lost,
              completed, steps);
@@ -1450,7 +1455,7 @@ module cleat_tf_tb;
   // Both resets at their minimum lengths at a seed-chosen time of random
   // stream and constant traffic.
   task automatic test_reset_both();
-    real     start_ns;
+    int      start_beat;
     real     offset_ns;
     realtime fabric_release;
     load_case("random");
@@ -1463,9 +1468,10 @@ module cleat_tf_tb;
     fork
       constant_traffic(1'b1);
     join_none
-    start_ns  = 1000.0 + real'((seed * 2749) % 14000);
-    offset_ns = real'((seed * 331) % 400) - 200.0;
-    #(start_ns);
+    start_beat = cluster_count / 10 + (seed * 2749) % (cluster_count * 7 / 10 + 1);
+    offset_ns  = real'((seed * 331) % 400) - 200.0;
+    wait (source_next >= start_beat);
+    #(real'((seed * 37) % 200));
     $display("both resets at track beat %0d, cluster beat %0d, fabric reset %0.0f ns after the compute reset",
              sink_next, source_next, offset_ns);
     freeze_stream();
