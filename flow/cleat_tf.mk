@@ -1,0 +1,57 @@
+# ==============================================================================
+# cleat_tf.mk: top-level implementation targets
+# ==============================================================================
+
+BUILD     ?= build
+NUM_CORES ?= 4
+PYTHON    ?= python3
+
+TOP_WORK    := $(abspath $(BUILD)/cleat_tf)
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/base
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/base
+TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(abspath flow/cleat_tf/config.mk) \
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: top top-synth top-floorplan top-place top-timing top-check-floorplan top-early top-clean
+
+top: top-place
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+top-synth:
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	$(PYTHON) flow/cleat_tf/count_cells.py $(TOP_REPORTS)/synth_stat.txt
+
+# ORFS tracks only some of the hooks, so a change to any of them starts the
+# floorplan again.
+TOP_HOOKS := $(wildcard flow/cleat_tf/*.tcl flow/cleat_tf/config.mk flow/common/*.tcl)
+
+top-floorplan: top-synth
+	if [ -n "$$(find $(TOP_HOOKS) -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+	  $(TOP_ORFS) clean_floorplan clean_place; \
+	fi
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory -f flow/cleat_tf.mk top-timing top-check-floorplan
+
+# ------------------------------------------------------------------------------
+# Reports and checks
+# ------------------------------------------------------------------------------
+
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing
+
+top-check-floorplan:
+	openroad -python -exit -no_init flow/check_floorplan_top.py $(TOP_RESULTS)/3_place.odb
+
+top-early:
+	signoff run signoff/cleat_tf.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_top
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -1,0 +1,101 @@
+# ==============================================================================
+# config.mk: ORFS settings of the CLEAT-TF top
+# ==============================================================================
+
+ifndef CLEAT_ROOT
+CLEAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export CLEAT_ROOT
+TOP_FLOW   := $(CLEAT_ROOT)/flow/cleat_tf
+
+export COMMON_HOOKS = $(CLEAT_ROOT)/flow/common
+
+export DESIGN_NAME     = cleat_tf
+export DESIGN_NICKNAME = cleat_tf
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 4
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+TOP_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CLEAT_ROOT)/designs/cleat_tf.json'))['files']))")
+
+export VERILOG_FILES = $(addprefix $(CLEAT_ROOT)/,$(TOP_SOURCES))
+export SDC_FILE      = $(CLEAT_ROOT)/constraints/cleat_tf_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
+PDK_ROOT  ?= /opt/pdk
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# The tile's views come from its own flow. TILE_VIEWS can point elsewhere, and
+# an empty TILE_SLOW_LIB leaves the tile without timing arcs.
+TILE_VIEWS    ?= $(CLEAT_ROOT)/build/cleat_tile/results/ihp-sg13g2/cleat_tile/base
+TILE_LEF      ?= $(TILE_VIEWS)/cleat_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/cleat_tile_slow.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/cleat_tile_fast.lib
+TILE_GDS      ?= $(TILE_VIEWS)/6_final.gds
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_FAST_LIB)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds $(wildcard $(TILE_GDS))
+
+# Synthesis reads the tile's RTL for its ports only. The tile's own SRAM is
+# named in the Liberty list so that its wrapper elaborates as a black box.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_BLACKBOXES      = cleat_tile
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export REMOVE_ABC_BUFFERS    = 1
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export TOP_UTILIZATION     = 0.52
+export TOP_ASPECT          = 2.0
+export TOP_CORE_MARGIN     = 10
+export TOP_SOUTH_STRIP     = 40
+export TOP_TILE_CHANNEL    = 30
+export TOP_SRAM_HALO       = 10
+export TOP_ROW_CHANNEL     = 30
+export TOP_SLOT_GAP        = 20
+export TOP_KEEPOUT         = 0.15 0.25
+
+# The macro placer finds every macro fixed and only checks that the cells fit,
+# so its halo is set to the SRAM halo.
+export MACRO_PLACE_HALO    = 10 10
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/die_size.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan.tcl
+export MAKE_TRACKS         = $(COMMON_HOOKS)/make_tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_HOOKS)/fastroute.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
+export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export MAX_ROUTING_LAYER   = TopMetal1

@@ -1,0 +1,36 @@
+# ==============================================================================
+# report_timing.tcl: placed timing of the top, both corners
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set stage  [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
+set mode   [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "func"}]
+set report $::env(REPORTS_DIR)/${stage}_timing_$mode.txt
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $::env(CLEAT_ROOT)/constraints/cleat_tf_$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Summary and worst paths
+# ------------------------------------------------------------------------------
+
+sta::redirect_file_begin $report
+puts "setup, worst of both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+puts "hold, worst of both corners"
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 \
+  -format end -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 8 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pin} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+puts [exec head -8 $report]
