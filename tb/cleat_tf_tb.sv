@@ -71,7 +71,7 @@ module cleat_tf_tb;
   logic [63:0] trk_data;
   logic        trk_last;
   logic        ahb_hclk;
-  logic        ahb_hresetn;
+  logic        ahb_hresetn = 1'b1;
   logic        ahb_hsel;
   logic [15:0] ahb_haddr;
   logic [1:0]  ahb_htrans;
@@ -331,6 +331,7 @@ module cleat_tf_tb;
   bit          wait_resp       = 1'b0;
   logic [31:0] seen_rdata      = '0;
   int          fabric_hold     = 0;
+  int          fabric_request  = 0;
   int          reset_at_wait   = -1;
   int          reset_target    = -1;
   int          release_first   = -1;
@@ -421,6 +422,11 @@ module cleat_tf_tb;
     if (fabric_hold > 0) begin
       fabric_hold--;
       if (fabric_hold == 0) ahb_hresetn = 1'b1;
+    end
+    if (fabric_request > 0) begin
+      ahb_hresetn    = 1'b0;
+      fabric_hold    = fabric_request;
+      fabric_request = 0;
     end
 
     if (!ahb_hresetn) begin
@@ -714,14 +720,15 @@ module cleat_tf_tb;
     fatal("STATUS bit 0 never rose after reset");
   endtask
 
-  // Both resets fall after time zero. A reset that is low from the start
-  // gives no falling edge, and registers behind a closed clock gate would
-  // then keep their initial values in simulation.
+  // Both resets fall only after the reset synchronizers have filled with
+  // ones. A two-state simulator applies an asynchronous clear only on a
+  // falling edge, and a synchronizer that starts at 0 gives none, so
+  // registers behind a closed clock gate would keep their start values.
   task automatic power_on();
-    #2;
-    rst_n       = 1'b0;
-    ahb_hresetn = 1'b0;
-    fabric_hold = 24;
+    repeat (8) @(posedge clk);
+    @(negedge ahb_hclk);
+    rst_n          = 1'b0;
+    fabric_request = 24;
     repeat (60) @(posedge clk);
     wait (ahb_hresetn === 1'b1);
     @(posedge clk);
@@ -1158,10 +1165,10 @@ module cleat_tf_tb;
     load_case("random");
 
     // fabric reset release with a write in its first cycle
-    #2;
+    repeat (8) @(posedge clk);
+    @(negedge ahb_hclk);
     rst_n         = 1'b0;
-    ahb_hresetn   = 1'b0;
-    fabric_hold   = 24;
+    fabric_request = 24;
     release_first = -2;
     ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_SCRATCH, 32'h600D_F00D, EXPECT_OKAY,
               1'b0, '0, 0, 0, first_id);
@@ -1441,8 +1448,8 @@ module cleat_tf_tb;
 
     // a longer fabric reset at a seed-chosen time
     repeat (100 + (seed * 97) % 900) @(posedge clk);
-    ahb_hresetn = 1'b0;
-    fabric_hold = 41;
+    fabric_request = 41;
+    wait (ahb_hresetn === 1'b0);
     wait (ahb_hresetn === 1'b1);
     ahb_check(ADDR_SCRATCH, 32'h0, EXPECT_OKAY, 0, 0);
     wait_ready(0.0, 1'b0);
@@ -1485,8 +1492,8 @@ module cleat_tf_tb;
       end
       begin
         if (offset_ns > 0.0) #(offset_ns);
-        ahb_hresetn = 1'b0;
-        fabric_hold = HRESET_MIN + 1;
+        fabric_request = HRESET_MIN + 1;
+        wait (ahb_hresetn === 1'b0);
         wait (ahb_hresetn === 1'b1);
         fabric_release = $realtime;
       end
@@ -1507,7 +1514,6 @@ module cleat_tf_tb;
 
   initial begin
     rst_n       = 1'b1;
-    ahb_hresetn = 1'b1;
     clu_valid   = 1'b0;
     clu_data    = '0;
     clu_last    = 1'b0;
