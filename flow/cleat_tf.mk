@@ -12,6 +12,8 @@ TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/base
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/cleat_tf/config.mk) \
                WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl)
+TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
 .PHONY: top top-synth top-floorplan top-place top-timing top-check-floorplan top-early top-clean
 
@@ -35,20 +37,25 @@ top-floorplan: top-synth
 	  $(TOP_ORFS) clean_floorplan clean_place; \
 	fi
 	$(TOP_ORFS) floorplan
+	$(TOP_CHECK) $(TOP_RESULTS)/2_floorplan.odb --stage floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
-	$(MAKE) --no-print-directory -f flow/cleat_tf.mk top-timing top-check-floorplan
+	$(TOP_TIMING) TIMING_MODE=func RUN_LOG_NAME_STEM=3_timing_func
+	$(TOP_TIMING) TIMING_MODE=shift RUN_LOG_NAME_STEM=3_timing_shift
+	$(TOP_CHECK) $(TOP_RESULTS)/3_place.odb --stage place
 
 # ------------------------------------------------------------------------------
 # Reports and checks
 # ------------------------------------------------------------------------------
 
 top-timing:
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing
+	$(TOP_TIMING) TIMING_MODE=func RUN_LOG_NAME_STEM=3_timing_func
+	$(TOP_TIMING) TIMING_MODE=shift RUN_LOG_NAME_STEM=3_timing_shift
 
 top-check-floorplan:
-	openroad -python -exit -no_init flow/check_floorplan_top.py $(TOP_RESULTS)/3_place.odb
+	$(TOP_CHECK) $(TOP_RESULTS)/2_floorplan.odb --stage floorplan
+	$(TOP_CHECK) $(TOP_RESULTS)/3_place.odb --stage place
 
 top-early:
 	signoff run signoff/cleat_tf.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_top

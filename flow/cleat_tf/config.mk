@@ -98,4 +98,5 @@ export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_RESIZE_TCL     = $(TOP_FLOW)/resize.tcl
 export MAX_ROUTING_LAYER   = TopMetal1

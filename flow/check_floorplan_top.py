@@ -1,0 +1,360 @@
+# ==============================================================================
+# check_floorplan_top.py: floorplan rules of the CLEAT-TF top
+# ==============================================================================
+#
+# Run in OpenROAD's Python: openroad -python -exit -no_init
+#   flow/check_floorplan_top.py ODB [--stage floorplan|place]
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+FLOW = os.path.join(ROOT, "flow", "cleat_tf")
+SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+TILE = "cleat_tile"
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TOLERANCE = 0.01
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def settings():
+    values = {}
+    for line in open(os.path.join(FLOW, "config.mk")):
+        match = re.match(r"^export\s+(TOP_\w+)\s*=\s*(.+?)\s*$", line)
+        if match:
+            values[match.group(1)] = [float(word) for word in match.group(2).split()]
+    text = open(os.path.join(FLOW, "geometry.tcl")).read()
+    table = re.search(r"set ::sram_slots \{(.*?)\}", text, re.S).group(1).split()
+    slots = [(table[i], int(table[i + 1]), int(table[i + 2]), int(table[i + 3]))
+             for i in range(0, len(table), 4)]
+    return values, slots
+
+
+def box_um(box, unit):
+    return (box.xMin() / unit, box.yMin() / unit, box.xMax() / unit, box.yMax() / unit)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def gap(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+    return max(dx, dy) if dx == 0.0 or dy == 0.0 else (dx * dx + dy * dy) ** 0.5
+
+
+# ------------------------------------------------------------------------------
+# Die, tiles and SRAM field
+# ------------------------------------------------------------------------------
+
+def check_macros(block, unit, values, slots):
+    die = box_um(block.getDieArea(), unit)
+    core = box_um(block.getCoreArea(), unit)
+    width, height = die[2], die[3]
+    aspect = width / height
+    check(1.95 <= aspect <= 2.05, f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f} (2 +- 0.05)")
+
+    tiles = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == TILE),
+                   key=lambda inst: inst.getBBox().xMin())
+    names = [inst.getName() for inst in tiles]
+    check(names == ["u_tile0", "u_tile1", "u_tile2", "u_tile3"], f"tiles west to east: {names}")
+    boxes = [box_um(inst.getBBox(), unit) for inst in tiles]
+    check(all(inst.getOrient() == "R0" for inst in tiles), "tiles in R0")
+    check(len({round(box[1], 3) for box in boxes}) == 1, "tiles in one row")
+    channel = values["TOP_TILE_CHANNEL"][0]
+    channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
+    check(all(0 < c <= channel + TOLERANCE for c in channels),
+          "tile channels " + ", ".join(f"{c:.2f}" for c in channels) + f" um (at most {channel:.0f})")
+    strip = boxes[0][1] - core[1] if boxes else 0.0
+    check(strip >= values["TOP_SOUTH_STRIP"][0] - TOLERANCE,
+          f"south strip {strip:.2f} um (at least {values['TOP_SOUTH_STRIP'][0]:.0f})")
+
+    halo = values["TOP_SRAM_HALO"][0]
+    srams = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != SRAM:
+            continue
+        match = re.match(r"^u_cstore(\d)\..*g_sram\\?\[(\d)\\?\]", inst.getName())
+        check(match is not None, f"SRAM {inst.getName()} belongs to a constant store")
+        if match:
+            srams[(int(match.group(1)), int(match.group(2)))] = inst
+    check(len(srams) == 8, f"{len(srams)} constant SRAMs (8)")
+    check(all(inst.getOrient() == "R0" for inst in srams.values()), "SRAMs in R0, pins facing south")
+
+    rows = {}
+    for row, column, store, half in slots:
+        inst = srams.get((store, half))
+        if inst is None:
+            check(False, f"slot {row}{column}: u_cstore{store} SRAM {half} is missing")
+            continue
+        box = box_um(inst.getBBox(), unit)
+        rows.setdefault(row, []).append((column, box))
+    ys = {row: sorted({round(box[1], 3) for _, box in entries}) for row, entries in rows.items()}
+    check(all(len(y) == 1 for y in ys.values()), "each SRAM row at one height")
+    if all(len(y) == 1 for y in ys.values()) and set(ys) == {"A", "B", "C"}:
+        check(ys["A"][0] < ys["B"][0] < ys["C"][0], "rows A, B, C from the tiles to the north edge")
+        sram_h = block.getDb().findMaster(SRAM).getHeight() / unit
+        under = values["TOP_ROW_CHANNEL"][0]
+        for lower, upper in (("A", "B"), ("B", "C")):
+            channel = ys[upper][0] - halo - (ys[lower][0] + sram_h + halo)
+            check(channel >= under - TOLERANCE,
+                  f"channel under row {upper} {channel:.2f} um (at least {under:.0f})")
+        band = ys["A"][0] - halo - max(box[3] for box in boxes)
+        check(band >= under - TOLERANCE, f"channel under row A {band:.2f} um (at least {under:.0f})")
+    for row, entries in rows.items():
+        columns = [column for column, _ in sorted(entries, key=lambda entry: entry[1][0])]
+        check(columns == sorted(columns), f"row {row} slots west to east: {columns}")
+
+    macro_boxes = [(inst.getName(), box_um(inst.getBBox(), unit)) for inst in srams.values()]
+    closest = min((gap(a, b) for i, (_, a) in enumerate(macro_boxes) for _, b in macro_boxes[i + 1:]),
+                  default=0.0)
+    check(closest >= 2 * halo - TOLERANCE, f"SRAMs at least {2 * halo:.0f} um apart ({closest:.2f})")
+    closest = min((gap(a, b) for _, a in macro_boxes for b in boxes), default=0.0)
+    check(closest >= halo - TOLERANCE, f"SRAMs at least {halo:.0f} um from the tiles ({closest:.2f})")
+
+    fraction_x, fraction_y = values["TOP_KEEPOUT"]
+    keepout = ((1 - fraction_x) * width, (1 - fraction_y) * height, width, height)
+    check(all(not overlap(box, keepout) for _, box in macro_boxes) and
+          all(not overlap(box, keepout) for box in boxes), "no macro in the keep-out")
+    return die, core, boxes, macro_boxes, keepout, halo
+
+
+# ------------------------------------------------------------------------------
+# Keep-out and power
+# ------------------------------------------------------------------------------
+
+def check_keepout(block, unit, keepout):
+    inside = [inst.getName() for inst in block.getInsts()
+              if inst.isPlaced() and overlap(box_um(inst.getBBox(), unit), keepout)]
+    check(not inside, f"no cell in the keep-out ({len(inside)} found)")
+    rows = [row.getName() for row in block.getRows() if overlap(box_um(row.getBBox(), unit), keepout)]
+    check(not rows, f"no row in the keep-out ({len(rows)} found)")
+    covered = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box_um(box, unit) == tuple(round(v, 3) for v in keepout) or \
+           all(abs(a - b) < TOLERANCE for a, b in zip(box_um(box, unit), keepout)):
+            covered.add(box.getTechLayer().getName())
+    check(set(METALS) <= covered, "keep-out blocked on " + ", ".join(m for m in METALS if m in covered))
+    blocked = any(all(abs(a - b) < TOLERANCE for a, b in zip(box_um(blockage.getBBox(), unit), keepout))
+                  for blockage in block.getBlockages())
+    check(blocked, "keep-out blocked for placement")
+    metal = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if overlap(box_um(wire, unit), keepout):
+                    metal += 1
+    check(metal == 0, f"no grid metal in the keep-out ({metal} shapes)")
+
+
+def check_power(block, unit, boxes, macro_boxes):
+    shapes = {"VDD": [], "VSS": []}
+    for net in block.getNets():
+        if net.getName() in shapes:
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    shapes[net.getName()].append(wire)
+    for name, wires in shapes.items():
+        straps = [w for w in wires if not w.isVia() and w.getTechLayer().getName() == "TopMetal1"]
+        check(len(straps) > 0, f"{name}: {len(straps)} TopMetal1 straps")
+        term = block.findBTerm(name)
+        layers = {box.getTechLayer().getName() for pin in term.getBPins() for box in pin.getBoxes()} if term else set()
+        check(layers == {"TopMetal1"}, f"{name}: block pins on {sorted(layers)}")
+        bare = [macro for macro, box in macro_boxes
+                if not any(not w.isVia() and w.getTechLayer().getName() == "Metal5"
+                           and overlap(box_um(w, unit), box) for w in wires)]
+        check(not bare, f"{name}: Metal5 stripes over every SRAM" + (f", missing {bare}" if bare else ""))
+        missing = [f"u_tile{t}" for t, box in enumerate(boxes)
+                   if not any(w.isVia() and overlap(box_um(w, unit), box) for w in wires)]
+        check(not missing, f"{name}: tiles joined to the straps" + (f", missing {missing}" if missing else ""))
+
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+def check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, values, stage):
+    area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith("sg13g2_fill"):
+            continue
+        area += master.getWidth() * master.getHeight() / unit / unit
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    tiles = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+    srams = sum((b[2] - b[0] + 2 * halo) * (b[3] - b[1] + 2 * halo) for _, b in macro_boxes)
+    inner = (keepout[0], keepout[1], core[2], core[3])
+    keep = max(inner[2] - inner[0], 0) * max(inner[3] - inner[1], 0)
+    free = core_area - tiles - srams - keep
+    utilization = area / free
+    target = values["TOP_UTILIZATION"][0]
+    print(f"INFO core {core_area:.0f} um2, tiles {tiles:.0f}, SRAMs with halos {srams:.0f}, "
+          f"keep-out {keep:.0f}, free {free:.0f}, cells {area:.0f}")
+    if stage == "floorplan":
+        check(abs(utilization - target) <= 0.02,
+              f"utilization {100 * utilization:.1f}% of the free area ({100 * target:.0f} +- 2)")
+    else:
+        print(f"INFO utilization after placement {100 * utilization:.1f}% of the free area")
+
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+def check_pins(block, unit, die, keepout):
+    edges = {}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        pins = [pin for pin in term.getBPins() if pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED")]
+        if not pins:
+            return False
+        box = box_um(pins[0].getBBox(), unit)
+        if box[0] <= TOLERANCE:
+            edge = "west"
+        elif box[2] >= die[2] - TOLERANCE:
+            edge = "east"
+        elif box[1] <= TOLERANCE:
+            edge = "south"
+        else:
+            edge = "north"
+        edges[term.getName()] = (edge, box)
+    wrong = []
+    for name, (edge, box) in edges.items():
+        wanted = "west" if name.startswith("clu_") else "east" if name.startswith("trk_") else "south"
+        if edge != wanted:
+            wrong.append(f"{name} {edge}")
+        if wanted == "east" and box[3] > keepout[1]:
+            wrong.append(f"{name} beside the keep-out")
+    check(not wrong, "pins on their edges" + (": " + ", ".join(wrong[:8]) if wrong else ""))
+    return True
+
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+def is_buffer(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def output_iterm(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def sinks(net, seen=None):
+    """Input pins that a net reaches through buffers and the chain gates."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_buffer(inst) or (inst.getMaster().getName().startswith("sg13g2_and2")
+                               and iterm.getMTerm().getName() == "A"):
+            out = output_iterm(inst)
+            if out is not None and out.getNet() is not None:
+                found.extend(sinks(out.getNet()))
+        else:
+            found.append(iterm)
+    return found
+
+
+def ports_reached(net):
+    found = [term.getName() for term in net.getBTerms()]
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and (is_buffer(inst) or inst.getMaster().getName().startswith("sg13g2_and2")):
+            out = output_iterm(inst)
+            if out is not None and out.getNet() is not None:
+                found.extend(ports_reached(out.getNet()))
+    return found
+
+
+def clock_root(inst):
+    iterm = inst.findITerm("CLK")
+    for _ in range(64):
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None:
+            return None
+        gate = driver.getInst()
+        iterm = gate.findITerm("CLK") or gate.findITerm("A")
+    return None
+
+
+def check_chains(block):
+    for chain in range(24):
+        term = block.findBTerm(f"scan_in[{chain}]")
+        loads = sinks(term.getNet()) if term and term.getNet() else []
+        if chain < 16:
+            tile, pin = divmod(chain, 4)
+            reached = {(i.getInst().getName(), i.getMTerm().getName()) for i in loads}
+            out = block.findInst(f"u_tile{tile}").findITerm(f"scan_out[{pin}]")
+            ends = ports_reached(out.getNet()) if out and out.getNet() else []
+            check(reached == {(f"u_tile{tile}", f"scan_in[{pin}]")} and f"scan_out[{chain}]" in ends,
+                  f"chain {chain} passes through u_tile{tile}")
+            continue
+        flops, clocks, last = 0, set(), None
+        current = [i for i in loads if i.getMTerm().getName() == "SCD"]
+        while len(current) == 1 and flops < 5000:
+            inst = current[0].getInst()
+            flops += 1
+            clocks.add(clock_root(inst))
+            last = inst
+            q = inst.findITerm("Q")
+            current = [i for i in sinks(q.getNet()) if i.getMTerm().getName() == "SCD"] if q.getNet() else []
+        ends = ports_reached(last.findITerm("Q").getNet()) if last is not None else []
+        stitched = flops > 0 and f"scan_out[{chain}]" in ends
+        check(stitched, f"chain {chain}: {flops} flops from scan_in[{chain}] to scan_out[{chain}]")
+        if stitched:
+            check(flops <= 1000, f"chain {chain}: {flops} flops (at most about 1,000)")
+            wanted = "ahb_hclk" if chain == 23 else "clk"
+            check(clocks == {wanted}, f"chain {chain}: clocked by {sorted(c or '?' for c in clocks)} ({wanted})")
+            check("stage1" not in last.getName(), f"chain {chain} ends on {last.getName()}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb")
+    parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    values, slots = settings()
+
+    die, core, boxes, macro_boxes, keepout, halo = check_macros(block, unit, values, slots)
+    check_keepout(block, unit, keepout)
+    check_power(block, unit, boxes, macro_boxes)
+    check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, values, args.stage)
+    if args.stage == "place":
+        check(check_pins(block, unit, die, keepout), "every pin placed")
+        check_chains(block)
+
+    print(f"{len(failures)} failed")
+    sys.exit(1 if failures else 0)
+
+
+main()

@@ -1,0 +1,9 @@
+# ==============================================================================
+# resize.tcl: setup repair at placement
+# ==============================================================================
+
+# The stock flow repairs setup only after the clock tree. The top repairs it
+# here as well, with ideal clocks, so that placed timing shows what the RTL and
+# the floorplan allow before the tree is built.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
