@@ -15,16 +15,21 @@ import cleat_model as m
 CASES_DIR = m.REPO_ROOT / "tests" / "cases"
 GENERATOR = "model/gen_cases.py"
 
-COUNTS_PER_BIN = (1 << m.COORD_W) // m.NBINS
-SLOPE_PER_STEP = (1 << m.POS_SHIFT) // m.NBINS
+COUNTS_PER_BIN = (1 << m.COORD_W) / m.NBINS
+COUNTS_PER_STEP = (1 << m.POS_SHIFT) / m.NBINS
 AZ_MAX = (1 << m.COORD_W) - 1
 SLOPE_MIN, SLOPE_MAX = -(1 << (m.CLU_SLOPE_W - 1)), (1 << (m.CLU_SLOPE_W - 1)) - 1
 
-# Slope index of each layer, a whole number of steps so that the feeder step is exact. Four
-# layers with short and four with long lever arms keep the neighbours of a road at about four
-# layers, both along the row and along the bin.
-LAYER_STEPS = [-7, -6, -2, -1, 1, 2, 6, 7]
-LAYER_SLOPE = [SLOPE_PER_STEP * step for step in LAYER_STEPS]
+# Feeder step of each layer in quarter bins. Four layers with short and four with long lever
+# arms keep the neighbours of a road at about four layers, both along the row and along the
+# bin. The long arms stop at 6 because steps of 7 push every layer of a row 0 or row 7 track
+# out of the sector at NBINS = 12.
+LAYER_STEPS = [-6, -5, -2, -1, 1, 2, 5, 6]
+
+# Track azimuths move by the exact shift, while the slope field is rounded up so that the
+# feeder's shift rounds down to the step itself. 1024 / NBINS is not whole for NBINS = 12.
+LAYER_SHIFT = [COUNTS_PER_STEP * step for step in LAYER_STEPS]
+LAYER_SLOPE = [-((-step << m.POS_SHIFT) // m.NBINS) for step in LAYER_STEPS]
 
 EMPTY_SLOT = m.cluster_word(0, 0, m.ETA_EMPTY, 0, 0)
 
@@ -133,7 +138,7 @@ def track(rng, sector, row, bin_, eta, layers=None, noise=2.0, outlier=None, eta
     curvature = row + 0.5 + rng.uniform(-0.1, 0.1)
     clusters = []
     for layer in layers:
-        az = round(azimuth - (curvature - m.OWN_BOUNDARY) * LAYER_SLOPE[layer] + rng.gauss(0, noise))
+        az = round(azimuth - (curvature - m.OWN_BOUNDARY) * LAYER_SHIFT[layer] + rng.gauss(0, noise))
         if outlier is not None and layer == outlier[0]:
             az += outlier[1]
         if not 0 <= az <= AZ_MAX:
@@ -151,6 +156,33 @@ def noise_hits(rng, sector, count, eta):
     return clusters
 
 
+def quiet_noise(rng, sector, count, eta, clusters, layer_min):
+    """Noise hits that flag no bin beyond those the given clusters flag."""
+    accumulator = [0] * (m.NROWS * m.NBINS)
+
+    def add(word, layers):
+        for row, mask in enumerate(m.row_masks(m.convert_cluster(word)[1])):
+            for bin_ in range(m.NBINS):
+                if mask >> bin_ & 1:
+                    layers[row * m.NBINS + bin_] |= 1 << m.cluster_fields(word)["layer"]
+
+    for word in clusters:
+        add(word, accumulator)
+    flagged = {index for index, layers in enumerate(accumulator) if bin(layers).count("1") >= layer_min}
+
+    noise = []
+    for _attempt in range(50 * count):
+        if len(noise) == count:
+            return noise
+        word = noise_hits(rng, sector, 1, eta)[0]
+        trial = list(accumulator)
+        add(word, trial)
+        if all(index in flagged for index, layers in enumerate(trial) if bin(layers).count("1") >= layer_min):
+            accumulator = trial
+            noise.append(word)
+    raise Retry
+
+
 def garbage_empty(rng):
     word = rng.getrandbits(32)
     return (word & ~(((1 << m.CLU_ETA_W) - 1) << m.PACKAGE["CLU_ETA_LSB"])) | (
@@ -159,9 +191,34 @@ def garbage_empty(rng):
 
 def bins_for_row(row):
     """Bins whose tracks keep every layer inside the sector."""
-    margin = abs(row + 0.5 - m.OWN_BOUNDARY) * max(abs(slope) for slope in LAYER_SLOPE) + 40
+    margin = abs(row + 0.5 - m.OWN_BOUNDARY) * max(abs(shift) for shift in LAYER_SHIFT) + 40
     return [bin_ for bin_ in range(1, m.NBINS - 1)
             if margin <= (bin_ + 0.625) * COUNTS_PER_BIN <= AZ_MAX - margin]
+
+
+def crosses(first, second):
+    """True when a layer of a track at first passes through the road bin at second."""
+    (first_row, first_bin), (second_row, second_bin) = first, second
+    for step in LAYER_STEPS:
+        centre = 4 * first_bin + 2.5 + (second_row - first_row) * step
+        if centre - abs(step) / 2 < 4 * second_bin + 4 and centre + abs(step) / 2 >= 4 * second_bin:
+            return True
+    return False
+
+
+def clear_positions(rng, count):
+    """Road positions (row, bin) that no layer of another road passes through."""
+    candidates = [(row, bin_) for row in range(m.NROWS) for bin_ in bins_for_row(row)]
+    chosen = []
+    for _ in range(count):
+        free = [(row, bin_) for row, bin_ in candidates
+                if all((abs(row - other_row) > 1 or abs(bin_ - other_bin) > 2)
+                       and not crosses((row, bin_), (other_row, other_bin))
+                       for other_row, other_bin in chosen)]
+        if not free:
+            raise Retry
+        chosen.append(rng.choice(free))
+    return chosen
 
 
 def spread_positions(rng, count, used=()):
@@ -334,9 +391,10 @@ def workload_case():
 
     def tile_event(rng, sector):
         eta = WORKLOAD_ETA[sector]
-        positions = spread_positions(rng, m.NROADS)
+        positions = clear_positions(rng, m.NROADS)
         tracks = [(row, bin_, track(rng, sector, row, bin_, eta)) for row, bin_ in positions]
-        noise = noise_hits(rng, sector, 48 - m.NROADS * m.NLAYERS, eta)
+        noise = quiet_noise(rng, sector, 48 - m.NROADS * m.NLAYERS, eta,
+                            [word for _, _, words in tracks for word in words], case.layer_min)
         clusters = arrange(rng, tracks, noise)
         result = try_tile(case, block, clusters, sector)
         if positions_of(result) != sorted(positions) or result.overflow or len(result.tracks) != m.NROADS:
@@ -401,7 +459,7 @@ def edges_case():
     # Event 0: 140 clusters in tile 0, six roads in tile 1, noise in tile 2, nothing in tile 3
     def limit_tile(rng):
         (first, second, third) = spread_positions(rng, 3)
-        filler_az = ((first[1] + second[1] + third[1]) * 5 % (m.NBINS - 2) + 1) * COUNTS_PER_BIN
+        filler_az = round(((first[1] + second[1] + third[1]) * 5 % (m.NBINS - 2) + 1) * COUNTS_PER_BIN)
         filler = m.cluster_word(0, 0, 0, filler_az, LAYER_SLOPE[0])
         clusters = track(rng, 0, *first, 0) + [filler] * 112 + track(rng, 0, *second, 0)
         clusters += track(rng, 0, *third, 0) + [filler] * 4

@@ -2,7 +2,9 @@
 # test_model.py: hand-worked checks of the reference model
 # =============================================================================
 
+import importlib.util
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -23,6 +25,37 @@ def single_column(row, value, layer=0):
 
 def coordinates(first, rest=0):
     return [first] + [rest] * (m.NLAYERS - 1)
+
+
+def package_with(nbins, folder):
+    text, count = re.subn(r"(localparam\s+int\s+NBINS\s*=\s*)\d+;", rf"\g<1>{nbins};",
+                          m.PACKAGE_PATH.read_text())
+    assert count == 1
+    package = Path(folder) / "cleat_pkg.sv"
+    package.write_text(text)
+    return package
+
+
+def model_at(nbins):
+    """A separate copy of the model built on a package copy with the given NBINS."""
+    saved = os.environ.get("CLEAT_PACKAGE")
+    with tempfile.TemporaryDirectory() as folder:
+        os.environ["CLEAT_PACKAGE"] = str(package_with(nbins, folder))
+        try:
+            spec = importlib.util.spec_from_file_location(f"cleat_model_{nbins}", m.__file__)
+            model = importlib.util.module_from_spec(spec)
+            spec.loader.exec_module(model)
+        finally:
+            if saved is None:
+                del os.environ["CLEAT_PACKAGE"]
+            else:
+                os.environ["CLEAT_PACKAGE"] = saved
+    assert model.NBINS == nbins
+    return model
+
+
+def bin_mask(low, high, nbins):
+    return sum(1 << k for k in range(max(low, 0), min(high, nbins - 1) + 1))
 
 
 # -----------------------------------------------------------------------------
@@ -79,45 +112,98 @@ def test_extreme_sums_fit():
 # Feeder and row masks
 # -----------------------------------------------------------------------------
 
-def test_conversion():
-    sector, hit = m.convert_cluster(m.cluster_word(5, 2, 1, 4095, -4096))
+# Hand-worked feeder values at 12 and 16 bins: pos and step of az 4095 and slope -4096,
+# then start and step of az 100 and slope -1500, then the boundaries and row masks of
+# az 0 and slope 1500
+HAND_WORKED = {
+    12: {"edge": (47, -32), "slope": (73, -18),
+         "boundaries": [-68, -51, -34, -17, 0, 17, 34, 51, 68],
+         "masks": [0, 0, 0, 0x001, 0x01F, 0x1F0, 0xF00, 0]},
+    16: {"edge": (63, -32), "slope": (97, -24),
+         "boundaries": [-92, -69, -46, -23, 0, 23, 46, 69, 92],
+         "masks": [0, 0, 0, 0x0001, 0x003F, 0x0FE0, 0xF800, 0]},
+}
+
+
+def check_conversion(model):
+    nbins = model.NBINS
+    sector, hit = model.convert_cluster(model.cluster_word(5, 2, 1, 4095, -4096))
     assert sector == 2
-    assert m.hit_layer(hit) == 5 and m.hit_eta(hit) == 1 and m.hit_az(hit) == 4095
-    assert m.hit_step(hit) == -32
-    assert m.hit_start(hit) == 63 + 128
+    assert model.hit_layer(hit) == 5 and model.hit_eta(hit) == 1 and model.hit_az(hit) == 4095
+    assert model.hit_step(hit) == -32
+    assert model.hit_start(hit) == 4 * nbins - 1 + 128
 
-    # -1500 * 16 / 1024 = -23.4 rounds down to -24
-    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 100, -1500))
-    assert m.hit_step(hit) == -24 and m.hit_start(hit) == 1 + 96
+    # -1500 * NBINS / 1024 is not whole and rounds down, to -32 at most from 22 bins on
+    _, hit = model.convert_cluster(model.cluster_word(0, 0, 0, 100, -1500))
+    step = max(-32, -((1500 * nbins + 1023) // 1024))
+    assert model.hit_step(hit) == step and model.hit_start(hit) == 100 * nbins // 1024 - 4 * step
 
-    assert m.convert_cluster(m.cluster_word(7, 3, 3, 1234, 55)) is None
+    assert model.convert_cluster(model.cluster_word(7, 3, 3, 1234, 55)) is None
 
 
-def test_off_grid_rows():
-    # az 0, slope 1500: start -92, step 23
-    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 0, 1500))
-    assert m.boundaries(hit) == [-92, -69, -46, -23, 0, 23, 46, 69, 92]
-    assert m.row_masks(hit) == [0, 0, 0, 0x0001, 0x003F, 0x0FE0, 0xF800, 0]
+def check_off_grid_rows(model):
+    nbins = model.NBINS
+    step = min(31, 1500 * nbins // 1024)
+    _, hit = model.convert_cluster(model.cluster_word(0, 0, 0, 0, 1500))
+    assert model.boundaries(hit) == [(row - 4) * step for row in range(9)]
+    masks = model.row_masks(hit)
+    assert masks[:3] == [0, 0, 0]
+    assert masks[3] == 1
+    for row in range(4, 8):
+        low, high = (row - 4) * step >> 2, (row - 3) * step >> 2
+        assert masks[row] == bin_mask(low, high, nbins)
 
-    # az 4095, slope 1500: own position 63, rows 5 to 7 beyond bin 15
-    _, hit = m.convert_cluster(m.cluster_word(0, 0, 0, 4095, 1500))
-    masks = m.row_masks(hit)
-    assert masks[4] == 0x8000
+    # az 4095, slope 1500: own position in the last bin, rows 5 to 7 beyond it
+    _, hit = model.convert_cluster(model.cluster_word(0, 0, 0, 4095, 1500))
+    masks = model.row_masks(hit)
+    assert masks[4] == 1 << (nbins - 1)
     assert masks[5:] == [0, 0, 0]
 
 
+def check_hand_worked(model):
+    values = HAND_WORKED[model.NBINS]
+    _, hit = model.convert_cluster(model.cluster_word(5, 2, 1, 4095, -4096))
+    assert (model.hit_start(hit) - 128, model.hit_step(hit)) == values["edge"]
+    _, hit = model.convert_cluster(model.cluster_word(0, 0, 0, 100, -1500))
+    assert (model.hit_start(hit), model.hit_step(hit)) == values["slope"]
+    _, hit = model.convert_cluster(model.cluster_word(0, 0, 0, 0, 1500))
+    assert model.boundaries(hit) == values["boundaries"]
+    assert model.row_masks(hit) == values["masks"]
+
+
+def test_conversion():
+    check_conversion(m)
+
+
+def test_off_grid_rows():
+    check_off_grid_rows(m)
+
+
+def test_feeder_at_12_and_16_bins():
+    for nbins in sorted(HAND_WORKED):
+        model = model_at(nbins)
+        check_hand_worked(model)
+        check_conversion(model)
+        check_off_grid_rows(model)
+
+
+def test_feeder_over_nbins_range():
+    for nbins in range(12, 25):
+        model = model_at(nbins)
+        check_conversion(model)
+        check_off_grid_rows(model)
+
+
 def test_nbins_from_package():
-    text = m.PACKAGE_PATH.read_text().replace("NBINS        = 16;", "NBINS        = 32;")
-    assert "NBINS        = 32;" in text
-    with tempfile.TemporaryDirectory() as folder:
-        package = Path(folder) / "cleat_pkg.sv"
-        package.write_text(text)
-        script = ("import cleat_model as m; _, h = m.convert_cluster(m.cluster_word(0, 0, 0, 4095, 0)); "
-                  "print(m.NBINS, m.hit_start(h), m.row_masks(h)[0] >> 31)")
-        output = subprocess.run([sys.executable, "-c", script], check=True, capture_output=True, text=True,
-                                cwd=Path(__file__).resolve().parent,
-                                env=dict(os.environ, CLEAT_PACKAGE=str(package))).stdout.split()
-    assert output == ["32", "127", "1"]
+    script = ("import cleat_model as m; _, h = m.convert_cluster(m.cluster_word(0, 0, 0, 4095, 0)); "
+              "print(m.NBINS, m.hit_start(h), m.row_masks(h)[0] >> (m.NBINS - 1))")
+    for nbins in (24, 32):
+        with tempfile.TemporaryDirectory() as folder:
+            package = package_with(nbins, folder)
+            output = subprocess.run([sys.executable, "-c", script], check=True, capture_output=True,
+                                    text=True, cwd=Path(__file__).resolve().parent,
+                                    env=dict(os.environ, CLEAT_PACKAGE=str(package))).stdout.split()
+        assert output == [str(nbins), str(4 * nbins - 1), "1"]
 
 
 # -----------------------------------------------------------------------------
@@ -157,12 +243,13 @@ def test_chi2_from_unsaturated_residual():
 
 
 def test_road_order_and_overflow():
-    # az 1000 is bin 3 in every row, so rows 0 to 7 flag bin 3
-    result = m.run_tile(road_hits(), 1, 5, 7, m.RESET_CHI2_CUT, unit_store())
+    # Slope 0 at the middle of bin 3 sets bin 3 in every row, so rows 0 to 7 flag bin 3
+    az = (7 << m.COORD_W) // (2 * m.NBINS)
+    result = m.run_tile(road_hits(az), 1, 5, 7, m.RESET_CHI2_CUT, unit_store())
     assert result.flagged == [row * m.NBINS + 3 for row in range(m.NROWS)]
     assert [(road.row, road.bin) for road in result.roads] == [(0, 3), (1, 3), (2, 3), (3, 3)]
     assert result.overflow == 4
-    assert result.roads[0].fit.params[0] == 1000
+    assert result.roads[0].fit.params[0] == az
 
 
 def test_missing_layers():
