@@ -36,7 +36,7 @@ Scan shift                              25 MHz (40 ns) on both clocks
 Sustained rate                          one event every 112 cycles or less
 Event                                   192 clusters, 48 and four roads a tile
 Tracks per event                        at most 16 (four per tile)
-Azimuth bins per row (``NBINS``)        16
+Azimuth bins per row (``NBINS``)        12, set from the first synthesis (section 12.1)
 Accumulator                             8 rows x ``NBINS`` bins x 8 layers
 Constant sets                           27 per tile (3 eta regions x 9 patterns)
 Macros                                  4 x 256x32 (tiles), 8 x 256x64 (top)
@@ -86,7 +86,7 @@ The conversion uses arithmetic shifts, which round towards minus infinity:
 * ``step = clamp((slope * NBINS) >>> 10, -32, 31)``
 * ``start = pos - 4 * step``
 
-With ``NBINS`` = 16 the products are shifts. The start lies between -124
+With ``NBINS`` = 12 each product is a sum of two shifts. The start lies between -124
 and ``4 * NBINS + 123``, which fits 9 bits for every ``NBINS`` up to 24, so it
 never saturates.
 
@@ -473,6 +473,19 @@ up.
 
 12. Derivations
 ===============
+
+12.1 Azimuth bins per row
+-------------------------
+
+The azimuth bins per row may lie between 12 and 24, and were set once from
+the first synthesis to bring the tile nearest its estimate of 18,000 cells.
+The flow's synthesis of the tile with ``NBINS`` = 16 gave 39,217 cells, of
+which 6,873 were buffers and 5,242 flops. Unit synthesis of the tile's
+modules gave 22,650, 25,280 and 30,590 cells at 12, 16 and 24 bins. Every
+setting lies above the estimate, so ``NBINS`` = 12 is the nearest. The
+estimate counted about 2,900 flops, and the tile holds about 5,000 at 12
+bins: the two capture banks (776), the output FIFO and record staging of the
+fit (1,673) and the accumulator (768) account for most of the difference.
 
 12.2 Feeder FIFO depth
 ----------------------

@@ -7,7 +7,7 @@ package cleat_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int NBINS        = 16;   // azimuth bins per curvature row
+  localparam int NBINS        = 12;   // azimuth bins per curvature row
   localparam int NROWS        = 8;    // curvature rows
   localparam int NLAYERS      = 8;
   localparam int NTILES       = 4;

@@ -29,6 +29,10 @@ sdc  = ["constraints/cleat_tile_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the tile is tested where it stands, so the top's constant macros are simulated too
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ------------------------------------------------------------------------------
 # Scan and crossings
 # ------------------------------------------------------------------------------
