@@ -1,0 +1,87 @@
+# ==============================================================================
+# config.mk: ORFS settings of the sector tile
+# ==============================================================================
+
+TILE_FLOW  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TILE_ROOT  := $(abspath $(TILE_FLOW)/../..)
+COMMON     := $(abspath $(TILE_FLOW)/../common)
+SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM       := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export DESIGN_NAME     = cleat_tile
+export DESIGN_NICKNAME = cleat_tile
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Sources and views
+# ------------------------------------------------------------------------------
+
+# The package can be swapped for a copy (TILE_PACKAGE) to try other sizes.
+TILE_PACKAGE   ?= $(TILE_ROOT)/rtl/cleat_pkg.sv
+ifeq ($(origin TILE_RTL),undefined)
+TILE_RTL       := $(shell cd $(TILE_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("designs/cleat_tile.json"))["files"]))')
+endif
+
+export VERILOG_FILES       = $(TILE_PACKAGE) $(addprefix $(TILE_ROOT)/,$(filter-out rtl/cleat_pkg.sv,$(TILE_RTL)))
+export SDC_FILE            = $(TILE_ROOT)/constraints/cleat_tile_flow.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS      = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS     = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export LIB_FILES           = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# ABC's area script is the one that maps for delay on this kit, and -noabc
+# leaves all of the mapping to it.
+export ABC_AREA            = 1
+export SYNTH_ARGS          = -noabc
+export REMOVE_ABC_BUFFERS  = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export TILE_WIDTH          ?= 861.6
+export TILE_HEIGHT         ?= 1243.62
+export TILE_CORE_MARGIN    ?= 7.56
+export SRAM_HALO           ?= 10.0
+
+export DIE_AREA            = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA           := $(shell python3 -c 'w, h, m = $(TILE_WIDTH), $(TILE_HEIGHT), $(TILE_CORE_MARGIN); print(m, m, round(w - m, 3), round(h - m, 3))')
+
+export MAKE_TRACKS         = $(COMMON)/make_tracks.tcl
+export FASTROUTE_TCL       = $(COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+export POST_FLOORPLAN_TCL  = $(TILE_FLOW)/floorplan.tcl
+export TAPCELL_TCL         = $(TILE_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
+export COMMON_HOOKS        = $(COMMON)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.65
+export GPL_TIMING_DRIVEN   = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/place.tcl
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_RESIZE_TCL     = $(TILE_FLOW)/resize.tcl
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2 Metal4
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+export NUM_CORES           ?= 4
