@@ -403,7 +403,129 @@ driven from registers beside the macro. BIST inputs are tied inactive and
 8. Floorplan
 ============
 
-Section 8 is written with the floorplan scripts.
+8.1 Tile floorplan
+------------------
+
+The tile is placed four times in a row on the top die, with 30 um channels
+between the tiles, a 40 um strip south of them for the settings and status
+units, and a field of about 465 um north of them for the constant SRAMs and
+the top's data units. With 20 um margins on each side of the top die, a
+tile of width ``w`` and height ``h`` gives
+
+* ``W_die = 4 * w + 3 * 30 + 2 * 20``
+* ``H_die = 40 + h + 465 + 2 * 20``
+
+The top die is twice as wide as it is tall (``W_die = 2 * H_die``), so every
+tile outline satisfies ``w = h / 2 + 240`` in um. The area follows from the
+cells of the tile.
+
+The utilization of the tile is the area of its standard cells over the core
+area less the keep-out of the cluster buffer. The keep-out is the macro's box
+grown by its halo on every side and clipped to the core. Fill, decap and
+antenna cells are not counted. At placement the utilization must lie within
+2 points of 58%.
+
+The cell area at placement was estimated from the first synthesis at
+``NBINS`` = 12 as the mapped area without the macro and ABC's buffers, plus
+14.5 um2 for each of the 4,882 flops that become scan flops, plus 7.5% for
+port buffers, fanout trees and setup repair. That gives about 571,000 um2,
+which needs 984,000 um2 of free core at 58%. With the keep-out of 54,943 um2
+and a core margin of two rows, the outline below satisfies both relations.
+The top die then measures 3,576.4 x 1,788.6 um.
+
+The tile's main figures are given in the following table.
+
+======================================  ======================================
+Item                                    Value
+======================================  ======================================
+Die                                     861.60 x 1243.62 um
+Core                                    (7.68, 7.56) to (853.92, 1236.06) um
+Cluster buffer                          (7.68, 1117.28) um, R0
+Halo and keep-out                       10 um, 54,943 um2
+Free core area                          984,663 um2
+Standard cell area at placement         561,136 um2
+Utilization at placement                57.0%
+Routing layers                          Metal2 to Metal5
+======================================  ======================================
+
+The cluster buffer (``RM_IHPSG13_1P_256x32_c2_bm_bist``) is placed in the
+north-west corner of the core. Its pins are all on its bottom edge, so in R0
+they face the logic. It may be placed in R0 or MX only and is never rotated.
+Rows are cut around the macro and its halo, so no cell is placed there. The
+units have no fences, and the placer arranges them by their connections. At
+placement the flops of the hit input, the cluster buffer, the MACs and the
+fit sequencer lie on average more than 800 um from the south edge, the
+accumulator and the road finder in the middle of the west half, the output
+stage of the fit in the middle of the east half and the capture banks in the
+south half.
+
+The pin edges are given in the following table. Pins lie on Metal2 and
+Metal4. No pin lies above the cluster buffer or its halo, whose obstructions
+cover Metal1 to Metal4.
+
+==================================  ======  ==================================
+Ports                               Edge    Span
+==================================  ======  ==================================
+``hit_``, ``trk_``, ``cst_``        north   east of the macro's halo
+``clk``, ``rst_n``                  south   whole edge
+``cfg_``, ``sts_``, ``scan_``       south   whole edge
+==================================  ======  ==================================
+
+The power grid has Metal1 rails on every row and Metal4 and Metal5 straps,
+2.2 um wide at a 50.4 um pitch. The Metal5 straps are the tile's supply
+pins. They cross the macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on
+Metal4 and are joined to them by vias. No signal or supply shape lies above
+Metal5.
+
+Every flop is swapped for its scan twin at the end of the floorplan step,
+before the power grid is built. After the first global placement the flops
+are stitched by location into four chains of one clock, ``scan_in[i]`` to
+``scan_out[i]``. With 4,882 flops a chain holds 1,220 or 1,221 of them, over
+the limit of about 1,000 in section 6. Each chain is a band of the tile
+walked up and down in four columns, so it starts and ends near the south
+edge. Both ends pass an AND gate with ``scan_en``, so in mission mode
+``scan_out`` is low, as in the RTL, and ``scan_in`` reaches no flop. The
+first stage of the reset synchronizer never ends a chain.
+
+8.3 Tile port budgets
+---------------------
+
+Each tile port connects to a register of the top across the channel: a
+feeder FIFO, the constant store, the merger or the control registers. A
+port budget is the part of the period that the top takes outside the tile.
+It holds the top register's clock to output (about 0.45 ns at the slow
+corner), the wire between that register and the tile's pin, and any logic
+of the top on the path. The tile keeps the period less the budget and the
+setup uncertainty. Budgets count from the mean clock arrival at the tile's
+registers, and every minimum delay is 0.
+
+The mission-mode budgets are given in the following table, in ns of the
+7.142 ns period.
+
+====================================================  ======  ======  ========================================
+Ports                                                 Input   Output  Reason
+====================================================  ======  ======  ========================================
+``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder FIFO read select and the wire
+                                                                      across the channel
+``hit_ready``                                                 3.0     feeder pop and pointer logic
+``trk_ready``                                         3.0             merger select from its registers
+``trk_valid``, ``trk_data``, ``trk_last``                     3.5     wire to the merger's input register
+``cst_valid``, ``cst_data``                           3.5             output register at the constant macro,
+                                                                      up to about 600 um away
+``cst_req``, ``cst_addr``                                     3.5     wire to the input register at the macro
+``cfg_layer_min``, ``cfg_chi2_cut``, ``cfg_sector``   1.5             control registers in the south strip
+``sts_ready``, ``sts_idle``                                   2.0     status register in the south strip
+``scan_en``, ``scan_mode``, ``scan_in``               2.0             held by case analysis, no timed path
+``scan_out``                                                  2.0     held low by ``scan_en``, no timed path
+====================================================  ======  ======  ========================================
+
+In shift mode every input and output except ``clk`` and ``rst_n`` has a
+budget of 10 ns of the 40 ns shift cycle. In both modes ``rst_n`` is
+asynchronous. It is bounded to 7.142 ns from the pin, with no hold check,
+because it passes the tile's own reset synchronizer in mission mode and
+reaches the flops directly in shift mode. Inputs are driven by
+``sg13g2_buf_4``. Outputs are loaded with 10 fF, and ``trk_`` outputs with
+20 fF.
 
 9. Power
 ========
