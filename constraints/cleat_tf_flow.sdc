@@ -30,6 +30,10 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {trk_valid trk_data[*] trk_last}]
 set_max_fanout 8 [current_design]
 
+# The kit's slow Liberty allows slews far beyond what the reset and enable
+# trees can afford across this die, so the repair works to a tighter bound.
+set_max_transition 0.75 [current_design]
+
 set compute [at_mean_arrival clk]
 set fabric  [at_mean_arrival ahb_hclk]
 

@@ -487,6 +487,159 @@ edge. Both ends pass an AND gate with ``scan_en``, so in mission mode
 ``scan_out`` is low, as in the RTL, and ``scan_in`` reaches no flop. The
 first stage of the reset synchronizer never ends a chain.
 
+8.2 Top floorplan
+-----------------
+
+The top is a rectangle about twice as wide as tall. The four tiles stand in
+one row along the south edge, ``u_tile0`` in the west, with plain channels
+between them. A strip south of the tiles holds the AHB slave, the handshake,
+the control registers and the reset synchronizer beside the south pins. The
+eight constant SRAMs form a field of three rows north of the tiles, each row
+with a channel below it for the pin registers of its SRAMs. The northeast
+corner of the die is a keep-out. The feeder is not fenced. Its input stage
+lies near the cluster pins, and its FIFOs lie along the channel above the
+tiles, near the hit pins on the tiles' north edges that they drive.
+
+The settings that the floorplan scripts take are given in the following
+table. Margins, strip and channels are rounded to whole sites (0.48 um) and
+rows (3.78 um).
+
+======================================  ================  ==================
+Parameter                               Value             Setting
+======================================  ================  ==================
+Utilization ``U``, at most              52%               TOP_UTILIZATION
+Aspect ratio ``W / H``                  2                 TOP_ASPECT
+Core margin ``m``, x and y              10.08, 11.34 um   TOP_CORE_MARGIN
+South strip ``s``                       41.58 um          TOP_SOUTH_STRIP
+Channel between tiles ``c``             29.76 um          TOP_TILE_CHANNEL
+SRAM halo ``h``                         10 um             TOP_SRAM_HALO
+Channel under an SRAM row ``r``         30 um or more     TOP_ROW_CHANNEL
+Gap between the halos of a row ``g``    20 um             TOP_SLOT_GAP
+Keep-out, share of ``W`` and ``H``      15% and 25%       TOP_KEEPOUT
+======================================  ================  ==================
+
+8.2.1 Die size
+~~~~~~~~~~~~~~
+
+The utilization of the top is ``U = A_cells / A_free``. ``A_cells`` is the
+area of the top's standard cells after scan replacement, without the buffers
+that synthesis leaves and the floorplan step removes. ``A_free`` is the core
+area less the four tiles, the eight SRAMs grown by their halos and the part
+of the keep-out inside the core:
+
+``A_free = A_core - 4 W_t H_t - 8 (w_s + 2h) (h_s + 2h) - A_keepout``
+
+The tile measures ``W_t x H_t`` and the SRAM ``w_s x h_s`` (784.48 x
+118.78 um). The die must meet three bounds:
+
+* Width: the tile row, ``W >= 2m + 4 W_t + 3c``, and the field beside the
+  keep-out, ``0.85 W >= m + 3 (w_s + 2h) + 3g``.
+* Height: ``H >= 2m + s + H_t + b + 3 (h_s + 2h) + 2r``, where the channel
+  ``b`` between the tiles and row A is at least ``r``.
+* Area: ``U <= 52%``.
+
+The floorplan step takes the smallest height in whole rows that meets all
+three with ``W = 2H``, and then narrows ``W`` by sites while they still hold.
+Height above the smallest stack goes into the channel ``b``, and width
+beyond the tile row into the east end of the strip. When the area bound sets
+the die, ``U`` lands within 2 points of 52%. When the tile row or the field
+sets it, ``U`` is lower.
+
+With the tile of 861.60 x 1243.62 um the tile row and the stack set the die,
+and the area bound does not. The resulting floorplan is given in the
+following table.
+
+======================================  ==========================================
+Item                                    Value
+======================================  ==========================================
+Die                                     3556.32 x 1821.96 um (``W / H`` = 1.95)
+Core                                    (10.08, 11.34) to (3546.24, 1810.62) um
+Tiles, south-west corners               x = 10.08, 901.44, 1792.80, 2684.16 um,
+                                        y = 52.92 um
+Channel above the tiles ``b``           31.58 um
+SRAM rows A, B, C, lower edges          1338.12, 1508.22, 1678.32 um
+SRAM slots 0, 1, 2, west edges          20.16, 844.80, 1669.44 um
+Keep-out                                (3022.87, 1366.47) to (3556.32, 1821.96) um
+Free area ``A_free``                    950,910 um2
+Cells ``A_cells`` at the floorplan      489,068 um2
+Utilization ``U`` at the floorplan      51.4%
+======================================  ==========================================
+
+8.2.2 Macro slots
+~~~~~~~~~~~~~~~~~
+
+Every macro is placed by the floorplan script from the slot table, in R0,
+so the SRAMs' pins face south. The low SRAM of tile ``t`` is
+``u_cstore<t>.g_sram[0]`` and the high SRAM ``u_cstore<t>.g_sram[1]``. The
+slots are listed from west to east in the following table.
+
+=====  ================  ================  ================
+Row    Slot 0            Slot 1            Slot 2
+=====  ================  ================  ================
+C      logic             tile 3 low        tile 3 high
+B      tile 0 high       tile 1 high       tile 2 high
+A      tile 0 low        tile 1 low        tile 2 low
+=====  ================  ================  ================
+
+Slot ``k`` starts at ``m + h + k (w_s + 2h + g)``. Row C ends ``h`` below
+the core's north edge, and each lower row stands ``h_s + 2h + r`` below the
+one above it. Each SRAM carries a placement blockage over its halo, and the
+rows are cut there.
+
+8.2.3 Keep-out
+~~~~~~~~~~~~~~
+
+The keep-out covers the die from ``0.85 W`` to ``W`` and from ``0.75 H`` to
+``H``. It carries a placement blockage and routing obstructions on Metal1 to
+TopMetal2, and the rows end at its edge, so it holds no cell, rail, strap or
+wire. The merger is placed below it, beside the track pins.
+
+8.2.4 Pins
+~~~~~~~~~~
+
+The pins are placed by region on the edges given in the following table.
+Heights count from the die's south edge. Pins are at least one track apart.
+
+=============================================  ======  ======================================
+Ports                                          Edge    Span
+=============================================  ======  ======================================
+``clu_*``                                      west    top of the tiles to the top of row A's
+                                                       halo
+``trk_*``                                      east    top of the tiles to the keep-out
+``scan_in``, ``scan_out`` ``[4t+3:4t]``        south   120 um centred on tile ``t``
+``clk``, ``rst_n``, ``ahb_*``, ``scan_en``,    south   70 um east of tile 1's centre to
+``scan_mode``, ``scan_*[23:16]``                       70 um west of tile 2's centre
+=============================================  ======  ======================================
+
+8.2.5 Power grid
+~~~~~~~~~~~~~~~~
+
+TopMetal1 straps of 2.2 um at a pitch of 37.8 um cross the die except the
+keep-out, and they are the block's supply pins. The Metal1 rails of the
+top's rows join them through via stacks. Each SRAM has Metal5 stripes of
+3 um at a pitch of 20 um across its Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!``, joined to those pins and to the TopMetal1 straps. The straps join
+each tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
+
+8.2.6 Scan chains
+~~~~~~~~~~~~~~~~~
+
+The top's flops form seven compute chains on ``scan_in[22:16]`` and one
+fabric chain on ``scan_in[23]``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage. Each tile's four
+chains pass through on ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]``.
+
+8.2.7 Checks
+~~~~~~~~~~~~
+
+``flow/check_floorplan_top.py`` reads the floorplan and the placed database.
+It requires an aspect ratio of 2 +- 0.05, ``U`` within 2 points of 52% when
+the area sets the die and at most 54% otherwise, tile channels of at most
+30 um, the slot table, halos and channels as above, an empty keep-out that is
+blocked on every metal layer, TopMetal1 supply pins and Metal5 stripes over
+every SRAM, pins on their edges, and chains of at most about 1,000 flops in
+one clock domain each.
+
 8.3 Tile port budgets
 ---------------------
 

@@ -202,7 +202,18 @@ def check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, valu
     target = values["TOP_UTILIZATION"][0]
     print(f"INFO core {core_area:.0f} um2, tiles {tiles:.0f}, SRAMs with halos {srams:.0f}, "
           f"keep-out {keep:.0f}, free {free:.0f}, cells {area:.0f}")
-    if stage == "floorplan":
+    # The die is set by the macros when it cannot narrow: the tile row reaches
+    # the east core edge, or the SRAM field reaches the keep-out.
+    width = block.getDieArea().xMax() / unit
+    field_east = max(b[2] for _, b in macro_boxes) + halo
+    by_tiles = boxes[-1][2] >= core[2] - 1.0
+    by_field = field_east + values["TOP_SLOT_GAP"][0] >= keepout[0] - 1.0
+    if stage == "floorplan" and (by_tiles or by_field):
+        reason = "the tile row" if by_tiles else "the SRAM field and the keep-out"
+        check(utilization <= target + 0.02,
+              f"utilization {100 * utilization:.1f}% of the free area, the die width {width:.2f} um "
+              f"set by {reason} (at most {100 * target:.0f} + 2)")
+    elif stage == "floorplan":
         check(abs(utilization - target) <= 0.02,
               f"utilization {100 * utilization:.1f}% of the free area ({100 * target:.0f} +- 2)")
     else:

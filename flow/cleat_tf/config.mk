@@ -19,7 +19,11 @@ export NUM_CORES      ?= 4
 # Sources and constraints
 # ------------------------------------------------------------------------------
 
-TOP_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CLEAT_ROOT)/designs/cleat_tf.json'))['files']))")
+# The tile enters as its abstract, so only the RTL that the top's own units use
+# is read, and the tile's instances take their ports from its Liberty view.
+SHARED_SOURCES := rtl/cleat_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+TILE_SOURCES   := $(filter-out $(SHARED_SOURCES),$(shell python3 -c "import json; print(' '.join(json.load(open('$(CLEAT_ROOT)/designs/cleat_tile.json'))['files']))"))
+TOP_SOURCES    := $(filter-out $(TILE_SOURCES),$(shell python3 -c "import json; print(' '.join(json.load(open('$(CLEAT_ROOT)/designs/cleat_tf.json'))['files']))"))
 
 export VERILOG_FILES = $(addprefix $(CLEAT_ROOT)/,$(TOP_SOURCES))
 export SDC_FILE      = $(CLEAT_ROOT)/constraints/cleat_tf_flow.sdc
@@ -32,8 +36,7 @@ SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
 PDK_ROOT  ?= /opt/pdk
 SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# The tile's views come from its own flow. TILE_VIEWS can point elsewhere, and
-# an empty TILE_SLOW_LIB leaves the tile without timing arcs.
+# The tile's views come from its own flow, and TILE_VIEWS can point elsewhere.
 TILE_VIEWS    ?= $(CLEAT_ROOT)/build/cleat_tile/results/ihp-sg13g2/cleat_tile/base
 TILE_LEF      ?= $(TILE_VIEWS)/cleat_tile.lef
 TILE_SLOW_LIB ?= $(TILE_VIEWS)/cleat_tile_slow.lib
@@ -46,21 +49,17 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds $(wildcard $(TILE_GDS))
 
-# Synthesis reads the tile's RTL for its ports only. The tile's own SRAM is
-# named in the Liberty list so that its wrapper elaborates as a black box.
 export CORNERS   = slow fast
-export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_BLACKBOXES      = cleat_tile
 export ABC_AREA              = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export REMOVE_ABC_BUFFERS    = 1
-export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -85,6 +84,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan.tcl
 export MAKE_TRACKS         = $(COMMON_HOOKS)/make_tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_HOOKS)/fastroute.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
+export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 export TAPCELL_TCL         = $(TOP_FLOW)/rows.tcl

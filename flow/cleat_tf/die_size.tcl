@@ -65,9 +65,16 @@ while 1 {
 while 1 {
   floorplan_geometry [expr {$width - $::site_width}] $height
   set tile_east [expr {[lindex $fp(tile3) 0] + $fp(tile_w)}]
-  if {!($fp(field_east) + $gap <= [lindex $fp(keepout) 0]
-        && $tile_east <= $fp(width) - $margin_x
-        && [free_area] >= $needed)} {
+  if {$fp(field_east) + $gap > [lindex $fp(keepout) 0]} {
+    set bound "the SRAM field beside the keep-out"
+    break
+  }
+  if {$tile_east > $fp(width) - $margin_x} {
+    set bound "the tile row"
+    break
+  }
+  if {[free_area] < $needed} {
+    set bound "the cell area"
     break
   }
   set width $fp(width)
@@ -81,4 +88,4 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 puts [format "Top die %.2f x %.2f um, core margins %.2f and %.2f um" $width $height $margin_x $margin_y]
 puts [format "Top cell area %.0f um2 with %d scan flops, free area %.0f um2, utilization %.1f%%" \
   $cell_area $flops [free_area] [expr {100.0 * $cell_area / [free_area]}]]
-puts [format "Top band above the tiles %.2f um" $fp(band)]
+puts [format "Top band above the tiles %.2f um, die width set by %s" $fp(band) $bound]

@@ -33,7 +33,7 @@ set_io_pin_constraint -region left:$low-$high \
 # ------------------------------------------------------------------------------
 
 # The track pins lie under the keep-out, beside the merger.
-set high [expr {int([lindex $fp(keepout) 1]) - 10}]
+set high [expr {int([lindex $fp(keepout) 1])}]
 set_io_pin_constraint -region right:$low-$high \
   -pin_names [port_names {trk_valid trk_ready trk_data[*] trk_last}]
 

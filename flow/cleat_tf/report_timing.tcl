@@ -18,6 +18,18 @@ estimate_parasitics -placement
 # Summary and worst paths
 # ------------------------------------------------------------------------------
 
+# The tiles' input pins are endpoints by their Liberty views, so the top's own
+# endpoints (its registers, clock gates and outputs) are reported apart.
+set top_endpoints [all_outputs]
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+  if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend top_endpoints $pin
+  }
+}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  lappend top_endpoints [get_pins -of_objects $gate -filter "direction == input"]
+}
+
 sta::redirect_file_begin $report
 puts "setup, worst of both corners"
 report_worst_slack -max -digits 3
@@ -25,6 +37,13 @@ report_tns -max -digits 3
 puts "hold, worst of both corners"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+puts "setup at the top's own endpoints, slow corner"
+report_checks -path_delay max -scenes slow -to $top_endpoints -format slack_only -digits 3
+report_checks -path_delay max -scenes slow -to $top_endpoints -group_path_count 30 \
+  -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -scenes slow -to $top_endpoints -group_path_count 8 \
+  -endpoint_path_count 1 -fields {fanout capacitance slew input_pin} -digits 3
+puts "all endpoints"
 report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 \
   -format end -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 8 -endpoint_path_count 1 \
