@@ -40,8 +40,8 @@ Port                  Dir    Width  Clock       Side    Function
 ``ahb_hresp``         out    1      ahb_hclk    south   1 for ERROR
 ``scan_en``           in     1                  south   shift enable
 ``scan_mode``         in     1                  south   test mode
-``scan_in``           in     24                 south   chain inputs
-``scan_out``          out    24                 south   chain outputs
+``scan_in``           in     28                 south   chain inputs
+``scan_out``          out    28                 south   chain outputs
 ====================  =====  =====  ==========  ======  ===============================
 
 Both streams follow the usual valid/ready rules. A beat moves in a cycle in
@@ -50,8 +50,8 @@ the beat moves, and ready may depend on nothing but registers. ``clu_ready``
 is low while the compute domain or a tile is in reset, and ``trk_valid`` is
 low during a compute reset.
 
-Scan chains ``4t`` to ``4t+3`` run through tile ``t``. Chains 16 to 22 run
-through the top's compute domain and chain 23 through its fabric domain.
+Scan chains ``5t`` to ``5t+4`` run through tile ``t``. Chains 20 to 26 run
+through the top's compute domain and chain 27 through its fabric domain.
 
 2. Tile ports
 =============
@@ -78,15 +78,15 @@ Port               Dir    Width  Function
 ``cst_addr``       out    8      constant word address
 ``cst_valid``      in     1      constant word returned
 ``cst_data``       in     128    constant word, low SRAM in 63:0
-``cfg_layer_min``  in     4      layer count that flags a bin
-``cfg_chi2_cut``   in     32     chi-square cut
+``cfg_layer_min``  in     4      layer count that flags a bin, registered at the pin
+``cfg_chi2_cut``   in     32     chi-square cut, registered at the pin
 ``cfg_sector``     in     2      sector of the tile, tied at the top
 ``sts_ready``      out    1      tile out of reset
 ``sts_idle``       out    1      no event in flight
 ``scan_en``        in     1      shift enable
 ``scan_mode``      in     1      test mode
-``scan_in``        in     4      chain inputs
-``scan_out``       out    4      chain outputs
+``scan_in``        in     5      chain inputs
+``scan_out``       out    5      chain outputs
 =================  =====  =====  ==================================================
 
 A constant request in cycle ``t`` returns its word with ``cst_valid`` in a

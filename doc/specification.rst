@@ -373,8 +373,9 @@ Mode          ``scan_mode``  ``scan_en``   Use
 
 Every flop is a scan flop, and every flop but the handshake's held data has
 a reset. Chains hold one clock domain each and at most about 1,000 flops. Each
-tile has four chains on its own top-level pins (``scan_in[4t+3:4t]``). The top
-adds seven compute chains and one fabric chain (``scan_in[23:16]``). No chain
+tile has five chains on its own top-level pins (``scan_in[5t+4:5t]``), since
+it holds about 4,900 flops (section 12.1). The top adds seven compute chains
+and one fabric chain (``scan_in[27:20]``). No chain
 ends on a synchronizer's first stage. In ``scan_mode`` the reset
 synchronizers are bypassed and the clock gates are open while ``scan_en`` is
 high.
@@ -479,9 +480,10 @@ Metal5.
 
 Every flop is swapped for its scan twin at the end of the floorplan step,
 before the power grid is built. After the first global placement the flops
-are stitched by location into four chains of one clock, ``scan_in[i]`` to
-``scan_out[i]``. With 4,882 flops a chain holds 1,220 or 1,221 of them, over
-the limit of about 1,000 in section 6. Each chain is a band of the tile
+are stitched by location into five chains of one clock, ``scan_in[i]`` to
+``scan_out[i]``. With 4,882 flops a chain holds 976 or 977 of them, within
+the limit of about 1,000 in section 6. Four chains would have held 1,221,
+which is why the tile has five. Each chain is a band of the tile
 walked up and down in four columns, so it starts and ends near the south
 edge. Both ends pass an AND gate with ``scan_en``, so in mission mode
 ``scan_out`` is low, as in the RTL, and ``scan_in`` reaches no flop. The
@@ -606,9 +608,9 @@ Ports                                          Edge    Span
 ``clu_*``                                      west    top of the tiles to the top of row A's
                                                        halo
 ``trk_*``                                      east    top of the tiles to the keep-out
-``scan_in``, ``scan_out`` ``[4t+3:4t]``        south   120 um centred on tile ``t``
+``scan_in``, ``scan_out`` ``[5t+4:5t]``        south   120 um centred on tile ``t``
 ``clk``, ``rst_n``, ``ahb_*``, ``scan_en``,    south   70 um east of tile 1's centre to
-``scan_mode``, ``scan_*[23:16]``                       70 um west of tile 2's centre
+``scan_mode``, ``scan_*[27:20]``                       70 um west of tile 2's centre
 =============================================  ======  ======================================
 
 8.2.5 Power grid
@@ -624,10 +626,10 @@ each tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
 8.2.6 Scan chains
 ~~~~~~~~~~~~~~~~~
 
-The top's flops form seven compute chains on ``scan_in[22:16]`` and one
-fabric chain on ``scan_in[23]``, stitched by location after global
-placement. No chain ends on a synchronizer's first stage. Each tile's four
-chains pass through on ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]``.
+The top's flops form seven compute chains on ``scan_in[26:20]`` and one
+fabric chain on ``scan_in[27]``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage. Each tile's five
+chains pass through on ``scan_in[5t+4:5t]`` and ``scan_out[5t+4:5t]``.
 
 8.2.7 Checks
 ~~~~~~~~~~~~

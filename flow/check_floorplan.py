@@ -26,7 +26,7 @@ LEVELS = {
         "config": "flow/cleat_tile/config.mk",
         "utilization": 58.0,
         "top_layer": "Metal5",
-        "chains": 4,
+        "chains": 5,
     },
     "top": {
         "config": "flow/cleat_tf/config.mk",

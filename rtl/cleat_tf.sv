@@ -110,8 +110,8 @@ module cleat_tf
     .sts_idle      (sts_idle[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      (scan_out[3:0])
+    .scan_in       (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out      (scan_out[0*TILE_CHAINS +: TILE_CHAINS])
   );
 
   cleat_tile u_tile1 (
@@ -136,8 +136,8 @@ module cleat_tf
     .sts_idle      (sts_idle[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      (scan_out[7:4])
+    .scan_in       (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out      (scan_out[1*TILE_CHAINS +: TILE_CHAINS])
   );
 
   cleat_tile u_tile2 (
@@ -162,8 +162,8 @@ module cleat_tf
     .sts_idle      (sts_idle[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[11:8]),
-    .scan_out      (scan_out[11:8])
+    .scan_in       (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out      (scan_out[2*TILE_CHAINS +: TILE_CHAINS])
   );
 
   cleat_tile u_tile3 (
@@ -188,8 +188,8 @@ module cleat_tf
     .sts_idle      (sts_idle[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
-    .scan_in       (scan_in[15:12]),
-    .scan_out      (scan_out[15:12])
+    .scan_in       (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out      (scan_out[3*TILE_CHAINS +: TILE_CHAINS])
   );
 
   // The top's own chains are stitched in the flow after synthesis.

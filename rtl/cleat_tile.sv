@@ -32,8 +32,8 @@ module cleat_tile
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic [TILE_CHAINS-1:0] scan_in,
+  output logic [TILE_CHAINS-1:0] scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -64,6 +64,20 @@ module cleat_tile
   // chains are stitched in the flow
   assign scan_out = '0;
 
+  // settings pin registers
+  logic [3:0]  layer_min_q;
+  logic [31:0] chi2_cut_q;
+
+  always_ff @(posedge clk or negedge tile_rst_n) begin
+    if (!tile_rst_n) begin
+      layer_min_q <= 4'd7;
+      chi2_cut_q  <= 32'hFFFF_FFFF;
+    end else begin
+      layer_min_q <= cfg_layer_min;
+      chi2_cut_q  <= cfg_chi2_cut;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Hit link and fill
   // ---------------------------------------------------------------------------
@@ -86,7 +100,7 @@ module cleat_tile
     .hit_ready     (hit_ready),
     .hit_data      (hit_data),
     .hit_last      (hit_last),
-    .cfg_layer_min (cfg_layer_min),
+    .cfg_layer_min (layer_min_q),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_last     (beat_last),
@@ -351,7 +365,7 @@ module cleat_tile
     .room             (room),
     .trailer_ready    (trailer_ready),
     .output_idle      (output_idle),
-    .cfg_chi2_cut     (cfg_chi2_cut),
+    .cfg_chi2_cut     (chi2_cut_q),
     .cfg_sector       (cfg_sector),
     .trk_valid        (trk_valid),
     .trk_ready        (trk_ready),

@@ -6,7 +6,7 @@ include = "signoff/cleat_tile.limits.toml"
 design  = "designs/cleat_tile.json"
 
 [files]
-synth = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/1_synth.v"
+synth = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/1_2_yosys.v"
 odb   = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/6_final.odb"
 gds   = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/6_final.gds"
 
@@ -21,6 +21,71 @@ sdc  = ["constraints/cleat_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cleat_tile_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets, derived from the top's registers across the channel
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["hit_valid", "hit_data", "hit_last"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]                 # feeder FIFO output register, north channel
+
+[[timing.port]]
+name      = ["hit_ready"]
+modes     = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["trk_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]                 # merger input register
+
+[[timing.port]]
+name      = ["trk_valid", "trk_data", "trk_last"]
+modes     = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["cst_valid", "cst_data"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]                 # constant store output register at the macro
+
+[[timing.port]]
+name      = ["cst_req", "cst_addr"]
+modes     = ["func"]
+output_ns = [0.0, 3.5]                 # constant store input register at the macro
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.5]                 # control registers in the south strip
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]                # tester at 25 MHz
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = ["trk_*"]
+load_ff = 20.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -84,8 +84,8 @@ module cleat_tf_tb;
   logic        ahb_hresp;
   logic        scan_en;
   logic        scan_mode;
-  logic [23:0] scan_in;
-  logic [23:0] scan_out;
+  logic [cleat_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [cleat_pkg::SCAN_CHAINS-1:0] scan_out;
 
   cleat_tf dut (
     .clk           (clk),
