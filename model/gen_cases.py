@@ -857,6 +857,238 @@ def random_case():
 
 
 # -----------------------------------------------------------------------------
+# dense
+# -----------------------------------------------------------------------------
+
+DENSE_LAYER_MIN = 5
+DENSE_EVENTS = 40
+DENSE_MIN = 12
+DENSE_SHARE = 0.85
+ACC_MASK = (1 << m.ACC_W) - 1
+PREFIX_LEVELS = (m.ACC_W - 1).bit_length()
+SIGN_CORRECTION = (-(1 << (m.CONST_W - 1)) * ((1 << m.COORD_W) - 1)) & ACC_MASK
+
+
+def dense_set(rng, pattern, tile):
+    """Random constants scaled so that most values and chi-squares stay unsaturated."""
+    offsets = [0] * m.NROWS
+    columns = [[0] * m.NROWS for _ in range(m.NLAYERS)]
+    for row in range(m.NROWS):
+        if row < m.PARAMS:
+            scale, offsets[row] = rng.randint(10, 15), rng.randint(-32768, 32767)
+        else:
+            scale, offsets[row] = rng.randint(6, 11), rng.randint(-400, 400)
+        for layer in range(m.NLAYERS):
+            columns[layer][row] = max(-32768, min(32767, rng.randint(-(1 << scale), 1 << scale)))
+    return m.ConstantSet(0, pattern, offsets, columns, tile)
+
+
+def product_rows(constant, coordinate):
+    """Carry-save product of the MAC's partial-product tree."""
+    rows = []
+    for bit_index in range(m.COORD_W):
+        row = (constant & 0xFFFF) if coordinate >> bit_index & 1 else 0
+        rows.append(((row ^ 0x8000) << bit_index) & ACC_MASK)
+    rows.append(SIGN_CORRECTION)
+    while len(rows) > 2:
+        groups = len(rows) // 3
+        merged = []
+        for group in range(groups):
+            a, b, c = rows[3 * group:3 * group + 3]
+            merged += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & ACC_MASK]
+        rows = merged + rows[3 * groups:]
+    return rows
+
+
+def prefix_add(start, product, fault=None):
+    """Sum of the MAC's 3:2 compressor and Kogge-Stone adder, with an optional fault.
+
+    A fault (level, bit, kind) holds one generate merge term at the propagate input 1 (kind 0),
+    the term at 0 (kind 1) or its lower generate input at 1 (kind 2). Returns the sum and, per
+    level, the masks of bits where each kind would change the merge output.
+    """
+    product_sum, product_carry = product
+    majority = (start & product_sum) | (start & product_carry) | (product_sum & product_carry)
+    first = start ^ product_sum ^ product_carry
+    second = (majority << 1) & ACC_MASK
+    generate, propagate = first & second, first ^ second
+    triggers = []
+    for level in range(PREFIX_LEVELS):
+        span = 1 << level
+        upper = ACC_MASK & ~((1 << span) - 1) & ((1 << (m.ACC_W - 1)) - 1)
+        lower = (generate << span) & ACC_MASK
+        term = propagate & lower
+        triggers.append((~propagate & lower & ~generate & upper, term & ~generate & upper,
+                         propagate & ~lower & ~generate & upper))
+        if fault is not None and fault[0] == level:
+            bit = 1 << fault[1]
+            forced = (lower, 0, propagate)[fault[2]]
+            term = (term & ~bit) | (forced & bit)
+        generate = generate | term
+        propagate = propagate & (((propagate << span) & ACC_MASK) | ((1 << span) - 1))
+    return (first ^ second ^ ((generate << 1) & ACC_MASK)) & ACC_MASK, triggers
+
+
+def signed_acc(value):
+    return value - (1 << m.ACC_W) if value >> (m.ACC_W - 1) else value
+
+
+def row_sum(words, coordinates, row, fault=None):
+    acc = (words[0][row] << m.CONST_FRAC) & ACC_MASK
+    triggers = []
+    for layer in range(m.NLAYERS):
+        acc, found = prefix_add(acc, product_rows(words[1 + layer][row], coordinates[layer]), fault)
+        triggers.append(found)
+    return signed_acc(acc), triggers
+
+
+def row_visible(road, row, total):
+    """True when the row's sum total in place of the true one changes the record or the cut."""
+    sums = list(road.fit.sums)
+    sums[row] = total
+    values = [m.round_fraction(value) for value in sums]
+    if row < m.PARAMS:
+        return road.status == "track" and m.saturate_signed(values[row], m.CONST_W) != road.fit.params[row]
+    chi2 = sum(value * value for value in values[m.PARAMS:])
+    kept = chi2 <= 0xFFFFFFFF
+    return kept != (road.status == "track") or (kept and m.saturate_unsigned(chi2, m.CHI2_FIELD_W)
+                                                != road.fit.chi2_field)
+
+
+def mac_coverage(results, stores, seen):
+    """Adds to seen every (tile, mac, level, bit, kind) whose merge fault a record shows."""
+    for result in results:
+        for tile in result.tiles:
+            store = stores[tile.sector]
+            for road in tile.roads:
+                if road.fit is None:
+                    continue
+                base = m.SET_WORDS * road.set_number
+                words = [store.word(base + index) for index in range(m.SET_WORDS)]
+                for row in range(m.NROWS):
+                    total, triggers = row_sum(words, road.coordinates, row)
+                    if total != road.fit.sums[row]:
+                        raise RuntimeError("MAC model disagrees with the reference model")
+                    candidates = set()
+                    for found in triggers:
+                        for level, masks in enumerate(found):
+                            for kind, mask in enumerate(masks):
+                                while mask:
+                                    bit = mask.bit_length() - 1
+                                    mask &= ~(1 << bit)
+                                    candidates.add((level, bit, kind))
+                    for fault in candidates:
+                        key = (tile.sector, row % 4) + fault
+                        if key not in seen and row_visible(road, row, row_sum(words, road.coordinates,
+                                                                              row, fault)[0]):
+                            seen.add(key)
+
+
+def first_rows(tile):
+    """(row, lowest flagged bin of that row) each time a row leads the road search."""
+    flags = set(tile.flagged)
+    found = []
+    for _ in range(m.NROADS):
+        if not flags:
+            break
+        row = min(flags) // m.NBINS
+        found.append((row, min(flags) % m.NBINS))
+        flags.discard(min(flags))
+    return found
+
+
+def count_shortfall(layers, layer_min):
+    """True when a layer count that loses its carry of weight 4 would miss layer_min."""
+    count = bin(layers).count("1")
+    high = layers >> 7 & 1
+    low = [layers >> layer & 1 for layer in range(7)]
+    sum_a, carry_a = sum(low[0:3]) & 1, sum(low[0:3]) >> 1
+    sum_b, carry_b = sum(low[3:6]) & 1, sum(low[3:6]) >> 1
+    sum_c, carry_c = (sum_a + sum_b + low[6]) & 1, (sum_a + sum_b + low[6]) >> 1
+    sum_e = (carry_a + carry_b + carry_c) & 1
+    return sum_e & sum_c & high and layer_min <= count < layer_min + 4
+
+
+def dense_case():
+    case = Case("dense", "random constants and hits, many flagged bins, roads led by every row, "
+                "layer sets around the minimum", DENSE_LAYER_MIN, m.RESET_CHI2_CUT)
+    rng = random.Random(7)
+    case.sets = [dense_set(rng, pattern, tile) for tile in range(m.NTILES) for pattern in range(m.PATTERNS)]
+    block = case.block()
+
+    def random_hits(rng, sector, count, reach):
+        return [m.cluster_word(rng.randrange(m.NLAYERS), sector, 0, rng.randrange(AZ_MAX + 1),
+                               rng.randint(-reach, reach)) for _ in range(count)]
+
+    def dense_tile(rng, sector):
+        clusters = random_hits(rng, sector, rng.randint(48, m.BUF_EVENT), rng.choice((200, 500, 900)))
+        result = try_tile(case, block, clusters, sector)
+        if len(result.flagged) < m.NROADS + 2 or not result.tracks:
+            raise Retry
+        return clusters
+
+    # A road at bin 9 or 10 leads its row, so every lower bin of that row is free of flags.
+    def leading_tile(rng, sector, row):
+        bin_ = rng.choice((9, 10))
+        azimuth = (bin_ + 0.625) * COUNTS_PER_BIN
+        layers = [layer for layer in range(m.NLAYERS)
+                  if 40 <= azimuth - (row + 0.5 - m.OWN_BOUNDARY) * LAYER_SHIFT[layer] <= AZ_MAX - 40]
+        clusters = track(rng, sector, row, bin_, 0, layers)
+        for other_row, other_bin in spread_positions(rng, rng.randint(0, 2), [(row, bin_)]):
+            if other_row > row:
+                clusters += track(rng, sector, other_row, other_bin, 0)
+        clusters += random_hits(rng, sector, rng.randint(0, 6), 200)
+        result = try_tile(case, block, clusters, sector)
+        leaders = first_rows(result)
+        if not leaders or leaders[0][0] != row or leaders[0][1] < 9:
+            raise Retry
+        rng.shuffle(clusters)
+        return clusters
+
+    for event in range(m.NROWS):
+        tiles = [build_until(rng, lambda rng: leading_tile(rng, sector, (event + sector) % m.NROWS))
+                 for sector in range(m.NTILES)]
+        case.events.append(interleave(rng, tiles))
+    # Dense events are added until every MAC of every tile shows nearly every merge fault
+    # that any of them shows.
+    seen = set()
+    probe = case.block()
+    for _ in range(DENSE_EVENTS):
+        tiles = [build_until(rng, lambda rng: dense_tile(rng, sector)) for sector in range(m.NTILES)]
+        case.events.append(interleave(rng, tiles))
+        mac_coverage(probe.run(pack(case.events[-1])), probe.stores, seen)
+        union = {key[2:] for key in seen}
+        shown = [sum(1 for key in seen if key[:2] == (tile, mac)) for tile in range(m.NTILES) for mac in range(4)]
+        if len(case.events) >= m.NROWS + DENSE_MIN and min(shown) >= DENSE_SHARE * len(union):
+            break
+    require(min(shown) >= DENSE_SHARE * len(union), "merge faults shown alike in every MAC")
+    rng.shuffle(case.events)
+
+    # Coverage
+    results = case.block().run([beat for clusters in case.events for beat in pack(clusters)])
+    tiles = [tile for result in results for tile in result.tiles]
+    led = {(tile.sector, row) for tile in tiles for row, bin_ in first_rows(tile) if bin_ >= 9}
+    require(len(led) == m.NTILES * m.NROWS, "every row of every tile leads with its bins 0 to 8 free")
+    layers_near = {(tile.sector, index, layer, bool(layers >> layer & 1))
+                   for tile in tiles for index, layers in enumerate(tile.accumulator)
+                   for layer in range(m.NLAYERS)
+                   if bin(layers & ~(1 << layer)).count("1") == case.layer_min - 1
+                   and tile.hits and any(m.hit_layer(hit) == layer for hit in tile.hits)}
+    shortfall = {(tile.sector, index) for tile in tiles for index, layers in enumerate(tile.accumulator)
+                 if count_shortfall(layers, case.layer_min)}
+    seen = set()
+    mac_coverage(results, case.block().stores, seen)
+    terms = 3 * sum(m.ACC_W - 1 - (1 << level) for level in range(PREFIX_LEVELS))
+    bits = m.NTILES * m.NROWS * m.NBINS * m.NLAYERS * 2
+    case.notes += [
+        f"layer bits one short of or exactly at the minimum: {len(layers_near)} of {bits}",
+        f"bins whose count would miss a carry of weight 4: {len(shortfall)} of {m.NTILES * m.NROWS * m.NBINS}",
+        f"prefix merge faults shown in the MACs: {len(seen)} of {m.NTILES * 4 * terms}",
+    ]
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Files
 # -----------------------------------------------------------------------------
 
@@ -968,7 +1200,8 @@ def readme(rows):
 
 def build_cases():
     workload = workload_case()
-    return [workload, sorted_case(workload), edges_case(), extreme_case(), quarters_case(), random_case()]
+    return [workload, sorted_case(workload), edges_case(), extreme_case(), quarters_case(), random_case(),
+            dense_case()]
 
 
 def main():

@@ -594,6 +594,7 @@ module cleat_tf_tb;
   int          sink_end      = 0;
   int          sink_mode     = SINK_OFF;
   int          sink_stall    = 0;
+  int          sink_drop     = 20;
   int          sink_hold     = 0;
   bit          sink_hold_odd = 1'b0;
   bit          sink_stalled  = 1'b0;
@@ -625,7 +626,7 @@ module cleat_tf_tb;
     if (sink_hold > 0) begin
       ready = 1'b0;
       sink_hold--;
-    end else if (sink_stall >= 1 && $urandom_range(99) < 20) begin
+    end else if (sink_stall >= 1 && $urandom_range(99) < sink_drop) begin
       ready = 1'b0;
     end
     if (sink_stall >= 2 && sink_hold == 0 && $urandom_range(999) == 0)
@@ -997,17 +998,31 @@ module cleat_tf_tb;
     check_counters();
   endtask
 
+  // The sink takes about one beat in four, so the fit output fills and road
+  // issue waits on it for a varying number of cycles.
+  task automatic test_dense();
+    load_case("dense");
+    power_on();
+    run_ahb_list(LIST_ALL);
+    sink_drop = 75;
+    stream_start(1, 0, 1'b0, cluster_count);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // A hold after every second event fills the tile FIFOs, so road issue
+  // waits for room for a different number of cycles each time.
   task automatic test_stalls();
+    int events;
     load_case("workload");
     power_on();
     run_ahb_list(LIST_ALL);
+    events = expect_trailers();
     stream_start(2, 15, 1'b1, cluster_count);
-    wait (trailer_count >= 2);
-    sink_hold = 400;
-    wait (trailer_count >= 8);
-    sink_hold = 250;
-    wait (trailer_count >= 14);
-    sink_hold = 1;
+    for (int count = 2; count < events - 1; count += 2) begin
+      wait (trailer_count >= count);
+      sink_hold = $urandom_range(400, 120);
+    end
     wait_drained();
     check_counters();
   endtask
@@ -1550,6 +1565,7 @@ module cleat_tf_tb;
       "extreme":       test_case("extreme", "");
       "quarters":      test_case("quarters", "");
       "random":        test_case("random", "");
+      "dense":         test_dense();
       "stalls":        test_stalls();
       "ahb":           test_ahb();
       "reset_compute": test_reset_compute();
