@@ -9,3 +9,6 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 report_worst_slack -max
 report_tns
+
+# supplies of the repair buffers
+global_connect
