@@ -77,26 +77,26 @@ set_output_delay {*}$fabric -min 0.0  $ahb_outputs
 # mission clocks with 2 ns outside, which is tighter and closes both modes.
 set compute_scan_in  {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend compute_scan_in  "scan_in\[$chain\]"
   lappend compute_scan_out "scan_out\[$chain\]"
 }
 
 set_input_delay  {*}$compute -max 2.0 [get_ports $compute_scan_in]
 set_input_delay  {*}$compute -min 0.0 [get_ports $compute_scan_in]
-set_input_delay  {*}$fabric  -max 2.0 [get_ports {scan_in[23]}]
-set_input_delay  {*}$fabric  -min 0.0 [get_ports {scan_in[23]}]
+set_input_delay  {*}$fabric  -max 2.0 [get_ports {scan_in[27]}]
+set_input_delay  {*}$fabric  -min 0.0 [get_ports {scan_in[27]}]
 set_output_delay {*}$compute -max 2.0 [get_ports $compute_scan_out]
 set_output_delay {*}$compute -min 0.0 [get_ports $compute_scan_out]
-set_output_delay {*}$fabric  -max 2.0 [get_ports {scan_out[23]}]
-set_output_delay {*}$fabric  -min 0.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric  -max 2.0 [get_ports {scan_out[27]}]
+set_output_delay {*}$fabric  -min 0.0 [get_ports {scan_out[27]}]
 
-# The enable and the test mode reach both domains, so each gets both clocks.
+# Both sign-off modes hold the enable and the test mode constant, so they are
+# not timed as data here. They stay free only so that the chain paths are live
+# for repair, and their trees into the tiles need no setup repair.
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay  {*}$compute -max 2.0 $scan_controls
-set_input_delay  {*}$compute -min 0.0 $scan_controls
-set_input_delay  {*}$fabric  -max 2.0 $scan_controls -add_delay
-set_input_delay  {*}$fabric  -min 0.0 $scan_controls -add_delay
+set_input_delay  {*}$compute 0.0 $scan_controls
+set_false_path -from $scan_controls
 
 # ------------------------------------------------------------------------------
 # Compute reset

@@ -46,7 +46,7 @@ set fabric  [at_mean_arrival ahb_hclk]
 
 set compute_scan_in  {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
   lappend compute_scan_in  "scan_in\[$chain\]"
   lappend compute_scan_out "scan_out\[$chain\]"
 }
@@ -66,8 +66,8 @@ set_output_delay {*}$compute -min 0.0  $compute_outputs
 
 set fabric_inputs  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*]
                                ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
-                               scan_in[23]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[23]}]
+                               scan_in[27]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[27]}]
 set_input_delay  {*}$fabric -max 10.0 $fabric_inputs
 set_input_delay  {*}$fabric -min 0.0  $fabric_inputs
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs

@@ -314,11 +314,11 @@ def clock_root(inst):
 
 
 def check_chains(block):
-    for chain in range(24):
+    for chain in range(28):
         term = block.findBTerm(f"scan_in[{chain}]")
         loads = sinks(term.getNet()) if term and term.getNet() else []
-        if chain < 16:
-            tile, pin = divmod(chain, 4)
+        if chain < 20:
+            tile, pin = divmod(chain, 5)
             reached = {(i.getInst().getName(), i.getMTerm().getName()) for i in loads}
             out = block.findInst(f"u_tile{tile}").findITerm(f"scan_out[{pin}]")
             ends = ports_reached(out.getNet()) if out and out.getNet() else []
@@ -339,7 +339,7 @@ def check_chains(block):
         check(stitched, f"chain {chain}: {flops} flops from scan_in[{chain}] to scan_out[{chain}]")
         if stitched:
             check(flops <= 1000, f"chain {chain}: {flops} flops (at most about 1,000)")
-            wanted = "ahb_hclk" if chain == 23 else "clk"
+            wanted = "ahb_hclk" if chain == 27 else "clk"
             check(clocks == {wanted}, f"chain {chain}: clocked by {sorted(c or '?' for c in clocks)} ({wanted})")
             check("stage1" not in last.getName(), f"chain {chain} ends on {last.getName()}")
 

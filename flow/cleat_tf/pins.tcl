@@ -45,7 +45,7 @@ set_io_pin_constraint -region right:$low-$high \
 for {set tile 0} {$tile < 4} {incr tile} {
   set centre [expr {int([lindex $fp(tile$tile) 0] + $fp(tile_w) / 2)}]
   set chain_pins {}
-  for {set chain [expr {4 * $tile}]} {$chain < 4 * $tile + 4} {incr chain} {
+  for {set chain [expr {5 * $tile}]} {$chain < 5 * $tile + 5} {incr chain} {
     lappend chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set_io_pin_constraint -region bottom:[expr {$centre - 60}]-[expr {$centre + 60}] \
@@ -55,7 +55,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
 # The AHB slave, handshake, control registers and reset synchronizer sit in
 # the south strip between tiles 1 and 2, whose channel leads to the stores.
 set top_chain_pins {}
-for {set chain 16} {$chain < 24} {incr chain} {
+for {set chain 20} {$chain < 28} {incr chain} {
   lappend top_chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set west [expr {int([lindex $fp(tile1) 0] + $fp(tile_w) / 2) + 70}]

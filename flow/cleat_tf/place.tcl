@@ -4,12 +4,12 @@
 
 source $::env(COMMON_HOOKS)/scan_stitch.tcl
 
-# Seven compute chains on scan_in[22:16] and one fabric chain on scan_in[23].
+# Seven compute chains on scan_in[26:20] and one fabric chain on scan_in[27].
 # The tiles' chains pass through on their own pins and are not touched. No
 # chain ends on a synchronizer's first stage.
 set top_scan_in  {}
 set top_scan_out {}
-for {set chain 16} {$chain < 24} {incr chain} {
+for {set chain 20} {$chain < 28} {incr chain} {
   lappend top_scan_in  "scan_in\[$chain\]"
   lappend top_scan_out "scan_out\[$chain\]"
 }
