@@ -12,7 +12,7 @@ TILE_ORFS        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
                    WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=$(NUM_CORES)
 TILE_CHECK       = $(PYTHON) flow/check_floorplan.py tile --odb $(TILE_PLACED_ODB) --config $(TILE_CONFIG)
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-report tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-report tile-abstract tile-clean
 
 tile: tile-place
 
@@ -31,6 +31,14 @@ tile-check: tile-place
 # slow-corner paths of the placed tile, in the reports folder
 tile-report: tile-place
 	echo "source $(abspath flow/cleat_tile/report.tcl)" | $(TILE_ORFS) GUI_TIMING=1 open_3_place.odb
+
+# Views of the placed tile for the top, one corner a session: with both
+# corners loaded the fast view takes the slow clock to output.
+TILE_ABSTRACT_SOURCE ?= 3_place
+
+tile-abstract: tile-place
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
 
 tile-clean:
 	rm -rf $(TILE_WORK)
