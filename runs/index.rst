@@ -1,0 +1,20 @@
+..
+   ===========================================================================
+   index.rst: table of implementation runs
+   ===========================================================================
+
+==============
+CLEAT-TF runs
+==============
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner with 5% derates and 0.21 ns of setup uncertainty, and hold
+before the clock tree is with ideal clocks. Area is the standard-cell area
+without the macros. A dash means that the stage was not reached.
+
+=================  ======  =========  ========  =========  ========  =====  ============  ========
+Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Commit
+=================  ======  =========  ========  =========  ========  =====  ============  ========
+tile-place-1       place   -0.072     -0.66     -0.53      -         -      561,136       14866d9
+tile-place-2       place   +0.071     0.00      -0.55      -         -      562,029       4b25a67
+=================  ======  =========  ========  =========  ========  =====  ============  ========
