@@ -42,13 +42,15 @@ include flow/cleat_tf.mk
 # -----------------------------------------------------------------------------
 
 mutants:
-	signoff run signoff/cleat_tf.toml --only mutants --out $(BUILD)/signoff/mutants_top
+	signoff run signoff/cleat_tf.toml -j 8 --only mutants,coverage --out $(BUILD)/signoff/mutants_top
 
 TOP_SYNTH_V  = $(TOP_RESULTS)/1_2_yosys.v
 KIT_LIB      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-early: tile-place top-synth
+# the top's synthesis reads the placed tile's views
+early: tile-abstract
+	$(MAKE) top-synth
 	signoff run signoff/cleat_tile.toml --early $(TILE_PLACED_ODB) --out $(BUILD)/signoff/early_tile
 	signoff run signoff/cleat_tf.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
 
@@ -59,7 +61,7 @@ check: tile-place
 	CHECK_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	CHECK_SUPPLIES="VDD VSS" openroad -exit -no_init flow/ci_place_checks.tcl
 
-ci: model cases bench mutants early check
+ci: model cases bench mutants check early
 
 clean:
 	rm -rf $(BUILD)/cleat_tile $(BUILD)/cleat_tf $(BUILD)/signoff

@@ -49,7 +49,7 @@ table of runs. A run marked as planned has not been made yet.
      - medium
      - A backlog draining at the fit's rate makes every cycle a constant read, so a load waits for the whole backlog while the bus stalls.
      - One constant cycle is left free after each road, and a waiting load takes it (19 cycles a road).
-     - bench ``ahb`` (``const_load_wait_cycles``)
+     - bench ``ahb`` (``const_load_wait_cycles`` 15)
    * - R6
      - high
      - The stack of south strip, tile and three SRAM rows did not fit the die, and the die left the top at 43% utilization.
@@ -63,13 +63,13 @@ table of runs. A run marked as planned has not been made yet.
    * - R8
      - medium
      - Tile chains strung through four tiles give chains of about 2,900 flops.
-     - Each tile chain has its own top-level pins.
-     - flow runs ``tile-place`` and ``top-place`` with ``check_floorplan``
+     - Each tile chain has its own top-level pins. The tile holds about 4,900 flops, so it has five chains.
+     - run ``tile-place-2`` (five chains of 983 or 984 flops, floorplan check) and the top placement's chain check
    * - R9
      - medium
      - With the offsets word read first, column 0 reaches the operand register at edge 6 and the 6-cycle limit has no margin.
      - Column 0 is read first and the offsets word second.
-     - bench ``workload`` (``road_to_column_max``)
+     - bench, every run (``road_to_column_max`` 5, asserted on every tile)
    * - R10
      - medium
      - The constant macros' data and mask need 1.05 ns of hold at the slow corner, which would take 1,000 to 2,000 delay cells.
@@ -79,7 +79,7 @@ table of runs. A run marked as planned has not been made yet.
      - medium
      - Clamping boundaries into the grid puts a row west of the sector into bin 0, and phantom roads take all four slots.
      - A row off the grid gives an empty mask in both ``bin_range`` instances and in the model.
-     - bench ``edges``, model test
+     - bench ``edges`` and ``dense``, model test
    * - R12
      - low
      - With the offset-load select after the add, column 0's product is lost (C = 1.0 and x = 100 give 0).
@@ -125,7 +125,7 @@ are entered below with the fix that the design carries.
      - high
      - Clusters sorted by sector give one tile two clusters a beat for 24 beats. With 8-word feeder FIFOs an event takes 160 cycles, against 112.
      - Clusters may arrive in any sector order, and each tile FIFO holds 28 words, so a sorted event takes 104 cycles (specification section 12.2). The FIFOs are in the top's area and floorplan.
-     - bench ``sorted`` (``cycles_per_event_sorted``)
+     - bench ``sorted`` (``cycles_per_event_sorted`` 105)
    * - R18
      - medium
      - A compute reset after 40 of 96 beats leaves the source sending beat 41, which the feeder takes as a new event, and leaves the sink pairing a stale first beat.
