@@ -39,6 +39,7 @@ TILE_ABSTRACT_SOURCE ?= 3_place
 tile-abstract: tile-place
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
 
 tile-clean:
 	rm -rf $(TILE_WORK)

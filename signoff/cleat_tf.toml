@@ -33,6 +33,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the hardened tile, by the views that its own flow writes
+[[macro]]
+name = "cleat_tile"
+lef  = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile.lef"
+gds  = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/6_final.gds"
+lib  = { slow = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_slow.lib", typical = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_typ.lib", fast = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_fast.lib" }
+
 # ------------------------------------------------------------------------------
 # Scan and crossings
 # ------------------------------------------------------------------------------

@@ -36,6 +36,10 @@ export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.
 export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                              $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
+# typical views, read only when the tile's typical view is written
+export TYP_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
