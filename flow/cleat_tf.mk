@@ -15,7 +15,7 @@ TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl)
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
-.PHONY: top top-synth top-floorplan top-place top-timing top-check-floorplan top-early top-clean
+.PHONY: top top-synth top-floorplan top-place top-timing top-check-floorplan top-early top-picture top-clean
 
 top: top-place
 
@@ -59,6 +59,13 @@ top-check-floorplan:
 
 top-early:
 	signoff run signoff/cleat_tf.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_top
+
+# picture of the placed top for the README
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef,$(abspath $(BUILD))/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile.lef
+
+top-picture:
+	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -exit
+	klayout -zz -rd lefs=$(TOP_PICTURE_LEFS) -rd defn=$(TOP_WORK)/3_place.def -rd out=$(TOP_WORK)/3_place.png -r flow/render_layout.py
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
