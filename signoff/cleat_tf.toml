@@ -55,3 +55,29 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "compute reset, asserted and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the pin drives the resets directly in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.req"]
+reason = "handshake request from the fabric side into the compute side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.ack", "u_cdc.armed"]
+reason = "handshake acknowledge and compute-ready flag into the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_write", "u_cdc.held_addr", "u_cdc.held_wdata"]
+reason = "request words held without reset, copied on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_rdata"]
+reason = "read data held without reset, copied on the synchronized acknowledge edge"

@@ -113,3 +113,9 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the top's compute reset, synchronized again by the tile's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the tile's reset synchronizer, so the pin drives the resets directly in test"
