@@ -107,9 +107,6 @@ set_input_delay {*}$compute 0.0 [get_ports rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The tiles' reset pins are asynchronous inputs of the tiles.
-set_max_delay 7.142 -ignore_clock_latency -to [get_pins u_tile*/rst_n]
-set_false_path -hold -to [get_pins u_tile*/rst_n]
 
 # ------------------------------------------------------------------------------
 # Crossings
