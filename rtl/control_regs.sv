@@ -82,51 +82,108 @@ module control_regs
   // ---------------------------------------------------------------------------
   // Status counters
   // ---------------------------------------------------------------------------
-  logic        event_clk;
-  logic        track_clk;
-  logic [31:0] events;
-  logic [31:0] tracks;
-  logic [31:0] dropped;
-  logic [31:0] overflow;
-  logic [31:0] unfitted;
-  logic [31:0] rejected;
+  localparam int COUNTERS = 6;
+  localparam int EVENTS   = 0;
+  localparam int TRACKS   = 1;
+  localparam int DROPPED  = 2;
+  localparam int OVERFLOW = 3;
+  localparam int UNFITTED = 4;
+  localparam int REJECTED = 5;
 
-  clock_gate u_event_gate (
-    .clk         (clk),
-    .enable      (evt_done),
-    .test_enable (scan_en),
-    .gated_clk   (event_clk)
-  );
+  // trailer capture
+  logic        trailer_valid;
+  logic        track_valid;
+  logic [15:0] trailer_dropped;
+  logic [15:0] trailer_overflow;
+  logic [7:0]  trailer_unfitted;
+  logic [7:0]  trailer_rejected;
+  logic        trailer_clk;
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      events   <= '0;
-      dropped  <= '0;
-      overflow <= '0;
-      unfitted <= '0;
-      rejected <= '0;
+      trailer_valid <= 1'b0;
+      track_valid   <= 1'b0;
     end else begin
-      events   <= events + 32'd1;
-      dropped  <= dropped + 32'(evt_counts[TRL_DROPPED_LSB +: 16]);
-      overflow <= overflow + 32'(evt_counts[TRL_OVERFLOW_LSB +: 16]);
-      unfitted <= unfitted + 32'(evt_counts[TRL_UNFITTED_LSB +: 8]);
-      rejected <= rejected + 32'(evt_counts[TRL_REJECTED_LSB +: 8]);
+      trailer_valid <= evt_done;
+      track_valid   <= trk_done;
     end
   end
 
-  clock_gate u_track_gate (
+  clock_gate u_trailer_gate (
     .clk         (clk),
-    .enable      (trk_done),
+    .enable      (evt_done),
     .test_enable (scan_en),
-    .gated_clk   (track_clk)
+    .gated_clk   (trailer_clk)
   );
 
-  always_ff @(posedge track_clk or negedge rst_n) begin
+  // no reset, loaded before every use
+  always_ff @(posedge trailer_clk) begin
+    trailer_dropped  <= evt_counts[TRL_DROPPED_LSB +: 16];
+    trailer_overflow <= evt_counts[TRL_OVERFLOW_LSB +: 16];
+    trailer_unfitted <= evt_counts[TRL_UNFITTED_LSB +: 8];
+    trailer_rejected <= evt_counts[TRL_REJECTED_LSB +: 8];
+  end
+
+  // two-cycle add
+  logic [COUNTERS-1:0]       start;
+  logic [COUNTERS-1:0]       commit;
+  logic [COUNTERS-1:0][15:0] addend;
+  logic [COUNTERS-1:0][31:0] total;
+
+  assign start[EVENTS]   = trailer_valid;
+  assign start[TRACKS]   = track_valid;
+  assign start[DROPPED]  = trailer_valid;
+  assign start[OVERFLOW] = trailer_valid;
+  assign start[UNFITTED] = trailer_valid;
+  assign start[REJECTED] = trailer_valid;
+
+  assign addend[EVENTS]   = 16'd1;
+  assign addend[TRACKS]   = 16'd1;
+  assign addend[DROPPED]  = trailer_dropped;
+  assign addend[OVERFLOW] = trailer_overflow;
+  assign addend[UNFITTED] = 16'(trailer_unfitted);
+  assign addend[REJECTED] = 16'(trailer_rejected);
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tracks <= '0;
+      commit <= '0;
     end else begin
-      tracks <= tracks + 32'd1;
+      commit <= start;
     end
+  end
+
+  // The carry of the low half is registered one cycle before the commit, and
+  // the whole counter is written at once, so a read never sees half an
+  // update. A counter and its addend hold still between the two cycles
+  // because trailers come at least 97 cycles apart and tracks at least two.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [16:0] low_sum;
+    logic        carry;
+    logic [31:0] count;
+    logic        count_clk;
+
+    assign low_sum = 17'(count[15:0]) + 17'(addend[i]);
+
+    always_ff @(posedge clk) begin
+      carry <= low_sum[16];
+    end
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (commit[i]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= {count[31:16] + 16'(carry), low_sum[15:0]};
+      end
+    end
+
+    assign total[i] = count;
   end
 
   // ---------------------------------------------------------------------------
@@ -138,12 +195,12 @@ module control_regs
     case (offset)
       10'd0:   read_value = {28'd0, cfg_layer_min};
       10'd1:   read_value = cfg_chi2_cut;
-      10'd4:   read_value = events;
-      10'd5:   read_value = tracks;
-      10'd6:   read_value = dropped;
-      10'd7:   read_value = overflow;
-      10'd8:   read_value = unfitted;
-      10'd9:   read_value = rejected;
+      10'd4:   read_value = total[EVENTS];
+      10'd5:   read_value = total[TRACKS];
+      10'd6:   read_value = total[DROPPED];
+      10'd7:   read_value = total[OVERFLOW];
+      10'd8:   read_value = total[UNFITTED];
+      10'd9:   read_value = total[REJECTED];
       10'd10:  read_value = {24'd0, sts_idle, sts_ready};
       default: read_value = 32'h0000_0000;
     endcase
