@@ -17,6 +17,7 @@
     "rtl/fit_output.sv",
     "rtl/cleat_tile.sv",
     "rtl/sram_256x64.sv",
+    "rtl/feeder_ready.sv",
     "rtl/cluster_feeder.sv",
     "rtl/constant_store.sv",
     "rtl/track_merge.sv",

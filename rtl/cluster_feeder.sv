@@ -83,8 +83,6 @@ module cluster_feeder
   logic        in_last;
   logic        in_clk;
 
-  assign accept = clu_valid & clu_ready;
-
   clock_gate u_in_gate (
     .clk         (clk),
     .enable      (accept),
@@ -292,12 +290,23 @@ module cluster_feeder
   // Ready
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clu_ready <= 1'b0;
-    end else begin
-      clu_ready <= (&sts_ready) & (accept ? (&fits_busy & ~clu_last) : &fits_idle);
-    end
-  end
+  // Both outcomes come from registers, so the stream pins meet only the
+  // final select inside feeder_ready.
+  logic ready_if_taken;
+  logic ready_if_idle;
+
+  assign ready_if_taken = (&sts_ready) & (&fits_busy);
+  assign ready_if_idle  = (&sts_ready) & (&fits_idle);
+
+  feeder_ready u_ready (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clu_valid      (clu_valid),
+    .clu_last       (clu_last),
+    .ready_if_taken (ready_if_taken),
+    .ready_if_idle  (ready_if_idle),
+    .accept         (accept),
+    .clu_ready      (clu_ready)
+  );
 
 endmodule
