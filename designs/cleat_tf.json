@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_256x32.sv",
     "rtl/tile_hit_input.sv",
     "rtl/cluster_buffer.sv",

@@ -300,6 +300,10 @@ synchronizers. Every register bank with an enable is clocked through
 synchronizer in the compute domain, so the compute domain enters and leaves
 reset on a clock edge. ``scan_mode`` bypasses the synchronizer. Each tile
 synchronizes the top's compute reset again with two stages of its own.
+Every other unit, and each feeder FIFO, takes the synchronized reset through
+one register of its own without reset, placed beside it and bypassed by
+``scan_mode`` like the synchronizer, so these units enter and leave reset
+together one cycle later and no reset tree spans the die.
 
 The assertion is synchronized so that an SRAM access that the pin registers
 present at a clock edge completes at that edge, and the next edge finds the

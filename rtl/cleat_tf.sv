@@ -54,6 +54,32 @@ module cleat_tf
     .rst_n_out (compute_rst_n)
   );
 
+  // Every unit but the tiles takes its reset from a register of its own,
+  // placed beside it, so that no reset tree spans the die. The feeder gets
+  // one for its input side and one for each tile FIFO, because the FIFOs are
+  // placed beside their tiles. These units leave reset together, one cycle
+  // ahead of the tiles, which synchronize compute_rst_n again with two stages.
+  localparam int FEEDER_RESET = 0;
+  localparam int FIFO_RESET   = 1;    // 1 to 4, one a tile
+  localparam int CSTORE_RESET = 5;    // 5 to 8, one a tile
+  localparam int MERGE_RESET  = 9;
+  localparam int REGS_RESET   = 10;
+  localparam int LOADER_RESET = 11;
+  localparam int CDC_RESET    = 12;
+  localparam int UNIT_RESETS  = 13;
+
+  logic [UNIT_RESETS-1:0] unit_rst_n;
+
+  for (genvar u = 0; u < UNIT_RESETS; u++) begin : g_unit_reset
+    reset_stage u_stage (
+      .clk       (clk),
+      .rst_n_pin (rst_n),
+      .rst_n_in  (compute_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (unit_rst_n[u])
+    );
+  end
+
   // ---------------------------------------------------------------------------
   // Tile links
   // ---------------------------------------------------------------------------
@@ -200,23 +226,24 @@ module cleat_tf
   // ---------------------------------------------------------------------------
 
   cluster_feeder u_feeder (
-    .clk       (clk),
-    .rst_n     (compute_rst_n),
-    .scan_en   (scan_en),
-    .clu_valid (clu_valid),
-    .clu_ready (clu_ready),
-    .clu_data  (clu_data),
-    .clu_last  (clu_last),
-    .sts_ready (sts_ready),
-    .hit_valid (hit_valid),
-    .hit_ready (hit_ready),
-    .hit_data  (hit_data),
-    .hit_last  (hit_last)
+    .clk        (clk),
+    .rst_n      (unit_rst_n[FEEDER_RESET]),
+    .fifo_rst_n (unit_rst_n[FIFO_RESET +: 4]),
+    .scan_en    (scan_en),
+    .clu_valid  (clu_valid),
+    .clu_ready  (clu_ready),
+    .clu_data   (clu_data),
+    .clu_last   (clu_last),
+    .sts_ready  (sts_ready),
+    .hit_valid  (hit_valid),
+    .hit_ready  (hit_ready),
+    .hit_data   (hit_data),
+    .hit_last   (hit_last)
   );
 
   constant_store u_cstore0 (
     .clk       (clk),
-    .rst_n     (compute_rst_n),
+    .rst_n     (unit_rst_n[CSTORE_RESET + 0]),
     .scan_en   (scan_en),
     .cst_req   (cst_req[0]),
     .cst_addr  (cst_addr[0]),
@@ -234,7 +261,7 @@ module cleat_tf
 
   constant_store u_cstore1 (
     .clk       (clk),
-    .rst_n     (compute_rst_n),
+    .rst_n     (unit_rst_n[CSTORE_RESET + 1]),
     .scan_en   (scan_en),
     .cst_req   (cst_req[1]),
     .cst_addr  (cst_addr[1]),
@@ -252,7 +279,7 @@ module cleat_tf
 
   constant_store u_cstore2 (
     .clk       (clk),
-    .rst_n     (compute_rst_n),
+    .rst_n     (unit_rst_n[CSTORE_RESET + 2]),
     .scan_en   (scan_en),
     .cst_req   (cst_req[2]),
     .cst_addr  (cst_addr[2]),
@@ -270,7 +297,7 @@ module cleat_tf
 
   constant_store u_cstore3 (
     .clk       (clk),
-    .rst_n     (compute_rst_n),
+    .rst_n     (unit_rst_n[CSTORE_RESET + 3]),
     .scan_en   (scan_en),
     .cst_req   (cst_req[3]),
     .cst_addr  (cst_addr[3]),
@@ -292,7 +319,7 @@ module cleat_tf
 
   track_merge u_merge (
     .clk        (clk),
-    .rst_n      (compute_rst_n),
+    .rst_n      (unit_rst_n[MERGE_RESET]),
     .scan_en    (scan_en),
     .tile_valid (tile_trk_valid),
     .tile_ready (tile_trk_ready),
@@ -368,7 +395,7 @@ module cleat_tf
     .fabric_rdata  (fabric_rdata),
     .compute_ready (compute_ready),
     .clk           (clk),
-    .rst_n         (compute_rst_n),
+    .rst_n         (unit_rst_n[CDC_RESET]),
     .creq_valid    (creq_valid),
     .creq_write    (creq_write),
     .creq_addr     (creq_addr),
@@ -379,7 +406,7 @@ module cleat_tf
 
   control_regs u_regs (
     .clk           (clk),
-    .rst_n         (compute_rst_n),
+    .rst_n         (unit_rst_n[REGS_RESET]),
     .scan_en       (scan_en),
     .creq_valid    (creq_valid),
     .creq_write    (creq_write),
@@ -398,7 +425,7 @@ module cleat_tf
 
   constant_loader u_loader (
     .clk         (clk),
-    .rst_n       (compute_rst_n),
+    .rst_n       (unit_rst_n[LOADER_RESET]),
     .scan_en     (scan_en),
     .creq_valid  (creq_valid),
     .creq_write  (creq_write),

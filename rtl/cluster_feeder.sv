@@ -9,6 +9,7 @@ module cluster_feeder
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [3:0]       fifo_rst_n,
   input  logic             scan_en,
 
   // cluster stream
@@ -220,8 +221,8 @@ module cluster_feeder
         .gated_clk   (entry_clk)
       );
 
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge entry_clk or negedge fifo_rst_n[t]) begin
+        if (!fifo_rst_n[t]) begin
           entry_reg <= 33'd0;
         end else begin
           entry_reg <= parity_word[i % 2];
@@ -234,8 +235,8 @@ module cluster_feeder
     // pointers and fill count
     assign out_load = (count != '0) & (~hit_valid[t] | hit_ready[t]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge fifo_rst_n[t]) begin
+      if (!fifo_rst_n[t]) begin
         write_ptr    <= '0;
         read_ptr     <= '0;
         count        <= '0;
@@ -262,8 +263,8 @@ module cluster_feeder
       .gated_clk   (out_clk)
     );
 
-    always_ff @(posedge out_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge out_clk or negedge fifo_rst_n[t]) begin
+      if (!fifo_rst_n[t]) begin
         out_word <= 33'd0;
       end else begin
         out_word <= storage[read_ptr];
