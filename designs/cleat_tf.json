@@ -82,7 +82,8 @@
   "model": "model/cleat_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "cleat_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -37,7 +37,9 @@
       "rtl/clock_gate.sv",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/sram_256x64.sv",
+      "rtl/feeder_ready.sv",
       "rtl/cluster_feeder.sv",
       "rtl/constant_store.sv",
       "rtl/track_merge.sv",

@@ -161,7 +161,7 @@ Offset   Name                 Type  Reset        Contents
 
 The counters follow the trailers as they leave ``trk_data``. ``STATUS`` bit 0
 rises at most four fabric cycles after the compute domain leaves reset, and
-falls at most three fabric cycles after ``rst_n`` falls. A compute-side
+falls at most four fabric cycles after ``rst_n`` falls. A compute-side
 access that starts while it reads 0 gets ERROR.
 
 4. Requests that meet
