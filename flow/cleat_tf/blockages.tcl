@@ -1,5 +1,5 @@
 # ==============================================================================
-# blockages.tcl: SRAM halos, keep-out and tile channels
+# blockages.tcl: SRAM halos and the keep-out
 # ==============================================================================
 
 source $::env(CLEAT_ROOT)/flow/cleat_tf/geometry.tcl
@@ -38,25 +38,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-}
-
-# ------------------------------------------------------------------------------
-# Channels between tiles
-# ------------------------------------------------------------------------------
-
-# The channels between tiles are plain routing channels, so no cell is placed
-# in them.
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cleat_tile"} {
-    lappend tiles [list [[$inst getBBox] xMin] $inst]
-  }
-}
-set tiles [lsort -integer -index 0 $tiles]
-for {set i 1} {$i < [llength $tiles]} {incr i} {
-  set west [[lindex $tiles [expr {$i - 1}] 1] getBBox]
-  set east [[lindex $tiles $i 1] getBBox]
-  create_blockage -region [list \
-    [ord::dbu_to_microns [$west xMax]] [ord::dbu_to_microns [$west yMin]] \
-    [ord::dbu_to_microns [$east xMin]] [ord::dbu_to_microns [$west yMax]]]
 }
