@@ -41,8 +41,9 @@ The fixes went into the RTL: the ready decision now takes ``clu_valid`` and
 ``clu_last`` through a short select, each unit has its own reset register
 beside it, and the status counters take their addend from a register and add
 at most 16 bits a cycle. The placer had also put cells into the channels
-between tiles, which the specification keeps plain, so they are now blocked
-for placement.
+between tiles. A run with those channels blocked for placement stopped in
+detailed placement (``DPL-0036`` on 23 buffers that repair had put on the
+tile links), so the channels stay open to repair buffers.
 
 =======================  ==============================
 Figure                   top-place-1
