@@ -13,6 +13,7 @@ TILE_ORFS        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
 TILE_CHECK       = $(PYTHON) flow/check_floorplan.py tile --odb $(TILE_PLACED_ODB) --config $(TILE_CONFIG)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-report tile-abstract tile-clean
+.PHONY: tile-cts tile-route tile-final tile-signoff
 
 tile: tile-place
 
@@ -25,6 +26,19 @@ tile-floorplan: tile-synth
 tile-place: tile-floorplan
 	$(TILE_ORFS) place
 
+tile-cts: tile-place
+	$(TILE_ORFS) cts
+
+tile-route: tile-cts
+	$(TILE_ORFS) route
+
+# GDS and the final report, with parasitics extracted for each corner
+tile-final: tile-route
+	$(TILE_ORFS) finish
+
+tile-signoff: tile-final
+	signoff run signoff/cleat_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/tile_full
+
 tile-check: tile-place
 	$(TILE_CHECK)
 
@@ -36,7 +50,7 @@ tile-report: tile-place
 # corners loaded the fast view takes the slow clock to output.
 TILE_ABSTRACT_SOURCE ?= 3_place
 
-tile-abstract: tile-place
+tile-abstract: $(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),tile-final,tile-place)
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ

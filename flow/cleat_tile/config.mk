@@ -85,6 +85,40 @@ export IO_PLACER_H         = Metal3
 export IO_PLACER_V         = Metal2 Metal4
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Leaves of eight flops keep within the kit's fanout limit of 8. At one flop
+# per 200 um2 of free core, eight of them cover about 40 x 40 um, and a
+# buffer every 100 um keeps the slew low on the 1,240 um of the tile's height.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE     = 100
+
+# Timing is repaired in the hook, after the SDC has been read on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(TILE_FLOW)/post_cts.tcl
+export TILE_FLOW_SDC        = $(TILE_ROOT)/constraints/cleat_tile_flow.sdc
+export HOLD_SLACK_MARGIN    = 0.05
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/antenna.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ------------------------------------------------------------------------------
+# Detailed route, fill and final report
+# ------------------------------------------------------------------------------
+
+# Decap cells break M1.b on this kit.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+export POST_FILLCELL_TCL     = $(TILE_FLOW)/fill.tcl
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW)/final.tcl
+
+# ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
 
