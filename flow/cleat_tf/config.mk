@@ -96,7 +96,11 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routability mode inflated cells towards a density above 0.99 and the
+# placement diverged (overflow held at 0.65 for 40,000 iterations), because the
+# top's cells sit in narrow strips between macros. Congestion is judged at
+# global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_RESIZE_TCL     = $(TOP_FLOW)/resize.tcl
 export MAX_ROUTING_LAYER   = TopMetal1
