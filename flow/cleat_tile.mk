@@ -46,14 +46,23 @@ tile-check: tile-place
 tile-report: tile-place
 	echo "source $(abspath flow/cleat_tile/report.tcl)" | $(TILE_ORFS) GUI_TIMING=1 open_3_place.odb
 
-# Views of the placed tile for the top, one corner a session: with both
-# corners loaded the fast view takes the slow clock to output.
+# Views of the tile for the top, one corner a session: with several corners
+# loaded the fast view takes the slow clock to output. They are written in
+# mission mode from their own SDC, without port drivers.
 TILE_ABSTRACT_SOURCE ?= 3_place
+TILE_VIEW_ODB   = $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb
+TILE_KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+TILE_SRAM_LIB   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+TILE_VIEW       = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(TILE_VIEW_ODB) \
+                  VIEW_SDC=constraints/cleat_tile_view.sdc VIEW_LEF=$(TILE_RESULTS)/cleat_tile.lef
 
-tile-abstract: $(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),tile-final,tile-place)
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
-	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
+tile-abstract: tile-place
+	$(TILE_VIEW) VIEW_LIBS="$(TILE_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(TILE_SRAM_LIB)_slow_1p08V_125C.lib" \
+	  VIEW_OUT=$(TILE_RESULTS)/cleat_tile_slow.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
+	$(TILE_VIEW) VIEW_LIBS="$(TILE_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(TILE_SRAM_LIB)_fast_1p32V_m55C.lib" \
+	  VIEW_OUT=$(TILE_RESULTS)/cleat_tile_fast.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
+	$(TILE_VIEW) VIEW_LIBS="$(TILE_KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(TILE_SRAM_LIB)_typ_1p20V_25C.lib" \
+	  VIEW_OUT=$(TILE_RESULTS)/cleat_tile_typ.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
 
 tile-clean:
 	rm -rf $(TILE_WORK)
