@@ -17,4 +17,8 @@ Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area
 =================  ======  =========  ========  =========  ========  =====  ============  ========
 tile-place-1       place   -0.072     -0.66     -0.53      -         -      561,136       14866d9
 tile-place-2       place   +0.071     0.00      -0.55      -         -      562,029       4b25a67
+tile-route-1       cts     -0.023     -0.03     +0.050     -         -      639,918       41e3d4c
+tile-route-1       grt     -0.027     -0.05     +0.052     0         -      647,961       41e3d4c
+tile-route-1       final   -0.012     -0.01     +0.029     0         0      648,298       41e3d4c
+tile-route-1       sign    -0.033     -0.03     +0.029     -         0      648,300       41e3d4c
 =================  ======  =========  ========  =========  ========  =====  ============  ========
