@@ -332,6 +332,7 @@ module cleat_tf_tb;
   logic [31:0] seen_rdata      = '0;
   int          fabric_hold     = 0;
   int          fabric_request  = 0;
+  logic        fabric_kick     = 1'b0;
   int          reset_at_wait   = -1;
   int          reset_target    = -1;
   int          release_first   = -1;
@@ -418,7 +419,8 @@ module cleat_tf_tb;
   // here is what the slave presents at the next rising edge, so the response
   // of the data phase that ended at the last rising edge was sampled one
   // falling edge earlier.
-  always @(negedge ahb_hclk) begin : ahb_master
+  // fabric_kick lets a power-on reset in ahead of the first rising edge
+  always @(negedge ahb_hclk or posedge fabric_kick) begin : ahb_master
     if (fabric_hold > 0) begin
       fabric_hold--;
       if (fabric_hold == 0) ahb_hresetn = 1'b1;
@@ -721,15 +723,17 @@ module cleat_tf_tb;
     fatal("STATUS bit 0 never rose after reset");
   endtask
 
-  // Both resets fall only after the reset synchronizers have filled with
-  // ones. A two-state simulator applies an asynchronous clear only on a
-  // falling edge, and a synchronizer that starts at 0 gives none, so
-  // registers behind a closed clock gate would keep their start values.
+  // The fabric reset falls before the first rising edge of ahb_hclk, so that
+  // no fabric register is judged from its random start. The compute reset
+  // falls only after the reset synchronizers have filled with ones. A
+  // two-state simulator applies an asynchronous clear only on a falling edge,
+  // and a synchronizer that starts at 0 gives none, so registers behind a
+  // closed clock gate would keep their start values.
   task automatic power_on();
-    repeat (8) @(posedge clk);
-    @(negedge ahb_hclk);
-    rst_n          = 1'b0;
     fabric_request = 24;
+    #0.001 fabric_kick = 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n          = 1'b0;
     repeat (60) @(posedge clk);
     wait (ahb_hresetn === 1'b1);
     @(posedge clk);
@@ -1180,10 +1184,10 @@ module cleat_tf_tb;
     load_case("random");
 
     // fabric reset release with a write in its first cycle
-    repeat (8) @(posedge clk);
-    @(negedge ahb_hclk);
-    rst_n         = 1'b0;
     fabric_request = 24;
+    #0.001 fabric_kick = 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n         = 1'b0;
     release_first = -2;
     ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_SCRATCH, 32'h600D_F00D, EXPECT_OKAY,
               1'b0, '0, 0, 0, first_id);
