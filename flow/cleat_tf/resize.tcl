@@ -56,11 +56,6 @@ proc remove_rebuffer_chains {} {
 
 remove_rebuffer_chains
 
-# A second repair works on the paths that the chains had hidden, and its own
-# chains are taken out in turn.
-repair_timing_helper -setup -skip_last_gasp
-remove_rebuffer_chains
-
 report_worst_slack -max
 report_tns
 
