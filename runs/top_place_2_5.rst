@@ -67,3 +67,11 @@ Hold (fast, ideal)       -3.312 ns     -3.311 ns     -0.680 ns
 =======================  ============  ============  ============
 
 Hold is not repaired before the clock tree.
+
+top-place-6: a second setup repair
+==================================
+
+A second setup repair after the chain removal was tried on the clu_ready
+path. It had covered 20,000 of about 25,500 endpoints after more than 40
+minutes, far slower than the first pass (73 s), and was stopped. The hook
+keeps one repair, and the placement was made again as ``top-place-7``.
