@@ -10,7 +10,11 @@ CLEAT-TF runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner with 5% derates and 0.21 ns of setup uncertainty, and hold
 before the clock tree is with ideal clocks. Area is the standard-cell area
-without the macros. A dash means that the stage was not reached.
+without the macros. A dash means that the stage was not reached. The top's
+WNS counts every endpoint, including the tiles' pins. Its own registers stood
+at -0.519, -0.217 and -0.406 ns in runs 3, 4 and 5 (records in
+top_place_2_5.rst). Run 3 used the hooks of commit f545009 without the
+removal of rebuffer chains.
 
 =================  ======  =========  ========  =========  ========  =====  ============  ========
 Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Commit
@@ -21,4 +25,9 @@ tile-route-1       cts     -0.023     -0.03     +0.050     -         -      639,
 tile-route-1       grt     -0.027     -0.05     +0.052     0         -      647,961       41e3d4c
 tile-route-1       final   -0.012     -0.01     +0.029     0         0      648,298       41e3d4c
 tile-route-1       sign    -0.033     -0.03     +0.029     -         0      648,300       41e3d4c
+tile-signoff-2     sign    -0.033     -0.03     +0.029     -         0      648,300       e611ccc
+top-place-1        place   -0.470     -5.78     -3.311     -         -      -             d64c25f
+top-place-3        place   -3.374     -14.26    -3.312     -         -      -             f545009*
+top-place-4        place   -3.384     -14.01    -3.311     -         -      -             f545009
+top-place-5        place   -0.406     -0.41     -0.680     -         -      -             e969611
 =================  ======  =========  ========  =========  ========  =====  ============  ========
