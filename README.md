@@ -11,16 +11,18 @@ Constants, settings and status are reached over AHB-Lite on a 50 MHz fabric
 clock. The specification is doc/specification.rst and the ports and registers
 are in doc/interface.rst.
 
-![Placed top level](runs/top_place.png)
+![Placed top level, run top-place-1: four tiles along the south, the constant SRAM field with the keep-out in its northeast corner](runs/top_place.png)
 
 ## Status
 
 The RTL, the reference model and the testbench are complete at full size.
 Both levels are placed on their designed floorplans, and the tile is also
-routed to GDS with one full sign-off run. The design is **not signed off**:
-the top is not routed, and the tile's full run failed on the items listed in
-`signoff/pending`. The figures below come from commit `COMMIT` and the runs
-named in the table (runs/index.rst).
+routed to GDS with a full sign-off run. The design is **not signed off**:
+the top is not routed, and the tile's run left the items in
+`signoff/pending` open. The figures come from the runs named in the table
+(runs/index.rst), on the tree of the commit that last changed each input.
+The bench, mutant and coverage figures were measured again by a run of
+`.ci/run` on commit `296ab29`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +31,7 @@ named in the table (runs/index.rst).
 | Road flag to first constant column | 6 cycles or less | 5 | bench, assertion in every tile |
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
 | Tile setup, slow corner, placed | WNS -0.357 ns or better | +0.071 ns | `tile-place-2` |
-| Top setup, slow corner, placed | WNS -0.357 ns or better | TOP_WNS | `TOP_RUN` |
+| Top setup, slow corner, placed | WNS -0.357 ns or better | -0.406 ns (missed) | `top-place-5` |
 | Tile setup, slow corner, routed | met | -0.033 ns (1 endpoint) | `tile-route-1`, sign-off |
 | Tile hold, fast corner, routed | met | +0.029 ns | `tile-route-1`, sign-off |
 | Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, 0.08% | `tile-route-1`, sign-off |
@@ -50,6 +52,13 @@ placed-database checks, and the early sign-off of both levels.
 
 Open:
 
+- The top's placed setup slack is -0.406 ns against -0.357 ns. The path
+  collects the room of the four feeder FIFOs, which stand beside their tiles
+  across the die, into `clu_ready` (runs/top_place_2_5.rst). The next fix is
+  to register each FIFO's room beside it, with the depth that this costs.
+- The top placed against the routed tile's views (which carry the tile's
+  2 ns clock insertion) ran setup repair for over 40 minutes without ending.
+  The top's tree must be balanced to that insertion first.
 - The top's clock tree, routing and GDS, and its full `signoff run`.
 - The tile's misses in `signoff/pending`: one setup endpoint at -0.033 ns,
   and three cluster buffer outputs over the 64 fF limit because their capture
