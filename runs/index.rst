@@ -63,6 +63,9 @@ top-place-15       place   +0.536     0.00      -          -         -      -   
 top-cts-15         cts     -1.247     -30.20    +0.051     -         -      -             a25befb*
 top-grt-6          grt     -          -         -          46,392    -      -             a25befb*
 top-cts-16         cts     -1.247     -30.20    +0.051     -         -      -             bb734fb
+top-grt-7          grt     -          -         -          29,365    -      -             598ea27*
+top-grt-8          grt     -          -         -          50,302    -      -             598ea27*
+top-grt-9          grt     -          -         -          77,907    -      -             598ea27*
 tile-eco-1         eco     +0.115     0.00      +0.052     -         0      648,721       d50bc81
 tile-eco-1         sign    +0.084     0.00      +0.047     -         0      648,721       fe721be
 =================  ======  =========  ========  =========  ========  =====  ============  ========

@@ -35,8 +35,19 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # ------------------------------------------------------------------------------
 
+# The top's global route ends with overflow (the README lists it as open).
+# It is allowed to, so that detailed routing, the GDS and the sign-off run
+# exist and show every miss. Repair at global route is left out: it reroutes
+# incrementally on an overflowing route and takes hours. Detailed routing
+# stops after a fixed number of passes, as its violations cannot reach zero.
+export TOP_ALLOW_CONGESTION  ?= 1
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION ?= 4
+
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR   = 1
 
 # ------------------------------------------------------------------------------

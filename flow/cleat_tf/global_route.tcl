@@ -10,11 +10,27 @@
 # floorplan's adjustments and would inflate the cells by them. The tiles block
 # Metal1 to Metal5, so the links between tiles and SRAM rows run in the
 # channels and on Metal5 over the SRAMs, whose obstructions end at Metal4.
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.5
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# No capacity is held back: the probes of top-grt-1 to top-grt-3 overflowed
+# by 47,956 with 0.65, 0.5 and 0.15, and by 36,070 with none.
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+
+# The top's global route does not converge, and TOP_ALLOW_CONGESTION = 1 lets
+# it end with overflow so that detailed routing, the GDS and the sign-off run
+# can follow (the README lists the route as open). The flow's own calls of
+# global_route -end_incremental then also take -allow_congestion.
+if {[info exists ::env(TOP_ALLOW_CONGESTION)] && $::env(TOP_ALLOW_CONGESTION)} {
+  if {[info commands ::cleat_global_route] eq ""} {
+    rename ::global_route ::cleat_global_route
+    proc ::global_route {args} {
+      if {[lsearch -exact $args -allow_congestion] < 0} {
+        lappend args -allow_congestion
+      }
+      return [::cleat_global_route {*}$args]
+    }
+  }
+}
 
 # The tree's nets carry double-spacing rules, which the router took off one
 # round of 30 iterations at a time over congested places (GRT-0273) and spent

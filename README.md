@@ -40,7 +40,7 @@ which passed in 13 minutes.
 | Top setup after the clock tree, slow | met | -1.247 ns (missed) | `top-cts-16` |
 | Top hold after the clock tree, fast | met | +0.051 ns | `top-cts-16` |
 | Top clock slew | 0.75 ns (flow SDC) | 0.704 ns slow, 0.661 ns fast | `top-cts-16`, `make targets-top` |
-| Top global route | no overflow | 36,070 at best (missed, four attempts) | `top-grt-1` to `top-grt-6` |
+| Top global route | no overflow | 29,365 at best (missed, four floorplan attempts and three router settings) | `top-grt-7` (runs `top-grt-1` to `top-grt-9`) |
 | Top timing, IR drop, DRC, LVS, sign-off | met | not run | needs the top routed |
 | Tile utilization | 58% | 57.1% placed | `tile-place-2` |
 | Top utilization | 52% | 41.2% at floorplan (missed, below) | `top-place-12` |
@@ -64,17 +64,22 @@ layout targets, flat timing) and `make signoff`.
 
 Open:
 
-- The top does not route. Global routing overflows by 36,070 gcell tracks at
-  best, with no capacity held back (`top-grt-3`). Four different attempts
-  missed: capacity adjustments, 80 um gaps between the SRAMs, a 100 um band
-  above the tiles, and Metal5 over the tiles (runs/top_route_1.rst). The
-  overflow stands north-south over the SRAM rows, where only TopMetal1
-  crosses an SRAM, and in gcells with pins or straps and no track left. The
-  limit is the floorplan: every link between the tiles, the feeder FIFOs and
-  the constant stores meets in the band and row A, and tile 3's constants
-  come from row C. Until a new floorplan routes, the top has no detailed
-  routing, GDS, extraction, flat timing or sign-off run, and `make signoff`
-  fails at the top's global route.
+- The top does not route. Global routing overflows by 29,365 gcell tracks at
+  best, with 10 congestion iterations and no capacity held back
+  (`top-grt-7`, runs/top_route_2.rst, picture runs/top_congestion.png).
+  Four different floorplan attempts missed before (capacity adjustments,
+  80 um gaps between the SRAMs, a 100 um band above the tiles, Metal5 over
+  the tiles: runs/top_route_1.rst), and 30 iterations or the CUGR router did
+  worse. The overflow stands in the middle of the field above tiles 1 and 2:
+  north-south over the SRAM rows, where only TopMetal1 crosses an SRAM, and
+  as detours into the tiles, which have no east-west layer for the top. The
+  limit is the floorplan's area: after the tree the top's cells cover
+  726,801 um2, 72% of the roughly 1.01 mm2 where they can stand, and the
+  feeder FIFO of tile 1 is strung along the row channels. The flow now lets
+  the route end with overflow so that a GDS and a sign-off run can follow,
+  but its detailed route (`top-route-1`) did not finish in this session, so
+  the top has no GDS, extraction, flat timing or sign-off run yet, and
+  `make signoff` has not been run through the top.
 - After the tree the top misses setup by 1.247 ns at the slow corner, at
   status counter carry chains that legalization of the hold buffers moved
   (`top-cts-16`). The tree's latency is 5.8 ns at the slow corner with a
