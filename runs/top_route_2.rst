@@ -98,7 +98,15 @@ passes. Two hooks had to change on the way:
   left the database without global routes (``EST-0005``).
 
 The top's own hook (flow/cleat_tf/antenna.tcl) now checks antennas and
-repairs none: 305 nets and 345 pins break the antenna rule on the global
-route. The third start of top-route-1 was still in global routing when the
-session ended, so there is no detailed route, GDS or sign-off run of the
-top yet.
+repairs none. On the third start of top-route-1 its global route gave the
+same 29,365 as top-grt-7, and the check and the estimate on the global
+routes read::
+
+   [INFO ANT-0002] Found 490 net violations.
+   [INFO ANT-0001] Found 552 pin violations.
+   grt    slow  setup  -2.856 ns  tns -119.841 ns  hold  -1.371 ns
+   grt    fast  setup   2.236 ns  tns    0.000 ns  hold  -1.245 ns
+
+These figures rest on global routes with overflow and on no repair. Detailed
+routing had begun its first pass when the session ended, so there is no
+detailed route, GDS or sign-off run of the top yet.
