@@ -23,7 +23,8 @@ the block as a whole is **not signed off**. The figures come from the runs
 named in the table (runs/index.rst), each on the commit that the table gives
 for it. The bench, mutant and coverage figures were measured again by a run
 of `.ci/run` in a clean clone with an empty home folder on commit `5392b71`,
-which passed in 13 minutes.
+which passed in 13 minutes. A run of `.ci/run` made in the same way on commit
+`c2da0d9`, which changed only the top's routing hooks and the records, passed as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
