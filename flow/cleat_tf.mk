@@ -73,17 +73,19 @@ top-signoff: top-final
 
 # LEF and Liberty of the routed top, one corner a session, as for the tile
 TOP_KIT_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-TOP_SRAM_LIB = $(SRAM_DIR)/lib/$(SRAM)
+TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TOP_SRAMS    = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+top_sram_libs = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/$(m)_$(1).lib)
 TOP_VIEW     = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
                VIEW_SDC=constraints/cleat_tf_view.sdc VIEW_LEF=$(TOP_RESULTS)/cleat_tf.lef
 TILE_VIEW_DIR = $(BUILD)/cleat_tile/results/ihp-sg13g2/cleat_tile/base
 
 top-abstract:
 	$(TOP_VIEW) VIEW_SPEF=$(TOP_RESULTS)/6_final_slow.spef \
-	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib $(TILE_VIEW_DIR)/cleat_tile_slow.lib" \
+	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(call top_sram_libs,slow_1p08V_125C) $(TILE_VIEW_DIR)/cleat_tile_slow.lib" \
 	  VIEW_OUT=$(TOP_RESULTS)/cleat_tf_slow.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
 	$(TOP_VIEW) VIEW_SPEF=$(TOP_RESULTS)/6_final_fast.spef \
-	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib $(TILE_VIEW_DIR)/cleat_tile_fast.lib" \
+	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call top_sram_libs,fast_1p32V_m55C) $(TILE_VIEW_DIR)/cleat_tile_fast.lib" \
 	  VIEW_OUT=$(TOP_RESULTS)/cleat_tf_fast.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder

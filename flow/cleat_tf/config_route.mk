@@ -39,11 +39,13 @@ export HOLD_SLACK_MARGIN      = 0.05
 # It is allowed to, so that detailed routing, the GDS and the sign-off run
 # exist and show every miss. Repair at global route is left out: it reroutes
 # incrementally on an overflowing route and takes hours. Detailed routing
-# stops after a fixed number of passes, as its violations cannot reach zero.
+# stops after a fixed number of passes, as its violations cannot reach zero:
+# passes 0 to 2 took 33, 39 and 29 minutes at 8 threads and left 264,294,
+# 221,953 and 210,483 violations (run top-route-2).
 export TOP_ALLOW_CONGESTION  ?= 1
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION ?= 4
+export DETAILED_ROUTE_END_ITERATION ?= 2
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
