@@ -169,7 +169,10 @@ module cleat_tf_tb;
     $finish;
   endtask
 
+  bit assertions_on = 1'b0;
+
   task automatic end_run();
+    if (!assertions_on) check_fail("bench: the RTL's assertions were never switched on");
     if (fail_count == 0) $display("BENCH PASS");
     else begin
       $display("%0d checks failed", fail_count);
@@ -723,6 +726,21 @@ module cleat_tf_tb;
     fatal("STATUS bit 0 never rose after reset");
   endtask
 
+  // The RTL's own assertions judge state that a reset has set. From a random
+  // or all-ones start, as in the simulation of netlists, the state before the
+  // first compute reset is arbitrary, so the assertions are off from time 0
+  // until the compute reset has passed the synchronizers (four cycles after
+  // rst_n falls). The bench's own checks are not assertions and stay on.
+  task automatic checks_after_reset();
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        $asserton;
+        assertions_on = 1'b1;
+      end
+    join_none
+  endtask
+
   // The fabric reset falls before the first rising edge of ahb_hclk, so that
   // no fabric register is judged from its random start. The compute reset
   // falls only after the reset synchronizers have filled with ones. A
@@ -734,6 +752,7 @@ module cleat_tf_tb;
     #0.001 fabric_kick = 1'b1;
     repeat (8) @(posedge clk);
     rst_n          = 1'b0;
+    checks_after_reset();
     repeat (60) @(posedge clk);
     wait (ahb_hresetn === 1'b1);
     @(posedge clk);
@@ -1188,6 +1207,7 @@ module cleat_tf_tb;
     #0.001 fabric_kick = 1'b1;
     repeat (8) @(posedge clk);
     rst_n         = 1'b0;
+    checks_after_reset();
     release_first = -2;
     ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_SCRATCH, 32'h600D_F00D, EXPECT_OKAY,
               1'b0, '0, 0, 0, first_id);
@@ -1532,6 +1552,7 @@ module cleat_tf_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
+    $assertoff;
     rst_n       = 1'b1;
     clu_valid   = 1'b0;
     clu_data    = '0;
