@@ -50,7 +50,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -42,6 +42,17 @@ gds  = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/6_final.gds"
 lib  = { slow = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_slow.lib", typical = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_typ.lib", fast = "build/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile_fast.lib" }
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# AHB-Lite: bit 1 of HTRANS tells NONSEQ and SEQ (a transfer) from IDLE and
+# BUSY; the slave treats SEQ as NONSEQ and BUSY as IDLE, so bit 0 is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+
+# ------------------------------------------------------------------------------
 # Scan and crossings
 # ------------------------------------------------------------------------------
 
@@ -62,6 +73,16 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the pin drives the resets directly in test"
+
+# The tile's scan stitch drives each scan output through an and gate with
+# scan_en (scan_out_N_gate), so in mission mode the outputs stay at 0, as the
+# RTL ties them. The tile's mission-mode view therefore has no arc to them.
+[[crossing]]
+scheme = "static"
+from   = ["u_tile*.scan_out"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "tile scan outputs, gated with scan_en by the scan stitch and held at 0 in mission mode"
 
 [[crossing]]
 scheme = "synchroniser"
