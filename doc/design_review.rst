@@ -59,7 +59,7 @@ table of runs. A run marked as planned has not been made yet.
      - high
      - The channel above the tiles has 166 east-west tracks where the links need about 360 between tiles 2 and 3.
      - Long east-west links run on Metal5 over the SRAM rows. Tile 3's constants drop through the gap beside the keep-out.
-     - runs ``top-grt-1`` to ``top-grt-3``: open, global routing overflows by 36,000 to 48,000 gcell tracks, most of it north-south across the SRAM rows (runs/top_route_1.rst)
+     - runs ``top-grt-1`` to ``top-grt-9``, ``top-route-2``, ``top-full-1``: open, global routing overflows by 29,365 gcell tracks at best, most of it north-south across the SRAM rows and above tiles 1 and 2; the detailed route ends with 210,483 violations and the sign-off DRC finds 28,269 markers there (runs/top_route_1.rst to runs/top_route_3.rst)
    * - R8
      - medium
      - Tile chains strung through four tiles give chains of about 2,900 flops.

@@ -16,7 +16,7 @@ TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-signoff
-.PHONY: top-timing top-check-floorplan top-early top-picture top-congestion-map top-clean top-abstract handoff
+.PHONY: top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff
 
 top: top-place
 
@@ -125,6 +125,11 @@ top-congestion-map:
 	openroad -python -exit -no_init flow/cleat_tf/congestion_map.py \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/base/congestion.rpt \
 	  $(TOP_WORK)/congestion.png
+
+# Picture of the routed top for runs/top_route.png, from the final report's
+# image (ImageMagick shrinks it to 1,400 pixels and 128 colours)
+top-route-picture:
+	magick $(TOP_REPORTS)/final_all.webp.png -resize 1400x -colors 128 runs/top_route.png
 
 top-picture:
 	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -exit

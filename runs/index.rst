@@ -16,56 +16,59 @@ at -0.519, -0.217 and -0.406 ns in runs 3, 4 and 5 (records in
 top_place_2_5.rst). Run 3 used the hooks of commit f545009 without the
 removal of rebuffer chains. A star marks a run made from the named commit
 with the change that the next commit holds, or with a setting given on the
-command line, as its record says.
+command line, as its record says. DRC is the detailed router's violation count in a final
+row and the markers of the kit's DRC deck in a sign-off row.
 
-=================  ======  =========  ========  =========  ========  =====  ============  ========
-Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)    Commit
-=================  ======  =========  ========  =========  ========  =====  ============  ========
-tile-place-1       place   -0.072     -0.66     -0.53      -         -      561,136       14866d9
-tile-place-2       place   +0.071     0.00      -0.55      -         -      562,029       4b25a67
-tile-route-1       cts     -0.023     -0.03     +0.050     -         -      639,918       41e3d4c
-tile-route-1       grt     -0.027     -0.05     +0.052     0         -      647,961       41e3d4c
-tile-route-1       final   -0.012     -0.01     +0.029     0         0      648,298       41e3d4c
-tile-route-1       sign    -0.033     -0.03     +0.029     -         0      648,300       41e3d4c
-tile-signoff-2     sign    -0.033     -0.03     +0.029     -         0      648,300       e611ccc
-top-place-1        place   -0.470     -5.78     -3.311     -         -      -             d64c25f
-top-place-3        place   -3.374     -14.26    -3.312     -         -      -             f545009*
-top-place-4        place   -3.384     -14.01    -3.311     -         -      -             f545009
-top-place-5        place   -0.406     -0.41     -0.680     -         -      -             e969611
-top-place-7        place   -          -         -          -         -      -             989f336
-top-place-8        place   -0.025     -0.03     -0.679     -         -      606,353       faedae5
-top-cts-1          cts     -          -         -          -         -      -             faedae5
-top-cts-2          cts     -          -         -          -         -      -             faedae5*
-top-place-9        place   +0.015     0.00      -0.662     -         -      608,989       2e5aa4a*
-top-cts-3          cts     -          -         -          -         -      -             2e5aa4a*
-top-place-10       place   -0.072     -0.15     -0.647     -         -      592,726       2e5aa4a*
-top-cts-4          cts     -          -         -          -         -      -             2e5aa4a*
-top-place-11       place   -0.029     -0.04     -0.658     -         -      596,647       2e5aa4a
-top-cts-5          cts     -9.547     -21983.4  -0.875     -         -      -             2e5aa4a
-top-cts-6          cts     -10.114    -22874.9  -0.917     -         -      -             2e5aa4a
-top-cts-7          cts     -10.392    -16654.6  -0.781     -         -      -             2e5aa4a
-top-place-12       place   +0.536     0.00      -0.660     -         -      589,889       1446cc4
-top-cts-8          cts     -6.668     -30194.8  -1.133     -         -      -             1446cc4
-top-cts-9          cts     -2.517     -112.31   -1.096     -         -      -             1446cc4*
-top-cts-10         cts     -0.878     -2.40     -0.918     -         -      -             1446cc4*
-top-cts-11         cts     -4.364     -103.81   +0.043     -         -      -             ef6d2b9*
-top-cts-12         cts     -1.114     -22.29    +0.050     -         -      -             ef6d2b9*
-top-grt-1          grt     -          -         -          47,956    -      -             ef6d2b9*
-top-grt-2          grt     -          -         -          46,210    -      -             ef6d2b9*
-top-grt-3          grt     -          -         -          36,070    -      -             ef6d2b9*
-top-place-13       place   +0.388     0.00      -          -         -      -             71c1923*
-top-cts-13         cts     -0.753     -10.78    +0.050     -         -      -             71c1923*
-top-grt-4          grt     -          -         -          43,577    -      -             71c1923*
-top-place-14       place   +0.406     0.00      -          -         -      -             a25befb*
-top-cts-14         cts     -0.294     -2.18     +0.050     -         -      -             a25befb*
-top-grt-5          grt     -          -         -          38,555    -      -             a25befb*
-top-place-15       place   +0.536     0.00      -          -         -      -             a25befb*
-top-cts-15         cts     -1.247     -30.20    +0.051     -         -      -             a25befb*
-top-grt-6          grt     -          -         -          46,392    -      -             a25befb*
-top-cts-16         cts     -1.247     -30.20    +0.051     -         -      -             bb734fb
-top-grt-7          grt     -          -         -          29,365    -      -             598ea27*
-top-grt-8          grt     -          -         -          50,302    -      -             598ea27*
-top-grt-9          grt     -          -         -          77,907    -      -             598ea27*
-tile-eco-1         eco     +0.115     0.00      +0.052     -         0      648,721       d50bc81
-tile-eco-1         sign    +0.084     0.00      +0.047     -         0      648,721       fe721be
-=================  ======  =========  ========  =========  ========  =====  ============  ========
+=================  ======  =========  ========  =========  ========  =======  ============  ========
+Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)    Commit
+=================  ======  =========  ========  =========  ========  =======  ============  ========
+tile-place-1       place   -0.072     -0.66     -0.53      -         -        561,136       14866d9
+tile-place-2       place   +0.071     0.00      -0.55      -         -        562,029       4b25a67
+tile-route-1       cts     -0.023     -0.03     +0.050     -         -        639,918       41e3d4c
+tile-route-1       grt     -0.027     -0.05     +0.052     0         -        647,961       41e3d4c
+tile-route-1       final   -0.012     -0.01     +0.029     0         0        648,298       41e3d4c
+tile-route-1       sign    -0.033     -0.03     +0.029     -         0        648,300       41e3d4c
+tile-signoff-2     sign    -0.033     -0.03     +0.029     -         0        648,300       e611ccc
+top-place-1        place   -0.470     -5.78     -3.311     -         -        -             d64c25f
+top-place-3        place   -3.374     -14.26    -3.312     -         -        -             f545009*
+top-place-4        place   -3.384     -14.01    -3.311     -         -        -             f545009
+top-place-5        place   -0.406     -0.41     -0.680     -         -        -             e969611
+top-place-7        place   -          -         -          -         -        -             989f336
+top-place-8        place   -0.025     -0.03     -0.679     -         -        606,353       faedae5
+top-cts-1          cts     -          -         -          -         -        -             faedae5
+top-cts-2          cts     -          -         -          -         -        -             faedae5*
+top-place-9        place   +0.015     0.00      -0.662     -         -        608,989       2e5aa4a*
+top-cts-3          cts     -          -         -          -         -        -             2e5aa4a*
+top-place-10       place   -0.072     -0.15     -0.647     -         -        592,726       2e5aa4a*
+top-cts-4          cts     -          -         -          -         -        -             2e5aa4a*
+top-place-11       place   -0.029     -0.04     -0.658     -         -        596,647       2e5aa4a
+top-cts-5          cts     -9.547     -21983.4  -0.875     -         -        -             2e5aa4a
+top-cts-6          cts     -10.114    -22874.9  -0.917     -         -        -             2e5aa4a
+top-cts-7          cts     -10.392    -16654.6  -0.781     -         -        -             2e5aa4a
+top-place-12       place   +0.536     0.00      -0.660     -         -        589,889       1446cc4
+top-cts-8          cts     -6.668     -30194.8  -1.133     -         -        -             1446cc4
+top-cts-9          cts     -2.517     -112.31   -1.096     -         -        -             1446cc4*
+top-cts-10         cts     -0.878     -2.40     -0.918     -         -        -             1446cc4*
+top-cts-11         cts     -4.364     -103.81   +0.043     -         -        -             ef6d2b9*
+top-cts-12         cts     -1.114     -22.29    +0.050     -         -        -             ef6d2b9*
+top-grt-1          grt     -          -         -          47,956    -        -             ef6d2b9*
+top-grt-2          grt     -          -         -          46,210    -        -             ef6d2b9*
+top-grt-3          grt     -          -         -          36,070    -        -             ef6d2b9*
+top-place-13       place   +0.388     0.00      -          -         -        -             71c1923*
+top-cts-13         cts     -0.753     -10.78    +0.050     -         -        -             71c1923*
+top-grt-4          grt     -          -         -          43,577    -        -             71c1923*
+top-place-14       place   +0.406     0.00      -          -         -        -             a25befb*
+top-cts-14         cts     -0.294     -2.18     +0.050     -         -        -             a25befb*
+top-grt-5          grt     -          -         -          38,555    -        -             a25befb*
+top-place-15       place   +0.536     0.00      -          -         -        -             a25befb*
+top-cts-15         cts     -1.247     -30.20    +0.051     -         -        -             a25befb*
+top-grt-6          grt     -          -         -          46,392    -        -             a25befb*
+top-cts-16         cts     -1.247     -30.20    +0.051     -         -        -             bb734fb
+top-grt-7          grt     -          -         -          29,365    -        -             598ea27*
+top-grt-8          grt     -          -         -          50,302    -        -             598ea27*
+top-grt-9          grt     -          -         -          77,907    -        -             598ea27*
+top-route-2        final   -5.740     -1390.28  -0.652     -         210,483  -             9a3c65a*
+top-full-1         sign    -5.818     -         -0.626     -         28,269   -             23ab90e
+tile-eco-1         eco     +0.115     0.00      +0.052     -         0        648,721       d50bc81
+tile-eco-1         sign    +0.084     0.00      +0.047     -         0        648,721       fe721be
+=================  ======  =========  ========  =========  ========  =======  ============  ========
