@@ -74,15 +74,16 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the pin drives the resets directly in test"
 
-# The tile's scan stitch drives each scan output through an and gate with
-# scan_en (scan_out_N_gate), so in mission mode the outputs stay at 0, as the
-# RTL ties them. The tile's mission-mode view therefore has no arc to them.
+# The tile's scan stitch gates each scan input with scan_en before the first
+# flop of its chain (scan_in_N_gate), so in mission mode no scan data reaches
+# a tile flop. The top's mission-mode SDC lifts the setup check from scan_in,
+# which makes the pins asynchronous to the crossing search.
 [[crossing]]
 scheme = "static"
-from   = ["u_tile*.scan_out"]
-to     = ["scan_out"]
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
 modes  = ["func"]
-reason = "tile scan outputs, gated with scan_en by the scan stitch and held at 0 in mission mode"
+reason = "tile scan inputs, gated with scan_en by the tile's scan stitch, so no scan data reaches a flop in mission mode"
 
 [[crossing]]
 scheme = "synchroniser"
