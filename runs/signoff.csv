@@ -1,4 +1,21 @@
 name,figure,value
+cleat_tf,bench_const_load_wait_cycles,15
+cleat_tf,bench_cycles_per_event,98
+cleat_tf,bench_cycles_per_event_sorted,105
+cleat_tf,bench_road_to_column_max,5
+cleat_tf,cell_area_um2,733197
+cleat_tf,core_area_um2,6.67966e+06
+cleat_tf,die_area_um2,6.79943e+06
+cleat_tf,excepted_endpoints,12394
+cleat_tf,exceptions,18
+cleat_tf,hold_slack_ns,-0.625414
+cleat_tf,max_delays_ns,7.142
+cleat_tf,period_ns,7.142
+cleat_tf,power_mw,134.103
+cleat_tf,setup_slack_ns,-5.81761
+cleat_tf,synth_cells,19428
+cleat_tf,timed_endpoints,41634
+cleat_tf,wire_length_um,5.48192e+06
 cleat_tile,bench_const_load_wait_cycles,15
 cleat_tile,bench_cycles_per_event,98
 cleat_tile,bench_cycles_per_event_sorted,105
