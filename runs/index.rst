@@ -71,4 +71,6 @@ top-route-2        final   -5.740     -1390.28  -0.652     -         210,483  - 
 top-full-1         sign    -5.818     -         -0.626     -         28,269   -             23ab90e
 tile-eco-1         eco     +0.115     0.00      +0.052     -         0        648,721       d50bc81
 tile-eco-1         sign    +0.084     0.00      +0.047     -         0        648,721       fe721be
+top-full-3         sign    -5.818     -         -0.626     -         28,269   -             a979a19
+tile-full-3        sign    +0.084     0.00      +0.047     -         0        648,721       e9035f7
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -3,9 +3,9 @@
    top_route_3.rst: the top's detailed route, GDS and first sign-off runs
    ===========================================================================
 
-==================================================================
-Runs top-route-2, top-full-1, top-full-3, top-flat-1
-==================================================================
+=================================================================
+Runs top-route-2, top-full-1, top-full-3, tile-full-3, top-flat-1
+=================================================================
 
 top-route-2: detailed route with overflow, fill and GDS
 =======================================================
@@ -117,8 +117,21 @@ Failures that had other causes, and what changed for them:
 top-full-3: the full run after these changes
 ============================================
 
-See the README's status for its verdict and figures, which the table in
-runs/index.rst repeats.
+``signoff run signoff/cleat_tf.toml -j 8 --record`` on the same routed top
+with commit ``a979a19``'s configuration, views and bench. Verdict::
+
+   SIGNOFF OPEN cleat_tf (not signed off): 23 passed; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   faults, record
+
+gatesim (24 of 24), rtl, structure, crossings (9 of 9), constrained and
+exceptions now pass. The open checks carry the figures of top-full-1 (same
+database and GDS), plus output hold of -0.362 ns at the slow corner from the
+tiles' scan outputs to the top's scan_out pins, which the tile views now
+time. The run wrote its 17 figures to runs/signoff.csv. The tile's own run
+on the same bench and views (tile-full-3, ``signoff run
+signoff/cleat_tile.toml -j 4``) gave SIGNOFF PASS with 29 checks, setup
++0.084 ns slow and hold +0.047 ns fast, as tile-eco-1.
 
 top-flat-1: flat timing at both corners
 =======================================

@@ -15,16 +15,22 @@ are in doc/interface.rst.
 
 ## Status
 
-The RTL is frozen (see below). The tile is routed to GDS and **signs off**:
-a full `signoff run` of `signoff/cleat_tile.toml` on the ECO database gave
-SIGNOFF PASS (run `tile-eco-1`). The top is placed and has its clock tree,
-but global routing overflows, so it has no GDS and no full sign-off run, and
-the block as a whole is **not signed off**. The figures come from the runs
-named in the table (runs/index.rst), each on the commit that the table gives
-for it. The bench, mutant and coverage figures were measured again by a run
-of `.ci/run` in a clean clone with an empty home folder on commit `5392b71`,
-which passed in 13 minutes. A run of `.ci/run` made in the same way on commit
-`c2da0d9`, which changed only the top's routing hooks and the records, passed as well.
+The RTL is frozen (see below). Both levels are routed to GDS and have had
+a full sign-off run. The tile **signs off**: `signoff run
+signoff/cleat_tile.toml` gave SIGNOFF PASS with 29 checks on the ECO
+database (run `tile-full-3`, commit `e9035f7`, with the bench of this
+commit; first in `tile-eco-1`). The top is routed with overflow: its global
+route does not fit, its detailed route ends with 210,483 violations
+(`top-route-2`), and its full sign-off run gave SIGNOFF OPEN with 23 checks passed and 7
+open (`top-full-3`, commit `a979a19`), every failing item listed in
+signoff/pending; the detailed route was made from commit `9a3c65a` with
+three passes, which commit `23ab90e` makes the default. The block as a whole is **not
+signed off**. The figures come from the runs named in the table
+(runs/index.rst), each on the commit that the table gives for it. The
+bench, mutant and coverage figures were measured again by a run of
+`.ci/run` in a clean clone with an empty home folder on commit `5392b71`,
+which passed in 13 minutes; the CI runs on commits `c2da0d9` and
+`9a3c65a` passed as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,12 +43,17 @@ which passed in 13 minutes. A run of `.ci/run` made in the same way on commit
 | Tile setup, slow corner, routed | met | +0.084 ns | `tile-eco-1`, sign-off |
 | Tile hold, fast corner, routed | met | +0.047 ns | `tile-eco-1`, sign-off |
 | Tile DRC, LVS, antennas, IR drop, electrical | clean, 1.5% | clean, 0.08%, every pin in its limits | `tile-eco-1`, sign-off |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile-eco-1` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `tile-full-3` (first `tile-eco-1`) |
 | Top setup after the clock tree, slow | met | -1.247 ns (missed) | `top-cts-16` |
 | Top hold after the clock tree, fast | met | +0.051 ns | `top-cts-16` |
 | Top clock slew | 0.75 ns (flow SDC) | 0.704 ns slow, 0.661 ns fast | `top-cts-16`, `make targets-top` |
 | Top global route | no overflow | 29,365 at best (missed, four floorplan attempts and three router settings) | `top-grt-7` (runs `top-grt-1` to `top-grt-9`) |
-| Top timing, IR drop, DRC, LVS, sign-off | met | not run | needs the top routed |
+| Top detailed route | no violation | 210,483 after three passes (missed) | `top-route-2` |
+| Top setup, slow corner, routed | met | -5.818 ns (missed) | `top-full-3`, sign-off |
+| Top hold, routed | met | -0.626 ns slow, -0.356 ns fast (missed) | `top-full-3`, sign-off |
+| Top IR drop | 1.5% | 0.367% (VSS), 0.282% (VDD) | `top-full-3`, sign-off |
+| Top DRC, LVS, antennas | clean | 28,269 DRC markers, 987 shorts, 366 antenna nets (missed) | `top-full-3`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN (missed) | `top-full-3` |
 | Tile utilization | 58% | 57.1% placed | `tile-place-2` |
 | Top utilization | 52% | 41.2% at floorplan (missed, below) | `top-place-12` |
 | Outline | 2:1 | 3641.28 x 1867.32 um (1.95) | `top-place-12` |
@@ -50,7 +61,7 @@ which passed in 13 minutes. A run of `.ci/run` made in the same way on commit
 | Scan chains | one domain, about 1,000 flops at most | tile 5 x 983 or 984, top 7 x 868 or 869 and 1 x 171 | `tile-place-2`, `top-place-12` |
 | Scan shift, every chain | passes | tile routed and top placed (`top-place-12`): every chain passes | `make scan-shift-tile`, `scan-shift-top-placed` |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the routed tile | `make four-state`, `four-state-gates` |
-| Flat timing | met | tile alone pass; top not run | `make flat-timing-tile` |
+| Flat timing, both corners and modes | met | setup -5.740 ns slow, hold -0.652 ns slow and -0.349 ns fast (missed) | `top-flat-1`, `make flat-timing` |
 | Tile cells | about 18,000 (estimate) | 35,839 at 12 bins | first synthesis |
 | Top cells | about 12,000 (estimate) | 19,328 | `top-place-12` synthesis |
 | Mutants, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
@@ -60,13 +71,17 @@ Closed: the specification, interface and review table, the reference model
 and its cases, the RTL of every unit at full size, the bench at 98 cycles an
 event, mutants and coverage in CI, both placements within their timing
 target, the tile through GDS with SIGNOFF PASS and its views written one
-corner a session, the project's own checks (scan shift, four-state reset,
-layout targets, flat timing) and `make signoff`.
+corner a session, the top through a detailed route, GDS, extraction, hand-off
+views and a full sign-off run (all of it with misses, below), the project's
+own checks (scan shift, four-state reset, layout targets, flat timing) and
+`make signoff`. `make signoff` has not been run end to end as one command:
+this session ran its stages one at a time, and the top's detailed route
+through the flow's own steps from the saved global route.
 
 Open:
 
-- The top does not route. Global routing overflows by 29,365 gcell tracks at
-  best, with 10 congestion iterations and no capacity held back
+- The top does not route clean. Global routing overflows by 29,365 gcell
+  tracks at best, with 10 congestion iterations and no capacity held back
   (`top-grt-7`, runs/top_route_2.rst, picture runs/top_congestion.png).
   Four different floorplan attempts missed before (capacity adjustments,
   80 um gaps between the SRAMs, a 100 um band above the tiles, Metal5 over
@@ -76,11 +91,33 @@ Open:
   as detours into the tiles, which have no east-west layer for the top. The
   limit is the floorplan's area: after the tree the top's cells cover
   726,801 um2, 72% of the roughly 1.01 mm2 where they can stand, and the
-  feeder FIFO of tile 1 is strung along the row channels. The flow now lets
-  the route end with overflow so that a GDS and a sign-off run can follow,
-  but its detailed route (`top-route-1`) did not finish in this session, so
-  the top has no GDS, extraction, flat timing or sign-off run yet, and
-  `make signoff` has not been run through the top.
+  feeder FIFO of tile 1 is strung along the row channels. A routable top
+  needs less top logic in the field or more free area near tiles 1 and 2
+  (moving the feeder FIFOs, or a different slot table), a change to the
+  architecture that needs its own review.
+- The flow lets the top's route end with overflow, so that a GDS and a
+  sign-off run exist and show every miss. The detailed route stops after
+  three passes with 210,483 violations, 170,047 of them shorts
+  (`top-route-2`, runs/top_route_3.rst, picture runs/top_route.png). From
+  it the sign-off run (`top-full-3`) misses DRC (28,269 markers, mostly metal
+  spacing above tiles 1 and 2), LVS (987 shorts, one of them VDD to VSS),
+  antennas (366 nets, checked and not repaired, since the diode repair could
+  not legalize in the SRAM channels), electrical limits and clock slew (no
+  repair after global routing), and timing: setup -5.818 ns at the slow
+  corner at tile 1's feeder FIFO, hold -0.626 ns slow and -0.356 ns fast on
+  feeder FIFO scan paths, recovery -2.198 ns in shift mode. It passes IR
+  drop (0.367%), grid, bench, gate-level simulation, equivalence, RTL match,
+  crossings, constraints, coverage, mutants, power and levels.
+- Five gated-clock tree roots of the top (the feeder's and the merge's)
+  drive 16 sinks against the kit's fanout limit of 8 (sign-off
+  `electrical`, `top-full-3`): the tree builder's clustering of the gated
+  clocks, not the route. It is listed in signoff/pending with the other
+  electrical misses and not yet mended.
+- Flat timing of both levels with their SPEF (`top-flat-1`) finds the same
+  misses as the top's own timing and no new one inside the tiles: setup
+  -5.740 ns at the slow corner, hold -0.652 ns slow and -0.349 ns fast, and
+  in shift mode the reset from the top's pin through the bypassed
+  synchronizers 2.270 ns over its one-period bound.
 - After the tree the top misses setup by 1.247 ns at the slow corner, at
   status counter carry chains that legalization of the hold buffers moved
   (`top-cts-16`). The tree's latency is 5.8 ns at the slow corner with a
@@ -92,10 +129,6 @@ Open:
 - The layout target check fails the tile channels because they carry soft
   placement blockages. The tile misses the pin-span target by 0.02 um at two
   `cst_data` pins (verify/targets/README.rst).
-- In shift mode the reset runs from the top's pin through the bypassed
-  synchronizers into all four tiles, and the dry flat run on the placed top
-  found it 1.98 ns over the 7.142 ns bound end to end, while each level meets
-  its own share (verify/flat_timing/README.rst).
 - The capture registers of the cluster buffer's outputs stand 270 to 350 um
   from the macro, with buffers between (tile-eco-1); the specification asks
   for them at the macro pins.
@@ -110,7 +143,11 @@ Open:
 ## RTL freeze
 
 The RTL is frozen at commit `e0049b1`. A later RTL change needs a reason from
-a report, a review or a failing test. The outline figures at freeze:
+a report, a review or a failing test. Since the freeze the RTL has not
+changed. The bench changed once, for a failing test: the netlist simulations
+of `top-full-1` tripped a tile assertion on the state before the first
+reset, so the assertions now come on four cycles into the first compute
+reset (runs/top_route_3.rst). The outline figures at freeze:
 
 | Level | Die | Core | Utilization | Outline that the target gives at 2:1 |
 |---|---|---|---|---|
@@ -138,6 +175,8 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make tile-final` | the tile through clock tree, routing and GDS |
 | `make tile-eco` | the tile's ECO on its routed database, with GDS |
 | `make top-cts`, `top-route`, `top-final` | the top's clock tree, routing, GDS |
+| `make top-abstract` | LEF and slow and fast Liberty of the routed top, one corner a session |
+| `make top-congestion-map`, `top-route-picture` | runs/top_congestion.png and runs/top_route.png |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `targets`, `flat-timing` | the project's own checks (verify/) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder |
