@@ -59,7 +59,7 @@ which passed in 13 minutes; the CI runs on commits `c2da0d9` and
 | Outline | 2:1 | 3641.28 x 1867.32 um (1.95) | `top-place-12` |
 | Plain channels between tiles | 30 um at most | 29.76 um, with soft placement blockages | `top-place-12` |
 | Scan chains | one domain, about 1,000 flops at most | tile 5 x 983 or 984, top 7 x 868 or 869 and 1 x 171 | `tile-place-2`, `top-place-12` |
-| Scan shift, every chain | passes | tile routed and top placed (`top-place-12`): every chain passes | `make scan-shift-tile`, `scan-shift-top-placed` |
+| Scan shift, every chain | passes | tile routed and top routed (`top-route-2`): every chain passes, all 28 top-level chains | `make scan-shift` |
 | Four-state reset | no control output unknown | pass at both levels (RTL) and on the routed tile | `make four-state`, `four-state-gates` |
 | Flat timing, both corners and modes | met | setup -5.740 ns slow, hold -0.652 ns slow and -0.349 ns fast (missed) | `top-flat-1`, `make flat-timing` |
 | Tile cells | about 18,000 (estimate) | 35,839 at 12 bins | first synthesis |
