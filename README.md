@@ -29,8 +29,8 @@ signed off**. The figures come from the runs named in the table
 (runs/index.rst), each on the commit that the table gives for it. The
 bench, mutant and coverage figures were measured again by a run of
 `.ci/run` in a clean clone with an empty home folder on commit `5392b71`,
-which passed in 13 minutes; the CI runs on commits `c2da0d9` and
-`9a3c65a` passed as well.
+which passed in 13 minutes; the CI runs on commits `c2da0d9`, `9a3c65a` and
+`ad85767` (17 minutes, the same mutant and coverage figures) passed as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -134,11 +134,16 @@ Open:
   for them at the macro pins.
 - The tile holds about 4,900 flops and 36,000 cells against an estimate of
   18,000 cells.
-- Two mutants survive with no test found: an adder carry term in one MAC
-  (a stand-alone simulation of the MAC shows it, the full bench does not),
-  and a reset bypass in one tile's synchronizer, which changes nothing that
-  the ports show within the specified reset lengths. The mutants bar passes
-  with them.
+- Six mutants survive the top's run (`top-full-3`, and the same in CI): 4 of
+  30 over all modules and 2 of 20 in control logic. They are an adder carry
+  term in one MAC (a stand-alone simulation of the MAC shows it, the full
+  bench does not), a reset bypass in one tile's synchronizer, which changes
+  nothing that the ports show within the specified reset lengths, the reset
+  taken away from `tile_hit_input.beat_valid`, from the handshake's
+  acknowledge synchronizer (`sync_2ff` second stage) and from
+  `cluster_buffer.rd_active`, and an inverted enable on the fit sequencer's
+  `roads_returned` counter. None has a better test yet. The mutants bar
+  passes with them.
 
 ## RTL freeze
 
