@@ -143,7 +143,17 @@ Open:
   acknowledge synchronizer (`sync_2ff` second stage) and from
   `cluster_buffer.rd_active`, and an inverted enable on the fit sequencer's
   `roads_returned` counter. None has a better test yet. The mutants bar
-  passes with them.
+  passes with them. Of the three registers without reset, each is cleared
+  by its own logic on the first clock edge of a reset (the compute reset
+  lasts at least 14 cycles behind four synchronizer stages, the fabric reset
+  at least 16), so by reading of the mutated netlist and by runs of the
+  mutated bench (`reset_both` with 12 seeds, `reset_fabric` with six) no
+  reset that the specification allows shows them at the pins. The inverted
+  count enable only delays tile 3's trailer by up to 7 cycles unless tile 3's
+  last road waits for room in its output FIFO, which no run makes happen; a
+  hold of `trk_ready` as tile 3 starts an event is the test still to write.
+  The same reading found that an event ends only on a 3-bit count of
+  returned roads, with no other check that the last result is in.
 
 ## RTL freeze
 
