@@ -77,19 +77,19 @@ set_output_delay {*}$fabric -min 0.0  $ahb_outputs
 # mission clocks with 2 ns outside, which is tighter and closes both modes.
 set compute_scan_in  {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend compute_scan_in  "scan_in\[$chain\]"
   lappend compute_scan_out "scan_out\[$chain\]"
 }
 
 set_input_delay  {*}$compute -max 2.0 [get_ports $compute_scan_in]
 set_input_delay  {*}$compute -min 0.0 [get_ports $compute_scan_in]
-set_input_delay  {*}$fabric  -max 2.0 [get_ports {scan_in[27]}]
-set_input_delay  {*}$fabric  -min 0.0 [get_ports {scan_in[27]}]
+set_input_delay  {*}$fabric  -max 2.0 [get_ports {scan_in[30]}]
+set_input_delay  {*}$fabric  -min 0.0 [get_ports {scan_in[30]}]
 set_output_delay {*}$compute -max 2.0 [get_ports $compute_scan_out]
 set_output_delay {*}$compute -min 0.0 [get_ports $compute_scan_out]
-set_output_delay {*}$fabric  -max 2.0 [get_ports {scan_out[27]}]
-set_output_delay {*}$fabric  -min 0.0 [get_ports {scan_out[27]}]
+set_output_delay {*}$fabric  -max 2.0 [get_ports {scan_out[30]}]
+set_output_delay {*}$fabric  -min 0.0 [get_ports {scan_out[30]}]
 
 # Both sign-off modes hold the enable and the test mode constant, so they are
 # not timed as data here. They stay free only so that the chain paths are live
@@ -108,6 +108,10 @@ set_false_path -from $scan_controls
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The bound is shared with the tiles: the top's distribution takes at most
+# 2.0 ns to each tile's rst_n pin, and the tile keeps 5.0 ns to its flops.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile*/rst_n]
 
 
 # ------------------------------------------------------------------------------

@@ -77,19 +77,19 @@ set_output_delay {*}$fabric -min 0.0  $ahb_outputs
 
 set compute_scan_in  {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend compute_scan_in  "scan_in\[$chain\]"
   lappend compute_scan_out "scan_out\[$chain\]"
 }
 
 set_input_delay  {*}$compute -max 10.0 [get_ports [concat scan_en scan_mode $compute_scan_in]]
 set_input_delay  {*}$compute -min 0.0  [get_ports [concat scan_en scan_mode $compute_scan_in]]
-set_input_delay  {*}$fabric  -max 10.0 [get_ports {scan_in[27]}]
-set_input_delay  {*}$fabric  -min 0.0  [get_ports {scan_in[27]}]
+set_input_delay  {*}$fabric  -max 10.0 [get_ports {scan_in[30]}]
+set_input_delay  {*}$fabric  -min 0.0  [get_ports {scan_in[30]}]
 set_output_delay {*}$compute -max 10.0 [get_ports $compute_scan_out]
 set_output_delay {*}$compute -min 0.0  [get_ports $compute_scan_out]
-set_output_delay {*}$fabric  -max 10.0 [get_ports {scan_out[27]}]
-set_output_delay {*}$fabric  -min 0.0  [get_ports {scan_out[27]}]
+set_output_delay {*}$fabric  -max 10.0 [get_ports {scan_out[30]}]
+set_output_delay {*}$fabric  -min 0.0  [get_ports {scan_out[30]}]
 
 # The chains carry no function while scan_en is low, and the tester drives and
 # samples them only in shift mode. Setup is not checked here, but hold is, so a

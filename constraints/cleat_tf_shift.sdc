@@ -46,7 +46,7 @@ set fabric  [at_mean_arrival ahb_hclk]
 
 set compute_scan_in  {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend compute_scan_in  "scan_in\[$chain\]"
   lappend compute_scan_out "scan_out\[$chain\]"
 }
@@ -66,8 +66,8 @@ set_output_delay {*}$compute -min 0.0  $compute_outputs
 
 set fabric_inputs  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*]
                                ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
-                               scan_in[27]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[27]}]
+                               scan_in[30]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[30]}]
 set_input_delay  {*}$fabric -max 10.0 $fabric_inputs
 set_input_delay  {*}$fabric -min 0.0  $fabric_inputs
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs
@@ -85,6 +85,10 @@ set_output_delay {*}$fabric -min 0.0  $fabric_outputs
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The bound is shared with the tiles: the top's distribution takes at most
+# 2.0 ns to each tile's rst_n pin, and the tile keeps 5.0 ns to its flops.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile*/rst_n]
 
 
 # ------------------------------------------------------------------------------

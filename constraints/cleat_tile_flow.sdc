@@ -38,11 +38,11 @@ set_load 0.020 [get_ports trk_*]
 
 set outside [at_mean_arrival clk]
 
-# hit link from the feeder FIFO
-set_input_delay  {*}$outside -max 2.5 [get_ports {hit_valid hit_data[*] hit_last}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {hit_valid hit_data[*] hit_last}]
-set_output_delay {*}$outside -max 3.0 [get_ports hit_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
+# hit bus from the feeder's conversion register, into the pin register
+set_input_delay  {*}$outside -max 4.0 [get_ports {hit_valid[*] hit_data[*] hit_last}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {hit_valid[*] hit_data[*] hit_last}]
+set_output_delay {*}$outside -max 4.0 [get_ports hit_room]
+set_output_delay {*}$outside -min 0.0 [get_ports hit_room]
 
 # track link to the merger
 set_input_delay  {*}$outside -max 3.0 [get_ports trk_ready]
@@ -75,6 +75,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # ------------------------------------------------------------------------------
 
 # rst_n is asynchronous to clk and passes the tile's own reset synchronizer,
-# so it is bounded to one period from the pin and has no hold check.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+# or in shift mode reaches the flops directly. The flow holds it to the shift
+# mode's 5.0 ns, the tile's share of one period (the top takes 2.0 ns), and
+# it has no hold check.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

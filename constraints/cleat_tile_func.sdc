@@ -42,11 +42,11 @@ set_load 0.020 [get_ports trk_*]
 
 set outside [at_mean_arrival clk]
 
-# hit link from the feeder FIFO
-set_input_delay  {*}$outside -max 2.5 [get_ports {hit_valid hit_data[*] hit_last}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {hit_valid hit_data[*] hit_last}]
-set_output_delay {*}$outside -max 3.0 [get_ports hit_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
+# hit bus from the feeder's conversion register, into the pin register
+set_input_delay  {*}$outside -max 4.0 [get_ports {hit_valid[*] hit_data[*] hit_last}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {hit_valid[*] hit_data[*] hit_last}]
+set_output_delay {*}$outside -max 4.0 [get_ports hit_room]
+set_output_delay {*}$outside -min 0.0 [get_ports hit_room]
 
 # track link to the merger
 set_input_delay  {*}$outside -max 3.0 [get_ports trk_ready]

@@ -41,7 +41,7 @@ set_load 0.020 [get_ports trk_*]
 # ------------------------------------------------------------------------------
 
 set outside [at_mean_arrival clk]
-set inputs  [get_ports {hit_valid hit_data[*] hit_last trk_ready cst_valid cst_data[*] cfg_* scan_en scan_mode scan_in[*]}]
+set inputs  [get_ports {hit_valid[*] hit_data[*] hit_last trk_ready cst_valid cst_data[*] cfg_* scan_en scan_mode scan_in[*]}]
 
 set_input_delay  {*}$outside -max 10.0 $inputs
 set_input_delay  {*}$outside -min 0.0  $inputs
@@ -52,7 +52,8 @@ set_output_delay {*}$outside -min 0.0  [all_outputs]
 # Reset
 # ------------------------------------------------------------------------------
 
-# rst_n is asynchronous to clk and reaches the flops directly in this mode, so
-# it is bounded to one mission period from the pin and has no hold check.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+# rst_n is asynchronous to clk and reaches the flops directly in this mode.
+# The top's distribution takes up to 2.0 ns of the one mission period from the
+# block's pin, so the tile keeps 5.0 ns. There is no hold check.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

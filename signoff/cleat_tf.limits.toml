@@ -92,3 +92,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_event"      # FIGURE cycles_per_event, sustained workload
 max    = 112
+
+[[goal]]
+figure = "die_area_um2"                # the 2:1 outline that 52% at the top gives, at RTL freeze
+max    = 6526438                       # 3612.88 x 1806.44 um

@@ -47,7 +47,7 @@ set_io_pin_constraint -region right:$low-$high \
 for {set tile 0} {$tile < 4} {incr tile} {
   set centre [expr {[lindex $fp(tile$tile) 0] + $fp(tile_w) / 2}]
   set chain_pins {}
-  for {set chain [expr {5 * $tile}]} {$chain < 5 * $tile + 5} {incr chain} {
+  for {set chain [expr {7 * $tile}]} {$chain < 7 * $tile + 7} {incr chain} {
     lappend chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   set_io_pin_constraint -region bottom:[expr {int(ceil($centre - 60)) + 1}]-[expr {int(floor($centre + 60)) - 1}] \
@@ -57,7 +57,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
 # The AHB slave, handshake, control registers and reset synchronizer sit in
 # the south strip between tiles 1 and 2, whose channel leads to the stores.
 set top_chain_pins {}
-for {set chain 20} {$chain < 28} {incr chain} {
+for {set chain 28} {$chain < 31} {incr chain} {
   lappend top_chain_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set west [expr {int(ceil([lindex $fp(tile1) 0] + $fp(tile_w) / 2 + 70)) + 1}]
