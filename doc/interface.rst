@@ -40,8 +40,8 @@ Port                  Dir    Width  Clock       Side    Function
 ``ahb_hresp``         out    1      ahb_hclk    south   1 for ERROR
 ``scan_en``           in     1                  south   shift enable
 ``scan_mode``         in     1                  south   test mode
-``scan_in``           in     28                 south   chain inputs
-``scan_out``          out    28                 south   chain outputs
+``scan_in``           in     31                 south   chain inputs
+``scan_out``          out    31                 south   chain outputs
 ====================  =====  =====  ==========  ======  ===============================
 
 Both streams follow the usual valid/ready rules. A beat moves in a cycle in
@@ -50,8 +50,8 @@ the beat moves, and ready may depend on nothing but registers. ``clu_ready``
 is low while the compute domain or a tile is in reset, and ``trk_valid`` is
 low during a compute reset.
 
-Scan chains ``5t`` to ``5t+4`` run through tile ``t``. Chains 20 to 26 run
-through the top's compute domain and chain 27 through its fabric domain.
+Scan chains ``7t`` to ``7t+6`` run through tile ``t``. Chains 28 and 29 run
+through the top's compute domain and chain 30 through its fabric domain.
 
 2. Tile ports
 =============
@@ -66,10 +66,10 @@ Port               Dir    Width  Function
 =================  =====  =====  ==================================================
 ``clk``            in     1      compute clock
 ``rst_n``          in     1      compute reset from the top, synchronized again
-``hit_valid``      in     1      hit link beat valid
-``hit_ready``      out    1      hit link beat taken
-``hit_data``       in     32     hit word (ignored on an end-of-event beat)
-``hit_last``       in     1      end-of-event beat, which carries no hit
+``hit_valid``      in     2      word 0 and word 1 of the beat belong to this tile
+``hit_data``       in     64     two converted hit words, word 0 in bits 31:0
+``hit_last``       in     1      end-of-event beat for every tile, with no words
+``hit_room``       out    1      FIFO can take every beat that may be on its way
 ``trk_valid``      out    1      record beat valid
 ``trk_ready``      in     1      record beat taken
 ``trk_data``       out    64     track record or tile trailer beat
@@ -85,9 +85,14 @@ Port               Dir    Width  Function
 ``sts_idle``       out    1      no event in flight
 ``scan_en``        in     1      shift enable
 ``scan_mode``      in     1      test mode
-``scan_in``        in     5      chain inputs
-``scan_out``       out    5      chain outputs
+``scan_in``        in     7      chain inputs
+``scan_out``       out    7      chain outputs
 =================  =====  =====  ==================================================
+
+The hit link has no ready. The feeder drives one ``hit_data`` bus and one
+``hit_last`` to all four tiles, and a ``hit_valid`` pair of its own to each
+tile. Every beat that the feeder sends is taken. ``hit_room`` is low in reset
+and tells the feeder whether it may send more (specification section 3.1).
 
 A constant request in cycle ``t`` returns its word with ``cst_valid`` in a
 later cycle, in request order. The constant store answers each request four
@@ -105,7 +110,9 @@ road.
 The slave takes 32-bit transfers (``ahb_hsize`` = 2) at word addresses. A
 transfer of another size, at an unaligned or unmapped address, or to the
 compute side while the compute domain is in reset, gets a two-cycle ERROR
-response. IDLE and BUSY transfers get a zero-wait OKAY. Fabric-side
+response. ``ahb_hrdata`` is zero in both cycles of every ERROR response, so
+it never shows data held from before a compute reset. IDLE and BUSY
+transfers get a zero-wait OKAY. Fabric-side
 registers answer with no wait state. A compute-side access inserts wait
 states until the handshake completes, six to eight fabric cycles for a
 register or an idle constant store, and up to 15 when a constant access waits
