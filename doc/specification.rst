@@ -177,20 +177,26 @@ Event numbers count from 0 after a compute reset, one per event, and wrap at
 ----------
 
 The feeder takes a beat when ``clu_valid`` and ``clu_ready`` are both high.
-Each cluster of eta region 0 to 2 is converted (section 2.2) and written into
-the FIFO of the tile that its sector names, bits 31:0 before bits 63:32. The
-beat with ``clu_last`` closes the event, and every tile then gets one
-end-of-event beat (``hit_last`` high, no hit) after that event's hits, also a
-tile that got no hit. Clusters of one event may come in any sector order.
+It holds no storage of its own. The beat passes an input register, both of
+its clusters are converted (section 2.2), and the two hit words are
+registered once and driven on one 64-bit bus to all four tiles, word 0 (from
+bits 31:0 of the cluster beat) in bits 31:0. Each tile has its own registered
+``hit_valid`` pair, whose bit ``i`` is high when word ``i`` is a cluster of
+eta region 0 to 2 in that tile's sector. An empty slot sets no valid bit.
+Clusters of one event may come in any sector order.
 
-Each tile FIFO holds ``FEED_DEPTH`` = 30 hit words and takes two words a
-cycle. A tile takes one word a cycle, so a stream sorted by sector takes
-about 105 cycles for an event of 192 clusters (section 12.2). ``clu_ready`` is low for
-one cycle after each beat with ``clu_last``, which gives the end-of-event
-beats their slot, so an event of 96 beats takes at least 97 cycles.
+The beat with ``clu_last`` closes the event. In the cycle after its words
+are sent, a shared registered ``hit_last`` gives every tile its end-of-event
+beat, which carries no words, also a tile that got no hit.
 
-``clu_ready`` is low while the compute domain or any tile is in reset, and
-when a FIFO might not hold the next beat.
+``clu_ready`` is a register. It is low in reset and in the slot after a beat
+with ``clu_last`` is taken, which gives the end-of-event beat its slot, and
+is otherwise loaded with the AND of the four tiles' ``hit_room`` flags. A
+tile holds ``hit_room`` low in reset, so ``clu_ready`` is low while the
+compute domain or any tile is in reset. An event of 96 beats takes at least
+97 cycles. The tiles' input FIFOs absorb the beats of a sector while a tile
+takes one word a cycle (section 12.2). Measured figures: see the bench runs
+table.
 
 3.2 Tile
 --------
@@ -198,14 +204,25 @@ when a FIFO might not hold the next beat.
 A tile keeps three events in flight. Event N+1 fills the accumulator while
 event N replays from the cluster buffer and event N-1 is fitted.
 
+Hit input
+   The link is captured in a pin register. The framing logic takes up to two
+   words a cycle, word 0 first, and counts the hits of each event. It passes
+   at most 128 hits an event, the size of an event's half of the cluster
+   buffer, and counts the rest in a 16-bit saturating drop count. An
+   end-of-event beat becomes an end entry that carries the drop count and
+   ``CFG_LAYER_MIN``. The entries enter a FIFO of 48 entries of 33 bits (a
+   word and its end flag), which takes up to two writes and one read a
+   cycle. ``hit_room`` is a register, low in reset, loaded each cycle with
+   whether the FIFO has at least 8 free entries after that cycle
+   (section 12.2).
+
 Fill
-   Each hit of the event passes ``bin_range`` and sets its layer bit in each
-   bin of its row masks. The first 128 hits of an event are written into the
-   event's half of the cluster buffer. A hit beyond the 128th is dropped
-   before the accumulator too, and counted.
+   Each hit read from the input FIFO passes ``bin_range``, sets its layer bit
+   in each bin of its row masks and is written into the event's half of the
+   cluster buffer.
 
 Road finding
-   At the end-of-event beat the layer bits of each bin are counted. A bin
+   At the event's end entry the layer bits of each bin are counted. A bin
    whose count is at least ``CFG_LAYER_MIN`` is flagged. The first four
    flagged bins in row-major order (row 0 bin 0 first, bin index
    ``r * NBINS + k``) become roads 0 to 3, and the rest are counted as
@@ -213,7 +230,7 @@ Road finding
 
 Replay
    The event's hits are read back in arrival order from the cluster buffer in
-   the cycles that the link leaves free. Each passes the second ``bin_range``.
+   the cycles that the fill leaves free. Each passes the second ``bin_range``.
    For each road and layer, the first hit of that layer whose row mask for
    the road's row has the road's bin set gives the layer's coordinate (its
    azimuth).
@@ -235,7 +252,13 @@ Fit
    field saturates at 2^24 - 1.
 
 Output
-   A tile sends its tracks in road order and then its tile trailer. The
+   A tile sends its tracks in road order and then its tile trailer. The fit
+   sequencer ends an event when its count of returned roads equals the
+   number of roads issued for the event. At most four roads are issued, so
+   the count has three bits and holds every value. Assertions in the RTL
+   check that the count never exceeds the roads issued and that an event
+   ends only when every issued road has returned. The bench checks at the
+   ports that each trailer follows all of its event's track records. The
    merger sends the tracks of tiles 0, 1, 2 and 3 of an event in that order,
    and then the event trailer.
 
@@ -248,7 +271,7 @@ following table.
 ======================  ====================================================
 Unit                    Cycles per event
 ======================  ====================================================
-Hit link                48 hits and one end-of-event beat
+Hit input FIFO          48 hits and one end entry, one a cycle
 Cluster buffer          48 writes and 48 reads of the 112 cycles
 Road finder             at most 6 after the end-of-event beat
 Fit                     4 roads x 19 = 76
