@@ -323,10 +323,24 @@ synchronizers. Every register bank with an enable is clocked through
 synchronizer in the compute domain, so the compute domain enters and leaves
 reset on a clock edge. ``scan_mode`` bypasses the synchronizer. Each tile
 synchronizes the top's compute reset again with two stages of its own.
-Every other unit, and each feeder FIFO, takes the synchronized reset through
-one register of its own without reset, placed beside it and bypassed by
-``scan_mode`` like the synchronizer, so these units enter and leave reset
-together one cycle later and no reset tree spans the die.
+Every other unit of the top takes the synchronized reset through a reset
+stage of its own, one register without reset placed beside the unit and
+bypassed by ``scan_mode`` like the synchronizer. These units enter and leave
+reset together one cycle later.
+
+In shift mode the synchronizers and reset stages are bypassed, so ``rst_n``
+passes through the top and then a tile to the flops without a register on
+the way. Its bound of one compute period (7.142 ns) is shared between the levels as
+follows:
+
+* at most 2.0 ns from the top's ``rst_n`` pin to each tile's ``rst_n`` pin
+  and to each top unit's reset stage,
+* at most 5.0 ns from a tile's ``rst_n`` pin to its flops, held by the
+  tile's own shift-mode SDC.
+
+The reset is distributed at both levels as a planned, buffered tree. At the
+top it runs from the pin through the south strip to each tile's ``rst_n``
+pin and to the units' reset stages.
 
 The assertion is synchronized so that an SRAM access that the pin registers
 present at a clock edge completes at that edge, and the next edge finds the
@@ -721,9 +735,10 @@ Ports                                                 Input   Output  Reason
 
 In shift mode every input and output except ``clk`` and ``rst_n`` has a
 budget of 10 ns of the 40 ns shift cycle. In both modes ``rst_n`` is
-asynchronous. It is bounded to 7.142 ns from the pin, with no hold check,
-because it passes the tile's own reset synchronizer in mission mode and
-reaches the flops directly in shift mode. Inputs are driven by
+asynchronous and has no hold check. In mission mode it passes the tile's own
+reset synchronizer and is bounded to 7.142 ns from the pin. In shift mode it
+reaches the flops directly and is held to the tile's share of the reset
+bound (section 5.1). Inputs are driven by
 ``sg13g2_buf_4``. Outputs are loaded with 10 fF, and ``trk_`` outputs with
 20 fF.
 
