@@ -414,10 +414,10 @@ Mode          ``scan_mode``  ``scan_en``   Use
 
 Every flop is a scan flop, and every flop but the handshake's held data has
 a reset. Chains hold one clock domain each and at most about 1,000 flops. Each
-tile has five chains on its own top-level pins (``scan_in[5t+4:5t]``), since
-it holds about 4,900 flops (section 12.1). The top adds seven compute chains
-and one fabric chain (``scan_in[27:20]``). No chain
-ends on a synchronizer's first stage. In ``scan_mode`` the reset
+tile has seven chains on its own top-level pins (``scan_in[7t+6:7t]``), since
+it holds about 6,500 flops with its input FIFO (section 12.1). The top adds
+two compute chains and one fabric chain (``scan_in[30:28]``). Exact chain
+lengths come from the flow. No chain ends on a synchronizer's first stage. In ``scan_mode`` the reset
 synchronizers are bypassed and the clock gates are open while ``scan_en`` is
 high.
 
@@ -439,7 +439,10 @@ without a fetch request, which comes at the latest after the current road.
 
 Every SRAM read is captured by a register at the macro pins with no logic
 between, because the slow-corner clock to output is about 5.2 ns. Inputs are
-driven from registers beside the macro. BIST inputs are tied inactive and
+driven from registers beside the macro. The clock pin of each constant macro
+is planned about 0.8 ns ahead of its pin registers, so that the data and
+mask hold of 1.05 ns at the slow corner (section 12.4) is met without delay
+cells. BIST inputs are tied inactive and
 ``A_DLY`` is tied to 1.
 
 8. Floorplan
@@ -823,27 +826,36 @@ setting lies above the estimate, so ``NBINS`` = 12 is the nearest. The
 estimate counted about 2,900 flops, and the tile holds about 5,000 at 12
 bins: the two capture banks (776), the output FIFO and record staging of the
 fit (1,673) and the accumulator (768) account for most of the difference.
+The input FIFO adds 48 entries of 33 bits (1,584 flops) and its pin
+register, so the tile holds about 6,500 flops, and the top about 4,300
+fewer without the feeder's FIFOs.
 
-12.2 Feeder FIFO depth
-----------------------
+12.2 Tile input FIFO
+--------------------
 
-A stream sorted by sector gives one tile two clusters a beat for 24 beats,
-while the tile takes one a cycle. With ``D`` words of FIFO that are free
-the moment a beat is decided, the sector takes ``48 - D`` cycles, so four
-sectors take ``4 * (48 - D)`` and the 112-cycle rate needs ``D >= 20``.
-The feeder decides ``clu_ready`` from a register, and the input register and
-the converters hold up to four more words in flight, so ``D`` words of
-storage act as ``D - 4`` of free space. With 24 words a sorted event took 120
-cycles in the feeder's unit bench, with 26 it took 112, and with 28 it took
-104.
+``hit_room`` must keep a reserve for the beats that are already on their
+way when it falls. Counted from the cycle in which ``hit_room`` is computed,
+the path back to the FIFO is the ``hit_room`` register, the ``clu_ready``
+register, the source, the feeder's input register, its conversion register
+and the tile's pin register. Four beats can then be on their way and not yet
+counted: the beat that the source sends in the last cycle in which
+``clu_ready`` is still high, the beats in the feeder's input and conversion
+registers, and the beat in the tile's pin register. Each carries up to two
+words, and an end beat takes one beat slot and one entry, so the reserve is
+8 words.
 
-Each FIFO's room is registered beside the FIFO, because the four FIFOs stand
-beside their tiles across the die and their room sums missed the clock at
-``clu_ready`` (run top-place-5). The room flags are then one cycle old when
-``clu_ready`` is decided, and in that cycle up to two more words can arrive,
-so each check leaves two more words free. The feeder therefore holds 30
-words a tile, which keeps the free space of 28 words with the current count.
-The bench measures 105 cycles for a sorted event.
+The depth is set by the worst order that the link allows, two consecutive
+events sorted by sector in opposite order (sectors 3, 2, 1, 0 and then 0, 1,
+2, 3). Tile 0 then receives the 48 hits of the first event, its end beat and
+the 48 hits of the next, 97 words in 49 beats, while it reads one word a
+cycle. Its backlog grows by about 48 words. With 48 entries less the reserve
+of 8, about 40 words are usable, so the source is stalled for about 8 cycles
+at each such crunch. A repeated pair of events has one crunch an event, and
+the unstalled stream takes 97 beats an event, so the order stays within 112
+cycles an event. One sorted event alone needs about 21 words. On the same
+order a cycle model of the hit link gave about 132 cycles an event with the
+30-word FIFOs of the first design. Measured figures: see the bench runs
+table.
 
 12.4 Compute reset and the SRAMs
 --------------------------------
