@@ -451,18 +451,19 @@ cells. BIST inputs are tied inactive and
 8.1 Tile floorplan
 ------------------
 
-The tile is placed four times in a row on the top die, with 30 um channels
-between the tiles, a 40 um strip south of them for the settings and status
-units, and a field of about 465 um north of them for the constant SRAMs and
-the top's data units. With 20 um margins on each side of the top die, a
-tile of width ``w`` and height ``h`` gives
+The tile is placed four times in a row on the top die, with channels ``c``
+between the tiles, a strip ``s`` south of them for the settings and status
+units, and a field ``F`` north of them for the three SRAM rows, their
+channels and the top's data units, sized from the wire budget (section
+8.2.8). With core margins ``m`` on each side of the top die, a tile of width
+``w`` and height ``h`` gives
 
-* ``W_die = 4 * w + 3 * 30 + 2 * 20``
-* ``H_die = 40 + h + 465 + 2 * 20``
+* ``W_die = 4 * w + 3 * c + 2 * m``
+* ``H_die = s + h + F + 2 * m``
 
 The top die is twice as wide as it is tall (``W_die = 2 * H_die``), so every
-tile outline satisfies ``w = h / 2 + 240`` in um. The area follows from the
-cells of the tile.
+tile outline satisfies ``w = (h + s + F + m) / 2 - 0.75 * c``. The area
+follows from the cells of the tile.
 
 The utilization of the tile is the area of its standard cells over the core
 area less the keep-out of the cluster buffer. The keep-out is the macro's box
@@ -470,32 +471,33 @@ grown by its halo on every side and clipped to the core. Fill, decap and
 antenna cells are not counted. At placement the utilization must lie within
 2 points of 58%.
 
-The cell area at placement was estimated from the first synthesis at
-``NBINS`` = 12 as the mapped area without the macro and ABC's buffers, plus
-14.5 um2 for each of the 4,882 flops that become scan flops, plus 7.5% for
-port buffers, fanout trees and setup repair. That gives about 571,000 um2,
-which needs 984,000 um2 of free core at 58%. With the keep-out of 54,943 um2
-and a core margin of two rows, the outline below satisfies both relations.
-The top die then measures 3,576.4 x 1,788.6 um.
+With the input FIFO the outline is derived again at 58%. The cell area at
+placement is estimated from the synthesis of the revised RTL at ``NBINS`` =
+12 as the mapped area without the macro and ABC's buffers, plus 14.5 um2 for
+each flop that becomes a scan flop (about 6,500), plus 7.5% for port
+buffers, fanout trees and setup repair. That area over 58% gives the free
+core. The keep-out of 54,943 um2 and a core margin of two rows are added,
+and the outline is the one that satisfies both relations. The figures that
+depend on the outline are to be measured.
 
 The tile's main figures are given in the following table.
 
 ======================================  ======================================
 Item                                    Value
 ======================================  ======================================
-Die                                     861.60 x 1243.62 um
-Core                                    (7.68, 7.56) to (853.92, 1236.06) um
-Cluster buffer                          (7.68, 1117.28) um, R0
+Die                                     to be measured
+Core                                    to be measured
+Cluster buffer                          north-west corner of the core, R0
 Halo and keep-out                       10 um, 54,943 um2
-Free core area                          984,663 um2
-Standard cell area at placement         561,136 um2
-Utilization at placement                57.0%
+Free core area                          to be measured
+Standard cell area at placement         to be measured
+Utilization at placement                58% +- 2 points, to be measured
 Routing layers                          Metal2 to Metal5
 ======================================  ======================================
 
 The cluster buffer (``RM_IHPSG13_1P_256x32_c2_bm_bist``) is placed in the
 north-west corner of the core. Its pins are all on its bottom edge, so in R0
-they face the logic. It may be placed in R0 or MX only and is never rotated.
+they face the logic. It may be placed in R0, MX or MY and is never rotated.
 Rows are cut around the macro and its halo, so no cell is placed there. The
 units have no fences, and the placer arranges them by their connections. At
 placement the flops of the hit input, the cluster buffer, the MACs and the
@@ -524,11 +526,10 @@ Metal5.
 
 Every flop is swapped for its scan twin at the end of the floorplan step,
 before the power grid is built. After the first global placement the flops
-are stitched by location into five chains of one clock, ``scan_in[i]`` to
-``scan_out[i]``. With 4,882 flops a chain holds 976 or 977 of them, within
-the limit of about 1,000 in section 6. Four chains would have held 1,221,
-which is why the tile has five. Each chain is a band of the tile
-walked up and down in four columns, so it starts and ends near the south
+are stitched by location into seven chains of one clock, ``scan_in[i]`` to
+``scan_out[i]``. With about 6,500 flops a chain holds about 1,000 of them
+(about 930 on average), within the limit of section 6. Each chain is a band
+of the tile walked up and down, so it starts and ends near the south
 edge. Both ends pass an AND gate with ``scan_en``, so in mission mode
 ``scan_out`` is low, as in the RTL, and ``scan_in`` reaches no flop. The
 first stage of the reset synchronizer never ends a chain.
