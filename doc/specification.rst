@@ -543,9 +543,27 @@ between them. A strip south of the tiles holds the AHB slave, the handshake,
 the control registers and the reset synchronizer beside the south pins. The
 eight constant SRAMs form a field of three rows north of the tiles, each row
 with a channel below it for the pin registers of its SRAMs. The northeast
-corner of the die is a keep-out. The feeder is not fenced. Its input stage
-lies near the cluster pins, and its FIFOs lie along the channel above the
-tiles, near the hit pins on the tiles' north edges that they drive.
+corner of the die is a keep-out. The feeder is not fenced, and its input
+stage lies near the cluster pins.
+
+The first full pass signed off the tile but not the top. After the clock
+tree the top held 727,000 um2 of cells on the about 1.01 mm2 where it can
+place cells, so it was 72% full. Of these, 268,000 um2 were the 4,284 flops
+of the feeder FIFOs and 105,000 um2 were repair buffers. The top's global
+route overflowed by 29,365 gcell tracks at best, and its detailed route
+ended with 210,483 violations. Revision A moves the FIFOs into the tiles and
+sizes the top from a wire budget (section 8.2.8). The channels between the
+tiles are plain and hold no cell (section 8.2.2). Tiles and SRAMs may be
+placed in R0, MX or MY, since their LEFs allow symmetry X and Y. The power
+grid follows section 9.
+
+The top's utilization of 52% and the die-area goal of 6,526,438 um2 cannot
+be met once the FIFOs leave the top. The four tiles in a row set the width,
+the aspect ratio of 2:1 sets the height, three SRAM rows fill the field and
+the top's own cells shrink. Both are listed misses, and no cell is added to
+raise them. Sections 8.2.1, 8.2.3, 8.2.5 and 8.2.6 give the die size, macro
+slots, pins and power grid of the first design until they are revised from
+the wire budget.
 
 The settings that the floorplan scripts take are given in the following
 table. Margins, strip and channels are rounded to whole sites (0.48 um) and
@@ -626,9 +644,9 @@ the placer. The strip between the last tile and the core's east edge is
 narrower than a scan flop and is blocked up to the tiles' north edge. The
 gaps of 20 um between the halos of two SRAMs in a row are blocked, since a
 flop there leaves no room for the clock tree's buffers beside it. The three
-channels between the tiles carry every link between the south strip and the
-SRAM field and the clock trunk. They have soft blockages, which keep global
-placement out and leave them to repair and clock buffers.
+channels between the tiles carry links between the south strip and the SRAM
+field. They carry a hard placement blockage, so neither the placer nor
+repair or clock tree synthesis puts a cell there.
 
 8.2.3 Macro slots
 ~~~~~~~~~~~~~~~~~
@@ -689,21 +707,51 @@ each tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
 8.2.7 Scan chains
 ~~~~~~~~~~~~~~~~~
 
-The top's flops form seven compute chains on ``scan_in[26:20]`` and one
-fabric chain on ``scan_in[27]``, stitched by location after global
-placement. No chain ends on a synchronizer's first stage. Each tile's five
-chains pass through on ``scan_in[5t+4:5t]`` and ``scan_out[5t+4:5t]``.
+The top's flops form two compute chains on ``scan_in[29:28]`` and one
+fabric chain on ``scan_in[30]``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage. Each tile's seven
+chains pass through on ``scan_in[7t+6:7t]`` and ``scan_out[7t+6:7t]``.
 
-8.2.8 Checks
-~~~~~~~~~~~~
+8.2.8 Wire budget
+~~~~~~~~~~~~~~~~~
+
+For each cut (each tile boundary in the band above the tiles and in the
+south strip, each SRAM slot of each row, each row channel, the field east of
+the rows and each channel between tiles), the wire budget lists the wires of
+every link that crosses it and the usable tracks of each layer after straps,
+macro obstructions and pin access, and no cut is used beyond 70%.
+
+8.2.9 Clock tree
+~~~~~~~~~~~~~~~~
+
+The top's clock tree is built by structure. A trunk from the ``clk`` pin
+feeds balanced branches to the four tiles' clock pins and a branch to the
+SRAM field, which crosses the tile row on TopMetal1. Each tile's clock pin
+is reached earlier than the top's registers by the tile's own insertion
+delay (about 2.0 ns at the slow corner), so that top and tile registers are
+clocked together. The constant macros' clock pins are reached early as
+planned in section 7. Tree and hold buffers are legalized before the last
+setup repair. The targets at the slow corner are given in the following
+table.
+
+============================================  ========================
+Item                                          Target
+============================================  ========================
+Mean register latency, top's registers        3.5 ns or less
+Latency spread, top's registers               0.5 ns or less
+Fanout of a gated-clock root                  8 or less (kit limit)
+============================================  ========================
+
+8.2.10 Checks
+~~~~~~~~~~~~~
 
 ``flow/check_floorplan_top.py`` reads the floorplan and the placed database.
 It requires an aspect ratio of 2 +- 0.05, ``U`` within 2 points of 52% when
 the area sets the die and at most 54% otherwise, tile channels of at most
-30 um, the slot table, halos and channels as above, an empty keep-out that is
-blocked on every metal layer, TopMetal1 supply pins and Metal5 stripes over
-every SRAM, pins on their edges, and chains of at most about 1,000 flops in
-one clock domain each.
+30 um, the slot table with tiles and SRAMs in R0, MX or MY, halos and
+channels as above, an empty keep-out that is blocked on every metal layer,
+TopMetal1 supply pins and Metal5 stripes over every SRAM, pins on their
+edges, and chains of at most about 1,000 flops in one clock domain each.
 
 8.3 Tile port budgets
 ---------------------
