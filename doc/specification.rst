@@ -756,8 +756,9 @@ edges, and chains of at most about 1,000 flops in one clock domain each.
 8.3 Tile port budgets
 ---------------------
 
-Each tile port connects to a register of the top across the channel: a
-feeder FIFO, the constant store, the merger or the control registers. A
+Each tile port connects to a register of the top across the channel: the
+feeder's output register, the constant store, the merger or the control
+registers. A
 port budget is the part of the period that the top takes outside the tile.
 It holds the top register's clock to output (about 0.45 ns at the slow
 corner), the wire between that register and the tile's pin, and any logic
@@ -771,9 +772,10 @@ The mission-mode budgets are given in the following table, in ns of the
 ====================================================  ======  ======  ========================================
 Ports                                                 Input   Output  Reason
 ====================================================  ======  ======  ========================================
-``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder FIFO read select and the wire
-                                                                      across the channel
-``hit_ready``                                                 3.0     feeder pop and pointer logic
+``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder output register and one bus
+                                                                      to all four tiles
+``hit_room``                                                  3.0     wire to the feeder's ``clu_ready``
+                                                                      register and its AND
 ``trk_ready``                                         3.0             merger select from its registers
 ``trk_valid``, ``trk_data``, ``trk_last``                     3.5     wire to the merger's input register
 ``cst_valid``, ``cst_data``                           3.5             output register at the constant macro,
@@ -799,9 +801,13 @@ bound (section 5.1). Inputs are driven by
 
 The tile grid uses Metal1 rails, Metal4 and Metal5 straps and Metal5 pins.
 The top grid uses TopMetal1 straps over the whole die except the keep-out,
-Metal5 stripes across the SRAMs' Metal4 supply pins, and Metal1 rails. The
+Metal5 stripes over the SRAMs' Metal4 supply bars, and Metal1 rails. The
 chip's TopMetal2 straps are assumed to cross the block every 150 um and feed it
 there. The 3% static drop is shared as 1.5% in a tile and 1.5% at the top.
+The pitch of the top's TopMetal1 straps is set from the top's 1.5% with
+margin, at about 300 um. Over each SRAM the grid keeps only the Metal5
+stripes that lie over the macro's three Metal4 supply bars (``VDD!``,
+``VDDARRAY!`` and ``VSS!``).
 
 11. Constant-set format
 =======================
