@@ -131,3 +131,49 @@ are entered below with the fix that the design carries.
      - A compute reset after 40 of 96 beats leaves the source sending beat 41, which the feeder takes as a new event, and leaves the sink pairing a stale first beat.
      - After a compute reset the source starts a new event, the sink discards its partial record and event, and event numbers restart at 0 (specification section 5.1).
      - bench ``reset_compute`` (mid-event and mid-record)
+
+3. Revision A
+=============
+
+The first full pass signed off the tile but not the top. The top's global
+route overflowed by 29,365 gcell tracks at best (run ``top-grt-7``), and its
+detailed route ended with 210,483 violations (run ``top-route-2``). After
+the clock tree the top held 727,000 um2 of cells, of which 268,000 um2 were
+the 4,284 flops of the feeder FIFOs and 105,000 um2 repair buffers, on the
+about 1.01 mm2 where the top can place cells, so it was 72% full. Revision A
+moves the FIFOs into the tiles and sizes the top from a wire budget
+(specification section 8.2). The RTL freeze is lifted for revision A alone
+and is declared again when the revised RTL passes the bench.
+
+The findings of revision A are entered below in the same form. A result
+that is not yet known is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RA1
+     - high
+     - Two sorted events in opposite order (sectors 3, 2, 1, 0, then 0, 1, 2, 3) give tile 0 97 words in 49 beats while it reads one a cycle. With the 30-word FIFOs of the first design a cycle model of the hit link gives about 132 cycles an event, against 112.
+     - Each tile has an input FIFO of 48 entries with a reserve of 8 words behind a registered ``hit_room``, so the source stalls about 8 cycles an event on this order (specification section 12.2).
+     - bench ``sorted``, which also plays the ``alternating`` case (``cycles_per_event_alternating``, 112 or less), open
+   * - RA2
+     - high
+     - In shift mode the synchronizers are bypassed and ``rst_n`` runs from the top's pin to the tile flops in one path. The tile's budget alone took the whole period of 7.142 ns, and the routed first design took about 9.4 ns end to end.
+     - The bound is shared between the levels, with 2.0 ns at the top to each tile's ``rst_n`` pin and each unit's reset stage and 5.0 ns in the tile, held by the tile's shift-mode SDC. Both levels distribute the reset as a planned, buffered tree (specification section 5.1).
+     - tile shift-mode SDC bound of 5.0 ns, the top's 2.0 ns to each tile pin and reset stage, and flat timing (``make flat-timing``) of the whole path within 7.142 ns, open
+   * - RA3
+     - low
+     - The LEFs of the tile and the SRAMs allow symmetry X and Y, but the specification and the checks allowed only R0 and MX, so a top with a tile placed MY fails them.
+     - The specification, the floorplan check and the placed-design check allow MY as well (specification sections 8.1 and 8.2).
+     - the floorplan and placed-design checks on a placed top with an MY tile, open
+   * - RA4
+     - low
+     - With its input FIFO the tile holds about 6,500 flops, and five chains would hold about 1,300 each, over the limit of about 1,000.
+     - The tile has seven chains of about 1,000 flops, and the top three, so the top level has 31 chains.
+     - scan shift check (``make scan-shift``) on every chain of both levels, open
