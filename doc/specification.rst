@@ -195,8 +195,7 @@ is otherwise loaded with the AND of the four tiles' ``hit_room`` flags. A
 tile holds ``hit_room`` low in reset, so ``clu_ready`` is low while the
 compute domain or any tile is in reset. An event of 96 beats takes at least
 97 cycles. The tiles' input FIFOs absorb the beats of a sector while a tile
-takes one word a cycle (section 12.2). Measured figures: see the bench runs
-table.
+takes one word a cycle (section 12.2).
 
 3.2 Tile
 --------
@@ -330,8 +329,8 @@ reset together one cycle later.
 
 In shift mode the synchronizers and reset stages are bypassed, so ``rst_n``
 passes through the top and then a tile to the flops without a register on
-the way. Its bound of one compute period (7.142 ns) is shared between the levels as
-follows:
+the way. Its bound of one compute period (7.142 ns) is shared between the
+levels as follows:
 
 * at most 2.0 ns from the top's ``rst_n`` pin to each tile's ``rst_n`` pin
   and to each top unit's reset stage,
@@ -417,9 +416,9 @@ a reset. Chains hold one clock domain each and at most about 1,000 flops. Each
 tile has seven chains on its own top-level pins (``scan_in[7t+6:7t]``), since
 it holds about 6,500 flops with its input FIFO (section 12.1). The top adds
 two compute chains and one fabric chain (``scan_in[30:28]``). Exact chain
-lengths come from the flow. No chain ends on a synchronizer's first stage. In ``scan_mode`` the reset
-synchronizers are bypassed and the clock gates are open while ``scan_en`` is
-high.
+lengths come from the flow. No chain ends on a synchronizer's first stage.
+In ``scan_mode`` the reset synchronizers and reset stages are bypassed and
+the clock gates are open while ``scan_en`` is high.
 
 7. Memories
 ===========
@@ -442,8 +441,7 @@ between, because the slow-corner clock to output is about 5.2 ns. Inputs are
 driven from registers beside the macro. The clock pin of each constant macro
 is planned about 0.8 ns ahead of its pin registers, so that the data and
 mask hold of 1.05 ns at the slow corner (section 12.4) is met without delay
-cells. BIST inputs are tied inactive and
-``A_DLY`` is tied to 1.
+cells. BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
 
 8. Floorplan
 ============
@@ -491,7 +489,7 @@ Cluster buffer                          north-west corner of the core, R0
 Halo and keep-out                       10 um, 54,943 um2
 Free core area                          to be measured
 Standard cell area at placement         to be measured
-Utilization at placement                58% +- 2 points, to be measured
+Utilization at placement                to be measured
 Routing layers                          Metal2 to Metal5
 ======================================  ======================================
 
