@@ -177,20 +177,25 @@ Event numbers count from 0 after a compute reset, one per event, and wrap at
 ----------
 
 The feeder takes a beat when ``clu_valid`` and ``clu_ready`` are both high.
-Each cluster of eta region 0 to 2 is converted (section 2.2) and written into
-the FIFO of the tile that its sector names, bits 31:0 before bits 63:32. The
-beat with ``clu_last`` closes the event, and every tile then gets one
-end-of-event beat (``hit_last`` high, no hit) after that event's hits, also a
-tile that got no hit. Clusters of one event may come in any sector order.
+It holds no storage of its own. The beat passes an input register, both of
+its clusters are converted (section 2.2), and the two hit words are
+registered once and driven on one 64-bit bus to all four tiles, word 0 (from
+bits 31:0 of the cluster beat) in bits 31:0. Each tile has its own registered
+``hit_valid`` pair, whose bit ``i`` is high when word ``i`` is a cluster of
+eta region 0 to 2 in that tile's sector. An empty slot sets no valid bit.
+Clusters of one event may come in any sector order.
 
-Each tile FIFO holds ``FEED_DEPTH`` = 30 hit words and takes two words a
-cycle. A tile takes one word a cycle, so a stream sorted by sector takes
-about 105 cycles for an event of 192 clusters (section 12.2). ``clu_ready`` is low for
-one cycle after each beat with ``clu_last``, which gives the end-of-event
-beats their slot, so an event of 96 beats takes at least 97 cycles.
+The beat with ``clu_last`` closes the event. In the cycle after its words
+are sent, a shared registered ``hit_last`` gives every tile its end-of-event
+beat, which carries no words, also a tile that got no hit.
 
-``clu_ready`` is low while the compute domain or any tile is in reset, and
-when a FIFO might not hold the next beat.
+``clu_ready`` is a register. It is low in reset and in the slot after a beat
+with ``clu_last`` is taken, which gives the end-of-event beat its slot, and
+is otherwise loaded with the AND of the four tiles' ``hit_room`` flags. A
+tile holds ``hit_room`` low in reset, so ``clu_ready`` is low while the
+compute domain or any tile is in reset. An event of 96 beats takes at least
+97 cycles. The tiles' input FIFOs absorb the beats of a sector while a tile
+takes one word a cycle (section 12.2).
 
 3.2 Tile
 --------
@@ -198,14 +203,25 @@ when a FIFO might not hold the next beat.
 A tile keeps three events in flight. Event N+1 fills the accumulator while
 event N replays from the cluster buffer and event N-1 is fitted.
 
+Hit input
+   The link is captured in a pin register. The framing logic takes up to two
+   words a cycle, word 0 first, and counts the hits of each event. It passes
+   at most 128 hits an event, the size of an event's half of the cluster
+   buffer, and counts the rest in a 16-bit saturating drop count. An
+   end-of-event beat becomes an end entry that carries the drop count and
+   ``CFG_LAYER_MIN``. The entries enter a FIFO of 48 entries of 33 bits (a
+   word and its end flag), which takes up to two writes and one read a
+   cycle. ``hit_room`` is a register, low in reset, loaded each cycle with
+   whether the FIFO has at least 8 free entries after that cycle
+   (section 12.2).
+
 Fill
-   Each hit of the event passes ``bin_range`` and sets its layer bit in each
-   bin of its row masks. The first 128 hits of an event are written into the
-   event's half of the cluster buffer. A hit beyond the 128th is dropped
-   before the accumulator too, and counted.
+   Each hit read from the input FIFO passes ``bin_range``, sets its layer bit
+   in each bin of its row masks and is written into the event's half of the
+   cluster buffer.
 
 Road finding
-   At the end-of-event beat the layer bits of each bin are counted. A bin
+   At the event's end entry the layer bits of each bin are counted. A bin
    whose count is at least ``CFG_LAYER_MIN`` is flagged. The first four
    flagged bins in row-major order (row 0 bin 0 first, bin index
    ``r * NBINS + k``) become roads 0 to 3, and the rest are counted as
@@ -213,7 +229,7 @@ Road finding
 
 Replay
    The event's hits are read back in arrival order from the cluster buffer in
-   the cycles that the link leaves free. Each passes the second ``bin_range``.
+   the cycles that the fill leaves free. Each passes the second ``bin_range``.
    For each road and layer, the first hit of that layer whose row mask for
    the road's row has the road's bin set gives the layer's coordinate (its
    azimuth).
@@ -235,7 +251,13 @@ Fit
    field saturates at 2^24 - 1.
 
 Output
-   A tile sends its tracks in road order and then its tile trailer. The
+   A tile sends its tracks in road order and then its tile trailer. The fit
+   sequencer ends an event when its count of returned roads equals the
+   number of roads issued for the event. At most four roads are issued, so
+   the count has three bits and holds every value. Assertions in the RTL
+   check that the count never exceeds the roads issued and that an event
+   ends only when every issued road has returned. The bench checks at the
+   ports that each trailer follows all of its event's track records. The
    merger sends the tracks of tiles 0, 1, 2 and 3 of an event in that order,
    and then the event trailer.
 
@@ -248,7 +270,7 @@ following table.
 ======================  ====================================================
 Unit                    Cycles per event
 ======================  ====================================================
-Hit link                48 hits and one end-of-event beat
+Hit input FIFO          48 hits and one end entry, one a cycle
 Cluster buffer          48 writes and 48 reads of the 112 cycles
 Road finder             at most 6 after the end-of-event beat
 Fit                     4 roads x 19 = 76
@@ -300,10 +322,24 @@ synchronizers. Every register bank with an enable is clocked through
 synchronizer in the compute domain, so the compute domain enters and leaves
 reset on a clock edge. ``scan_mode`` bypasses the synchronizer. Each tile
 synchronizes the top's compute reset again with two stages of its own.
-Every other unit, and each feeder FIFO, takes the synchronized reset through
-one register of its own without reset, placed beside it and bypassed by
-``scan_mode`` like the synchronizer, so these units enter and leave reset
-together one cycle later and no reset tree spans the die.
+Every other unit of the top takes the synchronized reset through a reset
+stage of its own, one register without reset placed beside the unit and
+bypassed by ``scan_mode`` like the synchronizer. These units enter and leave
+reset together one cycle later.
+
+In shift mode the synchronizers and reset stages are bypassed, so ``rst_n``
+passes through the top and then a tile to the flops without a register on
+the way. Its bound of one compute period (7.142 ns) is shared between the
+levels as follows:
+
+* at most 2.0 ns from the top's ``rst_n`` pin to each tile's ``rst_n`` pin
+  and to each top unit's reset stage,
+* at most 5.0 ns from a tile's ``rst_n`` pin to its flops, held by the
+  tile's own shift-mode SDC.
+
+The reset is distributed at both levels as a planned, buffered tree. At the
+top it runs from the pin through the south strip to each tile's ``rst_n``
+pin and to the units' reset stages.
 
 The assertion is synchronized so that an SRAM access that the pin registers
 present at a clock edge completes at that edge, and the next edge finds the
@@ -377,12 +413,12 @@ Mode          ``scan_mode``  ``scan_en``   Use
 
 Every flop is a scan flop, and every flop but the handshake's held data has
 a reset. Chains hold one clock domain each and at most about 1,000 flops. Each
-tile has five chains on its own top-level pins (``scan_in[5t+4:5t]``), since
-it holds about 4,900 flops (section 12.1). The top adds seven compute chains
-and one fabric chain (``scan_in[27:20]``). No chain
-ends on a synchronizer's first stage. In ``scan_mode`` the reset
-synchronizers are bypassed and the clock gates are open while ``scan_en`` is
-high.
+tile has seven chains on its own top-level pins (``scan_in[7t+6:7t]``), since
+it holds about 6,500 flops with its input FIFO (section 12.1). The top adds
+two compute chains and one fabric chain (``scan_in[30:28]``). Exact chain
+lengths come from the flow. No chain ends on a synchronizer's first stage.
+In ``scan_mode`` the reset synchronizers and reset stages are bypassed and
+the clock gates are open while ``scan_en`` is high.
 
 7. Memories
 ===========
@@ -402,8 +438,10 @@ without a fetch request, which comes at the latest after the current road.
 
 Every SRAM read is captured by a register at the macro pins with no logic
 between, because the slow-corner clock to output is about 5.2 ns. Inputs are
-driven from registers beside the macro. BIST inputs are tied inactive and
-``A_DLY`` is tied to 1.
+driven from registers beside the macro. The clock pin of each constant macro
+is planned about 0.8 ns ahead of its pin registers, so that the data and
+mask hold of 1.05 ns at the slow corner (section 12.4) is met without delay
+cells. BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
 
 8. Floorplan
 ============
@@ -411,18 +449,19 @@ driven from registers beside the macro. BIST inputs are tied inactive and
 8.1 Tile floorplan
 ------------------
 
-The tile is placed four times in a row on the top die, with 30 um channels
-between the tiles, a 40 um strip south of them for the settings and status
-units, and a field of about 465 um north of them for the constant SRAMs and
-the top's data units. With 20 um margins on each side of the top die, a
-tile of width ``w`` and height ``h`` gives
+The tile is placed four times in a row on the top die, with channels ``c``
+between the tiles, a strip ``s`` south of them for the settings and status
+units, and a field ``F`` north of them for the three SRAM rows, their
+channels and the top's data units, sized from the wire budget (section
+8.2.8). With core margins ``m`` on each side of the top die, a tile of width
+``w`` and height ``h`` gives
 
-* ``W_die = 4 * w + 3 * 30 + 2 * 20``
-* ``H_die = 40 + h + 465 + 2 * 20``
+* ``W_die = 4 * w + 3 * c + 2 * m``
+* ``H_die = s + h + F + 2 * m``
 
 The top die is twice as wide as it is tall (``W_die = 2 * H_die``), so every
-tile outline satisfies ``w = h / 2 + 240`` in um. The area follows from the
-cells of the tile.
+tile outline satisfies ``w = (h + s + F + m) / 2 - 0.75 * c``. The area
+follows from the cells of the tile.
 
 The utilization of the tile is the area of its standard cells over the core
 area less the keep-out of the cluster buffer. The keep-out is the macro's box
@@ -430,32 +469,33 @@ grown by its halo on every side and clipped to the core. Fill, decap and
 antenna cells are not counted. At placement the utilization must lie within
 2 points of 58%.
 
-The cell area at placement was estimated from the first synthesis at
-``NBINS`` = 12 as the mapped area without the macro and ABC's buffers, plus
-14.5 um2 for each of the 4,882 flops that become scan flops, plus 7.5% for
-port buffers, fanout trees and setup repair. That gives about 571,000 um2,
-which needs 984,000 um2 of free core at 58%. With the keep-out of 54,943 um2
-and a core margin of two rows, the outline below satisfies both relations.
-The top die then measures 3,576.4 x 1,788.6 um.
+With the input FIFO the outline is derived again at 58%. The cell area at
+placement is estimated from the synthesis of the revised RTL at ``NBINS`` =
+12 as the mapped area without the macro and ABC's buffers, plus 14.5 um2 for
+each flop that becomes a scan flop (about 6,500), plus 7.5% for port
+buffers, fanout trees and setup repair. That area over 58% gives the free
+core. The keep-out of 54,943 um2 and a core margin of two rows are added,
+and the outline is the one that satisfies both relations. The figures that
+depend on the outline are to be measured.
 
 The tile's main figures are given in the following table.
 
 ======================================  ======================================
 Item                                    Value
 ======================================  ======================================
-Die                                     861.60 x 1243.62 um
-Core                                    (7.68, 7.56) to (853.92, 1236.06) um
-Cluster buffer                          (7.68, 1117.28) um, R0
+Die                                     to be measured
+Core                                    to be measured
+Cluster buffer                          north-west corner of the core, R0
 Halo and keep-out                       10 um, 54,943 um2
-Free core area                          984,663 um2
-Standard cell area at placement         561,136 um2
-Utilization at placement                57.0%
+Free core area                          to be measured
+Standard cell area at placement         to be measured
+Utilization at placement                to be measured
 Routing layers                          Metal2 to Metal5
 ======================================  ======================================
 
 The cluster buffer (``RM_IHPSG13_1P_256x32_c2_bm_bist``) is placed in the
 north-west corner of the core. Its pins are all on its bottom edge, so in R0
-they face the logic. It may be placed in R0 or MX only and is never rotated.
+they face the logic. It may be placed in R0, MX or MY and is never rotated.
 Rows are cut around the macro and its halo, so no cell is placed there. The
 units have no fences, and the placer arranges them by their connections. At
 placement the flops of the hit input, the cluster buffer, the MACs and the
@@ -484,11 +524,10 @@ Metal5.
 
 Every flop is swapped for its scan twin at the end of the floorplan step,
 before the power grid is built. After the first global placement the flops
-are stitched by location into five chains of one clock, ``scan_in[i]`` to
-``scan_out[i]``. With 4,882 flops a chain holds 976 or 977 of them, within
-the limit of about 1,000 in section 6. Four chains would have held 1,221,
-which is why the tile has five. Each chain is a band of the tile
-walked up and down in four columns, so it starts and ends near the south
+are stitched by location into seven chains of one clock, ``scan_in[i]`` to
+``scan_out[i]``. With about 6,500 flops a chain holds about 1,000 of them
+(about 930 on average), within the limit of section 6. Each chain is a band
+of the tile walked up and down, so it starts and ends near the south
 edge. Both ends pass an AND gate with ``scan_en``, so in mission mode
 ``scan_out`` is low, as in the RTL, and ``scan_in`` reaches no flop. The
 first stage of the reset synchronizer never ends a chain.
@@ -502,9 +541,27 @@ between them. A strip south of the tiles holds the AHB slave, the handshake,
 the control registers and the reset synchronizer beside the south pins. The
 eight constant SRAMs form a field of three rows north of the tiles, each row
 with a channel below it for the pin registers of its SRAMs. The northeast
-corner of the die is a keep-out. The feeder is not fenced. Its input stage
-lies near the cluster pins, and its FIFOs lie along the channel above the
-tiles, near the hit pins on the tiles' north edges that they drive.
+corner of the die is a keep-out. The feeder is not fenced, and its input
+stage lies near the cluster pins.
+
+The first full pass signed off the tile but not the top. After the clock
+tree the top held 727,000 um2 of cells on the about 1.01 mm2 where it can
+place cells, so it was 72% full. Of these, 268,000 um2 were the 4,284 flops
+of the feeder FIFOs and 105,000 um2 were repair buffers. The top's global
+route overflowed by 29,365 gcell tracks at best, and its detailed route
+ended with 210,483 violations. Revision A moves the FIFOs into the tiles and
+sizes the top from a wire budget (section 8.2.8). The channels between the
+tiles are plain and hold no cell (section 8.2.2). Tiles and SRAMs may be
+placed in R0, MX or MY, since their LEFs allow symmetry X and Y. The power
+grid follows section 9.
+
+The top's utilization of 52% and the die-area goal of 6,526,438 um2 cannot
+be met once the FIFOs leave the top. The four tiles in a row set the width,
+the aspect ratio of 2:1 sets the height, three SRAM rows fill the field and
+the top's own cells shrink. Both are listed misses, and no cell is added to
+raise them. Sections 8.2.1, 8.2.3, 8.2.5 and 8.2.6 give the die size, macro
+slots, pins and power grid of the first design until they are revised from
+the wire budget.
 
 The settings that the floorplan scripts take are given in the following
 table. Margins, strip and channels are rounded to whole sites (0.48 um) and
@@ -585,9 +642,9 @@ the placer. The strip between the last tile and the core's east edge is
 narrower than a scan flop and is blocked up to the tiles' north edge. The
 gaps of 20 um between the halos of two SRAMs in a row are blocked, since a
 flop there leaves no room for the clock tree's buffers beside it. The three
-channels between the tiles carry every link between the south strip and the
-SRAM field and the clock trunk. They have soft blockages, which keep global
-placement out and leave them to repair and clock buffers.
+channels between the tiles carry links between the south strip and the SRAM
+field. They carry a hard placement blockage, so neither the placer nor
+repair or clock tree synthesis puts a cell there.
 
 8.2.3 Macro slots
 ~~~~~~~~~~~~~~~~~
@@ -648,27 +705,58 @@ each tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
 8.2.7 Scan chains
 ~~~~~~~~~~~~~~~~~
 
-The top's flops form seven compute chains on ``scan_in[26:20]`` and one
-fabric chain on ``scan_in[27]``, stitched by location after global
-placement. No chain ends on a synchronizer's first stage. Each tile's five
-chains pass through on ``scan_in[5t+4:5t]`` and ``scan_out[5t+4:5t]``.
+The top's flops form two compute chains on ``scan_in[29:28]`` and one
+fabric chain on ``scan_in[30]``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage. Each tile's seven
+chains pass through on ``scan_in[7t+6:7t]`` and ``scan_out[7t+6:7t]``.
 
-8.2.8 Checks
-~~~~~~~~~~~~
+8.2.8 Wire budget
+~~~~~~~~~~~~~~~~~
+
+For each cut (each tile boundary in the band above the tiles and in the
+south strip, each SRAM slot of each row, each row channel, the field east of
+the rows and each channel between tiles), the wire budget lists the wires of
+every link that crosses it and the usable tracks of each layer after straps,
+macro obstructions and pin access, and no cut is used beyond 70%.
+
+8.2.9 Clock tree
+~~~~~~~~~~~~~~~~
+
+The top's clock tree is built by structure. A trunk from the ``clk`` pin
+feeds balanced branches to the four tiles' clock pins and a branch to the
+SRAM field, which crosses the tile row on TopMetal1. Each tile's clock pin
+is reached earlier than the top's registers by the tile's own insertion
+delay (about 2.0 ns at the slow corner), so that top and tile registers are
+clocked together. The constant macros' clock pins are reached early as
+planned in section 7. Tree and hold buffers are legalized before the last
+setup repair. The targets at the slow corner are given in the following
+table.
+
+============================================  ========================
+Item                                          Target
+============================================  ========================
+Mean register latency, top's registers        3.5 ns or less
+Latency spread, top's registers               0.5 ns or less
+Fanout of a gated-clock root                  8 or less (kit limit)
+============================================  ========================
+
+8.2.10 Checks
+~~~~~~~~~~~~~
 
 ``flow/check_floorplan_top.py`` reads the floorplan and the placed database.
 It requires an aspect ratio of 2 +- 0.05, ``U`` within 2 points of 52% when
 the area sets the die and at most 54% otherwise, tile channels of at most
-30 um, the slot table, halos and channels as above, an empty keep-out that is
-blocked on every metal layer, TopMetal1 supply pins and Metal5 stripes over
-every SRAM, pins on their edges, and chains of at most about 1,000 flops in
-one clock domain each.
+30 um, the slot table with tiles and SRAMs in R0, MX or MY, halos and
+channels as above, an empty keep-out that is blocked on every metal layer,
+TopMetal1 supply pins and Metal5 stripes over every SRAM, pins on their
+edges, and chains of at most about 1,000 flops in one clock domain each.
 
 8.3 Tile port budgets
 ---------------------
 
-Each tile port connects to a register of the top across the channel: a
-feeder FIFO, the constant store, the merger or the control registers. A
+Each tile port connects to a register of the top across the channel: the
+feeder's output register, the constant store, the merger or the control
+registers. A
 port budget is the part of the period that the top takes outside the tile.
 It holds the top register's clock to output (about 0.45 ns at the slow
 corner), the wire between that register and the tile's pin, and any logic
@@ -682,9 +770,10 @@ The mission-mode budgets are given in the following table, in ns of the
 ====================================================  ======  ======  ========================================
 Ports                                                 Input   Output  Reason
 ====================================================  ======  ======  ========================================
-``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder FIFO read select and the wire
-                                                                      across the channel
-``hit_ready``                                                 3.0     feeder pop and pointer logic
+``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder output register and one bus
+                                                                      to all four tiles
+``hit_room``                                                  3.0     wire to the feeder's ``clu_ready``
+                                                                      register and its AND
 ``trk_ready``                                         3.0             merger select from its registers
 ``trk_valid``, ``trk_data``, ``trk_last``                     3.5     wire to the merger's input register
 ``cst_valid``, ``cst_data``                           3.5             output register at the constant macro,
@@ -698,9 +787,10 @@ Ports                                                 Input   Output  Reason
 
 In shift mode every input and output except ``clk`` and ``rst_n`` has a
 budget of 10 ns of the 40 ns shift cycle. In both modes ``rst_n`` is
-asynchronous. It is bounded to 7.142 ns from the pin, with no hold check,
-because it passes the tile's own reset synchronizer in mission mode and
-reaches the flops directly in shift mode. Inputs are driven by
+asynchronous and has no hold check. In mission mode it passes the tile's own
+reset synchronizer and is bounded to 7.142 ns from the pin. In shift mode it
+reaches the flops directly and is held to the tile's share of the reset
+bound (section 5.1). Inputs are driven by
 ``sg13g2_buf_4``. Outputs are loaded with 10 fF, and ``trk_`` outputs with
 20 fF.
 
@@ -709,9 +799,13 @@ reaches the flops directly in shift mode. Inputs are driven by
 
 The tile grid uses Metal1 rails, Metal4 and Metal5 straps and Metal5 pins.
 The top grid uses TopMetal1 straps over the whole die except the keep-out,
-Metal5 stripes across the SRAMs' Metal4 supply pins, and Metal1 rails. The
+Metal5 stripes over the SRAMs' Metal4 supply bars, and Metal1 rails. The
 chip's TopMetal2 straps are assumed to cross the block every 150 um and feed it
 there. The 3% static drop is shared as 1.5% in a tile and 1.5% at the top.
+The pitch of the top's TopMetal1 straps is set from the top's 1.5% with
+margin, at about 300 um. Over each SRAM the grid keeps only the Metal5
+stripes that lie over the macro's three Metal4 supply bars (``VDD!``,
+``VDDARRAY!`` and ``VSS!``).
 
 11. Constant-set format
 =======================
@@ -785,27 +879,36 @@ setting lies above the estimate, so ``NBINS`` = 12 is the nearest. The
 estimate counted about 2,900 flops, and the tile holds about 5,000 at 12
 bins: the two capture banks (776), the output FIFO and record staging of the
 fit (1,673) and the accumulator (768) account for most of the difference.
+The input FIFO adds 48 entries of 33 bits (1,584 flops) and its pin
+register, so the tile holds about 6,500 flops, and the top about 4,300
+fewer without the feeder's FIFOs.
 
-12.2 Feeder FIFO depth
-----------------------
+12.2 Tile input FIFO
+--------------------
 
-A stream sorted by sector gives one tile two clusters a beat for 24 beats,
-while the tile takes one a cycle. With ``D`` words of FIFO that are free
-the moment a beat is decided, the sector takes ``48 - D`` cycles, so four
-sectors take ``4 * (48 - D)`` and the 112-cycle rate needs ``D >= 20``.
-The feeder decides ``clu_ready`` from a register, and the input register and
-the converters hold up to four more words in flight, so ``D`` words of
-storage act as ``D - 4`` of free space. With 24 words a sorted event took 120
-cycles in the feeder's unit bench, with 26 it took 112, and with 28 it took
-104.
+``hit_room`` must keep a reserve for the beats that are already on their
+way when it falls. Counted from the cycle in which ``hit_room`` is computed,
+the path back to the FIFO is the ``hit_room`` register, the ``clu_ready``
+register, the source, the feeder's input register, its conversion register
+and the tile's pin register. Four beats can then be on their way and not yet
+counted: the beat that the source sends in the last cycle in which
+``clu_ready`` is still high, the beats in the feeder's input and conversion
+registers, and the beat in the tile's pin register. Each carries up to two
+words, and an end beat takes one beat slot and one entry, so the reserve is
+8 words.
 
-Each FIFO's room is registered beside the FIFO, because the four FIFOs stand
-beside their tiles across the die and their room sums missed the clock at
-``clu_ready`` (run top-place-5). The room flags are then one cycle old when
-``clu_ready`` is decided, and in that cycle up to two more words can arrive,
-so each check leaves two more words free. The feeder therefore holds 30
-words a tile, which keeps the free space of 28 words with the current count.
-The bench measures 105 cycles for a sorted event.
+The depth is set by the worst order that the link allows, two consecutive
+events sorted by sector in opposite order (sectors 3, 2, 1, 0 and then 0, 1,
+2, 3). Tile 0 then receives the 48 hits of the first event, its end beat and
+the 48 hits of the next, 97 words in 49 beats, while it reads one word a
+cycle. Its backlog grows by about 48 words. With 48 entries less the reserve
+of 8, about 40 words are usable, so the source is stalled for about 8 cycles
+at each such crunch. A repeated pair of events has one crunch an event, and
+the unstalled stream takes 97 beats an event, so the order stays within 112
+cycles an event. One sorted event alone needs about 21 words. On the same
+order a cycle model of the hit link gave about 132 cycles an event with the
+30-word FIFOs of the first design. Measured figures: see the bench runs
+table.
 
 12.4 Compute reset and the SRAMs
 --------------------------------
