@@ -73,11 +73,9 @@ if {[$core xMax] > $tile_east} {
 # Channels between the tiles
 # ------------------------------------------------------------------------------
 
-# Every link between the south strip and the SRAM field, and the clock trunk,
-# passes the 30 um channels between the tiles. Logic placed there left no room
-# for their repeaters, and 238 cells in one channel could not be legalized
-# after the clock tree (DPL-0036). Soft blockages keep global placement out
-# of the channels and leave them to buffers.
+# The channels between the tiles are plain: a hard blockage keeps every cell
+# out, and the links between the south strip and the field cross them, or the
+# tiles on TopMetal1, with their buffers in the strip and the band.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cleat_tile"} {
@@ -88,8 +86,7 @@ set tiles [lsort -integer -index 0 $tiles]
 for {set i 0} {$i < [llength $tiles] - 1} {incr i} {
   set west [[lindex $tiles $i 1] getBBox]
   set east [[lindex $tiles [expr {$i + 1}] 1] getBBox]
-  set channel [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
-  $channel setSoft
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
 }
 
 # ------------------------------------------------------------------------------

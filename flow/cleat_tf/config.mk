@@ -68,12 +68,19 @@ export REMOVE_ABC_BUFFERS    = 1
 export TOP_UTILIZATION     = 0.52
 export TOP_ASPECT          = 2.0
 export TOP_CORE_MARGIN     = 10
-export TOP_SOUTH_STRIP     = 40
+export TOP_SOUTH_STRIP     = 52.92
 export TOP_TILE_CHANNEL    = 30
 export TOP_SRAM_HALO       = 10
 export TOP_ROW_CHANNEL     = 45
 export TOP_SLOT_GAP        = 20
 export TOP_KEEPOUT         = 0.15 0.25
+
+# Strip, band and strap pitch from the wire budget (specification section
+# 8.2.8, flow/cleat_tf/wire_budget.py): the band above the tiles carries the
+# hit bus, the track links and the loader bus, the strip the settings and the
+# event counts.
+export TOP_BAND            = 151.2
+export TOP_STRAP_PITCH     = 151.2
 
 # The macro placer finds every macro fixed and only checks that the cells fit,
 # so its halo is set to the SRAM halo.
@@ -94,8 +101,6 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-# The soft blockages over the tile channels take 12% of the rows from global
-# placement, which then sees the cells at about 67% of what is left.
 export PLACE_DENSITY       = 0.70
 export GPL_TIMING_DRIVEN   = 1
 # The routability mode inflated cells towards a density above 0.99 and the

@@ -20,6 +20,11 @@ set ::sram_slots {
   C 2 3 1
 }
 set ::sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Tile 3 is mirrored so that its hit and constant pins face the field east of
+# the rows, where its constants come down from row C, and not the area under
+# the keep-out.
+set ::tile_orients {R0 R0 R0 MY}
 set ::tile_master cleat_tile
 set ::row_height  3.78
 set ::site_width  0.48

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_tile([0-3])$} [$inst getName] -> tile]} {
     utl::error FLW 902 "tile instance [$inst getName] has no slot"
   }
-  place_macro -macro_name [$inst getName] -location $fp(tile$tile) -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location $fp(tile$tile) -orientation [lindex $::tile_orients $tile] -exact
   $inst setPlacementStatus FIRM
   incr placed
 }

@@ -20,20 +20,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # TopMetal1 straps are the block's supply pins. The chip's TopMetal2 straps
-# cross them, and TopMetal2 is left to the chip.
+# cross them, and TopMetal2 is left to the chip. The pitch is set from the IR
+# budget rather than the routing: each pair of straps takes about four
+# TopMetal1 tracks, and TopMetal1 is the only layer that crosses the tiles and
+# the SRAM rows north to south.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch $::env(TOP_STRAP_PITCH) -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # Constant SRAMs
 # ------------------------------------------------------------------------------
 
-# Metal5 stripes cross the macros' Metal4 supply pins, both VDD! in the lower
-# part and VDDARRAY! in the upper part, and rise to the TopMetal1 straps.
+# Four Metal5 stripes cross the macros' Metal4 supply bars: VDD once over
+# VDD! in the lower part (0 to 38.8 um) and once over VDDARRAY! in the upper
+# part (45.5 to 118.8 um), VSS twice. They rise to the TopMetal1 straps, and
+# the rest of Metal5 over the rows is left to east-west links.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 5.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 20.0 -pitch 60.0 -offset 14.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

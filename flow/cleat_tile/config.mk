@@ -79,6 +79,7 @@ export COMMON_HOOKS        = $(COMMON)
 export PLACE_DENSITY       = 0.65
 export GPL_TIMING_DRIVEN   = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/pin_registers.tcl
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
 export POST_RESIZE_TCL     = $(TILE_FLOW)/resize.tcl
 export IO_PLACER_H         = Metal3
