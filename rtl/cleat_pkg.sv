@@ -7,16 +7,17 @@ package cleat_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int NBINS        = 12;   // azimuth bins per curvature row
-  localparam int NROWS        = 8;    // curvature rows
-  localparam int NLAYERS      = 8;
-  localparam int NTILES       = 4;
-  localparam int NROADS       = 4;    // roads kept per tile and event
-  localparam int BUF_EVENT    = 128;  // cluster buffer words per event half
-  localparam int FEED_DEPTH   = 30;   // feeder FIFO words per tile
-  localparam int TILE_CHAINS  = 5;
-  localparam int TOP_CHAINS   = 8;    // seven compute, one fabric
-  localparam int SCAN_CHAINS  = NTILES * TILE_CHAINS + TOP_CHAINS;
+  localparam int NBINS            = 12;     // azimuth bins per curvature row
+  localparam int NROWS            = 8;      // curvature rows
+  localparam int NLAYERS          = 8;
+  localparam int NTILES           = 4;
+  localparam int NROADS           = 4;      // roads kept per tile and event
+  localparam int BUF_EVENT        = 128;    // cluster buffer words per event half
+  localparam int TILE_FIFO_DEPTH  = 48;     // hit words in a tile's input FIFO
+  localparam int HIT_LINK_RESERVE = 8;       // hit words in flight when hit_room falls
+  localparam int TILE_CHAINS      = 7;
+  localparam int TOP_CHAINS       = 3;      // two compute, one fabric
+  localparam int SCAN_CHAINS      = NTILES * TILE_CHAINS + TOP_CHAINS;
 
   // ---------------------------------------------------------------------------
   // Cluster word (clu_data halves)

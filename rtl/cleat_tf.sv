@@ -55,18 +55,16 @@ module cleat_tf
   );
 
   // Every unit but the tiles takes its reset from a register of its own,
-  // placed beside it, so that no reset tree spans the die. The feeder gets
-  // one for its input side and one for each tile FIFO, because the FIFOs are
-  // placed beside their tiles. These units leave reset together, one cycle
-  // ahead of the tiles, which synchronize compute_rst_n again with two stages.
+  // placed beside it, so that no reset tree spans the die. These units leave
+  // reset together, one cycle ahead of the tiles, which synchronize
+  // compute_rst_n again with two stages.
   localparam int FEEDER_RESET = 0;
-  localparam int FIFO_RESET   = 1;    // 1 to 4, one a tile
-  localparam int CSTORE_RESET = 5;    // 5 to 8, one a tile
-  localparam int MERGE_RESET  = 9;
-  localparam int REGS_RESET   = 10;
-  localparam int LOADER_RESET = 11;
-  localparam int CDC_RESET    = 12;
-  localparam int UNIT_RESETS  = 13;
+  localparam int CSTORE_RESET = 1;    // 1 to 4, one a tile
+  localparam int MERGE_RESET  = 5;
+  localparam int REGS_RESET   = 6;
+  localparam int LOADER_RESET = 7;
+  localparam int CDC_RESET    = 8;
+  localparam int UNIT_RESETS  = 9;
 
   logic [UNIT_RESETS-1:0] unit_rst_n;
 
@@ -84,10 +82,10 @@ module cleat_tf
   // Tile links
   // ---------------------------------------------------------------------------
 
-  logic [3:0]              hit_valid;
-  logic [3:0]              hit_ready;
-  logic [3:0][31:0]        hit_data;
-  logic [3:0]              hit_last;
+  logic [3:0][1:0]         hit_valid;
+  logic [63:0]             hit_data;
+  logic                    hit_last;
+  logic [3:0]              hit_room;
   logic [3:0]              tile_trk_valid;
   logic [3:0]              tile_trk_ready;
   logic [3:0][63:0]        tile_trk_data;
@@ -118,9 +116,9 @@ module cleat_tf
     .clk           (clk),
     .rst_n         (compute_rst_n),
     .hit_valid     (hit_valid[0]),
-    .hit_ready     (hit_ready[0]),
-    .hit_data      (hit_data[0]),
-    .hit_last      (hit_last[0]),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_room      (hit_room[0]),
     .trk_valid     (tile_trk_valid[0]),
     .trk_ready     (tile_trk_ready[0]),
     .trk_data      (tile_trk_data[0]),
@@ -144,9 +142,9 @@ module cleat_tf
     .clk           (clk),
     .rst_n         (compute_rst_n),
     .hit_valid     (hit_valid[1]),
-    .hit_ready     (hit_ready[1]),
-    .hit_data      (hit_data[1]),
-    .hit_last      (hit_last[1]),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_room      (hit_room[1]),
     .trk_valid     (tile_trk_valid[1]),
     .trk_ready     (tile_trk_ready[1]),
     .trk_data      (tile_trk_data[1]),
@@ -170,9 +168,9 @@ module cleat_tf
     .clk           (clk),
     .rst_n         (compute_rst_n),
     .hit_valid     (hit_valid[2]),
-    .hit_ready     (hit_ready[2]),
-    .hit_data      (hit_data[2]),
-    .hit_last      (hit_last[2]),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_room      (hit_room[2]),
     .trk_valid     (tile_trk_valid[2]),
     .trk_ready     (tile_trk_ready[2]),
     .trk_data      (tile_trk_data[2]),
@@ -196,9 +194,9 @@ module cleat_tf
     .clk           (clk),
     .rst_n         (compute_rst_n),
     .hit_valid     (hit_valid[3]),
-    .hit_ready     (hit_ready[3]),
-    .hit_data      (hit_data[3]),
-    .hit_last      (hit_last[3]),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_room      (hit_room[3]),
     .trk_valid     (tile_trk_valid[3]),
     .trk_ready     (tile_trk_ready[3]),
     .trk_data      (tile_trk_data[3]),
@@ -226,19 +224,17 @@ module cleat_tf
   // ---------------------------------------------------------------------------
 
   cluster_feeder u_feeder (
-    .clk        (clk),
-    .rst_n      (unit_rst_n[FEEDER_RESET]),
-    .fifo_rst_n (unit_rst_n[FIFO_RESET +: 4]),
-    .scan_en    (scan_en),
-    .clu_valid  (clu_valid),
-    .clu_ready  (clu_ready),
-    .clu_data   (clu_data),
-    .clu_last   (clu_last),
-    .sts_ready  (sts_ready),
-    .hit_valid  (hit_valid),
-    .hit_ready  (hit_ready),
-    .hit_data   (hit_data),
-    .hit_last   (hit_last)
+    .clk       (clk),
+    .rst_n     (unit_rst_n[FEEDER_RESET]),
+    .scan_en   (scan_en),
+    .clu_valid (clu_valid),
+    .clu_ready (clu_ready),
+    .clu_data  (clu_data),
+    .clu_last  (clu_last),
+    .hit_valid (hit_valid),
+    .hit_data  (hit_data),
+    .hit_last  (hit_last),
+    .hit_room  (hit_room)
   );
 
   constant_store u_cstore0 (

@@ -1,5 +1,5 @@
 // =============================================================================
-// cluster_feeder.sv: cluster conversion and per-tile hit FIFOs
+// cluster_feeder.sv: cluster conversion and hit link to the tiles
 // =============================================================================
 
 module cluster_feeder
@@ -7,36 +7,22 @@ module cluster_feeder
 #(
   parameter int AZ_BINS = NBINS
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [3:0]       fifo_rst_n,
-  input  logic             scan_en,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
   // cluster stream
-  input  logic             clu_valid,
-  output logic             clu_ready,
-  input  logic [63:0]      clu_data,
-  input  logic             clu_last,
+  input  logic            clu_valid,
+  output logic            clu_ready,
+  input  logic [63:0]     clu_data,
+  input  logic            clu_last,
 
-  // tiles
-  input  logic [3:0]       sts_ready,
-  output logic [3:0]       hit_valid,
-  input  logic [3:0]       hit_ready,
-  output logic [3:0][31:0] hit_data,
-  output logic [3:0]       hit_last
+  // hit link, one bus to all tiles
+  output logic [3:0][1:0] hit_valid,
+  output logic [63:0]     hit_data,
+  output logic            hit_last,
+  input  logic [3:0]      hit_room
 );
-
-  function automatic int width_of(input int values);
-    int width = 1;
-    while ((1 << width) < values) begin
-      width++;
-    end
-    return width;
-  endfunction
-
-  localparam int ENTRIES = FEED_DEPTH;
-  localparam int PTR_W   = width_of(ENTRIES);
-  localparam int CNT_W   = width_of(ENTRIES + 1);
 
   // ---------------------------------------------------------------------------
   // Slope converter
@@ -117,16 +103,12 @@ module cluster_feeder
   // Conversion register
   // ---------------------------------------------------------------------------
 
-  logic [1:0]       in_used;
-  logic [1:0][1:0]  in_sector;
-  logic [3:0]       in_write0;
-  logic [3:0]       in_write1;
-  logic [3:0]       conv_write0;
-  logic [3:0]       conv_write1;
-  logic             conv_end;
-  logic [31:0]      conv_hit0;
-  logic [31:0]      conv_hit1;
-  logic             conv_clk;
+  logic [1:0]      in_used;
+  logic [1:0][1:0] in_sector;
+  logic [3:0][1:0] in_slot;
+  logic [31:0]     conv_hit0;
+  logic [31:0]     conv_hit1;
+  logic            conv_clk;
 
   for (genvar h = 0; h < 2; h++) begin : g_slot
     assign in_used[h]   = in_data[32 * h + CLU_ETA_LSB +: 2] != ETA_EMPTY;
@@ -134,19 +116,19 @@ module cluster_feeder
   end
 
   for (genvar t = 0; t < 4; t++) begin : g_route
-    assign in_write0[t] = (in_valid & in_used[0] & (in_sector[0] == 2'(t))) | in_end;
-    assign in_write1[t] = in_valid & in_used[1] & (in_sector[1] == 2'(t));
+    assign in_slot[t][0] = in_valid & in_used[0] & (in_sector[0] == 2'(t));
+    assign in_slot[t][1] = in_valid & in_used[1] & (in_sector[1] == 2'(t));
   end
 
+  // The end beat follows the event's last words by a cycle and goes to
+  // every tile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      conv_write0 <= 4'd0;
-      conv_write1 <= 4'd0;
-      conv_end    <= 1'b0;
+      hit_valid <= '0;
+      hit_last  <= 1'b0;
     end else begin
-      conv_write0 <= in_write0;
-      conv_write1 <= in_write1;
-      conv_end    <= in_end;
+      hit_valid <= in_slot;
+      hit_last  <= in_end;
     end
   end
 
@@ -167,166 +149,20 @@ module cluster_feeder
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Tile FIFOs
-  // ---------------------------------------------------------------------------
-
-  logic [3:0] fits_idle;
-  logic [3:0] fits_busy;
-
-  for (genvar t = 0; t < 4; t++) begin : g_fifo
-    logic [1:0]       writes;
-    logic [32:0]      first_word;
-    logic [32:0]      second_word;
-    logic [PTR_W-1:0] write_ptr;
-    logic [PTR_W-1:0] write_ptr_one;
-    logic [PTR_W-1:0] write_ptr_two;
-    logic [PTR_W-1:0] read_ptr;
-    logic [CNT_W-1:0] count;
-    logic [CNT_W-1:0] pending;
-    logic [32:0]      storage [ENTRIES];
-    logic             out_load;
-    logic [32:0]      out_word;
-    logic             out_clk;
-
-    assign writes      = 2'(conv_write0[t]) + 2'(conv_write1[t]);
-    assign first_word  = conv_write0[t] ? {conv_end, conv_hit0} : {1'b0, conv_hit1};
-    assign second_word = {1'b0, conv_hit1};
-
-    assign write_ptr_one = (write_ptr == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr + 1'b1;
-    assign write_ptr_two = (write_ptr_one == PTR_W'(ENTRIES - 1)) ? '0 : write_ptr_one + 1'b1;
-
-    // The two words of a cycle go to neighbouring entries, whose parities
-    // differ because ENTRIES is even, so the data select is made once for
-    // the even and once for the odd entries.
-    logic [1:0][32:0] parity_word;
-
-    assign parity_word[0] = write_ptr[0] ? second_word : first_word;
-    assign parity_word[1] = write_ptr[0] ? first_word : second_word;
-
-    // storage, one gated bank per entry
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-      logic write_first;
-      logic write_second;
-      logic        entry_clk;
-      logic [32:0] entry_reg;
-
-      assign write_first  = (writes != 2'd0) & (write_ptr == PTR_W'(i));
-      assign write_second = writes[1] & (write_ptr_one == PTR_W'(i));
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (write_first | write_second),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk or negedge fifo_rst_n[t]) begin
-        if (!fifo_rst_n[t]) begin
-          entry_reg <= 33'd0;
-        end else begin
-          entry_reg <= parity_word[i % 2];
-        end
-      end
-
-      assign storage[i] = entry_reg;
-    end
-
-    // pointers and fill count
-    assign out_load = (count != '0) & (~hit_valid[t] | hit_ready[t]);
-
-    always_ff @(posedge clk or negedge fifo_rst_n[t]) begin
-      if (!fifo_rst_n[t]) begin
-        write_ptr    <= '0;
-        read_ptr     <= '0;
-        count        <= '0;
-        hit_valid[t] <= 1'b0;
-      end else begin
-        case (writes)
-          2'd0:    write_ptr <= write_ptr;
-          2'd1:    write_ptr <= write_ptr_one;
-          default: write_ptr <= write_ptr_two;
-        endcase
-        if (out_load) begin
-          read_ptr <= (read_ptr == PTR_W'(ENTRIES - 1)) ? '0 : read_ptr + 1'b1;
-        end
-        count        <= count + CNT_W'(writes) - CNT_W'(out_load);
-        hit_valid[t] <= out_load | (hit_valid[t] & ~hit_ready[t]);
-      end
-    end
-
-    // hit link register, loaded straight from the storage read
-    clock_gate u_out_gate (
-      .clk         (clk),
-      .enable      (out_load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
-
-    always_ff @(posedge out_clk or negedge fifo_rst_n[t]) begin
-      if (!fifo_rst_n[t]) begin
-        out_word <= 33'd0;
-      end else begin
-        out_word <= storage[read_ptr];
-      end
-    end
-
-    assign hit_last[t] = out_word[32];
-    assign hit_data[t] = out_word[31:0];
-
-    // Words already on their way to this FIFO, stored or not, less the one
-    // leaving now.
-    assign pending = count
-                   + CNT_W'(writes)
-                   + CNT_W'(in_write0[t])
-                   + CNT_W'(in_write1[t])
-                   - CNT_W'(out_load);
-
-    // Room flags, registered beside the FIFO so that only a register and
-    // the wire across the die reach the ready register. They are one cycle
-    // old when clu_ready is decided, and in that cycle at most two more
-    // words come in (a beat, or the end marker), so each check leaves two
-    // words more than a check of the current count would: room for the
-    // beat on the pins, the next beat and its end marker, and the two words
-    // of the stale cycle (specification section 12.2).
-    logic room_idle;
-    logic room_busy;
-
-    always_ff @(posedge clk or negedge fifo_rst_n[t]) begin
-      if (!fifo_rst_n[t]) begin
-        room_idle <= 1'b0;
-        room_busy <= 1'b0;
-      end else begin
-        room_idle <= sts_ready[t] & (pending <= CNT_W'(ENTRIES - 5));
-        room_busy <= sts_ready[t] & (pending <= CNT_W'(ENTRIES - 7));
-      end
-    end
-
-    assign fits_idle[t] = room_idle;
-    assign fits_busy[t] = room_busy;
-  end
+  assign hit_data = {conv_hit1, conv_hit0};
 
   // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
 
-  // Both outcomes are an AND of the four FIFOs' room registers, so the
-  // stream pins meet only the final select inside feeder_ready.
-  logic ready_if_taken;
-  logic ready_if_idle;
-
-  assign ready_if_taken = &fits_busy;
-  assign ready_if_idle  = &fits_idle;
-
   feeder_ready u_ready (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clu_valid      (clu_valid),
-    .clu_last       (clu_last),
-    .ready_if_taken (ready_if_taken),
-    .ready_if_idle  (ready_if_idle),
-    .accept         (accept),
-    .clu_ready      (clu_ready)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clu_valid (clu_valid),
+    .clu_last  (clu_last),
+    .hit_room  (hit_room),
+    .accept    (accept),
+    .clu_ready (clu_ready)
   );
 
 endmodule

@@ -82,7 +82,7 @@ module four_state_tb;
   logic        ahb_hready    = 1'bx;
   logic        scan_en       = 1'bx;
   logic        scan_mode     = 1'bx;
-  logic [27:0] scan_in       = 'x;
+  logic [30:0] scan_in       = 'x;
 
   wire         clu_ready;
   wire         trk_valid;
@@ -91,7 +91,7 @@ module four_state_tb;
   wire         ahb_hreadyout;
   wire  [31:0] ahb_hrdata;
   wire         ahb_hresp;
-  wire  [27:0] scan_out;
+  wire  [30:0] scan_out;
 
   cleat_tf dut (
     .clk           (clk),
@@ -148,7 +148,7 @@ module four_state_tb;
   known_watch #("ahb_hreadyout")     u_hreadyout  (ahb_hclk, pre_reset, fabric_window,  1'b1,      ahb_hreadyout);
   known_watch #("ahb_hresp")         u_hresp      (ahb_hclk, pre_reset, fabric_window,  1'b1,      ahb_hresp);
   known_watch #("trk_data", 64)      u_trk_data   (clk,      pre_reset, compute_window, trk_valid, trk_data);
-  known_watch #("scan_out", 28)      u_scan_out   (clk,      pre_reset, compute_window, 1'b1,      scan_out);
+  known_watch #("scan_out", 31)      u_scan_out   (clk,      pre_reset, compute_window, 1'b1,      scan_out);
 
   integer failures = 0;
 
@@ -239,8 +239,8 @@ module four_state_tb;
   // every input starts unknown
   logic         clk           = 1'bx;
   logic         rst_n         = 1'bx;
-  logic         hit_valid     = 1'bx;
-  logic [31:0]  hit_data      = 'x;
+  logic [1:0]   hit_valid     = 'x;
+  logic [63:0]  hit_data      = 'x;
   logic         hit_last      = 1'bx;
   logic         trk_ready     = 1'bx;
   logic         cst_valid     = 1'bx;
@@ -250,9 +250,9 @@ module four_state_tb;
   logic [1:0]   cfg_sector    = 'x;
   logic         scan_en       = 1'bx;
   logic         scan_mode     = 1'bx;
-  logic [4:0]   scan_in       = 'x;
+  logic [6:0]   scan_in       = 'x;
 
-  wire          hit_ready;
+  wire          hit_room;
   wire          trk_valid;
   wire  [63:0]  trk_data;
   wire          trk_last;
@@ -260,15 +260,15 @@ module four_state_tb;
   wire  [7:0]   cst_addr;
   wire          sts_ready;
   wire          sts_idle;
-  wire  [4:0]   scan_out;
+  wire  [6:0]   scan_out;
 
   cleat_tile dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
-    .hit_ready     (hit_ready),
     .hit_data      (hit_data),
     .hit_last      (hit_last),
+    .hit_room      (hit_room),
     .trk_valid     (trk_valid),
     .trk_ready     (trk_ready),
     .trk_data      (trk_data),
@@ -301,7 +301,7 @@ module four_state_tb;
   logic pre_reset = 1'b1;
   logic window = 1'b0;
 
-  known_watch #("hit_ready")    u_hit_ready (clk, pre_reset, window, 1'b1,      hit_ready);
+  known_watch #("hit_room")     u_hit_room  (clk, pre_reset, window, 1'b1,      hit_room);
   known_watch #("trk_valid")    u_trk_valid (clk, pre_reset, window, 1'b1,      trk_valid);
   known_watch #("trk_last")     u_trk_last  (clk, pre_reset, window, 1'b1,      trk_last);
   known_watch #("cst_req")      u_cst_req   (clk, pre_reset, window, 1'b1,      cst_req);
@@ -309,7 +309,7 @@ module four_state_tb;
   known_watch #("sts_idle")     u_sts_idle  (clk, pre_reset, window, 1'b1,      sts_idle);
   known_watch #("trk_data", 64) u_trk_data  (clk, pre_reset, window, trk_valid, trk_data);
   known_watch #("cst_addr", 8)  u_cst_addr  (clk, pre_reset, window, cst_req,   cst_addr);
-  known_watch #("scan_out", 5)  u_scan_out  (clk, pre_reset, window, 1'b1,      scan_out);
+  known_watch #("scan_out", 7)  u_scan_out  (clk, pre_reset, window, 1'b1,      scan_out);
 
   integer failures = 0;
 
@@ -332,7 +332,8 @@ module four_state_tb;
     rst_n         = 1'b0;
     scan_mode     = 1'b0;
     scan_en       = 1'b0;
-    hit_valid     = 1'b0;
+    hit_valid     = 2'b00;
+    hit_last      = 1'b0;
     trk_ready     = 1'b1;
     cst_valid     = 1'b0;
     cfg_layer_min = 4'd7;
@@ -347,7 +348,7 @@ module four_state_tb;
     repeat (CLK_CYCLES) @(negedge clk);
     window = 1'b0;
 
-    report("control", "hit_ready", u_hit_ready.early, u_hit_ready.samples, u_hit_ready.unknown, CLK_CYCLES);
+    report("control", "hit_room", u_hit_room.early, u_hit_room.samples, u_hit_room.unknown, CLK_CYCLES);
     report("control", "trk_valid", u_trk_valid.early, u_trk_valid.samples, u_trk_valid.unknown, CLK_CYCLES);
     report("control", "trk_last", u_trk_last.early, u_trk_last.samples, u_trk_last.unknown, CLK_CYCLES);
     report("control", "cst_req", u_cst_req.early, u_cst_req.samples, u_cst_req.unknown, CLK_CYCLES);
