@@ -191,7 +191,7 @@ module tile_hit_input
     assign storage[i] = entry_reg;
   end
 
-  // pointers, fill count and room
+  // pointers and fill count
   assign out_load   = (count != '0) & (!beat_valid | beat_ready);
   assign next_count = count + CNT_W'(writes) - CNT_W'(out_load);
 
@@ -201,7 +201,6 @@ module tile_hit_input
       read_ptr   <= '0;
       count      <= '0;
       beat_valid <= 1'b0;
-      hit_room   <= 1'b0;
     end else begin
       case (writes)
         2'd0:    write_ptr <= write_ptr;
@@ -213,7 +212,18 @@ module tile_hit_input
       end
       count      <= next_count;
       beat_valid <= out_load | (beat_valid & !beat_ready);
-      hit_room   <= (next_count <= CNT_W'(ENTRIES - HIT_LINK_RESERVE));
+    end
+  end
+
+  // A count reaches clu_ready through hit_room and the ready register, so
+  // the source can still take a beat in the cycle of the count and in each
+  // of the two after it. With the beats in the feeder's input and conversion
+  // registers, five beats of two words can arrive that the count never saw.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_room <= 1'b0;
+    end else begin
+      hit_room <= (next_count <= CNT_W'(ENTRIES - HIT_LINK_RESERVE));
     end
   end
 
