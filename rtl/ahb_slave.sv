@@ -150,7 +150,9 @@ module ahb_slave
     endcase
   end
 
-  assign rdata_load = fabric_done || (transfer && !ahb_hwrite);
+  // An ERROR response carries zeros in both of its cycles, so no compute data
+  // left from before a compute reset reaches the bus with it.
+  assign rdata_load = fabric_done || (transfer && (!ahb_hwrite || bad_transfer));
 
   clock_gate u_rdata_gate (
     .clk         (ahb_hclk),
@@ -163,10 +165,16 @@ module ahb_slave
     if (!ahb_hresetn) begin
       ahb_hrdata <= 32'h0000_0000;
     end else if (fabric_done) begin
-      ahb_hrdata <= fabric_rdata;
+      ahb_hrdata <= fabric_error ? 32'h0000_0000 : fabric_rdata;
     end else begin
-      ahb_hrdata <= local_rdata;
+      ahb_hrdata <= bad_transfer ? 32'h0000_0000 : local_rdata;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  error_data_zero: assert property (@(posedge ahb_hclk) !(ahb_hresp && (ahb_hrdata != 32'h0000_0000)))
+    else $error("ERROR response with read data");
 
 endmodule
