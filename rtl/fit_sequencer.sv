@@ -504,6 +504,41 @@ module fit_sequencer
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Return count checks
+  // ---------------------------------------------------------------------------
+
+  // Constant words requested and not yet returned, counted apart from the
+  // column counters. Like the latency counter it feeds only the assertions.
+  logic [4:0] words_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_pending <= '0;
+    end else begin
+      words_pending <= words_pending + 5'(cst_req) - 5'(cst_valid);
+    end
+  end
+
+  // roads_returned keeps the last event's count until the cycle after
+  // bank_start, which the first two checks skip.
+  returned_within_issued: assert property (@(posedge clk)
+      bank_started || (roads_returned <= roads_issued))
+    else $error("%0d roads returned of %0d issued", roads_returned, roads_issued);
+
+  return_of_issued_road: assert property (@(posedge clk)
+      !road_end || (!bank_started && (roads_returned < roads_issued)))
+    else $error("road returned with %0d of %0d already back", roads_returned, roads_issued);
+
+  word_after_request: assert property (@(posedge clk)
+      !cst_valid || (words_pending != '0))
+    else $error("constant word returned without a request");
+
+  end_after_returns: assert property (@(posedge clk)
+      !trailer_now || (!cst_req && (words_pending == '0) && !word_valid &&
+                       (return_column == '0) && !return_pass))
+    else $error("event %0d ended with %0d constant words outstanding", bank_event, words_pending);
+
   final begin
     assert (latency_max <= 5'd6)
       $display("FIGURE road_to_column_max %0d", latency_max);
