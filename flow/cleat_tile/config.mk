@@ -54,8 +54,8 @@ export REMOVE_ABC_BUFFERS  = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export TILE_WIDTH          ?= 861.6
-export TILE_HEIGHT         ?= 1243.62
+export TILE_WIDTH          ?= 998.88
+export TILE_HEIGHT         ?= 1319.22
 export TILE_CORE_MARGIN    ?= 7.56
 export SRAM_HALO           ?= 10.0
 
