@@ -16,7 +16,7 @@ TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-signoff
-.PHONY: top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff
+.PHONY: top-probe top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff
 
 top: top-place
 
@@ -119,6 +119,13 @@ top-early:
 
 # picture of the placed top for the README
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef,$(abspath $(BUILD))/cleat_tile/results/ihp-sg13g2/cleat_tile/base/cleat_tile.lef
+
+# Global-route probe of the placed top, before the clock tree, with its
+# congestion map
+top-probe:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/probe.tcl) RUN_LOG_NAME_STEM=3_probe
+	openroad -python -exit -no_init flow/cleat_tf/congestion_map.py \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_REPORTS)/probe_congestion.rpt $(TOP_WORK)/probe_congestion.png
 
 # Picture of the global route's overflow (runs/top_congestion.png)
 top-congestion-map:

@@ -1,0 +1,17 @@
+# ==============================================================================
+# probe.tcl: global-route probe of the placed top
+# ==============================================================================
+
+# The placed top is routed globally before the clock tree, with overflow
+# allowed and no repair, so that a floorplan is judged on its congestion.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+source $::env(FASTROUTE_TCL)
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/probe_congestion.rpt -verbose
+write_guides $::env(RESULTS_DIR)/probe.guide
