@@ -374,7 +374,7 @@ def positions_of(result):
 
 
 # -----------------------------------------------------------------------------
-# workload and sorted
+# workload, sorted and alternating
 # -----------------------------------------------------------------------------
 
 WORKLOAD_ETA = [0, 1, 2, 0]
@@ -412,6 +412,51 @@ def sorted_case(workload):
                 workload.layer_min, workload.chi2_cut, list(workload.sets))
     for clusters in workload.events:
         case.events.append(sorted(clusters, key=lambda word: m.cluster_fields(word)["sector"]))
+    return case
+
+
+def alternating_case(workload):
+    case = Case("alternating", "workload events sorted by sector, from sector 3 down and from sector 0 up in "
+                "turn, so tile 0 gets two events' clusters back to back",
+                workload.layer_min, workload.chi2_cut, list(workload.sets))
+    for index, clusters in enumerate(workload.events):
+        direction = 1 if index % 2 else -1
+        case.events.append(sorted(clusters, key=lambda word: direction * m.cluster_fields(word)["sector"]))
+    return case
+
+
+# -----------------------------------------------------------------------------
+# one_sector
+# -----------------------------------------------------------------------------
+
+ONE_SECTOR_EVENTS = 3
+ONE_SECTOR_EXTRA = 8
+
+
+def one_sector_case(workload):
+    case = Case("one_sector", f"every cluster of an event in one sector, three events a tile in turn, "
+                f"{m.BUF_EVENT + ONE_SECTOR_EXTRA} clusters so the last {ONE_SECTOR_EXTRA} are dropped",
+                workload.layer_min, workload.chi2_cut, list(workload.sets))
+    block = case.block()
+    rng = random.Random(8)
+
+    def sector_event(rng, sector):
+        eta = WORKLOAD_ETA[sector]
+        positions = clear_positions(rng, m.NROADS)
+        tracks = [(row, bin_, track(rng, sector, row, bin_, eta)) for row, bin_ in positions]
+        noise = quiet_noise(rng, sector, m.BUF_EVENT + ONE_SECTOR_EXTRA - m.NROADS * m.NLAYERS, eta,
+                            [word for _, _, words in tracks for word in words], case.layer_min)
+        clusters = arrange(rng, tracks, noise[ONE_SECTOR_EXTRA:]) + noise[:ONE_SECTOR_EXTRA]
+        result = try_tile(case, block, clusters, sector)
+        if positions_of(result) != sorted(positions) or len(result.tracks) != m.NROADS:
+            raise Retry
+        if result.dropped != ONE_SECTOR_EXTRA:
+            raise Retry
+        return clusters
+
+    for sector in range(m.NTILES):
+        for _ in range(ONE_SECTOR_EVENTS):
+            case.events.append(build_until(rng, lambda rng: sector_event(rng, sector)))
     return case
 
 
@@ -1178,7 +1223,7 @@ def readme(rows):
         "of AHB transfers.",
         "",
     ]
-    widths = [10, 56, 6, 6, 5, 10, 6]
+    widths = [11, 56, 6, 6, 5, 10, 6]
     rule = "  ".join("=" * width for width in widths)
     titles = ("Case", "Covers", "Events", "Beats", "Layer", "Cut", "AHB")
     lines += [rule, "  ".join(f"{text:<{width}}" for text, width in zip(titles, widths)).rstrip(), rule]
@@ -1200,8 +1245,8 @@ def readme(rows):
 
 def build_cases():
     workload = workload_case()
-    return [workload, sorted_case(workload), edges_case(), extreme_case(), quarters_case(), random_case(),
-            dense_case()]
+    return [workload, sorted_case(workload), alternating_case(workload), edges_case(), extreme_case(),
+            quarters_case(), random_case(), dense_case(), one_sector_case(workload)]
 
 
 def main():
@@ -1217,12 +1262,13 @@ def main():
         rows.append((case.name, case.covers, summary))
         for name, text in files.items():
             outputs[Path(case.name) / name] = text
-        print(f"{case.name:<10} events {summary['events']:>3}  beats {summary['beats']:>5}  "
+        print(f"{case.name:<11} events {summary['events']:>3}  beats {summary['beats']:>5}  "
               f"expect {summary['expect']:>4}  ahb {summary['ahb']:>5}  tracks {summary['tracks']:>4}  "
               f"dropped {summary['dropped']:>3}  overflow {summary['overflow']:>3}  "
               f"unfitted {summary['unfitted']:>2}  rejected {summary['rejected']:>2}")
-    if rendered["workload"]["expect.hex"] != rendered["sorted"]["expect.hex"]:
-        raise RuntimeError("sorted and workload expect different output")
+    for name in ("sorted", "alternating"):
+        if rendered["workload"]["expect.hex"] != rendered[name]["expect.hex"]:
+            raise RuntimeError(f"{name} and workload expect different output")
     outputs[Path("README.rst")] = readme(rows)
 
     if arguments.check:
