@@ -208,6 +208,8 @@ module cleat_tf_tb;
   int          cluster_count = 0;
   int          expect_count  = 0;
   int          regs_count    = -1;
+  int          expect_tracks [4096];
+  int          expect_events = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -252,6 +254,13 @@ module cleat_tf_tb;
       $readmemh(path, regs_list);
       regs_count = entry_count(path, 65'(regs_list[0]));
     end
+
+    expect_events = 0;
+    for (int index = 1; index <= expect_count; index++)
+      if (expect_list[index][64] && expect_events < 4096) begin
+        expect_tracks[expect_events] = int'(expect_list[index - 1][15:0]);
+        expect_events++;
+      end
 
     $display("case %s: %0d AHB transfers, %0d cluster beats, %0d track beats, %0d register reads",
              name, ahb_count, cluster_count, expect_count, regs_count < 0 ? 0 : regs_count);
@@ -333,6 +342,7 @@ module cleat_tf_tb;
   bit          seen_resp       = 1'b0;
   bit          wait_resp       = 1'b0;
   logic [31:0] seen_rdata      = '0;
+  logic [31:0] wait_rdata      = '0;
   int          fabric_hold     = 0;
   int          fabric_request  = 0;
   logic        fabric_kick     = 1'b0;
@@ -405,6 +415,9 @@ module cleat_tf_tb;
       check_fail($sformatf("AHB %s: ERROR response without its first cycle", name));
     if (resp == RESP_OKAY && wait_resp)
       check_fail($sformatf("AHB %s: HRESP high in a wait state of an OKAY response", name));
+    if (resp == RESP_ERROR && (wait_rdata !== '0 || seen_rdata !== '0))
+      check_fail($sformatf("AHB %s: ERROR response with HRDATA 0x%08h, 0x%08h, expected zeros",
+                           name, wait_rdata, seen_rdata));
     if (data_slot.expect_resp == EXPECT_OKAY && resp != RESP_OKAY)
       check_fail($sformatf("AHB %s: expected OKAY, actual ERROR", name));
     if (data_slot.expect_resp == EXPECT_ERROR && resp != RESP_ERROR)
@@ -460,7 +473,8 @@ module cleat_tf_tb;
         end
       end else if (data_busy) begin
         data_waits++;
-        wait_resp = seen_resp;
+        wait_resp  = seen_resp;
+        wait_rdata = seen_rdata;
       end else if (outputs_judged) begin
         check_fail("AHB: HREADYOUT low in the data phase of an idle cycle");
       end
@@ -564,9 +578,23 @@ module cleat_tf_tb;
   bit source_long  = 1'b0;
   bit source_run   = 1'b0;
   bit source_moved = 1'b0;
+  int source_event = 0;
+
+  // clu_ready per event, the first beat of an event aside, since the slot
+  // after a clu_last beat is low by design
+  bit ready_watch    = 1'b0;
+  bit ready_was_low  = 1'b0;
+  int ready_low_run  = 0;
+  int ready_low   [64];
+  int ready_rises [64];
+
+  function automatic bit first_of_event(input int index);
+    return index == 0 || cluster_list[index][64];
+  endfunction
 
   always @(negedge clk) begin : cluster_source
     if (source_moved) begin
+      if (cluster_list[1 + source_next][64]) source_event++;
       source_next++;
       clu_valid     = 1'b0;
       last_progress = $realtime;
@@ -589,6 +617,14 @@ module cleat_tf_tb;
       clu_last = 1'($urandom);
     end
     source_moved = clu_valid && clu_ready;
+
+    if (clu_valid && !clu_ready) ready_low_run++;
+    else ready_low_run = 0;
+    if (ready_watch && clu_valid && source_event < 64 && !first_of_event(source_next)) begin
+      if (!clu_ready) ready_low[source_event]++;
+      else if (ready_was_low) ready_rises[source_event]++;
+    end
+    ready_was_low = clu_valid && !clu_ready;
   end
 
   // ---------------------------------------------------------------------------
@@ -617,6 +653,79 @@ module cleat_tf_tb;
     return $sformatf("%0d_%016h", beat[64], beat[63:0]);
   endfunction
 
+  // Record order at the port
+  int          record_phase   = 0;
+  int          record_event   = 0;
+  int          record_sector  = 0;
+  int          record_road    = -1;
+  int          record_tracks  = 0;
+  int          record_trailers = 0;
+  logic [63:0] record_first   = '0;
+
+  function automatic void structure_restart();
+    record_phase    = 0;
+    record_event    = 0;
+    record_sector   = 0;
+    record_road     = -1;
+    record_tracks   = 0;
+    record_trailers = 0;
+  endfunction
+
+  function automatic void check_structure(input logic [64:0] beat);
+    logic [1:0]  kind;
+    int          number;
+    int          sector;
+    int          road;
+    string       place;
+    kind   = beat[63:62];
+    number = int'(beat[51:40]);
+    sector = int'(beat[59:58]);
+    road   = int'(beat[57:56]);
+    place  = $sformatf("event %0d, record beat %0d", record_event, sink_next);
+
+    if (record_phase == 0) begin
+      if (beat[64])
+        check_fail($sformatf("%s: trk_last on the first beat of a record", place));
+      record_first = beat[63:0];
+      record_phase = 1;
+      return;
+    end
+    record_phase = 0;
+
+    if (kind == 2'b01 && !beat[64]) begin
+      if (number != record_event)
+        check_fail($sformatf("%s: track of event %0d before the trailer of event %0d", place, number,
+                             record_event));
+      if (beat[61:60] != 2'b00)
+        check_fail($sformatf("%s: track with bits 61:60 set", place));
+      if (sector < record_sector || (sector == record_sector && road <= record_road))
+        check_fail($sformatf("%s: track of sector %0d road %0d after sector %0d road %0d", place,
+                             sector, road, record_sector, record_road));
+      record_sector = sector;
+      record_road   = road;
+      record_tracks++;
+    end else if (kind == 2'b10 && beat[64]) begin
+      if (number != record_event)
+        check_fail($sformatf("%s: trailer of event %0d, expected %0d", place, number, record_event));
+      if (beat[39:0] != '0 || beat[61:52] != '0)
+        check_fail($sformatf("%s: trailer with reserved bits set, %016h", place, beat[63:0]));
+      if (int'(record_first[15:0]) != record_tracks)
+        check_fail($sformatf("%s: trailer counts %0d tracks, %0d were sent", place,
+                             record_first[15:0], record_tracks));
+      if (sink_mode == SINK_CHECK && record_trailers < expect_events
+          && record_tracks != expect_tracks[record_trailers])
+        check_fail($sformatf("%s: %0d tracks before the trailer, the model expects %0d", place,
+                             record_tracks, expect_tracks[record_trailers]));
+      record_event  = (record_event + 1) % 4096;
+      record_sector = 0;
+      record_road   = -1;
+      record_tracks = 0;
+      record_trailers++;
+    end else begin
+      check_fail($sformatf("%s: second beat with type %b and trk_last %b", place, kind, beat[64]));
+    end
+  endfunction
+
   always @(negedge clk) begin : track_sink
     logic [64:0] beat;
     bit          ready;
@@ -639,8 +748,11 @@ module cleat_tf_tb;
     if (sink_hold_odd && sink_next[0]) ready = 1'b0;
     trk_ready = ready;
 
+    if (!rst_n) structure_restart();
+
     if (trk_valid === 1'b1 && trk_ready && outputs_judged) begin
       last_progress = $realtime;
+      if (sink_mode != SINK_OFF) check_structure(beat);
       if (sink_mode == SINK_CHECK) begin
         if (sink_next >= sink_end)
           check_fail($sformatf("track beat %0d: no beat expected after %0d, actual %s",
@@ -826,6 +938,7 @@ module cleat_tf_tb;
     trailer_count = 0;
     sink_mode     = SINK_CHECK;
     source_next   = 0;
+    source_event  = 0;
     source_limit  = limit;
     source_gap    = gap;
     source_long   = long_gaps;
@@ -1021,6 +1134,22 @@ module cleat_tf_tb;
     check_counters();
   endtask
 
+  // The alternating case follows a compute reset, which restarts the event
+  // numbers and counters and keeps the loaded constants.
+  task automatic test_sorted();
+    test_case("sorted", "cycles_per_event_sorted");
+
+    load_case("alternating");
+    compute_reset(RST_MIN_NS);
+    wait_ready(compute_release, 1'b1);
+    check_settings_reset();
+    run_ahb_list(LIST_SETTINGS);
+    stream_start(0, 0, 1'b0, cluster_count);
+    wait_drained();
+    report_rate("cycles_per_event_alternating");
+    check_counters();
+  endtask
+
   // The sink takes about one beat in four, so the fit output fills and road
   // issue waits on it for a varying number of cycles.
   task automatic test_dense();
@@ -1048,6 +1177,57 @@ module cleat_tf_tb;
     end
     wait_drained();
     check_counters();
+    test_one_sector();
+  endtask
+
+  function automatic int event_sector(input int event_index);
+    int event_count;
+    event_count = 0;
+    for (int index = 0; index < cluster_count; index++) begin
+      if (event_count == event_index) return int'(cluster_list[1 + index][28:27]);
+      if (cluster_list[1 + index][64]) event_count++;
+    end
+    return -1;
+  endfunction
+
+  // Each tile alone stalls the source, since every cluster of an event goes
+  // to one sector at twice the rate that a tile takes. The sink holds
+  // trk_ready low after each sector 3 event for longer each time, so that
+  // tile 3 starts its fit with its output full.
+  task automatic test_one_sector();
+    int events;
+    int holds;
+    load_case("one_sector");
+    compute_reset(RST_MIN_NS);
+    wait_ready(compute_release, 1'b1);
+    check_settings_reset();
+    run_ahb_list(LIST_ALL);
+
+    events = expect_trailers();
+    for (int index = 0; index < 64; index++) begin
+      ready_low[index]   = 0;
+      ready_rises[index] = 0;
+    end
+    ready_watch = 1'b1;
+    stream_start(1, 0, 1'b0, cluster_count);
+    holds = 0;
+    for (int index = 0; index < events; index++) begin
+      if (event_sector(index) != 3) continue;
+      wait (source_event > index);
+      sink_hold = 150 + 200 * holds;
+      holds++;
+    end
+    wait_drained();
+    ready_watch = 1'b0;
+    check_counters();
+
+    for (int index = 0; index < events && index < 64; index++) begin
+      $display("event %0d, sector %0d: clu_ready low in %0d cycles, rose %0d times", index,
+               event_sector(index), ready_low[index], ready_rises[index]);
+      if (ready_low[index] == 0 || ready_rises[index] == 0)
+        check_fail($sformatf("event %0d, sector %0d: clu_ready did not fall and rise inside the event",
+                             index, event_sector(index)));
+    end
   endtask
 
   task automatic test_ahb();
@@ -1242,6 +1422,7 @@ module cleat_tf_tb;
     trailer_count = 0;
     sink_mode     = SINK_CHECK;
     source_next   = 0;
+    source_event  = 0;
     source_limit  = first_last_beat();
     source_gap    = 0;
     source_run    = 1'b1;
@@ -1290,6 +1471,7 @@ module cleat_tf_tb;
     sink_hold_odd = 1'b0;
     sink_mode     = SINK_CHECK;
     source_next   = 0;
+    source_event  = 0;
     source_limit  = first_last_beat();
     source_pause  = 0;
     source_run    = 1'b1;
@@ -1299,6 +1481,88 @@ module cleat_tf_tb;
     #1 source_limit = cluster_count;
     wait_drained();
     check_counters();
+  endtask
+
+  // A compute reset between events, after which the case starts again.
+  task automatic restart_case();
+    compute_reset(RST_MIN_NS);
+    wait_ready(compute_release, 1'b1);
+    check_settings_reset();
+    run_ahb_list(LIST_SETTINGS);
+  endtask
+
+  // With trk_ready held low the tiles stop taking hits, and the input path
+  // counts as full once clu_ready has stayed low for 200 cycles.
+  task automatic fill_input_path();
+    sink_hold = 1 << 30;
+    wait (ready_low_run >= 200 || source_next >= cluster_count);
+    if (ready_low_run < 200)
+      check_fail("input path: the case ended before clu_ready stayed low with trk_ready held");
+  endtask
+
+  // Resets with the input path full, then an access in the first fabric
+  // cycle after each release. With both resets the compute side is released
+  // first, and its access waits behind those of the fabric release, when
+  // STATUS may already read 1. After a compute reset the case is replayed,
+  // and after a fabric reset alone the stream runs on once trk_ready rises.
+  task automatic reset_full_path(input bit compute, input bit fabric);
+    int compute_id;
+    int fabric_id;
+    int scratch_id;
+    compute_id = -1;
+    fabric_id  = -1;
+    restart_case();
+    stream_start(1, 0, 1'b0, cluster_count);
+    wait (source_next >= 8);
+    fill_input_path();
+    $display("%s with the input path full, cluster beat %0d %s, track beat %0d",
+             choose(compute && fabric, "both resets", choose(compute, "compute reset", "fabric reset")),
+             source_next, choose(first_of_event(source_next), "at an event boundary", "inside an event"),
+             sink_next);
+    if (compute) freeze_stream();
+
+    fork
+      if (compute) begin
+        rst_n = 1'b0;
+        repeat (6) @(posedge clk);
+        drop_stream();
+        #(RST_MIN_NS);
+        @(posedge clk);
+        #1 rst_n = 1'b1;
+        compute_release = $realtime;
+        ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, ADDR_LAYER_MIN, '0,
+                  fabric ? EXPECT_ANY : EXPECT_ERROR, 1'b0, '0, 0, 255, compute_id);
+        @(negedge clk);
+        if (clu_ready !== 1'b0) check_fail("clu_ready high in the first cycle after rst_n rose");
+      end
+      if (fabric) begin
+        fabric_request = HRESET_MIN;
+        wait (ahb_hresetn === 1'b0);
+        release_first = -2;
+        ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_SCRATCH, 32'h0F11_FA7E, EXPECT_OKAY,
+                  1'b0, '0, 0, 0, scratch_id);
+        ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, ADDR_CHI2_CUT, '0, EXPECT_ANY, 1'b0, '0,
+                  0, 255, fabric_id);
+        wait (ahb_hresetn === 1'b1);
+      end
+    join
+
+    if (fabric) begin
+      ahb_wait(fabric_id);
+      if (release_first != scratch_id)
+        check_fail("bench: the SCRATCH write missed the first cycle after ahb_hresetn rose");
+      ahb_check(ADDR_SCRATCH, 32'h0F11_FA7E, EXPECT_OKAY, 0, 0);
+    end
+    if (compute) begin
+      ahb_wait(compute_id);
+      wait_ready(compute_release, 1'b1);
+      replay_after_reset();
+    end else begin
+      wait_ready(0.0, 1'b0);
+      sink_hold = 0;
+      wait_drained();
+      check_counters();
+    end
   endtask
 
   // A compute reset at a swept delay after the address phase. The fabric
@@ -1410,6 +1674,8 @@ module cleat_tf_tb;
     compute_reset_sweep();
     check_spare();
     check_sample(32);
+
+    reset_full_path(1'b1, 1'b0);
   endtask
 
   // A fabric reset at a swept wait state of a compute-side access while the
@@ -1496,6 +1762,8 @@ module cleat_tf_tb;
     check_counters();
     check_spare();
     check_sample(32);
+
+    reset_full_path(1'b0, 1'b1);
   endtask
 
   // Both resets at their minimum lengths at a seed-chosen time of random
@@ -1545,6 +1813,8 @@ module cleat_tf_tb;
     replay_after_reset();
     check_spare();
     check_sample(32);
+
+    reset_full_path(1'b1, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1585,7 +1855,7 @@ module cleat_tf_tb;
 
     case (test)
       "workload":      test_case("workload", "cycles_per_event");
-      "sorted":        test_case("sorted", "cycles_per_event_sorted");
+      "sorted":        test_sorted();
       "edges":         test_case("edges", "");
       "extreme":       test_case("extreme", "");
       "quarters":      test_case("quarters", "");
