@@ -770,10 +770,11 @@ The mission-mode budgets are given in the following table, in ns of the
 ====================================================  ======  ======  ========================================
 Ports                                                 Input   Output  Reason
 ====================================================  ======  ======  ========================================
-``hit_valid``, ``hit_data``, ``hit_last``             2.5             feeder output register and one bus
-                                                                      to all four tiles
-``hit_room``                                                  3.0     wire to the feeder's ``clu_ready``
-                                                                      register and its AND
+``hit_valid``, ``hit_data``, ``hit_last``             4.0             feeder's conversion register and one
+                                                                      bus of up to 2 mm to all four tiles,
+                                                                      into the tile's pin register
+``hit_room``                                                  4.0     wire of up to 2 mm to the feeder's
+                                                                      ``clu_ready`` register and its AND
 ``trk_ready``                                         3.0             merger select from its registers
 ``trk_valid``, ``trk_data``, ``trk_last``                     3.5     wire to the merger's input register
 ``cst_valid``, ``cst_data``                           3.5             output register at the constant macro,
@@ -887,28 +888,37 @@ fewer without the feeder's FIFOs.
 --------------------
 
 ``hit_room`` must keep a reserve for the beats that are already on their
-way when it falls. Counted from the cycle in which ``hit_room`` is computed,
-the path back to the FIFO is the ``hit_room`` register, the ``clu_ready``
-register, the source, the feeder's input register, its conversion register
-and the tile's pin register. Four beats can then be on their way and not yet
-counted: the beat that the source sends in the last cycle in which
-``clu_ready`` is still high, the beats in the feeder's input and conversion
-registers, and the beat in the tile's pin register. Each carries up to two
-words, and an end beat takes one beat slot and one entry, so the reserve is
-8 words.
+way when it is computed. The count that loads ``hit_room`` at the end of a
+cycle reaches ``clu_ready`` through two registers, so ``clu_ready`` still
+follows the previous count in the next cycle and the new one only in the
+cycle after. A high ``hit_room`` therefore admits five beats that the count
+does not hold yet: the beats in the feeder's input and conversion registers,
+the beat in the tile's pin register, the beat that the source sends in the
+next cycle and the one that the newly loaded ``clu_ready`` admits. Each
+carries up to two words, and an end beat takes one beat slot and one entry,
+so the reserve is 10 words. With 8 words a stalled tile fed a steady stream
+of one sector wrote into a full FIFO in a bench run of the RTL.
 
 The depth is set by the worst order that the link allows, two consecutive
 events sorted by sector in opposite order (sectors 3, 2, 1, 0 and then 0, 1,
 2, 3). Tile 0 then receives the 48 hits of the first event, its end beat and
 the 48 hits of the next, 97 words in 49 beats, while it reads one word a
 cycle. Its backlog grows by about 48 words. With 48 entries less the reserve
-of 8, about 40 words are usable, so the source is stalled for about 8 cycles
-at each such crunch. A repeated pair of events has one crunch an event, and
-the unstalled stream takes 97 beats an event, so the order stays within 112
-cycles an event. One sorted event alone needs about 21 words. On the same
-order a cycle model of the hit link gave about 132 cycles an event with the
-30-word FIFOs of the first design. Measured figures: see the bench runs
-table.
+of 10, about 38 words are usable, so the source is stalled for about 10
+cycles at each such crunch. A repeated pair of events has one crunch an
+event, and the unstalled stream takes 97 beats an event, so the order stays
+within 112 cycles an event. One sorted event alone needs about 21 words.
+
+The measured rates are given in the following table. The first design's
+30-word FIFOs in the feeder missed the limit on the alternating order.
+
+==========================  =====  =============  ==========
+Order                       Limit  First design   Revision A
+==========================  =====  =============  ==========
+Mixed sectors (workload)    112    98             98
+Sorted by sector            112    105            98
+Alternating sorted order    112    126            109
+==========================  =====  =============  ==========
 
 12.4 Compute reset and the SRAMs
 --------------------------------
