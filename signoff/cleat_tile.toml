@@ -29,12 +29,12 @@ sdc  = ["constraints/cleat_tile_shift.sdc"]
 [[timing.port]]
 name      = ["hit_valid", "hit_data", "hit_last"]
 modes     = ["func"]
-input_ns  = [0.0, 2.5]                 # feeder FIFO output register, north channel
+input_ns  = [0.0, 4.0]                 # feeder conversion register and the bus, into the pin register
 
 [[timing.port]]
-name      = ["hit_ready"]
+name      = ["hit_room"]
 modes     = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 4.0]                 # wire to the feeder's clu_ready register
 
 [[timing.port]]
 name      = ["trk_ready"]
