@@ -26,17 +26,17 @@ LEVELS = {
         "config": "flow/cleat_tile/config.mk",
         "utilization": 58.0,
         "top_layer": "Metal5",
-        "chains": 5,
+        "chains": "TILE_CHAINS",
     },
     "top": {
         "config": "flow/cleat_tf/config.mk",
         "utilization": None,
         "top_layer": "TopMetal1",
-        "chains": 8,
+        "chains": "TOP_CHAINS",
     },
 }
 
-MACRO_ORIENTS = ("R0", "MX")
+MACRO_ORIENTS = ("R0", "MX", "MY")
 CHAIN_LIMIT = 1000
 SYNCHRONIZER_FIRST = ["*reset_sync*stage1*", "*sync_2ff*stage1*"]
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate\w*|and2)_\d+$")
@@ -282,8 +282,8 @@ def scan_flops(block):
 
 
 def next_in_chain(net, seen):
-    """Flops reached over scan inputs, and scan outputs, through pass cells."""
-    flops, outputs, nets = [], [], [net]
+    """Flops, scan outputs and macro scan inputs reached through pass cells."""
+    flops, outputs, macros, nets = [], [], [], [net]
     while nets:
         net = nets.pop()
         if net is None or net.getId() in seen:
@@ -299,24 +299,35 @@ def next_in_chain(net, seen):
             pin = iterm.getMTerm().getName()
             if pin == "SCD":
                 flops.append(inst)
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
+                macros.append(f"{inst.getName()}/{pin}")
             elif PASS_CELLS.match(inst.getMaster().getName()) and pin == "A":
                 for out in inst.getITerms():
                     if out.isOutputSignal():
                         nets.append(out.getNet())
-    return flops, outputs
+    return flops, outputs, macros
 
 
 def trace_chains(block, inputs):
+    """Chains from each scan_in; one that enters a macro passes through it."""
     chains = []
     for name in inputs:
-        chain, ending, problem = [], None, None
-        flops, outputs = next_in_chain(block.findBTerm(name).getNet(), set())
+        chain, ending, problem, through = [], None, None, None
+        flops, outputs, macros = next_in_chain(block.findBTerm(name).getNet(), set())
+        if macros and not flops and not outputs:
+            through = macros[0] if len(macros) == 1 else None
+            problem = None if through else f"branches to {len(macros)} macro pins"
+            chains.append((name, ending, problem, chain, through))
+            continue
         while True:
-            if len(flops) + len(outputs) != 1:
-                problem = f"branches to {len(flops)} flops and {len(outputs)} ports"
+            if len(flops) + len(outputs) + len(macros) != 1:
+                problem = f"branches to {len(flops)} flops, {len(outputs)} ports and {len(macros)} macro pins"
                 break
             if outputs:
                 ending = outputs[0]
+                break
+            if macros:
+                problem = f"enters {macros[0]} after {len(chain)} flops"
                 break
             flop = flops[0]
             if flop in chain:
@@ -324,9 +335,25 @@ def trace_chains(block, inputs):
                 break
             chain.append(flop)
             q = flop.findITerm("Q")
-            flops, outputs = next_in_chain(q.getNet() if q else None, set())
-        chains.append((name, ending, problem, chain))
+            flops, outputs, macros = next_in_chain(q.getNet() if q else None, set())
+        chains.append((name, ending, problem, chain, through))
     return chains
+
+
+def clock_source(inst):
+    """Port that clocks a flop, through buffers, inverters and clock gates."""
+    iterm = inst.findITerm("CLK")
+    for _ in range(64):
+        net = iterm.getNet() if iterm is not None else None
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None:
+            return None
+        iterm = driver.getInst().findITerm("CLK") or driver.getInst().findITerm("A")
+    return None
 
 
 def check_chains(report, block, count, limit, balance):
@@ -337,12 +364,28 @@ def check_chains(report, block, count, limit, balance):
         return
     inputs = sorted((b.getName() for b in block.getBTerms() if re.match(r"scan_in\[\d+\]$", b.getName())),
                     key=lambda n: int(re.search(r"\d+", n).group()))
-    chains = trace_chains(block, inputs)
-    report.line(len(chains) == count, "chain count", f"{len(chains)} chains from scan_in, {count} wanted")
+    traced = trace_chains(block, inputs)
+    chains = [entry for entry in traced if entry[4] is None]
+    through = [entry for entry in traced if entry[4] is not None]
+    report.line(len(chains) == count, "chain count",
+                f"{len(chains)} chains of this level from scan_in, {count} wanted"
+                + (f"; {len(through)} pass through macros" if through else ""))
+    for name, _, _, _, pin in through:
+        inst = block.findInst(pin.split("/")[0])
+        out = inst.findITerm(pin.split("/")[1].replace("scan_in", "scan_out"))
+        _, outputs, _ = next_in_chain(out.getNet() if out else None, set())
+        wanted = name.replace("scan_in", "scan_out")
+        report.line(outputs == [wanted], f"chain {name}",
+                    f"through {pin} to {' '.join(outputs) or 'no port'}, {wanted} wanted")
 
-    mean = len(flops) / max(len(chains), 1)
+    # Chains are balanced within their clock domain.
+    clocks = {name: clock_source(chain[0]) if chain else None for name, _, _, chain, _ in chains}
+    means = {}
+    for name, _, _, chain, _ in chains:
+        means.setdefault(clocks[name], []).append(len(chain))
+    means = {clock: sum(lengths) / len(lengths) for clock, lengths in means.items()}
     covered = set()
-    for name, ending, problem, chain in chains:
+    for name, ending, problem, chain, _ in chains:
         first = chain[0].getName() if chain else "-"
         last = chain[-1].getName() if chain else "-"
         covered.update(inst.getName() for inst in chain)
@@ -353,12 +396,15 @@ def check_chains(report, block, count, limit, balance):
             misses.append(f"ends on {ending}")
         if len(chain) > limit:
             misses.append(f"over {limit} flops")
+        mean = means[clocks[name]]
         if abs(len(chain) - mean) > balance * mean:
-            misses.append(f"off the mean of {mean:.0f} by over {balance:.0%}")
+            misses.append(f"off the {clocks[name]} mean of {mean:.0f} by over {balance:.0%}")
+        if len({clock_source(inst) for inst in chain}) > 1:
+            misses.append("more than one clock")
         if any(fnmatch.fnmatchcase(last, p) for p in SYNCHRONIZER_FIRST):
             misses.append("ends on a synchronizer's first stage")
-        report.line(not misses, f"chain {name}", f"{len(chain)} flops to {ending}, {first} ... {last}"
-                    + (f", {'; '.join(misses)}" if misses else ""))
+        report.line(not misses, f"chain {name}", f"{len(chain)} flops on {clocks[name]} to {ending}, "
+                    f"{first} ... {last}" + (f", {'; '.join(misses)}" if misses else ""))
 
     missing = [inst.getName() for inst in flops if inst.getName() not in covered]
     report.line(not missing, "chain coverage", f"{len(covered)} of {len(flops)} scan flops on a chain"
@@ -368,6 +414,18 @@ def check_chains(report, block, count, limit, balance):
              if re.match(r"sg13g2_dfrbp", inst.getMaster().getName())]
     report.line(not plain, "scan flops", f"{len(flops)} scan flops, {len(plain)} flops without scan"
                 + (f": {' '.join(plain[:6])}" if plain else ""))
+
+
+def package_value(name):
+    """Integer localparam of the RTL package, evaluated over the ones before it."""
+    values = {}
+    path = os.path.join(ROOT, "rtl", "cleat_pkg.sv")
+    for key, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        try:
+            values[key] = int(eval(re.sub(r"//.*", "", expression), {"__builtins__": {}}, dict(values)))
+        except Exception:
+            pass
+    return values.get(name)
 
 
 # ------------------------------------------------------------------------------
@@ -427,7 +485,11 @@ def main():
     if args.no_chains:
         report.skip("scan chains", "not stitched at this stage")
     else:
-        check_chains(report, block, args.chains or level["chains"], args.chain_limit, 0.1)
+        count = args.chains or package_value(level["chains"])
+        if count is None:
+            report.line(False, "chain count", f"{level['chains']} not found in rtl/cleat_pkg.sv")
+        else:
+            check_chains(report, block, count, args.chain_limit, 0.1)
 
     print(f"{report.misses} misses")
     return 1 if report.misses else 0
