@@ -6,6 +6,7 @@
 #   flow/check_floorplan_top.py ODB [--stage floorplan|place]
 
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -17,6 +18,9 @@ FLOW = os.path.join(ROOT, "flow", "cleat_tf")
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 TILE = "cleat_tile"
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ORIENTS = ("R0", "MX", "MY")
+CHAIN_SPAN = 120.0      # tile chain pins centred on their tile
+SHARED_OFFSET = 70.0    # shared south pins from the centres of tiles 1 and 2
 TOLERANCE = 0.01
 failures = []
 
@@ -37,7 +41,20 @@ def settings():
     table = re.search(r"set ::sram_slots \{(.*?)\}", text, re.S).group(1).split()
     slots = [(table[i], int(table[i + 1]), int(table[i + 2]), int(table[i + 3]))
              for i in range(0, len(table), 4)]
+    values["tile_orients"] = re.search(r"set ::tile_orients \{(.*?)\}", text).group(1).split()
     return values, slots
+
+
+def package():
+    """Integer localparams of the RTL package, each evaluated over the ones before it."""
+    values = {}
+    text = open(os.path.join(ROOT, "rtl", "cleat_pkg.sv")).read()
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        try:
+            values[name] = int(eval(re.sub(r"//.*", "", expression), {"__builtins__": {}}, dict(values)))
+        except Exception:
+            pass
+    return values
 
 
 def box_um(box, unit):
@@ -70,7 +87,10 @@ def check_macros(block, unit, values, slots):
     names = [inst.getName() for inst in tiles]
     check(names == ["u_tile0", "u_tile1", "u_tile2", "u_tile3"], f"tiles west to east: {names}")
     boxes = [box_um(inst.getBBox(), unit) for inst in tiles]
-    check(all(inst.getOrient() == "R0" for inst in tiles), "tiles in R0")
+    orients = [inst.getOrient() for inst in tiles]
+    wanted = values["tile_orients"]
+    check(orients == wanted and all(orient in ORIENTS for orient in orients),
+          f"tile orientations {orients} ({wanted} from geometry.tcl, each R0, MX or MY)")
     check(len({round(box[1], 3) for box in boxes}) == 1, "tiles in one row")
     channel = values["TOP_TILE_CHANNEL"][0]
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
@@ -78,7 +98,7 @@ def check_macros(block, unit, values, slots):
           "tile channels " + ", ".join(f"{c:.2f}" for c in channels) + f" um (at most {channel:.0f})")
     strip = boxes[0][1] - core[1] if boxes else 0.0
     check(strip >= values["TOP_SOUTH_STRIP"][0] - TOLERANCE,
-          f"south strip {strip:.2f} um (at least {values['TOP_SOUTH_STRIP'][0]:.0f})")
+          f"south strip {strip:.2f} um (at least {values['TOP_SOUTH_STRIP'][0]:.2f})")
 
     halo = values["TOP_SRAM_HALO"][0]
     srams = {}
@@ -90,7 +110,8 @@ def check_macros(block, unit, values, slots):
         if match:
             srams[(int(match.group(1)), int(match.group(2)))] = inst
     check(len(srams) == 8, f"{len(srams)} constant SRAMs (8)")
-    check(all(inst.getOrient() == "R0" for inst in srams.values()), "SRAMs in R0, pins facing south")
+    orients = sorted({inst.getOrient() for inst in srams.values()})
+    check(set(orients) <= set(ORIENTS), f"SRAMs in {', '.join(orients)} (R0, MX or MY)")
 
     rows = {}
     for row, column, store, half in slots:
@@ -111,7 +132,8 @@ def check_macros(block, unit, values, slots):
             check(channel >= under - TOLERANCE,
                   f"channel under row {upper} {channel:.2f} um (at least {under:.0f})")
         band = ys["A"][0] - halo - max(box[3] for box in boxes)
-        check(band >= under - TOLERANCE, f"channel under row A {band:.2f} um (at least {under:.0f})")
+        check(band >= values["TOP_BAND"][0] - TOLERANCE,
+              f"band above the tiles {band:.2f} um (at least {values['TOP_BAND'][0]:.2f})")
     for row, entries in rows.items():
         columns = [column for column, _ in sorted(entries, key=lambda entry: entry[1][0])]
         check(columns == sorted(columns), f"row {row} slots west to east: {columns}")
@@ -128,6 +150,26 @@ def check_macros(block, unit, values, slots):
     check(all(not overlap(box, keepout) for _, box in macro_boxes) and
           all(not overlap(box, keepout) for box in boxes), "no macro in the keep-out")
     return die, core, boxes, macro_boxes, keepout, halo
+
+
+# ------------------------------------------------------------------------------
+# Channels between the tiles
+# ------------------------------------------------------------------------------
+
+def check_channels(block, unit, boxes):
+    hard = [box_um(blockage.getBBox(), unit) for blockage in block.getBlockages() if not blockage.isSoft()]
+    for i in range(len(boxes) - 1):
+        channel = (boxes[i][2], max(boxes[i][1], boxes[i + 1][1]),
+                   boxes[i + 1][0], min(boxes[i][3], boxes[i + 1][3]))
+        name = f"channel u_tile{i}-u_tile{i + 1}"
+        covered = any(b[0] <= channel[0] + TOLERANCE and b[1] <= channel[1] + TOLERANCE and
+                      b[2] >= channel[2] - TOLERANCE and b[3] >= channel[3] - TOLERANCE for b in hard)
+        check(covered, f"{name} ({channel[0]:.2f}, {channel[1]:.2f}) to ({channel[2]:.2f}, {channel[3]:.2f}) "
+              f"under a hard placement blockage")
+        inside = [inst.getName() for inst in block.getInsts()
+                  if inst.isPlaced() and overlap(box_um(inst.getBBox(), unit), channel)]
+        check(not inside, f"{name} holds no cell ({len(inside)} found"
+              + (f": {' '.join(inside[:4])})" if inside else ")"))
 
 
 # ------------------------------------------------------------------------------
@@ -159,26 +201,70 @@ def check_keepout(block, unit, keepout):
     check(metal == 0, f"no grid metal in the keep-out ({metal} shapes)")
 
 
-def check_power(block, unit, boxes, macro_boxes):
+def pin_boxes(inst, names, layer, unit):
+    """Boxes of a macro's pins on one layer, in the die's coordinates."""
+    transform = inst.getTransform()
+    found = []
+    for mterm in inst.getMaster().getMTerms():
+        if mterm.getName() not in names:
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is None or shape.getTechLayer().getName() != layer:
+                    continue
+                corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+                for corner in corners:
+                    transform.apply(corner)
+                xs = sorted(corner.x() / unit for corner in corners)
+                ys = sorted(corner.y() / unit for corner in corners)
+                found.append((xs[0], ys[0], xs[1], ys[1]))
+    return found
+
+
+def check_power(block, unit, boxes, srams, values):
     shapes = {"VDD": [], "VSS": []}
     for net in block.getNets():
         if net.getName() in shapes:
             for swire in net.getSWires():
                 for wire in swire.getWires():
                     shapes[net.getName()].append(wire)
+    # Straps cross the die and end on its edge, or on the keep-out; shorter
+    # TopMetal1 pieces over the gaps between macros are not straps.
+    pitch = values["TOP_STRAP_PITCH"][0]
+    die = box_um(block.getDieArea(), unit)
     for name, wires in shapes.items():
-        straps = [w for w in wires if not w.isVia() and w.getTechLayer().getName() == "TopMetal1"]
-        check(len(straps) > 0, f"{name}: {len(straps)} TopMetal1 straps")
+        straps = [box_um(w, unit) for w in wires if not w.isVia() and w.getTechLayer().getName() == "TopMetal1"]
+        centres = sorted({round((b[0] + b[2]) / 2, 3) for b in straps if b[3] - b[1] > b[2] - b[0]
+                          and (b[1] <= die[1] + TOLERANCE or b[3] >= die[3] - TOLERANCE)})
+        steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+        check(len(centres) > 1 and all(abs(step - pitch) <= TOLERANCE for step in steps),
+              f"{name}: {len(centres)} TopMetal1 straps at steps of {', '.join(f'{v:g}' for v in steps) or '-'} um "
+              f"({pitch:g})")
         term = block.findBTerm(name)
         layers = {box.getTechLayer().getName() for pin in term.getBPins() for box in pin.getBoxes()} if term else set()
         check(layers == {"TopMetal1"}, f"{name}: block pins on {sorted(layers)}")
-        bare = [macro for macro, box in macro_boxes
-                if not any(not w.isVia() and w.getTechLayer().getName() == "Metal5"
-                           and overlap(box_um(w, unit), box) for w in wires)]
-        check(not bare, f"{name}: Metal5 stripes over every SRAM" + (f", missing {bare}" if bare else ""))
         missing = [f"u_tile{t}" for t, box in enumerate(boxes)
                    if not any(w.isVia() and overlap(box_um(w, unit), box) for w in wires)]
         check(not missing, f"{name}: tiles joined to the straps" + (f", missing {missing}" if missing else ""))
+
+    # Four Metal5 stripes a SRAM: VDD over VDD! and over VDDARRAY!, VSS twice over VSS!.
+    wanted = {"VDD": [("VDD!",), ("VDDARRAY!",)], "VSS": [("VSS!",), ("VSS!",)]}
+    wrong = []
+    for sram in srams:
+        box = box_um(sram.getBBox(), unit)
+        for name, pins in wanted.items():
+            stripes = sorted({box_um(w, unit) for w in shapes[name]
+                              if not w.isVia() and w.getTechLayer().getName() == "Metal5"
+                              and overlap(box_um(w, unit), box)}, key=lambda b: b[1])
+            bars = [pin_boxes(sram, names, "Metal4", unit) for names in pins]
+            if len(stripes) != len(pins):
+                wrong.append(f"{sram.getName()} {name} {len(stripes)}")
+            elif not any(all(any(overlap(stripe, bar) for bar in group) for stripe, group in zip(order, bars))
+                         for order in itertools.permutations(stripes)):
+                wrong.append(f"{sram.getName()} {name} off {'/'.join(names[0] for names in pins)}")
+    more = f" and {len(wrong) - 6} more" if len(wrong) > 6 else ""
+    check(srams and not wrong, f"four Metal5 stripes over each of {len(srams)} SRAMs, VDD over VDD! and "
+          f"VDDARRAY!, VSS twice over VSS!" + (f"; off: {'; '.join(wrong[:6])}{more}" if wrong else ""))
 
 
 # ------------------------------------------------------------------------------
@@ -205,25 +291,23 @@ def check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, valu
     # The die is set by the macros when it cannot narrow: the tile row reaches
     # the east core edge, the SRAM field reaches the keep-out, or one site less
     # would take the aspect ratio below 1.95 at the height that the stack sets.
+    # A die set by the macros explains a low figure but does not excuse it:
+    # the 52% goal is a listed miss of revision A (specification, 8.2).
     width = block.getDieArea().xMax() / unit
     height = block.getDieArea().yMax() / unit
     field_east = max(b[2] for _, b in macro_boxes) + halo
-    by_tiles = boxes[-1][2] >= core[2] - 1.0
-    by_field = field_east + values["TOP_SLOT_GAP"][0] >= keepout[0] - 1.0
-    by_aspect = (width - 0.48) / height < values["TOP_ASPECT"][0] - 0.05
-    if stage == "floorplan" and (by_tiles or by_field or by_aspect):
-        if by_tiles:
-            reason = "the tile row"
-        elif by_field:
-            reason = "the SRAM field and the keep-out"
-        else:
-            reason = "the aspect ratio and the SRAM stack"
-        check(utilization <= target + 0.02,
-              f"utilization {100 * utilization:.1f}% of the free area, the die width {width:.2f} um "
-              f"set by {reason} (at most {100 * target:.0f} + 2)")
-    elif stage == "floorplan":
+    if boxes[-1][2] >= core[2] - 1.0:
+        reason = "the tile row"
+    elif field_east + values["TOP_SLOT_GAP"][0] >= keepout[0] - 1.0:
+        reason = "the SRAM field and the keep-out"
+    elif (width - 0.48) / height < values["TOP_ASPECT"][0] - 0.05:
+        reason = "the aspect ratio and the SRAM stack"
+    else:
+        reason = "the area"
+    if stage == "floorplan":
         check(abs(utilization - target) <= 0.02,
-              f"utilization {100 * utilization:.1f}% of the free area ({100 * target:.0f} +- 2)")
+              f"utilization {100 * utilization:.1f}% of the free area ({100 * target:.0f} +- 2), "
+              f"the die width {width:.2f} um set by {reason}")
     else:
         print(f"INFO utilization after placement {100 * utilization:.1f}% of the free area")
 
@@ -232,33 +316,60 @@ def check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, valu
 # Pins
 # ------------------------------------------------------------------------------
 
-def check_pins(block, unit, die, keepout):
-    edges = {}
+def pin_span(name, boxes, row_a_top, keepout, chains):
+    """Edge and span of a port in the pin table of flow/cleat_tf/pins.tcl."""
+    tops = max(box[3] for box in boxes)
+    centres = [(box[0] + box[2]) / 2 for box in boxes]
+    index = re.search(r"\[(\d+)\]$", name)
+    if name.startswith("clu_"):
+        return "west", tops, row_a_top
+    if name.startswith("trk_"):
+        return "east", tops, keepout[1]
+    if name.startswith(("scan_in[", "scan_out[")) and int(index.group(1)) < len(boxes) * chains:
+        centre = centres[int(index.group(1)) // chains]
+        return "south", centre - CHAIN_SPAN / 2, centre + CHAIN_SPAN / 2
+    if re.match(r"(clk|rst_n|ahb_\w+|scan_en|scan_mode|scan_in|scan_out)(\[\d+\])?$", name):
+        return "south", centres[1] + SHARED_OFFSET, centres[2] - SHARED_OFFSET
+    return None
+
+
+def check_pins(block, unit, die, boxes, row_a_top, keepout, counts):
+    chains = counts["NTILES"] * counts["TILE_CHAINS"] + counts["TOP_CHAINS"]
+    for port in ("scan_in", "scan_out"):
+        bits = sorted(int(re.search(r"\[(\d+)\]", term.getName()).group(1)) for term in block.getBTerms()
+                      if term.getName().startswith(port + "["))
+        check(bits == list(range(chains)), f"{port}[{chains - 1}:0] ({len(bits)} bits)")
+    wrong, unplaced, count = [], [], 0
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
             continue
+        count += 1
+        name = term.getName()
         pins = [pin for pin in term.getBPins() if pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED")]
         if not pins:
-            return False
+            unplaced.append(name)
+            continue
         box = box_um(pins[0].getBBox(), unit)
         if box[0] <= TOLERANCE:
-            edge = "west"
+            edge, position = "west", (box[1] + box[3]) / 2
         elif box[2] >= die[2] - TOLERANCE:
-            edge = "east"
+            edge, position = "east", (box[1] + box[3]) / 2
         elif box[1] <= TOLERANCE:
-            edge = "south"
+            edge, position = "south", (box[0] + box[2]) / 2
         else:
-            edge = "north"
-        edges[term.getName()] = (edge, box)
-    wrong = []
-    for name, (edge, box) in edges.items():
-        wanted = "west" if name.startswith("clu_") else "east" if name.startswith("trk_") else "south"
-        if edge != wanted:
-            wrong.append(f"{name} {edge}")
-        if wanted == "east" and box[3] > keepout[1]:
-            wrong.append(f"{name} beside the keep-out")
-    check(not wrong, "pins on their edges" + (": " + ", ".join(wrong[:8]) if wrong else ""))
-    return True
+            edge, position = "north", (box[0] + box[2]) / 2
+        span = pin_span(name, boxes, row_a_top, keepout, counts["TILE_CHAINS"])
+        if span is None:
+            wrong.append(f"{name} not in the pin table")
+        elif edge != span[0]:
+            wrong.append(f"{name} {edge}, wants {span[0]}")
+        elif not span[1] - TOLERANCE <= position <= span[2] + TOLERANCE:
+            wrong.append(f"{name} at {position:.2f}, span {span[1]:.2f} to {span[2]:.2f}")
+    check(not unplaced, f"{count - len(unplaced)} of {count} pins placed"
+          + (f"; unplaced: {' '.join(unplaced[:8])}" if unplaced else ""))
+    check(not wrong, f"{count - len(wrong) - len(unplaced)} of {count} pins on their edges and spans"
+          + (f"; off: {', '.join(wrong[:8])}" + (f" and {len(wrong) - 8} more" if len(wrong) > 8 else "")
+             if wrong else ""))
 
 
 # ------------------------------------------------------------------------------
@@ -321,12 +432,14 @@ def clock_root(inst):
     return None
 
 
-def check_chains(block):
-    for chain in range(28):
+def check_chains(block, counts):
+    tile_chains = counts["NTILES"] * counts["TILE_CHAINS"]
+    fabric = tile_chains + counts["TOP_CHAINS"] - 1
+    for chain in range(tile_chains + counts["TOP_CHAINS"]):
         term = block.findBTerm(f"scan_in[{chain}]")
         loads = sinks(term.getNet()) if term and term.getNet() else []
-        if chain < 20:
-            tile, pin = divmod(chain, 5)
+        if chain < tile_chains:
+            tile, pin = divmod(chain, counts["TILE_CHAINS"])
             reached = {(i.getInst().getName(), i.getMTerm().getName()) for i in loads}
             out = block.findInst(f"u_tile{tile}").findITerm(f"scan_out[{pin}]")
             ends = ports_reached(out.getNet()) if out and out.getNet() else []
@@ -347,7 +460,7 @@ def check_chains(block):
         check(stitched, f"chain {chain}: {flops} flops from scan_in[{chain}] to scan_out[{chain}]")
         if stitched:
             check(flops <= 1000, f"chain {chain}: {flops} flops (at most about 1,000)")
-            wanted = "ahb_hclk" if chain == 27 else "clk"
+            wanted = "ahb_hclk" if chain == fabric else "clk"
             check(clocks == {wanted}, f"chain {chain}: clocked by {sorted(c or '?' for c in clocks)} ({wanted})")
             check("stage1" not in last.getName(), f"chain {chain} ends on {last.getName()}")
 
@@ -363,17 +476,26 @@ def main():
     block = db.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
     values, slots = settings()
+    counts = package()
 
     die, core, boxes, macro_boxes, keepout, halo = check_macros(block, unit, values, slots)
     check_keepout(block, unit, keepout)
-    check_power(block, unit, boxes, macro_boxes)
+    check_channels(block, unit, boxes)
+    check_power(block, unit, boxes, [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM],
+                values)
     check_utilization(block, unit, core, boxes, macro_boxes, keepout, halo, values, args.stage)
     if args.stage == "place":
-        check(check_pins(block, unit, die, keepout), "every pin placed")
-        check_chains(block)
+        row_a_top = min(box[3] for _, box in macro_boxes) + halo
+        check_pins(block, unit, die, boxes, row_a_top, keepout, counts)
+        check_chains(block, counts)
 
     print(f"{len(failures)} failed")
-    sys.exit(1 if failures else 0)
+    return 1 if failures else 0
 
 
-main()
+try:
+    status = main()
+except Exception as error:
+    print(f"FAIL check stopped on {type(error).__name__}: {error}")
+    status = 1
+sys.exit(status)

@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set orient [$inst getOrient]
-  if {$orient ne "R0" && $orient ne "MX"} {
-    fail "macro $name is placed $orient, only R0 or MX is allowed"
+  if {$orient ni {R0 MX MY}} {
+    fail "macro $name is placed $orient, only R0, MX or MY is allowed"
   }
   if {![$inst isFixed]} {
     fail "macro $name is not fixed"
