@@ -36,13 +36,6 @@ CORNERS = {
 # ------------------------------------------------------------------------------
 
 TILE_HALO         = 10.0
-TOP_MARGIN_X      = 10.08
-TOP_MARGIN_Y      = 11.34
-TOP_STRIP         = 41.58
-TOP_CHANNEL       = 29.76
-TOP_HALO          = 10.0
-TOP_ROW_CHANNEL   = 30.0
-TOP_SLOT_GAP      = 20.0
 KEEP_OUT_X        = 0.15      # share of the width, east end
 KEEP_OUT_Y        = 0.25      # share of the height, north end
 TILE_UTILIZATION  = 58.0
@@ -51,10 +44,8 @@ TOLERANCE         = 2.0       # points, both levels
 ASPECT            = 2.0
 ASPECT_TOLERANCE  = 0.05
 CHANNEL_MAX       = 30.0
-OUTLINE_OFFSET    = 240.0     # w = h / 2 + 240 for a 2:1 top die
-TOP_EXTRA_WIDTH   = 3 * 30.0 + 2 * 20.0
-TOP_EXTRA_HEIGHT  = 40.0 + 465.0 + 2 * 20.0
 SITE              = 0.48
+ROW               = 3.78
 PIN_SPAN          = 120.0     # scan pins centred on their tile
 CONTROL_OFFSET    = 70.0      # shared south pins from the tile 1 and 2 centres
 
@@ -130,6 +121,57 @@ def signal_terms(block):
 
 
 # ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    steps = math.ceil(steps - 1e-6) if up else math.floor(steps + 1e-6)
+    return round(steps * grid, 3)
+
+
+def top_settings():
+    """Sizes of the top's floorplan as geometry.tcl takes them from config.mk."""
+    values = {}
+    for line in open(os.path.join(ROOT, "flow", "cleat_tf", "config.mk")):
+        match = re.match(r"^export\s+(TOP_\w+)\s*=\s*([\d.]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    lef = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", f"{LEVELS['top']['sram']}.lef")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(lef).read(), re.M)
+    geometry = {
+        "margin_x":    snap(values["TOP_CORE_MARGIN"], SITE, up=True),
+        "margin_y":    snap(values["TOP_CORE_MARGIN"], ROW, up=True),
+        "strip":       snap(values["TOP_SOUTH_STRIP"], ROW, up=True),
+        "channel":     snap(values["TOP_TILE_CHANNEL"], SITE),
+        "halo":        values["TOP_SRAM_HALO"],
+        "row_channel": values["TOP_ROW_CHANNEL"],
+        "slot_gap":    values["TOP_SLOT_GAP"],
+        "band":        values["TOP_BAND"],
+        "sram_w":      float(size.group(1)),
+        "sram_h":      float(size.group(2)),
+    }
+    # The die beyond the four tiles: margins and channels across; margins,
+    # strip, band, three SRAM rows with halos and two row channels up.
+    geometry["extra_width"] = 2 * geometry["margin_x"] + 3 * geometry["channel"]
+    geometry["extra_height"] = (2 * geometry["margin_y"] + geometry["strip"] + geometry["band"]
+                                + 3 * (geometry["sram_h"] + 2 * geometry["halo"]) + 2 * geometry["row_channel"])
+    return geometry
+
+
+def package():
+    """Integer localparams of the RTL package, each evaluated over the ones before it."""
+    values = {}
+    text = open(os.path.join(ROOT, "rtl", "cleat_pkg.sv")).read()
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        try:
+            values[name] = int(eval(re.sub(r"//.*", "", expression), {"__builtins__": {}}, dict(values)))
+        except Exception:
+            pass
+    return values
+
+
+# ------------------------------------------------------------------------------
 # Tile floorplan
 # ------------------------------------------------------------------------------
 
@@ -162,33 +204,36 @@ def check_tile(report, block, stage, bound_cells):
                    f"which the target does not bind" if bound_stage != stage else ""))
 
     # outline, and the top die that it gives
+    geometry = top_settings()
+    extra_w, extra_h = geometry["extra_width"], geometry["extra_height"]
+    offset = (2 * extra_h - extra_w) / 4
     width, height = die[2] - die[0], die[3] - die[1]
-    top_width, top_height = 4 * width + TOP_EXTRA_WIDTH, height + TOP_EXTRA_HEIGHT
+    top_width, top_height = 4 * width + extra_w, height + extra_h
     aspect = top_width / top_height
     report.line(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline aspect",
                 f"tile {width:.2f} x {height:.2f} um = {width * height:,.0f} um2, "
-                f"w - (h/2 + {OUTLINE_OFFSET:g}) = {width - height / 2 - OUTLINE_OFFSET:+.2f} um, "
-                f"top die {top_width:.2f} x {top_height:.2f} um, aspect {aspect:.3f} "
-                f"({ASPECT:g} +- {ASPECT_TOLERANCE:g})")
+                f"w - (h/2 + {offset:.2f}) = {width - height / 2 - offset:+.2f} um, "
+                f"top die 4w + {extra_w:.2f} x h + {extra_h:.2f} = {top_width:.2f} x {top_height:.2f} um, "
+                f"aspect {aspect:.3f} ({ASPECT:g} +- {ASPECT_TOLERANCE:g})")
 
     # outline that the target gives for the measured cells, same margins
     margin_x, margin_y = core[0] - die[0], core[1] - die[1]
 
-    # (h/2 + 240 - 2 margin_x) (h - 2 margin_y) = core area, solved for h
+    # (h/2 + offset - 2 margin_x) (h - 2 margin_y) = core area, solved for h
     def outline(target):
         needed = cells / (target / 100.0) + keep_out
-        offset = OUTLINE_OFFSET - 2 * margin_x
-        b = offset - margin_y
-        c = -2 * margin_y * offset - needed
+        inner = offset - 2 * margin_x
+        b = inner - margin_y
+        c = -2 * margin_y * inner - needed
         h = -b + math.sqrt(b * b - 2 * c)
-        return h / 2 + OUTLINE_OFFSET, h
+        return h / 2 + offset, h
 
     w, h = outline(TILE_UTILIZATION)
     small, large = outline(TILE_UTILIZATION + TOLERANCE), outline(TILE_UTILIZATION - TOLERANCE)
     fits = small[0] * small[1] <= width * height <= large[0] * large[1]
     report.line(fits, "outline at target",
                 f"{TILE_UTILIZATION:g}% of the cells at {bound_stage} gives {w:.2f} x {h:.2f} um = {w * h:,.0f} um2 (top die "
-                f"{4 * w + TOP_EXTRA_WIDTH:.2f} x {h + TOP_EXTRA_HEIGHT:.2f} um at 2:1), "
+                f"{4 * w + extra_w:.2f} x {h + extra_h:.2f} um at 2:1), "
                 f"{small[0] * small[1]:,.0f} to {large[0] * large[1]:,.0f} um2 for +- {TOLERANCE:g} points, "
                 f"die {width * height:,.0f} um2")
 
@@ -228,21 +273,24 @@ def check_tile(report, block, stage, bound_cells):
 # Top floorplan
 # ------------------------------------------------------------------------------
 
-def top_geometry(tile_size, sram_size):
+def top_geometry(tile_size, sram_size, settings):
     tile_w, tile_h = tile_size
     sram_w, sram_h = sram_size
-    field = 3 * (sram_w + 2 * TOP_HALO) + 3 * TOP_SLOT_GAP
+    halo = settings["halo"]
+    field = 3 * (sram_w + 2 * halo) + 3 * settings["slot_gap"]
     return {
-        "width_tiles":  2 * TOP_MARGIN_X + 4 * tile_w + 3 * TOP_CHANNEL,
-        "width_field":  (TOP_MARGIN_X + field) / (1 - KEEP_OUT_X),
-        "height_stack": 2 * TOP_MARGIN_Y + TOP_STRIP + tile_h + 3 * TOP_ROW_CHANNEL + 3 * (sram_h + 2 * TOP_HALO),
-        "blocked":      4 * tile_w * tile_h + 8 * (sram_w + 2 * TOP_HALO) * (sram_h + 2 * TOP_HALO),
+        "margin_x":     settings["margin_x"],
+        "margin_y":     settings["margin_y"],
+        "width_tiles":  settings["extra_width"] + 4 * tile_w,
+        "width_field":  (settings["margin_x"] + field) / (1 - KEEP_OUT_X),
+        "height_stack": settings["extra_height"] + tile_h,
+        "blocked":      4 * tile_w * tile_h + 8 * (sram_w + 2 * halo) * (sram_h + 2 * halo),
     }
 
 
 def free_area(width, height, geometry):
-    core = (width - 2 * TOP_MARGIN_X) * (height - 2 * TOP_MARGIN_Y)
-    keep = max(KEEP_OUT_X * width - TOP_MARGIN_X, 0) * max(KEEP_OUT_Y * height - TOP_MARGIN_Y, 0)
+    core = (width - 2 * geometry["margin_x"]) * (height - 2 * geometry["margin_y"])
+    keep = max(KEEP_OUT_X * width - geometry["margin_x"], 0) * max(KEEP_OUT_Y * height - geometry["margin_y"], 0)
     return core - geometry["blocked"] - keep
 
 
@@ -260,6 +308,8 @@ def area_height(cells, target, geometry):
 
 
 def check_top(report, block, stage, bound_cells):
+    import odb
+
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
     tiles = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "cleat_tile"),
@@ -271,8 +321,9 @@ def check_top(report, block, stage, bound_cells):
     tile_master = tiles[0].getMaster()
     tile_size = (um(block, tile_master.getWidth()), um(block, tile_master.getHeight()))
     sram_size = (um(block, srams[0].getMaster().getWidth()), um(block, srams[0].getMaster().getHeight()))
-    geometry = top_geometry(tile_size, sram_size)
-    halo = TOP_HALO
+    settings = top_settings()
+    geometry = top_geometry(tile_size, sram_size, settings)
+    halo = settings["halo"]
     width, height = die[2] - die[0], die[3] - die[1]
     keep_out = (die[0] + (1 - KEEP_OUT_X) * width, die[1] + (1 - KEEP_OUT_Y) * height, die[2], die[3])
     tile_boxes = [box_um(block, inst.getBBox()) for inst in tiles]
@@ -293,17 +344,15 @@ def check_top(report, block, stage, bound_cells):
     by_area = area_height(cells, TOP_UTILIZATION, geometry)
 
     # The floorplan narrows the die by sites until the tile row, the SRAM
-    # field or the area stops it. U must be at most the target in every case,
-    # and within the tolerance of it when the area sets the die.
+    # field or the area stops it. U must lie within the tolerance below the
+    # target in every case: a die that the macros set explains a low figure
+    # but does not meet the goal, which revision A lists as a miss.
     widths = {"the tile row": geometry["width_tiles"], "the SRAM field": geometry["width_field"]}
     setter = max(widths, key=widths.get)
     if width > widths[setter] + SITE + 1e-3:
         setter = "the area"
-        passed = TOP_UTILIZATION - TOLERANCE <= utilization <= TOP_UTILIZATION
-        rule = f"at most {TOP_UTILIZATION:g} and within {TOLERANCE:g} points of it as the area sets the die width"
-    else:
-        passed = utilization <= TOP_UTILIZATION
-        rule = f"at most {TOP_UTILIZATION:g}, the die width set by {setter}"
+    passed = TOP_UTILIZATION - TOLERANCE <= utilization <= TOP_UTILIZATION
+    rule = f"at most {TOP_UTILIZATION:g} and within {TOLERANCE:g} points of it, the die width set by {setter}"
     report.line(passed, "utilization",
                 f"{utilization:.1f}% at {bound_stage} = {cells:,.0f} um2 of {count:,} cells / {free:,.0f} um2 "
                 f"({core_area:,.0f} core - {tile_area:,.0f} tiles - {sram_area:,.0f} SRAMs with {halo:g} um halos "
@@ -322,15 +371,23 @@ def check_top(report, block, stage, bound_cells):
                 f"at 2:1; tile row {geometry['width_tiles']:.2f} um wide, SRAM field {geometry['width_field']:.2f} "
                 f"um, stack {geometry['height_stack']:.2f} um high; die {width * height:,.0f} um2")
 
-    # plain channels between the tiles
+    # plain channels between the tiles: under a hard blockage, with no cell
     channels = [(tile_boxes[i][2], max(tile_boxes[i][1], tile_boxes[i + 1][1]),
                  tile_boxes[i + 1][0], min(tile_boxes[i][3], tile_boxes[i + 1][3])) for i in range(3)]
     widths = [channel[2] - channel[0] for channel in channels]
-    blocked = [f"u_tile{i}-u_tile{i + 1}" for i, channel in enumerate(channels)
-               if any(overlaps(box_um(block, blockage.getBBox()), channel) for blockage in block.getBlockages())]
-    report.line(all(0 < w <= CHANNEL_MAX for w in widths) and not blocked, "tile channels",
+    hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    misses = []
+    for i, channel in enumerate(channels):
+        if not any(area(clip(box, channel)) >= area(channel) - 1e-3 for box in hard):
+            misses.append(f"u_tile{i}-u_tile{i + 1} not under a hard blockage")
+        cells = [inst.getName() for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and inst.isPlaced()
+                 and overlaps(box_um(block, inst.getBBox()), channel)]
+        if cells:
+            misses.append(f"u_tile{i}-u_tile{i + 1} holds {len(cells)} cells ({' '.join(cells[:3])})")
+    report.line(all(0 < w <= CHANNEL_MAX for w in widths) and not misses, "tile channels",
                 ", ".join(f"{w:.2f}" for w in widths) + f" um (at most {CHANNEL_MAX:g}), "
-                + (f"blocked: {' '.join(blocked)}" if blocked else "no placement blockage"))
+                + ("; ".join(misses) if misses else "each under a hard placement blockage and empty"))
 
     check_keep_out(report, block, keep_out)
 
@@ -340,6 +397,7 @@ def check_top(report, block, stage, bound_cells):
     row_a = min(box[1] for box in sram_boxes)
     row_a_top = row_a + sram_size[1] + halo
     shared = (centres[1] + CONTROL_OFFSET, centres[2] - CONTROL_OFFSET)
+    tile_chains = package()["TILE_CHAINS"]
     wrong = []
     terms = signal_terms(block)
     for bterm in terms:
@@ -354,8 +412,8 @@ def check_top(report, block, stage, bound_cells):
             wanted, low, high, axis = "west", tiles_top, row_a_top, 1
         elif name.startswith("trk_"):
             wanted, low, high, axis = "east", tiles_top, keep_out[1], 1
-        elif name.startswith(("scan_in", "scan_out")) and index is not None and index < 20:
-            centre = centres[index // 5]
+        elif name.startswith(("scan_in", "scan_out")) and index is not None and index < 4 * tile_chains:
+            centre = centres[index // tile_chains]
             wanted, low, high, axis = "south", centre - PIN_SPAN / 2, centre + PIN_SPAN / 2, 0
         else:
             wanted, low, high, axis = "south", shared[0], shared[1], 0
@@ -369,17 +427,32 @@ def check_top(report, block, stage, bound_cells):
                 f"keep-out, scan_ by tile and the rest south between {shared[0]:.2f} and {shared[1]:.2f}"
                 + (f"; off: {'; '.join(wrong[:12])}" if wrong else ""))
 
-    # the tile's data pins face the SRAM field
+    # The tile's data pins lie on the north edge of its view in R0 and must
+    # stay there in each instance's orientation (R0 or MY), facing the field.
     tile_height = tile_master.getHeight()
-    off = []
     data_terms = [mterm for mterm in tile_master.getMTerms() if mterm.getName().startswith(DATA_PINS)]
+    off = []
     for mterm in data_terms:
         tops = [shape.yMax() for mpin in mterm.getMPins() for shape in mpin.getGeometry()]
         if not tops or max(tops) != tile_height:
-            off.append(mterm.getName())
+            off.append(f"{mterm.getName()} in the view")
+    for inst in tiles:
+        transform = inst.getTransform()
+        north = inst.getBBox().yMax()
+        for mterm in data_terms:
+            tops = []
+            for mpin in mterm.getMPins():
+                for shape in mpin.getGeometry():
+                    corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+                    for corner in corners:
+                        transform.apply(corner)
+                    tops.append(max(corner.y() for corner in corners))
+            if not tops or max(tops) != north:
+                off.append(f"{inst.getName()}/{mterm.getName()} ({inst.getOrient()})")
+    orients = " ".join(f"{inst.getName()} {inst.getOrient()}" for inst in tiles)
     report.line(bool(data_terms) and not off, "tile data pins",
-                f"{len(data_terms) - len(off)} of {len(data_terms)} hit_, trk_, cst_ pins of the tile view on its "
-                f"north edge" + (f"; off: {' '.join(off[:6])}" if off else ""))
+                f"{len(data_terms)} hit_, trk_, cst_ pins of the tile view on its north edge, and on the north "
+                f"edge of each instance ({orients}): {len(off)} off" + (f"; {' '.join(off[:6])}" if off else ""))
 
 
 def wire_shapes(wire):
