@@ -88,19 +88,33 @@ top-abstract:
 	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call top_sram_libs,fast_1p32V_m55C) $(TILE_VIEW_DIR)/cleat_tile_fast.lib" \
 	  VIEW_OUT=$(TOP_RESULTS)/cleat_tf_fast.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder
-HANDOFF = $(BUILD)/handoff
+# GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in
+# one folder, built afresh. The tile's netlist, SPEF and chains come from the
+# database that its views are written from: the ECO once it exists.
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_TILE     = $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS),$(TILE_RESULTS))/6_final
+SCAN_DESCRIPTION = openroad -python -exit -no_init flow/scan_description.py
 
 handoff: top-abstract
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cleat_tf $(HANDOFF)/cleat_tile
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final_slow.spef \
-	   $(TOP_RESULTS)/6_final_fast.spef $(TOP_RESULTS)/cleat_tf.lef $(TOP_RESULTS)/cleat_tf_slow.lib \
-	   $(TOP_RESULTS)/cleat_tf_fast.lib $(HANDOFF)/cleat_tf/
-	cp constraints/cleat_tf_func.sdc constraints/cleat_tf_shift.sdc $(HANDOFF)/cleat_tf/
-	cp $(TILE_VIEW_DIR)/6_final.gds $(TILE_VIEW_DIR)/6_final.v $(TILE_VIEW_DIR)/6_final_slow.spef \
-	   $(TILE_VIEW_DIR)/6_final_fast.spef $(TILE_VIEW_DIR)/cleat_tile.lef $(TILE_VIEW_DIR)/cleat_tile_slow.lib \
+	cp $(HANDOFF_TILE).gds $(HANDOFF)/cleat_tile/cleat_tile.gds
+	cp $(HANDOFF_TILE).v $(HANDOFF)/cleat_tile/cleat_tile.v
+	cp $(HANDOFF_TILE)_slow.spef $(HANDOFF)/cleat_tile/cleat_tile_slow.spef
+	cp $(HANDOFF_TILE)_fast.spef $(HANDOFF)/cleat_tile/cleat_tile_fast.spef
+	cp $(TILE_VIEW_DIR)/cleat_tile.lef $(TILE_VIEW_DIR)/cleat_tile_slow.lib \
 	   $(TILE_VIEW_DIR)/cleat_tile_typ.lib $(TILE_VIEW_DIR)/cleat_tile_fast.lib $(HANDOFF)/cleat_tile/
 	cp constraints/cleat_tile_func.sdc constraints/cleat_tile_shift.sdc $(HANDOFF)/cleat_tile/
+	$(SCAN_DESCRIPTION) $(HANDOFF_TILE).odb $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cleat_tf/cleat_tf.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cleat_tf/cleat_tf.v
+	cp $(TOP_RESULTS)/6_final_slow.spef $(HANDOFF)/cleat_tf/cleat_tf_slow.spef
+	cp $(TOP_RESULTS)/6_final_fast.spef $(HANDOFF)/cleat_tf/cleat_tf_fast.spef
+	cp $(TOP_RESULTS)/cleat_tf.lef $(TOP_RESULTS)/cleat_tf_slow.lib $(TOP_RESULTS)/cleat_tf_fast.lib \
+	   $(HANDOFF)/cleat_tf/
+	cp constraints/cleat_tf_func.sdc constraints/cleat_tf_shift.sdc $(HANDOFF)/cleat_tf/
+	$(SCAN_DESCRIPTION) $(TOP_RESULTS)/6_final.odb $(HANDOFF)/cleat_tf/cleat_tf_scan.txt \
+	  --tile $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
 
 # ------------------------------------------------------------------------------
 # Reports and checks

@@ -194,7 +194,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make top-congestion-map`, `top-route-picture` | runs/top_congestion.png and runs/top_route.png |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `targets`, `flat-timing` | the project's own checks (verify/) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst) |
 | `make top-picture` | the picture above, from the placed top |
 
 Flows run with `NUM_CORES=4` unless it is given. `build/` may be a link to a
