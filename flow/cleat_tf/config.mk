@@ -109,10 +109,11 @@ export GPL_TIMING_DRIVEN   = 1
 # global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
-# The strip under the keep-out holds the merger beside the track pins at 80 to
-# 85% of its rows, and the stock reach of 500 sites left 13 of its flops
-# unplaced (DPL-0036). The legalizer may move cells up to 600 um instead.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {600 600}
+# Repair buffers on the links that cross the tile row are first placed over
+# the tiles, up to 660 um from the nearest row in the strip or the band, since
+# the channels between the tiles hold no cell. The legalizer may move cells up
+# to 900 um (the stock reach of 500 sites left them unplaced, DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {900 900}
 export POST_RESIZE_TCL     = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export MAX_ROUTING_LAYER   = TopMetal1

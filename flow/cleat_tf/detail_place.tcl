@@ -4,7 +4,7 @@
 
 # Repair buffers on the long nets across the tiles are first placed inside the
 # tiles' outlines, and cells placed in the keep-out have no row there, so the
-# legalizer moves some of them by up to 600 um (top-place-7). Slew and setup
+# legalizer moves some of them by up to 900 um (top-place-7). Slew and setup
 # are repaired once more on the legal placement.
 source [file join [file dirname [info script]] rebuffer.tcl]
 
@@ -13,7 +13,7 @@ repair_design
 repair_timing_helper -setup -skip_last_gasp
 remove_rebuffer_chains
 
-detailed_placement
+detailed_placement -max_displacement {900 900}
 check_placement -verbose
 global_connect
 

@@ -48,6 +48,29 @@ proc snap {value grid {direction down}} {
   return [expr {round($steps * $grid * 1000.0) / 1000.0}]
 }
 
+# West and east ends of the tile's north-edge signal pins, from its view
+proc tile_pin_span {} {
+  set master [[ord::get_db] findMaster $::tile_master]
+  set top [$master getHeight]
+  set west ""
+  set east ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMax] < $top} {
+      continue
+    }
+    set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+    set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+  }
+  if {$west eq ""} {
+    utl::error FLW 907 "$::tile_master has no pin on its north edge"
+  }
+  return [list [ord::dbu_to_microns $west] [ord::dbu_to_microns $east]]
+}
+
 # Fills ::fp with every position and size of the floorplan for a die of
 # width x height um, so that sizing, macro placement, pins and the grid agree.
 proc floorplan_geometry {width height} {
@@ -87,9 +110,12 @@ proc floorplan_geometry {width height} {
   set fp(rowC) [expr {$margin_y + [snap [expr {$height - 2 * $margin_y - $halo - $sram_h}] $::row_height]}]
   set fp(rowB) [expr {$margin_y + [snap [expr {$fp(rowC) - $row_pitch - $margin_y}] $::row_height]}]
   set fp(rowA) [expr {$margin_y + [snap [expr {$fp(rowB) - $row_pitch - $margin_y}] $::row_height]}]
-  set slot_pitch [expr {$sram_w + 2 * $halo + $gap}]
+  # Slot k stands over tile k's data pins, which span the tile's north edge
+  # east of its cluster buffer, so that a tile's constants run straight down.
+  lassign [tile_pin_span] pin_west pin_east
   for {set k 0} {$k < 3} {incr k} {
-    set fp(slot$k) [expr {$margin_x + [snap [expr {$halo + $k * $slot_pitch}] $::site_width up]}]
+    set centre [expr {[lindex $fp(tile$k) 0] + ($pin_west + $pin_east) / 2.0}]
+    set fp(slot$k) [snap [expr {$centre - $sram_w / 2.0}] $::site_width]
   }
   set fp(field_east) [expr {$fp(slot2) + $sram_w + $halo}]
   set fp(band) [expr {$fp(rowA) - $halo - $fp(tile_top)}]

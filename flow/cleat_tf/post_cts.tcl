@@ -19,6 +19,54 @@ report_corner_slack tree
 report_clock_tree tree
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The builder's root buffer of a gated clock drove 16 sinks, against the kit's
+# fanout limit of 8 (top-full-1). Every clock net with more than eight loads
+# gets one buf_8 for each group of up to eight of them, taken in order of
+# position and placed at the group's centre.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+set split 0
+foreach net $clock_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {[$box xMin] + [$box yMin]}] [$box xMin] [$box yMin]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins {}
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry iterm key load_x load_y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name "clock_split_$split" -net_name "clock_split_$split"
+    incr split
+  }
+}
+puts "clock fanout: $split buffers on nets of more than eight loads"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Tile clock pins
 # ------------------------------------------------------------------------------
 
@@ -133,14 +181,17 @@ report_corner_slack hold
 
 # Hold repair adds about 650 buffers, and legalizing them moved cells by 14 um
 # on average and took a counter's carry chain from 0 to -4.4 ns (top-cts-11).
-# Setup and hold are repaired once more on the legal placement, whose second
-# legalization moves few cells.
+# The tree and hold buffers are legalized first, hold is repaired on the
+# legal placement, and the last setup repair comes after, so that only its own
+# few changes are legalized behind it.
 detailed_placement
 estimate_parasitics -placement
 report_corner_slack legal
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
 remove_rebuffer_chains
-repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

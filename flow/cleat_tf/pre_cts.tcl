@@ -6,12 +6,12 @@
 # the tiles and in the blocked strip east of them, where the nearest rows lie
 # beyond the legalizer's stock reach of 100 rows. The stage's own legalization
 # then stopped on them (DPL-0036, 49 cells). Every legalization in this stage
-# may move cells up to 600 um, as at placement.
+# may move cells up to 900 um, as at placement.
 if {[info commands ::cleat_detailed_placement] eq ""} {
   rename ::detailed_placement ::cleat_detailed_placement
   proc ::detailed_placement {args} {
     if {[lsearch -exact $args -max_displacement] < 0} {
-      lappend args -max_displacement {600 600}
+      lappend args -max_displacement {900 900}
     }
     uplevel 1 [list ::cleat_detailed_placement {*}$args]
   }

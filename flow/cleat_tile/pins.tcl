@@ -27,7 +27,10 @@ if {$missing ne ""} {
 # No pin lies above the cluster buffer, whose obstructions cover Metal1 to
 # Metal4, nor in its halo.
 set sram [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] 0]
-set north_from [expr {[ord::dbu_to_microns [[$sram getBBox] xMax]] + $::env(SRAM_HALO)}]
+# The io placer puts a pin's centre, not its edge, at the region's start, so
+# the region begins 1 um beyond the halo (two cst_data pins of tile-route-1
+# lay 0.02 um inside it).
+set north_from [expr {[ord::dbu_to_microns [[$sram getBBox] xMax]] + $::env(SRAM_HALO) + 1.0}]
 set die_width  [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
 set_io_pin_constraint -region top:$north_from-$die_width -pin_names $north
