@@ -559,9 +559,7 @@ The top's utilization of 52% and the die-area goal of 6,526,438 um2 cannot
 be met once the FIFOs leave the top. The four tiles in a row set the width,
 the aspect ratio of 2:1 sets the height, three SRAM rows fill the field and
 the top's own cells shrink. Both are listed misses, and no cell is added to
-raise them. Sections 8.2.1, 8.2.3, 8.2.5 and 8.2.6 give the die size, macro
-slots, pins and power grid of the first design until they are revised from
-the wire budget.
+raise them.
 
 The settings that the floorplan scripts take are given in the following
 table. Margins, strip and channels are rounded to whole sites (0.48 um) and
@@ -573,13 +571,17 @@ Parameter                               Value             Setting
 Utilization ``U``, at most              52%               TOP_UTILIZATION
 Aspect ratio ``W / H``                  2                 TOP_ASPECT
 Core margin ``m``, x and y              10.08, 11.34 um   TOP_CORE_MARGIN
-South strip ``s``                       41.58 um          TOP_SOUTH_STRIP
+South strip ``s``                       52.92 um          TOP_SOUTH_STRIP
+Band above the tiles ``b``              151.2 um or more  TOP_BAND
 Channel between tiles ``c``             29.76 um          TOP_TILE_CHANNEL
 SRAM halo ``h``                         10 um             TOP_SRAM_HALO
 Channel under an SRAM row ``r``         45 um or more     TOP_ROW_CHANNEL
-Gap between the halos of a row ``g``    20 um             TOP_SLOT_GAP
+TopMetal1 strap pitch                   151.2 um          TOP_STRAP_PITCH
 Keep-out, share of ``W`` and ``H``      15% and 25%       TOP_KEEPOUT
 ======================================  ================  ==================
+
+The strip, the band and the strap pitch come from the wire budget (section
+8.2.8).
 
 8.2.1 Die size
 ~~~~~~~~~~~~~~
@@ -588,50 +590,45 @@ The utilization of the top is ``U = A_cells / A_free``. ``A_cells`` is the
 area of the top's standard cells after scan replacement, without the buffers
 that synthesis leaves and the floorplan step removes. A tie cell counts once
 for every pin that it ties, because the floorplan step gives each tied pin a
-tie cell of its own. ``A_free`` is the core
-area less the four tiles, the eight SRAMs grown by their halos and the part
-of the keep-out inside the core:
+tie cell of its own. ``A_free`` is the core area less the four tiles, the
+eight SRAMs grown by their halos and the part of the keep-out inside the
+core:
 
 ``A_free = A_core - 4 W_t H_t - 8 (w_s + 2h) (h_s + 2h) - A_keepout``
 
 The tile measures ``W_t x H_t`` and the SRAM ``w_s x h_s`` (784.48 x
 118.78 um). The die must meet three bounds:
 
-* Width: the tile row, ``W >= 2m + 4 W_t + 3c``, and the field beside the
-  keep-out, ``0.85 W >= m + 3 (w_s + 2h) + 3g``.
-* Height: ``H >= 2m + s + H_t + b + 3 (h_s + 2h) + 2r``, where the channel
-  ``b`` between the tiles and row A is at least ``r``.
+* Width: the tile row, ``W >= 2m + 4 W_t + 3c``, and the SRAM rows beside
+  the keep-out.
+* Height: ``H >= 2m + s + H_t + b + 3 (h_s + 2h) + 2r``.
 * Area: ``U <= 52%``.
 
 The floorplan step takes the smallest height in whole rows that meets all
 three with ``W = 2H``, and then narrows ``W`` by sites while they still hold
 and ``W / H`` stays at 1.95 or more. Height above the smallest stack goes
-into the channel ``b``, and width beyond the tile row into the east end of
-the strip. When the area bound sets the die, ``U`` lands within 2 points of
-52%. When the tile row, the field or the aspect ratio sets it, ``U`` is
-lower.
-
-The channels ``r`` were 30 um at first. The top's logic then filled them,
-and the clock tree's buffers could not be legalized there (runs top-cts-1 to
-top-cts-4), so ``r`` is 45 um. With the tile of 861.60 x 1243.62 um the
-stack of channels and SRAM rows then sets the height, and the aspect ratio
-the width, so ``U`` is 41.2%, below the 52% that the area alone would allow.
-The resulting floorplan is given in the following table.
+into the band ``b``. With the tile of section 8.1 the tile row sets the width
+and the aspect ratio the height, and the top's own cells (179,237 um2 with
+2,080 scan flops at the floorplan) fill 9.7% of the free area. The tile's
+outline was chosen so that the tile row and the stack of strip, tile, band,
+rows and channels give 2:1 together. The resulting floorplan is given in the
+following table (run top-place-19).
 
 ======================================  ==========================================
 Item                                    Value
 ======================================  ==========================================
-Die                                     3641.28 x 1867.32 um (``W / H`` = 1.95)
-Core                                    (10.08, 11.34) to (3631.20, 1855.98) um
-Tiles, south-west corners               x = 10.08, 901.44, 1792.80, 2684.16 um,
-                                        y = 52.92 um
-Channel above the tiles ``b``           46.70 um
-SRAM rows A, B, C, lower edges          1353.24, 1538.46, 1723.68 um
-SRAM slots 0, 1, 2, west edges          20.16, 844.80, 1669.44 um
-Keep-out                                (3095.09, 1400.49) to (3641.28, 1867.32) um
-Free area ``A_free``                    1,256,291 um2
-Cells ``A_cells`` at the floorplan      517,505 um2
-Utilization ``U`` at the floorplan      41.2%
+Die                                     4104.96 x 2060.10 um (``W / H`` = 1.993)
+Die area                                8,456,628 um2 (goal 6,526,438 um2, missed)
+Core                                    (10.08, 11.34) to (4094.88, 2048.76) um
+Tiles, south-west corners               x = 10.08, 1038.72, 2067.36, 3096.00 um,
+                                        y = 64.26 um
+Band above the tiles ``b``              152.54 um
+SRAM rows A, B, C, lower edges          1546.02, 1731.24, 1916.46 um
+SRAM slots 0, 1, 2, west edges          328.80, 1357.44, 2386.08 um
+Keep-out                                (3489.22, 1545.08) to (4104.96, 2060.10) um
+Free area ``A_free``                    1,853,254 um2
+Cells ``A_cells`` at the floorplan      179,237 um2
+Utilization ``U`` at the floorplan      9.7% (target 52%, missed)
 ======================================  ==========================================
 
 8.2.2 Placement blockages
@@ -649,8 +646,10 @@ repair or clock tree synthesis puts a cell there.
 8.2.3 Macro slots
 ~~~~~~~~~~~~~~~~~
 
-Every macro is placed by the floorplan script from the slot table, in R0,
-so the SRAMs' pins face south. The low SRAM of tile ``t`` is
+Every macro is placed by the floorplan script from the slot table. The
+SRAMs stay in R0, so their pins face south. Tiles 0 to 2 are placed in R0
+and tile 3 in MY, which puts its data pins on the west part of its north
+edge, under the field east of the SRAM rows. The low SRAM of tile ``t`` is
 ``u_cstore<t>.g_sram[0]`` and the high SRAM ``u_cstore<t>.g_sram[1]``. The
 slots are listed from west to east in the following table.
 
@@ -662,10 +661,16 @@ B      tile 0 high       tile 1 high       tile 2 high
 A      tile 0 low        tile 1 low        tile 2 low
 =====  ================  ================  ================
 
-Slot ``k`` starts at ``m + h + k (w_s + 2h + g)``. Row C ends ``h`` below
-the core's north edge, and each lower row stands ``h_s + 2h + r`` below the
-one above it. Each SRAM carries a placement blockage over its halo, and the
-rows are cut there.
+Slot ``k`` is centred over the data pins of tile ``k``, which span its
+north edge east of the cluster buffer's halo, so the constants of tiles 0
+to 2 run straight down and no SRAM's data crosses more than one SRAM row.
+Tile 3's constants leave row C through its channel to the field east of the
+rows and come down to tile 3's pins there, so they cross no other row. With
+the slots at the first design's pitch of 824.48 um, tile 2's constants ran
+about 400 um east in the band, and the probe of that placement overflowed
+there (top-probe-1). Row C ends ``h`` below the core's north edge, and each
+lower row stands ``h_s + 2h + r`` below the one above it. Each SRAM carries a
+placement blockage over its halo, and the rows are cut there.
 
 8.2.4 Keep-out
 ~~~~~~~~~~~~~~
@@ -687,20 +692,30 @@ Ports                                          Edge    Span
 ``clu_*``                                      west    top of the tiles to the top of row A's
                                                        halo
 ``trk_*``                                      east    top of the tiles to the keep-out
-``scan_in``, ``scan_out`` ``[5t+4:5t]``        south   120 um centred on tile ``t``
+``scan_in``, ``scan_out`` ``[7t+6:7t]``        south   120 um centred on tile ``t``
 ``clk``, ``rst_n``, ``ahb_*``, ``scan_en``,    south   70 um east of tile 1's centre to
-``scan_mode``, ``scan_*[27:20]``                       70 um west of tile 2's centre
+``scan_mode``, ``scan_*[30:28]``                       70 um west of tile 2's centre
 =============================================  ======  ======================================
 
 8.2.6 Power grid
 ~~~~~~~~~~~~~~~~
 
-TopMetal1 straps of 2.2 um at a pitch of 37.8 um cross the die except the
+TopMetal1 straps of 2.2 um at a pitch of 151.2 um cross the die except the
 keep-out, and they are the block's supply pins. The Metal1 rails of the
-top's rows join them through via stacks. Each SRAM has Metal5 stripes of
-3 um at a pitch of 20 um across its Metal4 pins ``VDD!``, ``VDDARRAY!`` and
-``VSS!``, joined to those pins and to the TopMetal1 straps. The straps join
-each tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
+top's rows join them through via stacks. Each SRAM has four Metal5 stripes
+of 3 um: VDD over its ``VDD!`` bars (0 to 38.8 um) and over its
+``VDDARRAY!`` bars (45.5 to 118.8 um), and VSS twice over its ``VSS!``
+bars. They are joined to those bars and to the TopMetal1 straps. The rest of
+Metal5 over the rows is left to east-west links. The straps join each
+tile's Metal5 supply pins with vias. TopMetal2 is left to the chip.
+
+The first design's straps at 37.8 um took about a quarter of TopMetal1, the
+only layer that crosses the tiles and the SRAM rows north to south, while its
+drop was 0.37% of the 1.5% share. At 151.2 um the pairs take about 6%. On the
+placed top of top-probe-1, with the straps as sources and the flow's default
+activity (38 mW without a clock tree), the drop was 0.41% on VDD and 0.62% on
+VSS. The sign-off figure with the chip's feed points and the workload's
+activity is given in the README.
 
 8.2.7 Scan chains
 ~~~~~~~~~~~~~~~~~
@@ -714,10 +729,67 @@ chains pass through on ``scan_in[7t+6:7t]`` and ``scan_out[7t+6:7t]``.
 ~~~~~~~~~~~~~~~~~
 
 For each cut (each tile boundary in the band above the tiles and in the
-south strip, each SRAM slot of each row, each row channel, the field east of
-the rows and each channel between tiles), the wire budget lists the wires of
-every link that crosses it and the usable tracks of each layer after straps,
-macro obstructions and pin access, and no cut is used beyond 70%.
+south strip, each SRAM slot of rows A and B, each row channel, the field
+east of the rows and each channel between tiles), the wire budget counts the
+wires of every link that crosses it and the usable tracks of each layer. A
+layer's tracks are the cut's length over its pitch (0.42 um on Metal3 and
+Metal5, 0.48 um on Metal2 and Metal4, 2.28 um on TopMetal1). Where cells
+stand, half of Metal2 and Metal3 and 80% of the other layers are usable,
+which leaves room for pin access. TopMetal1 loses the tracks of the straps,
+and Metal5 over an SRAM the tracks of its four stripes. No cut may be used
+beyond 70%.
+
+The links are the hit bus (64 data bits and the end beat shared, a valid
+pair and ``hit_room`` for each tile), the track links (67 wires a tile),
+the constant links (138 wires a tile), the loader bus (43 wires shared and
+34 for each store), the handshake between the fabric side and the loader
+(83 wires), the settings and status (36 shared and 2 for each tile), the
+merger's event counts to the status registers (66 wires) and the test,
+clock and reset nets. The feeder and the loader stand in the band between
+tiles 1 and 2, the handshake and the settings in the strip, and the merger
+in the field east of the rows. The hit bus and the loader bus reach every
+tile or store, so they cross every boundary between their first and last
+load. The band of 151.2 um and the strip of 52.92 um are the smallest in
+whole rows that keep every cut at 70% or less, and the band sets the margin
+(68% at the boundary of tiles 1 and 2). The budget is given in the following
+table, written by ``flow/cleat_tf/wire_budget.py`` for the tile of section
+8.1, which also fails when a cut is over 70%.
+
+===================================  ===========  =====  ======  =====
+Cut                                  Direction    Wires  Usable  Use  
+===================================  ===========  =====  ======  =====
+band, tiles 0 and 1                  east-west      212     468    45%
+strip, tiles 0 and 1                 east-west       42     163    26%
+band, tiles 1 and 2                  east-west      316     468    68%
+strip, tiles 1 and 2                 east-west       44     163    27%
+band, tiles 2 and 3                  east-west      269     468    57%
+strip, tiles 2 and 3                 east-west      108     163    66%
+tile row, channel 1 to 2 and tile 2  north-south     87     430    20%
+tile row, channel 0 to 1             north-south      4     430     1%
+tile row, channel 2 to 3             north-south     70     430    16%
+row A, slot 0                        north-south    141     992    14%
+row A, slot 1                        north-south    141     992    14%
+row A, slot 2                        north-south    141     992    14%
+row B, slot 0                        north-south      0     992     0%
+row B, slot 1                        north-south     77     992     8%
+row B, slot 2                        north-south      0     992     0%
+row C channel, east of slot 2        east-west      138     338    41%
+row B channel                        east-west        0     338     0%
+field east of the rows               north-south    215     909    24%
+===================================  ===========  =====  ======  =====
+
+A floorplan is judged on a global-route probe of its placed design before
+the clock tree (``make top-probe``), with overflow allowed and no repair,
+and goes on to the tree only with no overflow. The probes of revision A are
+given in the following table.
+
+=============  ==========================================  ========
+Run            Floorplan                                   Overflow
+=============  ==========================================  ========
+top-probe-1    slots at the first design's pitch            5
+top-probe-2    as top-probe-1, placement density 0.55       14
+top-probe-3    slots over their tiles' data pins            0
+=============  ==========================================  ========
 
 8.2.9 Clock tree
 ~~~~~~~~~~~~~~~~
@@ -744,12 +816,15 @@ Fanout of a gated-clock root                  8 or less (kit limit)
 ~~~~~~~~~~~~~
 
 ``flow/check_floorplan_top.py`` reads the floorplan and the placed database.
-It requires an aspect ratio of 2 +- 0.05, ``U`` within 2 points of 52% when
-the area sets the die and at most 54% otherwise, tile channels of at most
-30 um, the slot table with tiles and SRAMs in R0, MX or MY, halos and
+It requires an aspect ratio of 2 +- 0.05, ``U`` within 2 points of 52%
+whatever sets the die (so revision A fails it, as a listed miss), tile
+channels of at most 30 um under a hard placement blockage and holding no
+cell, a strip and a band at least as given above, the slot table with each
+tile in its orientation and tiles and SRAMs in R0, MX or MY, halos and
 channels as above, an empty keep-out that is blocked on every metal layer,
-TopMetal1 supply pins and Metal5 stripes over every SRAM, pins on their
-edges, and chains of at most about 1,000 flops in one clock domain each.
+TopMetal1 supply pins at the strap pitch and four Metal5 stripes over every
+SRAM, pins on their edges, and chains of at most about 1,000 flops in one
+clock domain each.
 
 8.3 Tile port budgets
 ---------------------
@@ -804,9 +879,9 @@ Metal5 stripes over the SRAMs' Metal4 supply bars, and Metal1 rails. The
 chip's TopMetal2 straps are assumed to cross the block every 150 um and feed it
 there. The 3% static drop is shared as 1.5% in a tile and 1.5% at the top.
 The pitch of the top's TopMetal1 straps is set from the top's 1.5% with
-margin, at about 300 um. Over each SRAM the grid keeps only the Metal5
-stripes that lie over the macro's three Metal4 supply bars (``VDD!``,
-``VDDARRAY!`` and ``VSS!``).
+margin, at 151.2 um (section 8.2.6). Over each SRAM the grid keeps only the
+four Metal5 stripes that lie over the macro's three Metal4 supply bars
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``).
 
 11. Constant-set format
 =======================

@@ -46,7 +46,7 @@ TEST = 2 + 2                          # scan enable and mode, clock, reset
 
 
 def budget(args):
-    m, s, b, r, c, h, g = args.margin, args.strip, args.band, args.row_channel, args.channel, args.halo, args.gap
+    m, s, b, r, c, h = args.margin, args.strip, args.band, args.row_channel, args.channel, args.halo
     tile_w, tile_h = args.tile_width, args.tile_height
     strap_pitch = args.strap_pitch
 
@@ -102,14 +102,15 @@ def budget(args):
                   "TopMetal1": top_metal(c + tile_w)}
         cuts.append((f"tile row, channel {channel} to {channel + 1}", "north-south", links, layers))
 
-    # North-south: each SRAM slot of rows A and B. A tile's high SRAM data
-    # crosses row A over its own slot, and the loader reaches rows B and C.
-    gap = g + 2 * h
+    # North-south: each SRAM slot of rows A and B. Slot k stands over tile
+    # k's data pins, so a tile's high SRAM data crosses row A over its own
+    # slot, and the loader reaches rows B and C.
+    gap = tile_w + c - SRAM_W
     for row, crossing in (("A", CST_HIGH + LOAD_BUS + LOAD_STORE), ("B", 0)):
         for slot in range(3):
             links = {"high SRAM data": CST_HIGH if row == "A" else 0,
                      "loader": (LOAD_BUS + LOAD_STORE) if row == "A" else (LOAD_BUS + LOAD_STORE if slot == 1 else 0)}
-            layers = {"Metal2": tracks("Metal2", gap, OPEN_SHARE), "Metal4": tracks("Metal4", gap, OPEN_SHARE),
+            layers = {"Metal2": tracks("Metal2", gap, CELL_SHARE), "Metal4": tracks("Metal4", gap, CELL_SHARE),
                       "TopMetal1": top_metal(SRAM_W + gap)}
             cuts.append((f"row {row}, slot {slot}", "north-south", links, layers))
 
@@ -143,9 +144,8 @@ def main():
     parser.add_argument("--row-channel", type=float, default=45.0)
     parser.add_argument("--channel", type=float, default=29.76)
     parser.add_argument("--halo", type=float, default=10.0)
-    parser.add_argument("--gap", type=float, default=20.0)
     parser.add_argument("--strap-pitch", type=float, default=151.2)
-    parser.add_argument("--field-width", type=float, default=600.0)
+    parser.add_argument("--field-width", type=float, default=300.0)
     args = parser.parse_args()
 
     worst = 0.0
