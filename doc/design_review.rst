@@ -160,8 +160,8 @@ that is not yet known is marked open.
    * - RA1
      - high
      - Two sorted events in opposite order (sectors 3, 2, 1, 0, then 0, 1, 2, 3) give tile 0 97 words in 49 beats while it reads one a cycle. With the 30-word FIFOs of the first design a cycle model of the hit link gives about 132 cycles an event, against 112.
-     - Each tile has an input FIFO of 48 entries with a reserve of 8 words behind a registered ``hit_room``, so the source stalls about 8 cycles an event on this order (specification section 12.2).
-     - bench ``sorted``, which also plays the ``alternating`` case (``cycles_per_event_alternating``, 112 or less), open
+     - Each tile has an input FIFO of 48 entries with a reserve of 10 words behind a registered ``hit_room``, so the source stalls about 10 cycles an event on this order (specification section 12.2).
+     - bench ``sorted``, which also plays the ``alternating`` case (``cycles_per_event_alternating``, 112 or less): 126 on the first design (commit ``22d2947``), 109 on revision A (run bench-revA), passed
    * - RA2
      - high
      - In shift mode the synchronizers are bypassed and ``rst_n`` runs from the top's pin to the tile flops in one path. The tile's budget alone took the whole period of 7.142 ns, and the routed first design took about 9.4 ns end to end.
@@ -171,7 +171,7 @@ that is not yet known is marked open.
      - low
      - The LEFs of the tile and the SRAMs allow symmetry X and Y, but the specification and the checks allowed only R0 and MX, so a top with a tile placed MY fails them.
      - The specification, the floorplan check and the placed-design check allow MY as well (specification sections 8.1 and 8.2).
-     - the floorplan and placed-design checks on a placed top with an MY tile, open
+     - the floorplan and placed-design checks on a placed top with tile 3 in MY (run top-place-19): every rule passes but the utilization target, a listed miss; passed
    * - RA4
      - low
      - With its input FIFO the tile holds about 6,500 flops, and five chains would hold about 1,300 each, over the limit of about 1,000.
