@@ -328,7 +328,8 @@ class Case:
     before: list = field(default_factory=list)    # (write, address, data) ahead of the loads
     after: list = field(default_factory=list)     # (write, address, data) after the settings
     events: list = field(default_factory=list)    # cluster words per event, in stream order
-    listed: list = field(default_factory=list)    # sets loaded through before, for constants.txt
+    listed: list = field(default_factory=list)    # sets loaded through load_listed, for constants.txt
+    load_listed: object = None                    # (write, address, data) of the listed sets
     notes: list = field(default_factory=list)
 
     def block(self):
@@ -770,35 +771,26 @@ QUARTER_WORDS = [0, 1, 8, 128, 242, 255]
 
 
 def quarters_case():
-    case = Case("quarters", "every constant quarter written and read back, rows reach their fit row, "
-                "unmapped and unaligned addresses", WORKLOAD_LAYER_MIN, m.RESET_CHI2_CUT)
+    case = Case("quarters", "every constant quarter written and read back, all 144 quarters of set "
+                "0 read back, rows reach their fit row, unmapped and unaligned addresses", WORKLOAD_LAYER_MIN, m.RESET_CHI2_CUT)
     rng = random.Random(5)
     sets = [realistic_set(0, 0, tile, variant=0.013 * (tile + 1)) for tile in range(m.NTILES)]
     for tile, block in enumerate(sets):
         block.offsets = [value + 7 * (tile + 1) * (row + 1) for row, value in enumerate(block.offsets)]
     case.sets = []
 
-    # Quarter writes, then read-back of all of them
-    values = {}
-    for tile, block in enumerate(sets):
-        words = block.words()
+    # Quarter writes, then read-back of all of them and of every other quarter of set 0. The
+    # quarters of the sets are taken from the sets that constants.txt gives back.
+    spare = {}
+    for tile in range(m.NTILES):
         for word in QUARTER_WORDS:
             for sram in range(2):
                 for half in range(2):
-                    low_row, high_row = m.quarter_rows(sram, half)
-                    if word < m.SET_WORDS:
-                        data = (words[word][low_row] & 0xFFFF) | (words[word][high_row] & 0xFFFF) << 16
-                    else:
-                        data = rng.getrandbits(32)
-                    values[m.quarter_address(tile, word, sram, half)] = data
+                    if word >= m.SET_WORDS:
+                        spare[m.quarter_address(tile, word, sram, half)] = rng.getrandbits(32)
+    values = quarter_values(sets, spare)
     require(len(set(values.values())) == len(values), "distinct quarter values")
-    case.before += [(True, address, data) for address, data in values.items()]
-    for tile, block in enumerate(sets):
-        for address, data in block.writes():
-            word = m.decode_quarter_address(address)[1]
-            if word not in QUARTER_WORDS:
-                case.before.append((True, address, data))
-    case.before += [(False, address, 0) for address in values]
+    case.load_listed = lambda handed: quarter_requests(handed, spare)
 
     # Fabric registers, unmapped, unaligned and read-only addresses
     case.before += [
@@ -846,6 +838,34 @@ def quarters_case():
     require(all(first == second == 3 for _, first, second in hidden), "quarter mapping visible")
     case.notes.append("a swap of rows 6 and 7 leaves the output unchanged and is shown only by read-back")
     return case
+
+
+def quarter_values(sets, spare):
+    values = {}
+    for tile, block in enumerate(sets):
+        words = block.words()
+        for word in QUARTER_WORDS:
+            for sram in range(2):
+                for half in range(2):
+                    address = m.quarter_address(tile, word, sram, half)
+                    if word < m.SET_WORDS:
+                        low_row, high_row = m.quarter_rows(sram, half)
+                        values[address] = (words[word][low_row] & 0xFFFF) | (words[word][high_row] & 0xFFFF) << 16
+                    else:
+                        values[address] = spare[address]
+    return values
+
+
+def quarter_requests(sets, spare):
+    values = quarter_values(sets, spare)
+    requests = [(True, address, data) for address, data in values.items()]
+    rest = [address for block in sets for address, _ in block.writes()
+            if m.decode_quarter_address(address)[1] not in QUARTER_WORDS]
+    requests += [(True, address, data) for block in sets for address, data in block.writes()
+                 if address in rest]
+    requests += [(False, address, 0) for address in values]
+    requests += [(False, address, 0) for address in rest]
+    return requests
 
 
 def swap_quarters(block, first, second):
@@ -1147,19 +1167,33 @@ def ahb_entry(write, address, data, response):
     return operation << 48 | address << 32 | (0 if operation == 2 else data)
 
 
-def render(case):
-    block = m.Block()
-    requests = list(case.before)
-    requests += [(True, address, data) for constants in case.sets for address, data in constants.writes()]
+def requests_of(case, sets, listed):
+    requests = case.load_listed(listed) if case.load_listed else []
+    requests += case.before
+    requests += [(True, address, data) for constants in sets for address, data in constants.writes()]
     requests += [(True, m.ADDR_LAYER_MIN, case.layer_min), (True, m.ADDR_CHI2_CUT, case.chi2_cut),
                  (False, m.ADDR_LAYER_MIN, 0), (False, m.ADDR_CHI2_CUT, 0)]
-    requests += case.after
+    return requests + case.after
 
+
+# The constant loads of ahb.hex come from the sets that constants.txt gives back, and the
+# expected stream from the sets in memory, so a set that does not survive the text format
+# shows at the track port.
+def render(case):
+    loaded = case.sets + case.listed
+    header = [f"Generated by {GENERATOR}, case {case.name}. Do not edit."] + case.notes
+    constants = m.write_constant_sets(loaded, header)
+    handed = m.read_constant_sets(constants)
+
+    block = m.Block()
     ahb = []
-    for write, address, data in requests:
+    for write, address, data in requests_of(case, handed[:len(case.sets)], handed[len(case.sets):]):
         response, value = block.access(write, address, data)
         ahb.append(ahb_entry(write, address, data if write else value, response))
 
+    block = m.Block()
+    for write, address, data in requests_of(case, case.sets, case.listed):
+        block.access(write, address, data)
     beats = [beat for clusters in case.events for beat in pack(clusters)]
     events = block.run(beats)
     expect = m.output_beats(events)
@@ -1168,14 +1202,12 @@ def render(case):
         response, value = block.access(False, address)
         registers.append(ahb_entry(False, address, value, response))
 
-    loaded = case.sets + case.listed
-    header = [f"Generated by {GENERATOR}, case {case.name}. Do not edit."] + case.notes
     files = {
         "ahb.hex": hex_file(ahb, 13),
         "clusters.hex": hex_file([last << 64 | data for last, data in beats], 17),
         "expect.hex": hex_file([last << 64 | data for last, data in expect], 17),
         "expect_regs.hex": hex_file(registers, 13),
-        "constants.txt": m.write_constant_sets(loaded, header),
+        "constants.txt": constants,
     }
     summary = {
         "events": len(events), "beats": len(beats), "expect": len(expect), "ahb": len(ahb),
@@ -1216,7 +1248,10 @@ def readme(rows):
         "  stream has drained, in the ``ahb.hex`` format.",
         "",
         "``constants.txt`` lists the constant sets of the case in the hand-off format.",
-        "Only the sets that a case uses are loaded. Every ``ahb.hex`` writes",
+        "Only the sets that a case uses are loaded. The constant writes and reads of",
+        "``ahb.hex`` are made from the sets that the model reads back from",
+        "``constants.txt``, and ``expect.hex`` from the sets as built, so a set that the",
+        "text format changes shows in the tracks. Every ``ahb.hex`` writes",
         "``CFG_LAYER_MIN`` and ``CFG_CHI2_CUT`` after the constants and reads them back.",
         "",
         "The cases are listed in the following table, with their settings and the number",
