@@ -20,6 +20,7 @@ module cleat_tf_tb;
   localparam int          RATE_LIMIT      = 112;
   localparam real         HCLK_PERIOD     = 20.0;
   localparam real         RST_MIN_NS      = 100.0;
+  localparam int          RST_MIN_CYCLES  = 14;
   localparam int          HRESET_MIN      = 16;
   localparam real         STALL_LIMIT_NS  = 60000.0;
   localparam real         RUN_LIMIT_NS    = 2.0e6;
@@ -435,7 +436,9 @@ module cleat_tf_tb;
   // here is what the slave presents at the next rising edge, so the response
   // of the data phase that ended at the last rising edge was sampled one
   // falling edge earlier.
-  // fabric_kick lets a power-on reset in ahead of the first rising edge
+  // fabric_kick asserts a requested reset at once, between falling edges. A
+  // kick while ahb_hclk is high holds the reset one falling edge longer, so
+  // that it still spans the requested number of rising edges.
   always @(negedge ahb_hclk or posedge fabric_kick) begin : ahb_master
     if (fabric_hold > 0) begin
       fabric_hold--;
@@ -443,7 +446,7 @@ module cleat_tf_tb;
     end
     if (fabric_request > 0) begin
       ahb_hresetn    = 1'b0;
-      fabric_hold    = fabric_request;
+      fabric_hold    = fabric_request + (ahb_hclk === 1'b1 ? 1 : 0);
       fabric_request = 0;
     end
 
@@ -800,6 +803,33 @@ module cleat_tf_tb;
       reset_flagged = 1'b0;
     end
   end
+
+  // Rising edges of each clock seen with its reset low
+  int compute_low_edges = 0;
+  int fabric_low_edges  = 0;
+  int compute_length    = 0;
+  int fabric_length     = 0;
+
+  always @(posedge clk) if (rst_n === 1'b0) compute_low_edges++;
+  always @(posedge ahb_hclk) if (ahb_hresetn === 1'b0) fabric_low_edges++;
+
+  always @(posedge rst_n) begin
+    compute_length    = compute_low_edges;
+    compute_low_edges = 0;
+  end
+
+  always @(posedge ahb_hresetn) begin
+    fabric_length    = fabric_low_edges;
+    fabric_low_edges = 0;
+  end
+
+  // The wait lets the edge counts of a release in this time step settle.
+  task automatic check_lengths(input string place);
+    #0.001;
+    if (compute_length != RST_MIN_CYCLES || fabric_length != HRESET_MIN)
+      check_fail($sformatf("%s: rst_n low for %0d compute cycles and ahb_hresetn for %0d fabric cycles, minimums %0d and %0d",
+                           place, compute_length, fabric_length, RST_MIN_CYCLES, HRESET_MIN));
+  endtask
 
   // ---------------------------------------------------------------------------
   // Common steps
@@ -1766,6 +1796,193 @@ module cleat_tf_tb;
     reset_full_path(1'b0, 1'b1);
   endtask
 
+  // Cluster beats and track beats up to the end of an event
+  function automatic int beats_through(input int events);
+    int count;
+    count = 0;
+    for (int index = 0; index < cluster_count; index++) begin
+      if (cluster_list[1 + index][64]) count++;
+      if (count == events) return index + 1;
+    end
+    return cluster_count;
+  endfunction
+
+  function automatic int tracks_through(input int events);
+    int count;
+    count = 0;
+    for (int index = 0; index < expect_count; index++) begin
+      if (expect_list[1 + index][64]) count++;
+      if (count == events) return index + 1;
+    end
+    return expect_count;
+  endfunction
+
+  // Both resets at once and at their minimum lengths, from a compute edge
+  // or a fabric falling edge. The fabric reset is kicked, so that it falls
+  // in the same time step as rst_n.
+  task automatic both_resets_now();
+    rst_n          = 1'b0;
+    fabric_request = HRESET_MIN;
+    fabric_kick    = 1'b1;
+    wait (ahb_hresetn === 1'b0);
+    fabric_kick    = 1'b0;
+  endtask
+
+  // The stream restarts from beat 0 in the first compute cycle after rst_n
+  // rises, and the last beat of event 0 waits for the settings.
+  task automatic release_restart();
+    #(RST_MIN_NS);
+    source_run      = 1'b0;
+    sink_next       = 0;
+    sink_end        = tracks_through(1);
+    trailer_count   = 0;
+    sink_mode       = SINK_CHECK;
+    source_next     = 0;
+    source_event    = 0;
+    source_limit    = first_last_beat();
+    source_pause    = 0;
+    source_run      = 1'b1;
+    rst_n           = 1'b1;
+    compute_release = $realtime;
+    @(negedge clk);
+    if (clu_ready !== 1'b0) check_fail("clu_ready high in the first cycle after rst_n rose");
+  endtask
+
+  // Both resets swept over one compute-side access with the stream running,
+  // from each compute cycle and each fabric cycle after the address phase.
+  // The sweep spans the longest access, 16 fabric cycles (section 5.2), and
+  // two more for the end of the handshake. The fabric reset ends a transfer
+  // without a response unless the response came first. An ERROR cannot come
+  // first, since the fabric side sees the compute reset only through its
+  // synchronizer.
+  task automatic both_reset_sweep();
+    int          id;
+    int          first_id;
+    int          scratch_id;
+    int          compute_id;
+    int          nominal;
+    int          compute_steps;
+    int          steps;
+    int          cycle;
+    int          lost;
+    int          okay_count;
+    int          resume;
+    bit          by_fabric;
+    bit          write;
+    logic [15:0] address;
+    logic [15:0] other;
+    logic [31:0] data;
+    int          quarter;
+    realtime     fabric_release;
+
+    address = spare_address(3);
+    ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, address, '0, EXPECT_OKAY, 1'b1,
+              constant_value[quarter_of(address)], 0, 255, id);
+    ahb_wait(id);
+    nominal       = result_waits[id % RESULT_DEPTH];
+    compute_steps = int'($ceil(real'(HRESET_MIN + 2) * HCLK_PERIOD / clk_period));
+    steps         = compute_steps + HRESET_MIN + 2;
+    lost          = 0;
+    okay_count    = 0;
+    $display("both resets sweep: idle access takes %0d wait states, %0d compute and %0d fabric cycles",
+             nominal, compute_steps, HRESET_MIN + 2);
+
+    restart_case();
+    stream_start(1, 10, 1'b0, beats_through(1));
+    sink_end = tracks_through(1);
+    wait (sink_next >= sink_end && source_next >= source_limit);
+    fabric_kick = 1'b0;
+
+    for (int step = 0; step < steps; step++) begin
+      by_fabric = step >= compute_steps;
+      cycle     = by_fabric ? step - compute_steps : step;
+      write     = step[0];
+      address   = spare_address((step * 3) % (16 * SPARE_WORDS));
+      other     = spare_address((step * 3 + 17) % (16 * SPARE_WORDS));
+      quarter   = quarter_of(address);
+      data      = 32'h7B00_0001 ^ (32'(step) << 8) ^ 32'(seed << 20);
+      ahb_write(ADDR_SCRATCH, 32'h5B00_0000 | 32'(step), EXPECT_OKAY, 0, 0);
+
+      // stream on from event 1
+      resume       = source_next;
+      sink_end     = expect_count;
+      source_limit = cluster_count;
+      wait (source_next >= resume + 8 + (step * 7) % 24 || source_next >= cluster_count);
+
+      if (write) begin
+        ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, address, data, EXPECT_ANY, 1'b0, '0, 0,
+                  255, id);
+        mirror_maybe(address, data);
+      end else begin
+        ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, address, '0, EXPECT_ANY, 1'b1,
+                  constant_value[quarter], 0, 255, id);
+      end
+      wait (ahb_started > id);
+      source_limit = source_next + (clu_valid ? 1 : 0);
+      sink_mode    = SINK_DISCARD;
+      if (by_fabric) begin
+        repeat (cycle) @(negedge ahb_hclk);
+        #0.001;
+      end else begin
+        repeat (cycle) @(posedge clk);
+        #1;
+      end
+      both_resets_now();
+
+      fork
+        begin
+          repeat (6) @(posedge clk);
+          drop_stream();
+        end
+        release_restart();
+        begin
+          release_first = -2;
+          ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, ADDR_SCRATCH, '0, EXPECT_OKAY, 1'b1,
+                    32'h0, 0, 0, first_id);
+          ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_SCRATCH, 32'h0B07_0000 | 32'(step),
+                    EXPECT_OKAY, 1'b0, '0, 0, 0, scratch_id);
+          ahb_issue(1'b1, HTRANS_NONSEQ, 1'b0, HSIZE_WORD, other, '0, EXPECT_ANY, 1'b1,
+                    constant_value[quarter_of(other)], 0, 255, compute_id);
+          wait (ahb_hresetn === 1'b1);
+          fabric_release = $realtime;
+        end
+      join
+      check_lengths($sformatf("both resets sweep step %0d", step));
+
+      ahb_wait(id);
+      case (result_resp[id % RESULT_DEPTH])
+        RESP_NONE: lost++;
+        RESP_OKAY: begin
+          okay_count++;
+          if (write) mirror_write(address, data);
+        end
+        default: check_fail($sformatf("both resets sweep: %s 0x%04h got ERROR",
+                                      choose(write, "write", "read"), address));
+      endcase
+      ahb_wait(compute_id);
+      if (release_first != first_id)
+        check_fail("bench: the SCRATCH read missed the first cycle after ahb_hresetn rose");
+      ahb_check(ADDR_SCRATCH, 32'h0B07_0000 | 32'(step), EXPECT_OKAY, 0, 0);
+      wait_ready(fabric_release, 1'b1);
+      if (write) check_word(address);
+      check_settings_reset();
+      run_ahb_list(LIST_SETTINGS);
+
+      @(posedge clk);
+      #1 source_limit = beats_through(1);
+      wait (sink_next >= sink_end && source_next >= source_limit);
+      $display("  %-5s 0x%04h, both resets at %s cycle %2d: %-11s, word %s, compute-side read after %s",
+               choose(write, "write", "read"), address, choose(by_fabric, "fabric", "compute"), cycle,
+               choose(result_resp[id % RESULT_DEPTH] == RESP_NONE, "no response", "OKAY first"),
+               choose(!write, "kept", choose(constant_value[quarter] == data, "new", "old")),
+               choose(result_resp[compute_id % RESULT_DEPTH] == RESP_OKAY, "OKAY", "ERROR"));
+    end
+    $display("both resets sweep: %0d without response, %0d OKAY first, of %0d", lost, okay_count,
+             steps);
+    if (lost == 0) check_fail("both resets sweep: no reset met an access under way");
+    if (okay_count == 0) check_fail("both resets sweep: no access completed before the resets");
+  endtask
+
   // Both resets at their minimum lengths at a seed-chosen time of random
   // stream and constant traffic.
   task automatic test_reset_both();
@@ -1799,18 +2016,23 @@ module cleat_tf_tb;
       end
       begin
         if (offset_ns > 0.0) #(offset_ns);
-        fabric_request = HRESET_MIN + 1;
+        fabric_request = HRESET_MIN;
         wait (ahb_hresetn === 1'b0);
         wait (ahb_hresetn === 1'b1);
         fabric_release = $realtime;
       end
     join
+    check_lengths("both resets");
     traffic_run = 1'b0;
     wait (traffic_done);
 
     ahb_check(ADDR_SCRATCH, 32'h0, EXPECT_OKAY, 0, 0);
     wait_ready(compute_release > fabric_release ? compute_release : fabric_release, 1'b1);
     replay_after_reset();
+    check_spare();
+    check_sample(32);
+
+    both_reset_sweep();
     check_spare();
     check_sample(32);
 
