@@ -4,7 +4,7 @@
 
 VERIFY_BUILD := $(abspath $(BUILD)/verify_checks)
 
-.PHONY: four-state four-state-bad four-state-gates targets targets-tile targets-top targets-bad
+.PHONY: four-state four-state-bad four-state-gates four-state-gates-top targets targets-tile targets-top targets-bad
 
 # ------------------------------------------------------------------------------
 # Four-state simulation
@@ -27,6 +27,13 @@ four-state-bad:
 # routed tile netlist with the kit's cell models, zero delay
 four-state-gates:
 	$(FOUR_STATE) tile --netlist $(TILE_RESULTS)/6_final.v
+
+# routed top netlist with the routed tile netlist inside it
+TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+
+four-state-gates-top:
+	$(FOUR_STATE) top --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Layout targets

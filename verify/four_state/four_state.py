@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -98,6 +99,23 @@ def elaborate(design, sources, defines, work, timeout):
     return output if rc == 0 and os.path.exists(output) else None
 
 
+# The first design had 28 scan chains at the top and revision A has 31, so the
+# bench takes the width from the design that it runs.
+def scan_chains(path, design):
+    inside = False
+    with open(path, errors="replace") as source:
+        for line in source:
+            if re.match(rf"\s*module\s+{design}\b", line):
+                inside = True
+            elif inside and re.match(r"\s*endmodule\b", line):
+                return None
+            elif inside:
+                found = re.match(r"\s*input\s+(?:wire\s+)?\[(\d+):0\]\s*scan_in\b", line)
+                if found:
+                    return int(found.group(1)) + 1
+    return None
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -107,12 +125,17 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--bad", action="store_true", help="sources with one reset taken out")
     parser.add_argument("--netlist", help="gate-level netlist of the level in place of the RTL")
+    parser.add_argument("--tile-netlist", help="gate-level netlist of the tile, with a top --netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "verify_checks", "four_state"))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each step")
     args = parser.parse_args()
 
     level = args.level
     design = LEVELS[level]
+    if args.tile_netlist and (level != "top" or not args.netlist):
+        return fail(level, "--tile-netlist goes only with a top --netlist")
+    if level == "top" and args.netlist and not args.tile_netlist:
+        return fail(level, "a top netlist needs --tile-netlist")
     name = level + ("_bad" if args.bad else "") + ("_gates" if args.netlist else "")
     work = os.path.join(args.work, name)
     os.makedirs(work, exist_ok=True)
@@ -128,11 +151,16 @@ def main():
             return fail(level, f"missing {path}")
 
     # design under test
+    extra = []
     if args.netlist:
-        if not os.path.exists(args.netlist):
-            return fail(level, f"missing {args.netlist}")
+        for path in [args.netlist] + ([args.tile_netlist] if args.tile_netlist else []):
+            if not os.path.exists(path):
+                return fail(level, f"missing {path}")
         design_source = os.path.abspath(args.netlist)
         print(f"{level}: gate-level netlist {design_source}")
+        if args.tile_netlist:
+            extra.append(os.path.abspath(args.tile_netlist))
+            print(f"{level}: tile netlist {extra[0]}")
     else:
         files = design_files(design)
         missing = [name for name in files if not os.path.exists(os.path.join(ROOT, name))]
@@ -159,8 +187,12 @@ def main():
         os.remove(simulation)
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", simulation, "-s", "four_state_tb"]
     if level == "top":
-        command.append("-DFOUR_STATE_TOP")
-    command += [BENCH, design_source] + models
+        chains = scan_chains(design_source, design)
+        if chains is None:
+            return fail(level, f"no scan_in port of {design} in {design_source}")
+        command += ["-DFOUR_STATE_TOP", f"-DFOUR_STATE_CHAINS={chains}"]
+        print(f"{level}: {chains} scan chains")
+    command += [BENCH, design_source] + extra + models
     rc = run(command, os.path.join(work, "compile.log"), args.timeout)
     if rc is None:
         return fail(level, f"compile time-out after {args.timeout} s")

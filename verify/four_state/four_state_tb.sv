@@ -48,6 +48,10 @@ endmodule
 
 `ifdef FOUR_STATE_TOP
 
+`ifndef FOUR_STATE_CHAINS
+`define FOUR_STATE_CHAINS 31
+`endif
+
 // -----------------------------------------------------------------------------
 // Top level
 // -----------------------------------------------------------------------------
@@ -82,7 +86,7 @@ module four_state_tb;
   logic        ahb_hready    = 1'bx;
   logic        scan_en       = 1'bx;
   logic        scan_mode     = 1'bx;
-  logic [30:0] scan_in       = 'x;
+  logic [`FOUR_STATE_CHAINS-1:0] scan_in = 'x;
 
   wire         clu_ready;
   wire         trk_valid;
@@ -91,7 +95,7 @@ module four_state_tb;
   wire         ahb_hreadyout;
   wire  [31:0] ahb_hrdata;
   wire         ahb_hresp;
-  wire  [30:0] scan_out;
+  wire  [`FOUR_STATE_CHAINS-1:0] scan_out;
 
   cleat_tf dut (
     .clk           (clk),
@@ -148,7 +152,7 @@ module four_state_tb;
   known_watch #("ahb_hreadyout")     u_hreadyout  (ahb_hclk, pre_reset, fabric_window,  1'b1,      ahb_hreadyout);
   known_watch #("ahb_hresp")         u_hresp      (ahb_hclk, pre_reset, fabric_window,  1'b1,      ahb_hresp);
   known_watch #("trk_data", 64)      u_trk_data   (clk,      pre_reset, compute_window, trk_valid, trk_data);
-  known_watch #("scan_out", 31)      u_scan_out   (clk,      pre_reset, compute_window, 1'b1,      scan_out);
+  known_watch #("scan_out", `FOUR_STATE_CHAINS) u_scan_out   (clk,      pre_reset, compute_window, 1'b1,      scan_out);
 
   integer failures = 0;
 
