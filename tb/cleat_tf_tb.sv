@@ -1973,7 +1973,8 @@ module cleat_tf_tb;
       wait (sink_next >= sink_end && source_next >= source_limit);
       $display("  %-5s 0x%04h, both resets at %s cycle %2d: %-11s, word %s, compute-side read after %s",
                choose(write, "write", "read"), address, choose(by_fabric, "fabric", "compute"), cycle,
-               choose(result_resp[id % RESULT_DEPTH] == RESP_NONE, "no response", "OKAY first"),
+               choose(result_resp[id % RESULT_DEPTH] == RESP_NONE, "no response",
+                      choose(result_resp[id % RESULT_DEPTH] == RESP_OKAY, "OKAY first", "ERROR")),
                choose(!write, "kept", choose(constant_value[quarter] == data, "new", "old")),
                choose(result_resp[compute_id % RESULT_DEPTH] == RESP_OKAY, "OKAY", "ERROR"));
     end
