@@ -394,6 +394,9 @@ Phase  State                           Compute reset alone          Fabric reset
 4      ``ack`` seen                    done, OKAY with held data    done, response already given
 =====  ==============================  ===========================  ============================
 
+With both resets asserted together the fabric reset acts at once, so an
+access gets no response unless its OKAY was given before the resets, and the
+first access after the release is taken as after a fabric reset alone.
 A compute reset clears the loader's copy, so an access that was under way is
 lost or completes within the edge on which the reset asserts, and no torn
 word is written (section 5.1). Neither reset makes a read return cleared data

@@ -23,8 +23,8 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 200 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-                  -buf_list {sg13g2_buf_8} \
-                  -root_buf sg13g2_buf_16
+                  -buf_list {sg13g2_buf_16} \
+                  -root_buf sg13g2_buf_16 -obstruction_aware
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
@@ -35,21 +35,15 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # ------------------------------------------------------------------------------
 
-# The top's global route ends with overflow (the README lists it as open).
-# It is allowed to, so that detailed routing, the GDS and the sign-off run
-# exist and show every miss. Repair at global route is left out: it reroutes
-# incrementally on an overflowing route and takes hours. Detailed routing
-# stops after a fixed number of passes, as its violations cannot reach zero:
-# passes 0 to 2 took 33, 39 and 29 minutes at 8 threads and left 264,294,
-# 221,953 and 210,483 violations (run top-route-2).
-export TOP_ALLOW_CONGESTION  ?= 1
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION ?= 2
+# The first design's global route overflowed, and its flow let the route end
+# with overflow and stopped detailed routing after three passes. Revision A's
+# probe routes with no overflow (top-probe-3), so the route must converge,
+# repair runs on the global routes, and detailed routing runs to the end.
+export TOP_ALLOW_CONGESTION  ?= 0
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR   = 1
 
 # ------------------------------------------------------------------------------

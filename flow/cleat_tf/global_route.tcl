@@ -16,10 +16,14 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set_global_routing_layer_adjustment $layer 0.0
 }
 
-# The top's global route does not converge, and TOP_ALLOW_CONGESTION = 1 lets
-# it end with overflow so that detailed routing, the GDS and the sign-off run
-# can follow (the README lists the route as open). The flow's own calls of
-# global_route -end_incremental then also take -allow_congestion.
+# Clock nets run on Metal4 to TopMetal1, as the tree builder planned them
+# (pre_cts.tcl), so that the trunk crosses the tile row on TopMetal1.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
+
+# TOP_ALLOW_CONGESTION = 1 lets the global route end with overflow, as the
+# first design's had to, so that detailed routing, the GDS and the sign-off
+# run could follow. The flow's own calls of global_route -end_incremental then
+# also take -allow_congestion. Revision A leaves it off.
 if {[info exists ::env(TOP_ALLOW_CONGESTION)] && $::env(TOP_ALLOW_CONGESTION)} {
   if {[info commands ::cleat_global_route] eq ""} {
     rename ::global_route ::cleat_global_route
@@ -93,8 +97,7 @@ foreach tile [$block getInsts] {
 }
 puts "tile edge diodes: $::tile_diode_count"
 
-# The band above the tiles is full of feeder FIFOs, so the legalizer gets the
-# same reach as in the clock tree stage.
+# The legalizer gets the same reach as in the clock tree stage.
 source [file join [file dirname [info script]] pre_cts.tcl]
 detailed_placement
 check_placement -verbose

@@ -16,3 +16,14 @@ if {[info commands ::cleat_detailed_placement] eq ""} {
     uplevel 1 [list ::cleat_detailed_placement {*}$args]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# The top's registers stand 1.5 to 2 mm from the clk pin, across the tile row.
+# With the platform's clock wire of 2.5 ohm/um the builder's first trees had
+# a mean latency of 4.9 to 5.1 ns and slews of 1.1 ns on the long segments
+# (top-cts-A1, A2). Clock nets are routed on Metal4 to TopMetal1 (the global
+# route hook), so the builder plans them with Metal5's resistance.
+set_wire_rc -clock -layer Metal5
