@@ -339,18 +339,18 @@ class Case:
         return block
 
 
-def tile_hits(clusters, sector):
+def tile_hits(clusters, sector, convert=None):
     hits = []
-    for word in clusters:
-        converted = m.convert_cluster(word)
+    for index, word in enumerate(clusters):
+        converted = m.convert_cluster(word) if convert is None else convert(word, index)
         if converted is not None and converted[0] == sector:
             hits.append(converted[1])
     return hits
 
 
-def try_tile(case, block, clusters, sector, cut=None):
+def try_tile(case, block, clusters, sector, cut=None, convert=None):
     try:
-        return m.run_tile(tile_hits(clusters, sector), sector, 0, case.layer_min,
+        return m.run_tile(tile_hits(clusters, sector, convert), sector, 0, case.layer_min,
                           case.chi2_cut if cut is None else cut, block.stores[sector])
     except m.ModelError:
         raise Retry
@@ -485,9 +485,62 @@ def off_grid_group(rng, sector, near_top, slope):
     return [m.cluster_word(layer, sector, 0, base + rng.randrange(8), slope) for layer in range(m.NLAYERS)]
 
 
+def steep_slopes(step):
+    return [slope for slope in range(SLOPE_MIN, SLOPE_MAX + 1) if (slope * m.NBINS) >> m.POS_SHIFT == step]
+
+
+def wide_step(step):
+    return -32 if -31 <= step <= -29 else step - 1
+
+
+def steep_covers(position, step, row, bin_):
+    low, high = sorted((position + (m.OWN_BOUNDARY - row) * -step, position + (m.OWN_BOUNDARY - row - 1) * -step))
+    return low >> m.POS_FRAC <= bin_ <= high >> m.POS_FRAC
+
+
+def steep_positions(step, row, bin_):
+    """Positions at which a hit of this step misses the bin in the row and the wide step covers it."""
+    clamped = max(step, -32)
+    return [position for position in range(4 * m.NBINS)
+            if not steep_covers(position, clamped, row, bin_) and steep_covers(position, wide_step(step), row, bin_)]
+
+
+def steep_cluster(rng, sector, eta, layer, step, position):
+    azimuths = [az for az in range(AZ_MAX + 1) if (az * m.NBINS) >> m.POS_SHIFT == position]
+    return m.cluster_word(layer, sector, eta, rng.choice(azimuths), rng.choice(steep_slopes(step)))
+
+
+def wide_step_convert(word, widen):
+    """Conversion of a design whose clamp takes steps -29 to -31 to -32."""
+    converted = m.convert_cluster(word)
+    if converted is None or not widen or not -31 <= m.hit_step(converted[1]) <= -29:
+        return converted
+    sector, hit = converted
+    position = m.hit_start(hit) + m.OWN_BOUNDARY * m.hit_step(hit)
+    start = position + m.OWN_BOUNDARY * 32
+    fields = ((1 << m.START_W) - 1) << m.PACKAGE["HIT_START_LSB"] | ((1 << m.STEP_W) - 1) << m.PACKAGE["HIT_STEP_LSB"]
+    return sector, (hit & ~fields | (start & ((1 << m.START_W) - 1)) << m.PACKAGE["HIT_START_LSB"]
+                    | (-32 & ((1 << m.STEP_W) - 1)) << m.PACKAGE["HIT_STEP_LSB"])
+
+
+def place_in_slot(rng, words, chosen, slot):
+    """Words in stream order with an empty slot added ahead of each chosen word in the wrong slot."""
+    placed = []
+    for word in words:
+        if word in chosen and len(placed) % 2 != slot:
+            placed.append(garbage_empty(rng))
+        placed.append(word)
+    return placed
+
+
+def road_summary(result):
+    return [(road.row, road.bin, road.status, road.pattern, road.coordinates,
+             None if road.fit is None else (road.fit.params, road.fit.chi2)) for road in result.roads]
+
+
 def edges_case():
     case = Case("edges", "cluster limit, road overflow, empty tiles and slots, missing layers, "
-                "off-grid rows, the cut", EDGE_LAYER_MIN, m.RESET_CHI2_CUT)
+                "off-grid rows, the cut, steps at the clamp", EDGE_LAYER_MIN, m.RESET_CHI2_CUT)
     case.sets = [realistic_set(0, 0, 0), realistic_set(1, 0, 0), realistic_set(0, 0, 1)]
     case.sets += [realistic_set(0, pattern, 2) for pattern in (1, 2, 3, 4)]
     case.sets += [realistic_set(1, pattern, 3) for pattern in (5, 6, 7, 8)]
@@ -641,6 +694,45 @@ def edges_case():
     tiles = [build_until(rng, lambda rng: full_tile(rng, 0, m.BUF_EVENT)),
              build_until(rng, lambda rng: full_tile(rng, 1, m.BUF_EVENT + 1)), [], []]
     case.events.append(interleave(rng, tiles))
+
+    # Events 10 and 11: steep clusters at the step clamp, in slot 0 and then in slot 1. Each one
+    # comes ahead of a road's own hit of its layer and just misses the road's bin, which it would
+    # cover with the step one beyond the clamp's edge, -32 in place of -29 to -31, or -33 and -34
+    # in place of -32 and -33.
+    steep_tiles = ((0, 0, None, (-29,)), (1, 0, None, (-30,)), (2, 0, range(4), (-31,)),
+                   (3, 1, range(4, 8), (-32, -33)))
+
+    def steep_tile(rng, sector, eta, missing_from, steps):
+        missing = [] if missing_from is None else [rng.choice(missing_from)]
+        row = rng.choice((3, 4))
+        bins = [bin_ for bin_ in bins_for_row(row)
+                if all(steep_positions(step, row, bin_) for step in steps)]
+        if not bins:
+            raise Retry
+        bin_ = rng.choice(bins)
+        layers = [layer for layer in range(m.NLAYERS) if layer not in missing]
+        decoys = [steep_cluster(rng, sector, eta, layer, step, rng.choice(steep_positions(step, row, bin_)))
+                  for layer, step in zip(rng.sample(layers, len(steps)), steps)]
+        own = track(rng, sector, row, bin_, eta, layers)
+        clusters = decoys + arrange(rng, [(row, bin_, own)])
+        result = try_tile(case, block, clusters, sector)
+        if positions_of(result) != [(row, bin_)] or result.roads[0].pattern != (1 + missing[0] if missing else 0):
+            raise Retry
+        good_tracks(result, [(row, bin_)])
+        return clusters, decoys
+
+    for slot in (0, 1):
+        built = [build_until(rng, lambda rng: steep_tile(rng, *tile)) for tile in steep_tiles]
+        words = place_in_slot(rng, interleave(rng, [clusters for clusters, _ in built]),
+                              {word for _, decoys in built for word in decoys}, slot)
+        for (sector, _eta, _missing, steps), (_, decoys) in zip(steep_tiles, built):
+            if steps[0] < -31:
+                continue
+            clamp_missed = road_summary(try_tile(case, block, words, sector)) != road_summary(
+                try_tile(case, block, words, sector, convert=lambda word, index: wide_step_convert(
+                    word, slot == index % 2 and word in decoys)))
+            require(clamp_missed, f"steps {steps} in slot {slot} shown by a step beyond the clamp's edge")
+        case.events.append(words)
 
     # Cut at the largest chi-square of the undisplaced tracks, which is kept because it is not greater
     probe = case.block()
