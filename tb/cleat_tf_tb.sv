@@ -22,6 +22,9 @@ module cleat_tf_tb;
   localparam real         RST_MIN_NS      = 100.0;
   localparam int          RST_MIN_CYCLES  = 14;
   localparam int          HRESET_MIN      = 16;
+  localparam int          STORE_EVENT     = 1;
+  localparam int          STORE_STEPS     = 24;
+  localparam int          STORE_STRIDE    = 3;
   localparam real         STALL_LIMIT_NS  = 60000.0;
   localparam real         RUN_LIMIT_NS    = 2.0e6;
 
@@ -1658,6 +1661,51 @@ module cleat_tf_tb;
     if (error_count == 0) check_fail("compute reset sweep: no access was answered with ERROR");
   endtask
 
+  // Beat index of the first track record of a sector in an event, or -1.
+  function automatic int sector_track(input int sector, input int event_index);
+    int events;
+    events = 0;
+    for (int index = 0; index + 1 < expect_count; index += 2) begin
+      if (expect_list[1 + index + 1][64]) events++;
+      else if (events == event_index && int'(expect_list[1 + index + 1][59:58]) == sector)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Compute resets swept over the cycles after a tile 2 track record leaves,
+  // while the tile fetches the constants of its next roads. A constant store
+  // that missed the reset would go on returning words to a tile that no
+  // longer expects them, which the tile's assertion reports; no port shows
+  // it. trk_ready is held low over each reset, and the case is then
+  // replayed.
+  task automatic store_reset_sweep();
+    int trigger;
+    trigger = sector_track(2, STORE_EVENT);
+    if (trigger < 0) fatal("store reset sweep: the case has no sector 2 track in its event 1");
+    $display("store reset sweep: %0d compute resets %0d to %0d cycles after track beat %0d leaves",
+             STORE_STEPS, 0, STORE_STRIDE * (STORE_STEPS - 1), trigger + 1);
+
+    restart_case();
+    for (int step = 0; step < STORE_STEPS; step++) begin
+      stream_start(0, 0, 1'b0, cluster_count);
+      wait (sink_next > trigger + 1);
+      repeat (STORE_STRIDE * step) @(posedge clk);
+      freeze_stream();
+      sink_hold = 1 << 30;
+      fork
+        compute_reset(RST_MIN_NS);
+        begin
+          repeat (6) @(posedge clk);
+          drop_stream();
+        end
+      join
+      wait_ready(compute_release, 1'b1);
+      run_ahb_list(LIST_SETTINGS);
+    end
+    replay_after_reset();
+  endtask
+
   task automatic test_reset_compute();
     int          limit;
     string       place;
@@ -1704,6 +1752,8 @@ module cleat_tf_tb;
     compute_reset_sweep();
     check_spare();
     check_sample(32);
+
+    store_reset_sweep();
 
     reset_full_path(1'b1, 1'b0);
   endtask
