@@ -756,9 +756,11 @@ module cleat_tf_tb;
 
     if (!rst_n) structure_restart();
 
+    // Beats taken while rst_n is low, before the reset has passed the
+    // synchronizer, belong to a record that the sink discards.
     if (trk_valid === 1'b1 && trk_ready && outputs_judged) begin
       last_progress = $realtime;
-      if (sink_mode != SINK_OFF) check_structure(beat);
+      if (sink_mode != SINK_OFF && rst_n === 1'b1) check_structure(beat);
       if (sink_mode == SINK_CHECK) begin
         if (sink_next >= sink_end)
           check_fail($sformatf("track beat %0d: no beat expected after %0d, actual %s",

@@ -42,6 +42,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 export TOP_ALLOW_CONGESTION  ?= 0
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 
+# Repair on the global routes added 97 buffers, one legalized 673 um away,
+# and its incremental route ended with congestion that stopped the antenna
+# repair (GRT-0232, top-grt-11). Timing is met after the tree with margin,
+# so repair waits for the routed database (the ECO stage).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export SKIP_ANTENNA_REPAIR   = 1
