@@ -64,6 +64,73 @@ foreach net $clock_nets {
   }
 }
 puts "clock fanout: $split buffers on nets of more than eight loads"
+
+# ------------------------------------------------------------------------------
+# Far clock sinks
+# ------------------------------------------------------------------------------
+
+# Gated branches whose registers stand on both sides of the tile row (the
+# settings registers by the tiles' south pins, their gate in the band) had
+# leaf buffers that legalization moved far from their sinks: 547 register
+# clock pins lay over 100 um from their driver, up to 1,740 um, with slews of
+# 0.83 ns at the slow corner (top-grt-12). Sinks over 100 um from their driver
+# get a buf_8 of their own group, up to eight sinks within 60 um, placed at
+# the group's centre, so only the buffer's input sees the long wire.
+set far_limit   [ord::microns_to_dbu 100]
+set group_reach [ord::microns_to_dbu 60]
+set far_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set far {}
+  set has_clock_sink 0
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set has_clock_sink 1
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {!$has_clock_sink || $far eq ""} {
+    continue
+  }
+  set far [lsort -integer -index 1 $far]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {[llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $group_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name "clock_far_$far_buffers" -net_name "clock_far_$far_buffers"
+    incr far_buffers
+    set far $rest
+  }
+}
+puts "far clock sinks: $far_buffers buffers"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
