@@ -41,7 +41,8 @@ four-state-gates-top:
 
 # TARGETS_STAGE picks the database of both levels, for example 3_place.
 TARGETS_STAGE ?= 6_final
-TARGETS        = openroad -python -exit -no_init -no_splash verify/targets/check_targets.py
+TARGETS        = openroad -python -exit -no_init -no_splash verify/targets/check_targets.py \
+                 --tile-results $(TILE_RESULTS)
 
 targets-tile:
 	$(TARGETS) tile --stage $(TARGETS_STAGE)

@@ -18,6 +18,7 @@ PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2")
 SRAM_LIBS = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
 RESULTS = os.path.join(ROOT, "build", "{design}", "results", "ihp-sg13g2", "{design}", "base")
+MEASURE = os.path.join(ROOT, "flow", "cleat_tile", "measure.tcl")
 
 LEVELS = {
     "tile": {"design": "cleat_tile", "top_layer": "Metal5",
@@ -48,6 +49,10 @@ SITE              = 0.48
 ROW               = 3.78
 PIN_SPAN          = 120.0     # scan pins centred on their tile
 CONTROL_OFFSET    = 70.0      # shared south pins from the tile 1 and 2 centres
+LATENCY_MEAN      = 3.5       # ns, top's registers, slow corner
+LATENCY_SPREAD    = 0.5       # ns
+LATENCY_CLOCK     = "clk"
+LATENCY_CORNER    = "slow"
 
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap|antenna)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
@@ -580,12 +585,12 @@ def sdc_limit(design):
     return min(limits) if limits else None
 
 
-def corner_files(level, design, odb_path, corner):
+def corner_files(level, design, odb_path, corner, tile_results):
     cells, sram_corner, tile_view = CORNERS[corner]
     libs = [os.path.join(PLATFORM, "lib", cells),
             os.path.join(SRAM_LIBS, f"{LEVELS[level]['sram']}_{sram_corner}.lib")]
     if level == "top":
-        libs.append(os.path.join(RESULTS.format(design="cleat_tile"), tile_view))
+        libs.append(os.path.join(tile_results, tile_view))
     stage = os.path.splitext(os.path.basename(odb_path))[0]
     spef = os.path.join(os.path.dirname(odb_path), f"{stage}_{corner}.spef")
     return libs, os.path.join(ROOT, "constraints", f"{design}_func.sdc"), spef
@@ -623,12 +628,12 @@ def clock_network(design, block, sources):
     return pins
 
 
-def measure_slew(level, odb_path, corner):
-    """Runs inside its own OpenROAD session: one corner, mission mode."""
-    from openroad import Design, Tech, Timing
+def open_session(level, odb_path, corner, tile_results):
+    """One corner, mission mode, propagated clocks; runs inside OpenROAD."""
+    from openroad import Design, Tech
 
     design_name = LEVELS[level]["design"]
-    libs, sdc, spef = corner_files(level, design_name, odb_path, corner)
+    libs, sdc, spef = corner_files(level, design_name, odb_path, corner, tile_results)
     tech = Tech()
     design = Design(tech)
     design.readDb(odb_path)
@@ -643,12 +648,24 @@ def measure_slew(level, odb_path, corner):
         design.evalTclString(f"source {os.path.join(PLATFORM, 'setRC.tcl')}")
         design.evalTclString("estimate_parasitics -placement")
         parasitics = "placement estimate"
+    # the caller keeps the Tech alive, which the Design needs
+    return tech, design, {"libs": [os.path.basename(lib) for lib in libs], "sdc": os.path.basename(sdc),
+                          "parasitics": parasitics}
 
+
+def clock_sources(design, clocks="[all_clocks]"):
+    return design.evalTclString(
+        f"set names {{}}; foreach clock {clocks} {{ foreach source [get_property $clock sources] "
+        "{ lappend names [get_full_name $source] } }; join [lsort -unique $names]").split()
+
+
+def measure_slew(level, odb_path, corner, tile_results):
+    from openroad import Timing
+
+    tech, design, files = open_session(level, odb_path, corner, tile_results)
     timing = Timing(design)
     block = design.getBlock()
-    sources = design.evalTclString(
-        "set names {}; foreach clock [all_clocks] { foreach source [get_property $clock sources] "
-        "{ lappend names [get_full_name $source] } }; join [lsort -unique $names]").split()
+    sources = clock_sources(design)
     classes = {}
     tree_cells = 0
     for iterm, kind in clock_network(design, block, sources):
@@ -660,34 +677,39 @@ def measure_slew(level, odb_path, corner):
         if kind == "buffers" and iterm.isOutputSignal():
             tree_cells += 1
     print("SLEW " + json.dumps({"corner": corner, "classes": classes, "tree_cells": tree_cells, "sources": sources,
-                                "libs": [os.path.basename(lib) for lib in libs], "sdc": os.path.basename(sdc),
-                                "parasitics": parasitics}))
+                                **files}))
 
 
-def check_clock_slew(report, level, odb_path, stage, timeout):
+def run_session(level, odb_path, corner, tile_results, timeout, option, tag):
+    """(result, None) from a session of this script, or (None, why not)."""
+    design_name = LEVELS[level]["design"]
+    libs, sdc, _ = corner_files(level, design_name, odb_path, corner, tile_results)
+    missing = [path for path in libs + [sdc] if not os.path.exists(path)]
+    openroad = shutil.which("openroad")
+    if openroad is None or missing:
+        return None, f"cannot run: {'openroad not found' if openroad is None else ' '.join(missing)}"
+    command = [openroad, "-python", "-exit", "-no_init", "-no_splash", os.path.abspath(__file__),
+               level, "--odb", odb_path, "--tile-results", tile_results, option, corner]
+    try:
+        done = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None, f"time-out after {timeout} s"
+    lines = [line for line in done.stdout.splitlines() if line.startswith(tag + " ")]
+    if done.returncode != 0 or not lines:
+        tail = (done.stdout + done.stderr).strip().splitlines()[-3:]
+        return None, f"no result (exit {done.returncode}): {' | '.join(tail)}"
+    return json.loads(lines[-1][len(tag) + 1:]), None
+
+
+def check_clock_slew(report, level, odb_path, stage, timeout, tile_results):
     design_name = LEVELS[level]["design"]
     limit = sdc_limit(design_name)
-    openroad = shutil.which("openroad")
     for corner in CORNERS:
         item = f"clock slew {corner}"
-        libs, sdc, _ = corner_files(level, design_name, odb_path, corner)
-        missing = [path for path in libs + [sdc] if not os.path.exists(path)]
-        if openroad is None or missing:
-            report.line(False, item, f"cannot run: {'openroad not found' if openroad is None else ' '.join(missing)}")
+        result, failure = run_session(level, odb_path, corner, tile_results, timeout, "--slew-corner", "SLEW")
+        if failure:
+            report.line(False, item, failure)
             continue
-        command = [openroad, "-python", "-exit", "-no_init", "-no_splash", os.path.abspath(__file__),
-                   level, "--odb", odb_path, "--slew-corner", corner]
-        try:
-            done = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            report.line(False, item, f"time-out after {timeout} s")
-            continue
-        lines = [line for line in done.stdout.splitlines() if line.startswith("SLEW ")]
-        if done.returncode != 0 or not lines:
-            tail = (done.stdout + done.stderr).strip().splitlines()[-3:]
-            report.line(False, item, f"no result (exit {done.returncode}): {' | '.join(tail)}")
-            continue
-        result = json.loads(lines[-1][5:])
         classes = result["classes"]
         if not classes:
             report.line(False, item, "no pin found in the clock network")
@@ -709,6 +731,63 @@ def check_clock_slew(report, level, odb_path, stage, timeout):
 
 
 # ------------------------------------------------------------------------------
+# Clock latency
+# ------------------------------------------------------------------------------
+
+def measure_latency(level, odb_path, corner, tile_results):
+    tech, design, files = open_session(level, odb_path, corner, tile_results)
+    block = design.getBlock()
+    sources = clock_sources(design, f"[get_clocks {LATENCY_CLOCK}]")
+    tree_cells = sum(1 for iterm, kind in clock_network(design, block, sources)
+                     if kind == "buffers" and iterm.isOutputSignal())
+
+    # the registers and their arrivals as ::clock_arrival::measure finds
+    # them, macros left out
+    design.evalTclString(f"source {MEASURE}")
+    scenes = design.evalTclString(
+        f"lassign [::clock_arrival::measure {LATENCY_CLOCK}] name pins means; set ::latency_pins $pins; "
+        "dict keys $means").split()
+    registers = []
+    if len(scenes) == 1:
+        listing = design.evalTclString(
+            "join [lmap {pin corners} $::latency_pins "
+            f"{{ string cat [get_full_name $pin] {{ }} [dict get $corners {scenes[0]}] }}] \\n")
+        registers = [(name, float(value) * 1e9) for name, value in
+                     (line.rsplit(" ", 1) for line in listing.splitlines() if line.strip())]
+    print("LATENCY " + json.dumps({"corner": corner, "scenes": scenes, "registers": registers,
+                                   "tree_cells": tree_cells, **files}))
+
+
+def check_clock_latency(report, level, odb_path, stage, timeout, tile_results):
+    items = ("clock latency mean", "clock latency spread")
+    result, failure = run_session(level, odb_path, LATENCY_CORNER, tile_results, timeout,
+                                  "--latency-corner", "LATENCY")
+    if failure:
+        for item in items:
+            report.line(False, item, failure)
+        return
+    registers = result["registers"]
+    source = f"{LATENCY_CORNER} corner, {result['sdc']}, {result['parasitics']}"
+    if len(result["scenes"]) != 1 or not registers:
+        for item in items:
+            report.line(False, item, f"no register of {LATENCY_CLOCK} found by ::clock_arrival::measure "
+                        f"(scenes: {' '.join(result['scenes']) or 'none'}); {source}")
+        return
+    times = [time for _, time in registers]
+    mean = sum(times) / len(times)
+    low, high = min(registers, key=lambda entry: entry[1]), max(registers, key=lambda entry: entry[1])
+    spread = high[1] - low[1]
+    tree = result["tree_cells"] > 0
+    no_tree = "" if tree else f"{stage} holds no clock tree (no buffer in the clock network of {LATENCY_CLOCK}); "
+    report.line(tree and mean <= LATENCY_MEAN, items[0],
+                f"{no_tree}{mean:.3f} ns over {len(registers):,} registers of {LATENCY_CLOCK}, target "
+                f"{LATENCY_MEAN:g} ns or less; {source}")
+    report.line(tree and spread <= LATENCY_SPREAD, items[1],
+                f"{no_tree}{spread:.3f} ns from {low[1]:.3f} ns at {low[0]} to {high[1]:.3f} ns at {high[0]}, "
+                f"target {LATENCY_SPREAD:g} ns or less; {source}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -720,14 +799,21 @@ def main():
     parser.add_argument("--bound-odb", help="database of the stage that binds the utilization, by default "
                         "3_place (tile) or 2_floorplan (top) beside the database")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each timing session")
+    parser.add_argument("--tile-results", default=RESULTS.format(design="cleat_tile"),
+                        help="directory of the tile's Liberty views for the top's timing sessions")
     parser.add_argument("--slew-corner", choices=sorted(CORNERS), help=argparse.SUPPRESS)
+    parser.add_argument("--latency-corner", choices=sorted(CORNERS), help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     level = args.level
     design = LEVELS[level]["design"]
     odb_path = os.path.abspath(args.odb or os.path.join(RESULTS.format(design=design), f"{args.stage}.odb"))
+    tile_results = os.path.abspath(args.tile_results)
     if args.slew_corner:
-        measure_slew(level, odb_path, args.slew_corner)
+        measure_slew(level, odb_path, args.slew_corner, tile_results)
+        return 0
+    if args.latency_corner:
+        measure_latency(level, odb_path, args.latency_corner, tile_results)
         return 0
 
     import odb
@@ -778,7 +864,10 @@ def run_checks(report, args, level, block, odb_path, stage):
     else:
         check_top(report, block, stage, bound_cells)
     check_layers(report, block, level)
-    check_clock_slew(report, level, odb_path, stage, args.timeout)
+    tile_results = os.path.abspath(args.tile_results)
+    check_clock_slew(report, level, odb_path, stage, args.timeout, tile_results)
+    if level == "top":
+        check_clock_latency(report, level, odb_path, stage, args.timeout, tile_results)
 
 
 if __name__ == "__main__":
