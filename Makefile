@@ -78,6 +78,7 @@ signoff:
 	$(MAKE) tile-eco
 	$(MAKE) tile-abstract
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	status=0; \
 	signoff run signoff/cleat_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/tile_full || status=1; \
 	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full || status=1; \

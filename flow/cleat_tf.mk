@@ -9,13 +9,16 @@ PYTHON    ?= python3
 TOP_WORK    := $(abspath $(BUILD)/cleat_tf)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/base
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco
+# the ECO's database once it exists, else the routed one
+TOP_FINAL    = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/cleat_tf/config.mk) \
                WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl)
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-signoff
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-eco top-signoff
 .PHONY: top-probe top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff
 
 top: top-place
@@ -67,7 +70,27 @@ top-final: top-route
 	openroad -python -exit -no_init flow/cleat_tf/power_sources.py \
 	  $(TOP_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
 
-top-signoff: top-final
+# ECO on the routed top, as for the tile: slew, capacitance, setup and hold
+# repair, routing of the changed nets and fill, then the final report and GDS
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	openroad -python -exit -no_init flow/cleat_tf/power_sources.py \
+	  $(TOP_ECO_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
+
+$(TOP_RESULTS)/6_final.odb:
+	$(TOP_ORFS) finish
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1
+	test -f $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+top-signoff: top-eco
 	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full
 
 # ------------------------------------------------------------------------------
@@ -79,15 +102,15 @@ TOP_KIT_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TOP_SRAMS    = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 top_sram_libs = $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/$(m)_$(1).lib)
-TOP_VIEW     = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+TOP_VIEW     = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(TOP_FINAL)/6_final.odb \
                VIEW_SDC=constraints/cleat_tf_view.sdc VIEW_LEF=$(TOP_RESULTS)/cleat_tf.lef
 TILE_VIEW_DIR = $(BUILD)/cleat_tile/results/ihp-sg13g2/cleat_tile/base
 
 top-abstract:
-	$(TOP_VIEW) VIEW_SPEF=$(TOP_RESULTS)/6_final_slow.spef \
+	$(TOP_VIEW) VIEW_SPEF=$(TOP_FINAL)/6_final_slow.spef \
 	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(call top_sram_libs,slow_1p08V_125C) $(TILE_VIEW_DIR)/cleat_tile_slow.lib" \
 	  VIEW_OUT=$(TOP_RESULTS)/cleat_tf_slow.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
-	$(TOP_VIEW) VIEW_SPEF=$(TOP_RESULTS)/6_final_fast.spef \
+	$(TOP_VIEW) VIEW_SPEF=$(TOP_FINAL)/6_final_fast.spef \
 	  VIEW_LIBS="$(TOP_KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call top_sram_libs,fast_1p32V_m55C) $(TILE_VIEW_DIR)/cleat_tile_fast.lib" \
 	  VIEW_OUT=$(TOP_RESULTS)/cleat_tf_fast.lib openroad -exit -no_init flow/cleat_tile/abstract.tcl
 
@@ -109,14 +132,14 @@ handoff: top-abstract
 	   $(TILE_VIEW_DIR)/cleat_tile_typ.lib $(TILE_VIEW_DIR)/cleat_tile_fast.lib $(HANDOFF)/cleat_tile/
 	cp constraints/cleat_tile_func.sdc constraints/cleat_tile_shift.sdc $(HANDOFF)/cleat_tile/
 	$(SCAN_DESCRIPTION) $(HANDOFF_TILE).odb $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/cleat_tf/cleat_tf.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/cleat_tf/cleat_tf.v
-	cp $(TOP_RESULTS)/6_final_slow.spef $(HANDOFF)/cleat_tf/cleat_tf_slow.spef
-	cp $(TOP_RESULTS)/6_final_fast.spef $(HANDOFF)/cleat_tf/cleat_tf_fast.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/cleat_tf/cleat_tf.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/cleat_tf/cleat_tf.v
+	cp $(TOP_FINAL)/6_final_slow.spef $(HANDOFF)/cleat_tf/cleat_tf_slow.spef
+	cp $(TOP_FINAL)/6_final_fast.spef $(HANDOFF)/cleat_tf/cleat_tf_fast.spef
 	cp $(TOP_RESULTS)/cleat_tf.lef $(TOP_RESULTS)/cleat_tf_slow.lib $(TOP_RESULTS)/cleat_tf_fast.lib \
 	   $(HANDOFF)/cleat_tf/
 	cp constraints/cleat_tf_func.sdc constraints/cleat_tf_shift.sdc $(HANDOFF)/cleat_tf/
-	$(SCAN_DESCRIPTION) $(TOP_RESULTS)/6_final.odb $(HANDOFF)/cleat_tf/cleat_tf_scan.txt \
+	$(SCAN_DESCRIPTION) $(TOP_FINAL)/6_final.odb $(HANDOFF)/cleat_tf/cleat_tf_scan.txt \
 	  --tile $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
 
 # ------------------------------------------------------------------------------

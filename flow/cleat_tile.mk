@@ -44,6 +44,8 @@ $(TILE_RESULTS)/6_final.odb:
 # ECO on the routed tile, as a variant of its own: buffers, repair, routing of
 # the changed nets and fill, then the stock final report and GDS
 TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/cleat_tile/eco
+# the ECO's database once it exists, else the routed one
+TILE_FINAL       = $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS),$(TILE_RESULTS))
 TILE_ECO_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
                    WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 

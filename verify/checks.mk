@@ -26,11 +26,11 @@ four-state-bad:
 
 # routed tile netlist with the kit's cell models, zero delay
 four-state-gates:
-	$(FOUR_STATE) tile --netlist $(TILE_RESULTS)/6_final.v
+	$(FOUR_STATE) tile --netlist $(TILE_FINAL)/6_final.v
 
 # routed top netlist with the routed tile netlist inside it
-TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
+TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
 
 four-state-gates-top:
 	$(FOUR_STATE) top --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST)
@@ -44,16 +44,23 @@ TARGETS_STAGE ?= 6_final
 TARGETS        = openroad -python -exit -no_init -no_splash verify/targets/check_targets.py \
                  --tile-results $(TILE_RESULTS)
 
+# The final stage is read from each level's ECO database where it exists.
+targets_dir = $(if $(and $(filter 6_final,$(TARGETS_STAGE)),$(wildcard $(1)/6_final.odb)),$(1),$(2))
+TARGETS_TILE = tile --odb $(call targets_dir,$(TILE_ECO_RESULTS),$(TILE_RESULTS))/$(TARGETS_STAGE).odb \
+               --bound-odb $(TILE_RESULTS)/3_place.odb
+TARGETS_TOP  = top --odb $(call targets_dir,$(TOP_ECO_RESULTS),$(TOP_RESULTS))/$(TARGETS_STAGE).odb \
+               --bound-odb $(TOP_RESULTS)/2_floorplan.odb
+
 targets-tile:
-	$(TARGETS) tile --stage $(TARGETS_STAGE)
+	$(TARGETS) $(TARGETS_TILE)
 
 targets-top:
-	$(TARGETS) top --stage $(TARGETS_STAGE)
+	$(TARGETS) $(TARGETS_TOP)
 
 targets:
 	status=0; \
-	$(TARGETS) tile --stage $(TARGETS_STAGE) || status=1; \
-	$(TARGETS) top --stage $(TARGETS_STAGE) || status=1; \
+	$(TARGETS) $(TARGETS_TILE) || status=1; \
+	$(TARGETS) $(TARGETS_TOP) || status=1; \
 	exit $$status
 
 # Expected to fail: the placed top with one cell moved into the keep-out.

@@ -16,8 +16,8 @@ FLAT_TILE_SOURCE ?= $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_
 FLAT_TILE_ODB  ?= $(FLAT_TILE_SOURCE).odb
 FLAT_TILE_SPEF ?= $(FLAT_TILE_SOURCE)_{corner}.spef
 FLAT_TILE_VIEW ?= $(TILE_RESULTS)/cleat_tile_{corner}.lib
-FLAT_TOP_ODB   ?= $(TOP_RESULTS)/6_final.odb
-FLAT_TOP_SPEF  ?= $(TOP_RESULTS)/6_final_{corner}.spef
+FLAT_TOP_ODB   ?= $(TOP_FINAL)/6_final.odb
+FLAT_TOP_SPEF  ?= $(TOP_FINAL)/6_final_{corner}.spef
 
 # The netlists are written from the databases, so that the antenna diodes
 # load their nets as in the SPEF.

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 SCAN_BUILD        ?= $(BUILD)/verify_scan
-SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-SCAN_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+SCAN_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
+SCAN_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 SCAN_TILE_REPORT  ?= $(TILE_WORK)/reports/ihp-sg13g2/cleat_tile/$(TILE_VARIANT)/3_scan_chains.txt
 SCAN_TOP_REPORT   ?= $(TOP_REPORTS)/3_scan_chains.txt
 SCAN_TOP_RUN      ?= top

@@ -31,6 +31,10 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_SDC           = $(CLEAT_ROOT)/constraints/cleat_tf_flow.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Setup margin of the ECO on the routed top, for the difference between the
+# flow's extraction and sign-off's
+export ECO_SETUP_MARGIN       = 0.05
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl: metal and placement ECO on the routed tile
+# eco.tcl: placement and metal ECO on a routed level
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,7 +14,7 @@ set source_dir $::env(ECO_SOURCE_DIR)
 read_db $source_dir/6_final.odb
 
 set ::clock_tree_built 1
-read_sdc $::env(TILE_FLOW_SDC)
+read_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $::env(TILE_FLOW_SDC)}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final_$corner.spef
@@ -58,7 +58,7 @@ global_route -start_incremental
 # drives the long wire instead.
 set slow [sta::find_scene slow]
 set sram u_cluster_buffer.u_sram.u_macro
-foreach pin [get_pins $sram/A_DOUT*] {
+foreach pin [get_pins -quiet $sram/A_DOUT*] {
   set net [get_nets -of_objects $pin]
   set cap [expr {[$net capacitance $slow max] * 1e15}]
   if {$cap <= $::env(ECO_DOUT_CAP)} continue
@@ -78,6 +78,11 @@ foreach pin [get_pins $sram/A_DOUT*] {
 # Setup, then hold at both corners
 # ------------------------------------------------------------------------------
 
+# The top also repairs slew and capacitance here, since its route runs no
+# repair on the global routes.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
