@@ -73,4 +73,23 @@ tile-eco-1         eco     +0.115     0.00      +0.052     -         0        64
 tile-eco-1         sign    +0.084     0.00      +0.047     -         0        648,721       fe721be
 top-full-3         sign    -5.818     -         -0.626     -         28,269   -             a979a19
 tile-full-3        sign    +0.084     0.00      +0.047     -         0        648,721       e9035f7
+tile-place-3       place   -0.27      -0.27     -          -         -        703,043       2b34a8b
+tile-route-2       cts     -0.040     -0.34     +0.041     -         -        -             2b34a8b
+tile-route-2       grt     -0.004     -0.01     +0.049     0         -        -             2b34a8b
+tile-place-4       place   -0.26      -4.26     -          -         -        703,166       72e159b
+tile-route-3       cts     -0.466     -1.28     +0.048     -         -        -             72e159b
+tile-route-3       grt     -0.066     -0.22     +0.049     0         -        -             72e159b
+top-place-16       place   -          -         -          -         -        -             c338bab*
+top-place-17       place   -1.20      -11.70    -          5         -        -             c338bab*
+top-place-18       place   -1.29      -15.39    -          14        -        -             c338bab*
+top-place-19       place   -1.29      -13.73    -          0         -        179,237       72e159b*
+top-place-20       place   +0.22      0.00      -          0         -        -             72e159b
+top-cts-17         cts     +0.214     0.00      +0.050     -         -        -             1487a84*
+top-cts-18         cts     +0.214     0.00      +0.050     -         -        -             1487a84*
+top-cts-19         cts     +0.217     0.00      +0.051     -         -        -             a4ff24c*
+top-grt-10         grt     -          -         -          -         -        -             a4ff24c*
+top-grt-11         grt     -          -         -          -         -        -             a4ff24c*
+top-grt-12         grt     -0.002     -0.00     -0.525     0         -        -             a4ff24c*
+top-cts-20         cts     +0.217     0.00      +0.050     -         -        -             4cd2b18
+top-grt-13         grt     +0.275     0.00      -0.343     0         -        -             4cd2b18
 =================  ======  =========  ========  =========  ========  =======  ============  ========
