@@ -126,6 +126,34 @@ dict for {name pins} $after {
 }
 puts "eco: $changed cells new or resized, $rerouted nets to route"
 
+# Nets that the routed database left with a violation (the detailed router's
+# report) are routed again from scratch as well. In revision A's tile the
+# router held 52 Metal2 spacing and short markers among the input FIFO's
+# entry clocks for several passes (tile-route-3).
+set drc_report [file join [file dirname $source_dir] .. .. .. reports ihp-sg13g2 \
+  [file tail [file dirname $source_dir]] [file tail $source_dir] 5_route_drc.rpt]
+set drc_nets {}
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend drc_nets [string map {\\ ""} $name]
+    }
+  }
+  close $report
+}
+set ripped 0
+foreach name [lsort -unique $drc_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+puts "eco: $ripped nets with a violation of the routed database to route again"
+
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
