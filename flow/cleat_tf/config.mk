@@ -102,6 +102,13 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.70
+# The detailed router held about 4,000 violations after six passes, most of
+# them in the band above tile 2 where the constant store's pin registers, the
+# merger and the track links meet (top-route-4). Two sites of padding in
+# global placement and one in legalization spread the cells there, and with
+# them the tree's spread fell from 1.27 to 0.64 ns (top-cts-21).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN   = 1
 # The routability mode inflated cells towards a density above 0.99 and the
 # placement diverged (overflow held at 0.65 for 40,000 iterations), because the

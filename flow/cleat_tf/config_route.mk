@@ -52,6 +52,12 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 # so repair waits for the routed database (the ECO stage).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The detailed route does not converge: six passes left 10,219, 10,008,
+# 5,673, 4,416, 3,998 and 3,638 violations at 4 threads, 6 to 11 minutes a
+# pass (top-route-4). It stops after eight passes so that the GDS, the ECO and
+# the sign-off run exist and show every miss (the README lists it as open).
+export DETAILED_ROUTE_END_ITERATION ?= 8
+
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl
 export SKIP_ANTENNA_REPAIR   = 1
