@@ -71,7 +71,10 @@ top-final: top-route
 	  $(TOP_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
 
 # ECO on the routed top, as for the tile: slew, capacitance, setup and hold
-# repair, routing of the changed nets and fill, then the final report and GDS
+# repair, routing of the changed nets and fill, then the final report and GDS.
+# The top's route does not converge, and each pass over its violations takes
+# about five minutes at 12 threads, so the ECO's route makes one pass.
+TOP_ECO_ROUTE_PASSES ?= 1
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 	openroad -python -exit -no_init flow/cleat_tf/power_sources.py \
 	  $(TOP_ECO_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
@@ -83,7 +86,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1
+	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1 \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES)
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
