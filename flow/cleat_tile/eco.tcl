@@ -165,10 +165,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 
-# Long nets that were routed again can break an antenna rule again.
+# Long nets that were routed again can break an antenna rule again. The
+# first round moves wires up with jumpers only: in tile-eco-2 the router got
+# stuck for 25 minutes in one region after nine diodes had been placed among
+# the input FIFO's registers. Later rounds may place diodes.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas -iterations 1
+  if {$rounds == 0} {
+    repair_antennas -iterations 1 -jumper_only
+  } else {
+    repair_antennas -iterations 1
+  }
   global_connect
   detailed_route {*}$route_args
   incr rounds
