@@ -474,27 +474,36 @@ antenna cells are not counted. At placement the utilization must lie within
 
 With the input FIFO the outline is derived again at 58%. The cell area at
 placement is estimated from the synthesis of the revised RTL at ``NBINS`` =
-12 as the mapped area without the macro and ABC's buffers, plus 14.5 um2 for
-each flop that becomes a scan flop (about 6,500), plus 7.5% for port
-buffers, fanout trees and setup repair. That area over 58% gives the free
-core. The keep-out of 54,943 um2 and a core margin of two rows are added,
-and the outline is the one that satisfies both relations. The figures that
-depend on the outline are to be measured.
+12 as the mapped area without the macro and ABC's buffers (566,500 um2),
+plus 14.5 um2 for each of the 6,554 flops that become scan flops, plus 7.5%
+for port buffers, fanout trees and setup repair. That gives about 711,000
+um2, which needs 1,228,000 um2 of free core at 58%. With the keep-out of
+54,943 um2 and a core margin of two rows, and with the top's strip of
+52.92 um, band of 151.2 um, three SRAM rows with their halos and two row
+channels of at least 45 um, the outline that satisfies both
+relations is ``w = h / 2 + 339.21`` um at 998.88 x 1319.22 um. The top die
+then measures 4104.96 x 2060.10 um.
 
-The tile's main figures are given in the following table.
+The tile's main figures are given in the following table (run
+tile-place-4).
 
 ======================================  ======================================
 Item                                    Value
 ======================================  ======================================
-Die                                     to be measured
-Core                                    to be measured
+Die                                     998.88 x 1319.22 um
+Core                                    (7.56, 7.56) to (991.32, 1311.66) um
 Cluster buffer                          north-west corner of the core, R0
 Halo and keep-out                       10 um, 54,943 um2
-Free core area                          to be measured
-Standard cell area at placement         to be measured
-Utilization at placement                to be measured
+Free core area                          1,227,665 um2
+Standard cell area at placement         703,166 um2
+Utilization at placement                57.3%
 Routing layers                          Metal2 to Metal5
 ======================================  ======================================
+
+Every register that takes an output of the cluster buffer or drives one of
+its inputs is moved under its pin, in the first rows below the halo, after
+global placement (75 registers in tile-place-4), so that the 5.2 ns clock to
+output sees no long wire.
 
 The cluster buffer (``RM_IHPSG13_1P_256x32_c2_bm_bist``) is placed in the
 north-west corner of the core. Its pins are all on its bottom edge, so in R0
