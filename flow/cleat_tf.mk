@@ -73,11 +73,11 @@ top-final: top-route
 # ECO on the routed top, as for the tile: slew, capacitance, setup and hold
 # repair, routing of the changed nets and fill, then the final report and GDS.
 # The top's route does not converge, and each pass over its violations takes
-# about five minutes at 12 threads, so the ECO's route makes one pass.
+# about five minutes at 12 threads, so the ECO's route makes one pass. The
+# top's sign-off reads the routed database until the route converges, so
+# the ECO is not part of make signoff.
 TOP_ECO_ROUTE_PASSES ?= 1
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-	openroad -python -exit -no_init flow/cleat_tf/power_sources.py \
-	  $(TOP_ECO_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
 
 $(TOP_RESULTS)/6_final.odb:
 	$(TOP_ORFS) finish
@@ -94,7 +94,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
-top-signoff: top-eco
+top-signoff: top-final
 	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full
 
 # ------------------------------------------------------------------------------
