@@ -54,9 +54,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed route does not converge: six passes left 10,219, 10,008,
 # 5,673, 4,416, 3,998 and 3,638 violations at 4 threads, 6 to 11 minutes a
-# pass (top-route-4). It stops after eight passes so that the GDS, the ECO and
-# the sign-off run exist and show every miss (the README lists it as open).
-export DETAILED_ROUTE_END_ITERATION ?= 8
+# pass (top-route-4), and nine passes of the padded placement 1,720
+# (top-route-5), whose repair of antennas after routing then placed 155
+# diodes and raised the count to 7,969 again. The route stops after five
+# passes and repairs no antenna after it, so that the GDS and the sign-off
+# run exist and show every miss (the README lists them as open).
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl

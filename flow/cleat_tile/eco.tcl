@@ -170,7 +170,8 @@ detailed_route {*}$route_args
 # stuck for 25 minutes in one region after nine diodes had been placed among
 # the input FIFO's registers. Later rounds may place diodes.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+while {$rounds < $antenna_rounds && [check_antennas]} {
   if {$rounds == 0} {
     repair_antennas -iterations 1 -jumper_only
   } else {
