@@ -130,6 +130,13 @@ export ECO_DOUT_CAP          = 50
 export ECO_DOUT_BUFFER       = sg13g2_buf_4
 export ECO_SETUP_MARGIN      = 0.05
 
+# After the ECO's route, antenna repair placed nine diodes among the input
+# FIFO's registers, and the router then stalled in one region for over 20
+# minutes, twice (tile-eco-2, tile-eco-3, the second with jumpers tried
+# first). The ECO repairs no antenna, and the six nets it leaves over the
+# ratio are listed as open.
+export ECO_ANTENNA_ROUNDS    = 0
+
 # ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
