@@ -92,7 +92,7 @@ top-grt-11         grt     -          -         -          -         -        - 
 top-grt-12         grt     -0.002     -0.00     -0.525     0         -        -             a4ff24c*
 top-cts-20         cts     +0.217     0.00      +0.050     -         -        -             4cd2b18
 top-grt-13         grt     +0.275     0.00      -0.343     0         -        -             4cd2b18
-top-route-4        drt     -          -         -          -         3,998    -             4cd2b18
+top-route-4        drt     -          -         -          -         3,638    -             4cd2b18
 top-place-21       place   +0.04      0.00      -          -         -        -             57e386e
 top-cts-21         cts     +0.040     0.00      +0.052     -         -        -             57e386e
 top-grt-14         grt     +0.413     0.00      -0.388     0         -        -             57e386e

@@ -13,7 +13,7 @@ detailed route does not converge. Three routes were made.
 ===================================
 
 The route of top-grt-13, on 4 threads, with no limit on its passes. The
-violations fell slowly and were stopped after six passes, at 6 to 11 minutes
+violations fell slowly, and the run was stopped after seven passes, at 6 to 11 minutes
 a pass:
 
 .. code-block:: text
@@ -24,6 +24,7 @@ a pass:
    Number of violations = 5673.
    Number of violations = 4416.
    Number of violations = 3998.
+   Number of violations = 3638.
 
 Of the 3,998 markers of pass 5, 1,407 lay in one 200 um square of the band
 above tile 2 (x 2600 to 2800 um, y 1400 to 1600 um), between tile 2's data

@@ -52,7 +52,7 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 # so repair waits for the routed database (the ECO stage).
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The detailed route does not converge: six passes left 10,219, 10,008,
+# The detailed route does not converge: passes 1 to 6 left 10,219, 10,008,
 # 5,673, 4,416, 3,998 and 3,638 violations at 4 threads, 6 to 11 minutes a
 # pass (top-route-4), and nine passes of the padded placement 1,720
 # (top-route-5), whose repair of antennas after routing then placed 155
