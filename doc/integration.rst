@@ -13,7 +13,7 @@ CLEAT-TF chip integration
 CLEAT-TF is a hard macro ``cleat_tf`` on IHP SG13G2 that holds four hardened
 tiles and eight constant SRAMs. Its outline is a rectangle about twice as
 wide as tall, with a width over height of 2 within 0.05. The die measures
-[run: to be filled] um. The tiles stand in a row along the south edge with
+4104.96 x 2060.10 um (run top-place-21). The tiles stand in a row along the south edge with
 ``u_tile0`` in the west, the SRAMs fill the field north of them, and the
 northeast corner is a keep-out (section 3). Every statement of edges below
 holds for the block in the orientation of its views.
@@ -29,12 +29,12 @@ fitter, section 8.2.5) with the chain indices of revision A (sections 6 and
 =============================================  ======  ==========================================  ==========================
 Ports                                          Edge    Span                                        Layer
 =============================================  ======  ==========================================  ==========================
-``clu_valid``, ``clu_ready``, ``clu_data``,    west    top of the tiles to the top of the lowest   [run: to be filled]
+``clu_valid``, ``clu_ready``, ``clu_data``,    west    top of the tiles to the top of the lowest   Metal3
 ``clu_last``                                           SRAM row's halo
-``trk_valid``, ``trk_ready``, ``trk_data``,    east    top of the tiles to the keep-out            [run: to be filled]
+``trk_valid``, ``trk_ready``, ``trk_data``,    east    top of the tiles to the keep-out            Metal3
 ``trk_last``
-``scan_in[7t+6:7t]``, ``scan_out[7t+6:7t]``    south   120 um centred on tile ``t``                [run: to be filled]
-``clk``, ``rst_n``, ``ahb_*``, ``scan_en``,    south   70 um east of tile 1's centre to 70 um      [run: to be filled]
+``scan_in[7t+6:7t]``, ``scan_out[7t+6:7t]``    south   120 um centred on tile ``t``                Metal2
+``clk``, ``rst_n``, ``ahb_*``, ``scan_en``,    south   70 um east of tile 1's centre to 70 um      Metal2
 ``scan_mode``, ``scan_in[30:28]``,                     west of tile 2's centre
 ``scan_out[30:28]``
 ``VDD``, ``VSS``                               face    TopMetal1 straps over the die (section 4)   TopMetal1
@@ -46,13 +46,13 @@ Ports                                          Edge    Span                     
 The keep-out covers the die from 0.85 of its width to the east edge and from
 0.75 of its height to the north edge. It holds no cell, rail, strap or wire
 of the block, and it carries routing obstructions on Metal1 to TopMetal2.
-Its corners are [run: to be filled].
+Its corners are (3489.22, 1545.08) and (4104.96, 2060.10) um.
 
 4. Power
 ========
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide, which cross
-the die except the keep-out at a pitch of [run: to be filled] um. TopMetal2 is
+the die except the keep-out at a pitch of 151.2 um. TopMetal2 is
 left to the chip. The chip's TopMetal2 straps are assumed to run east-west
 across the block every 150 um, starting 75 um above the south edge, and to
 feed each TopMetal1 strap with vias where they cross it. The top's IR drop
@@ -171,6 +171,6 @@ sections 2 and 3).
 
 Two targets cannot be met once the feeder FIFOs leave the top, and both are
 listed misses. The top's utilization lies below 52%, at
-[run: to be filled], and its die area exceeds the goal of 6,526,438 um2, at
-[run: to be filled] um2. The misses of the final sign-off run are
+9.7% (run top-place-21), and its die area exceeds the goal of 6,526,438 um2,
+at 8,456,628 um2. The misses of the final sign-off run are
 [run: to be filled].
