@@ -30,7 +30,7 @@ typ     ``sg13g2_stdcell_typ_1p20V_25C``    ``typ_1p20V_25C``, tile only
 
 The views of the top are listed in the following table. Each comes from the
 routed top database ``6_final.odb`` of ``make top-final``
-(run: to be filled).
+(not yet built for revision A).
 
 ========================  =====================================  ======  ========================
 File                      View                                   Corner  Written by
@@ -50,7 +50,7 @@ File                      View                                   Corner  Written
 The views of the tile are listed in the following table. GDS, netlist,
 parasitics and scan description come from the tile's ECO database
 ``6_final.odb`` of ``make tile-eco``, or from the routed tile of
-``make tile-final`` while no ECO exists (run: to be filled). The LEF and the
+``make tile-final`` while no ECO exists (not yet built for revision A). The LEF and the
 Liberty views are written from the ECO database. Without an ECO,
 ``make tile-abstract`` writes them from the placed tile, and such views are
 not handed off.

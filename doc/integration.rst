@@ -65,8 +65,8 @@ results are given in the following table.
 =====================  ======  ======================
 Level                  Budget  Worst static drop
 =====================  ======  ======================
-Tile                   1.5%    [run: to be filled]
-Top                    1.5%    [run: to be filled]
+Tile                   1.5%    0.08% (first design, tile-full-3)
+Top                    1.5%    0.39% VDD, 0.30% VSS (top-full-4)
 =====================  ======  ======================
 
 5. Clocks
@@ -81,8 +81,8 @@ given in the following table.
 ==============  ===========  ==============  ============================
 Clock           Mission      Shift           Insertion delay, slow corner
 ==============  ===========  ==============  ============================
-``clk``         7.142 ns     40 ns           [run: to be filled]
-``ahb_hclk``    20 ns        40 ns           [run: to be filled]
+``clk``         7.142 ns     40 ns           5.05 ns mean (top-route-6)
+``ahb_hclk``    20 ns        40 ns           not measured
 ==============  ===========  ==============  ============================
 
 The target for the mean latency of the top's registers on ``clk`` is 3.5 ns
@@ -142,8 +142,9 @@ every port               shift      10.0 ns of the 40 ns     as in mission mode
 
 Inputs are timed with a driver of ``sg13g2_buf_4``. Outputs are timed with a
 load of 10 fF, and the ``trk_`` outputs with 20 fF. Paths between the clocks
-are bounded to 7.142 ns inside the block. The slack at the budgets is
-[run: to be filled].
+are bounded to 7.142 ns inside the block. At the budgets setup is met, and
+hold misses by 0.425 ns at the slow corner on the scan inputs of the tiles
+(run top-full-4).
 
 8. Views
 ========
@@ -172,5 +173,8 @@ sections 2 and 3).
 Two targets cannot be met once the feeder FIFOs leave the top, and both are
 listed misses. The top's utilization lies below 52%, at
 9.7% (run top-place-21), and its die area exceeds the goal of 6,526,438 um2,
-at 8,456,628 um2. The misses of the final sign-off run are
-[run: to be filled].
+at 8,456,628 um2. The misses of the last sign-off runs
+(top-full-4, tile-full-4) are listed in signoff/pending: at the top the
+routing, DRC, LVS, antennas, electrical limits, hold and the tile's
+abstract, and in the tile setup, antennas and one clock fanout. The block is
+not signed off.

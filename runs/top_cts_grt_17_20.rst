@@ -1,3 +1,4 @@
+..
    ===========================================================================
    top_cts_grt_17_20.rst: revision A clock tree and global route of the top
    ===========================================================================
@@ -72,16 +73,16 @@ The runs are compared in the following table, at the slow corner for
 latency and setup and at the fast corner for hold. The latencies of a tree
 stage use placement estimates, those of a route stage its global routes.
 
-==============  ==================================  ========  ======  ========  ========
-Run             Tree                                Mean (ns) Spread  Setup     Hold
-==============  ==================================  ========  ======  ========  ========
-top-cts-17      buf_8 every 200 um                  5.135     1.024   +0.214    +0.050
-top-cts-18      buf_16                              4.934     1.004   +0.214    +0.050
-top-cts-19      Metal5 wire, obstruction-aware      3.927     1.395   +0.217    +0.051
-top-grt-12      top-cts-19 on global routes         4.098     0.946   -0.002    -0.525
-top-cts-20      as 19, far sinks buffered           4.007     1.272   +0.217    +0.050
-top-grt-13      top-cts-20 on global routes         4.788     1.155   +0.275    -0.343
-==============  ==================================  ========  ======  ========  ========
+==============  ==================================  =========  ======  ========  ========
+Run             Tree                                Mean (ns)  Spread  Setup     Hold
+==============  ==================================  =========  ======  ========  ========
+top-cts-17      buf_8 every 200 um                  5.135      1.024   +0.214    +0.050
+top-cts-18      buf_16                              4.934      1.004   +0.214    +0.050
+top-cts-19      Metal5 wire, obstruction-aware      3.927      1.395   +0.217    +0.051
+top-grt-12      top-cts-19 on global routes         4.098      0.946   -0.002    -0.525
+top-cts-20      as 19, far sinks buffered           4.007      1.272   +0.217    +0.050
+top-grt-13      top-cts-20 on global routes         4.788      1.155   +0.275    -0.343
+==============  ==================================  =========  ======  ========  ========
 
 The targets of a mean of 3.5 ns and a spread of 0.5 ns are missed by all
 three tree settings. The spread comes from the gated branches, whose gate

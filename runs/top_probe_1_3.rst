@@ -1,3 +1,4 @@
+..
    ===========================================================================
    top_probe_1_3.rst: revision A floorplan probes of the top
    ===========================================================================

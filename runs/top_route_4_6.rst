@@ -1,3 +1,4 @@
+..
    ===========================================================================
    top_route_4_6.rst: revision A detailed routes of the top
    ===========================================================================
