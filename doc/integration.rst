@@ -65,7 +65,7 @@ results are given in the following table.
 =====================  ======  ======================
 Level                  Budget  Worst static drop
 =====================  ======  ======================
-Tile                   1.5%    0.08% (first design, tile-full-3)
+Tile                   1.5%    0.05% (tile-full-4)
 Top                    1.5%    0.39% VDD, 0.30% VSS (top-full-4)
 =====================  ======  ======================
 
