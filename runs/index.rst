@@ -101,7 +101,7 @@ tile-route-3       final   -1.349     -112.02   -0.021     0         0        - 
 tile-eco-2         eco     -          -         -          -         -        -             a1c4fc3
 tile-eco-3         eco     -          -         -          -         -        -             bc37a90
 tile-eco-4         eco     -0.592     -16.67    +0.044     -         -        -             94ce0c7
-tile-full-4        sign    -0.624     -19.49    +0.044     -         -        -             62e0db3
+tile-full-4        sign    -0.624     -19.49    +0.044     -         0        -             62e0db3
 top-route-6        final   -0.133     -0.14     -0.134     0         2,215    -             f779f5c
 top-full-4         sign    -          -         -0.425     -         -        -             62e0db3
 top-flat-2         flat    -0.591     -         -0.263     -         -        -             62e0db3

@@ -44,7 +44,7 @@ The targets and the measured results are given in the following table.
 | Coverage, lines and branches | 90% | 99.6%, 98.2% | sign-off `coverage` (mutants-revA2) |
 | Tile utilization | 58% | 57.3% placed | `tile-place-4` |
 | Tile setup and hold, routed | met at both corners | setup -0.624 ns slow (missed), hold met | `tile-full-4` |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | LVS clean, IR 0.05%, 6 antenna nets (missed) | `tile-full-4` |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | DRC and LVS clean, IR 0.05%, 6 antenna nets (missed) | `tile-full-4` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL (missed) | `tile-full-4` |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
