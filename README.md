@@ -18,9 +18,13 @@ doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The tile signs off: not yet. Its revision-A run (`tile-full-4`) gives SIGNOFF FAIL on setup, antennas and one clock fanout, which its ECO left (below); the first design's tile passed in `tile-full-3`. The top
-is routed to GDS but does not route clean, and its sign-off run gives
-SIGNOFF FAIL (`top-full-4`), with every miss listed in signoff/pending and below. Release
+The block is **not signed off**. The tile's revision-A sign-off run
+(`tile-full-4`) gives SIGNOFF FAIL with 25 checks passed, on setup, antennas
+and one clock fanout that its ECO left (below); the first design's tile
+passed in `tile-full-3`. The top is routed to GDS but does not route clean,
+and its sign-off run (`top-full-4`) fails, with every miss listed in
+signoff/pending and below; its DRC deck had not finished when these figures
+were written. Release
 1.0 has not been made, and `make signoff` has not been run end to end from
 a clean checkout: the stages were run one at a time, as the run table says.
 
