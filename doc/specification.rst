@@ -549,12 +549,16 @@ first stage of the reset synchronizer never ends a chain.
 
 The top is a rectangle about twice as wide as tall. The four tiles stand in
 one row along the south edge, ``u_tile0`` in the west, with plain channels
-between them. A strip south of the tiles holds the AHB slave, the handshake,
-the control registers and the reset synchronizer beside the south pins. The
+between them. A strip south of the tiles holds the AHB slave, the handshake
+and the reset synchronizer beside the south pins. The
 eight constant SRAMs form a field of three rows north of the tiles, each row
 with a channel below it for the pin registers of its SRAMs. The northeast
 corner of the die is a keep-out. The feeder is not fenced, and its input
-stage lies near the cluster pins.
+stage lies near the cluster pins. The control registers stand in the band
+beside the loader: from the strip, their status counters and the loader's
+read responses, one-cycle paths from the band across the tile row where no
+repeater can stand, missed setup by 0.28 to 0.31 ns after the clock tree
+(top-cts-26).
 
 The first full pass signed off the tile but not the top. After the clock
 tree the top held 727,000 um2 of cells on the about 1.01 mm2 where it can
@@ -684,6 +688,20 @@ there (top-probe-1). Row C ends ``h`` below the core's north edge, and each
 lower row stands ``h_s + 2h + r`` below the one above it. Each SRAM carries a
 placement blockage over its halo, and the rows are cut there.
 
+Each SRAM's pin registers (section 7) are placed by the flow after global
+placement in the first rows below the SRAM's halo, each under its pin: in
+the channel under rows B and C, and in the band's top rows under row A
+(``flow/common/pin_registers.tcl``). Global placement had left the capture
+registers of the row B SRAMs in the band, so that the macros' outputs crossed
+row A (top-route-7). The units of the strip (the AHB slave, the handshake and
+the reset synchronizer) are moved into the strip after global placement,
+which had drawn most of them into the band. Signals are kept off Metal4 over
+the SRAMs by a routing obstruction: the macro's signal pins are on Metal2 at
+its south edge, and wires that the detailed router laid on Metal4 between the
+macros' supply bars shorted the bars' via arrays under the Metal5 stripes
+(top-route-7, 688 violations). Links cross a row on TopMetal1 or in the gaps
+between the macros.
+
 8.2.4 Keep-out
 ~~~~~~~~~~~~~~
 
@@ -757,28 +775,35 @@ the constant links (138 wires a tile), the loader bus (43 wires shared and
 34 for each store), the handshake between the fabric side and the loader
 (83 wires), the settings and status (36 shared and 2 for each tile), the
 merger's event counts to the status registers (66 wires) and the test,
-clock and reset nets. The feeder and the loader stand in the band between
-tiles 1 and 2, the handshake and the settings in the strip, and the merger
-in the field east of the rows. The hit bus and the loader bus reach every
-tile or store, so they cross every boundary between their first and last
-load. The band of 151.2 um and the strip of 52.92 um are the smallest in
-whole rows that keep every cut at 70% or less, and the band sets the margin
-(68% at the boundary of tiles 1 and 2). The budget is given in the following
+clock and reset nets. The feeder, the loader and the control registers
+stand in the band between tiles 1 and 2, the AHB slave and the handshake in
+the strip, and the merger in the field east of the rows. The hit bus and
+the loader bus reach every tile or store, so they cross every boundary
+between their first and last load. The settings leave the band by the
+channel between tiles 1 and 2 and run along the strip to each tile's south
+pins, and the event counts cross the band at tiles 2 and 3. A band cut
+counts Metal5 over row A too, less its stripes: the global route uses it for
+east-west links, and row A's slots span every tile boundary. The band of
+151.2 um and the strip of 52.92 um were sized as the smallest in whole rows
+that kept every cut at 70% or less with the band's own layers and the
+control registers in the strip (68% at the band's boundary of tiles 1 and
+2); the control registers moved to the band after the tree (section 8.2),
+and the band was not sized again. The budget is given in the following
 table, written by ``flow/cleat_tf/wire_budget.py`` for the tile of section
 8.1, which also fails when a cut is over 70%.
 
 ===================================  ===========  =====  ======  =====
-Cut                                  Direction    Wires  Usable  Use  
+Cut                                  Direction    Wires  Usable  Use
 ===================================  ===========  =====  ======  =====
-band, tiles 0 and 1                  east-west      212     468    45%
+band, tiles 0 and 1                  east-west      212     668    32%
 strip, tiles 0 and 1                 east-west       42     163    26%
-band, tiles 1 and 2                  east-west      316     468    68%
+band, tiles 1 and 2                  east-west      316     668    47%
 strip, tiles 1 and 2                 east-west       44     163    27%
-band, tiles 2 and 3                  east-west      269     468    57%
-strip, tiles 2 and 3                 east-west      108     163    66%
-tile row, channel 1 to 2 and tile 2  north-south     87     430    20%
+band, tiles 2 and 3                  east-west      335     668    50%
+strip, tiles 2 and 3                 east-west       42     163    26%
+tile row, channel 1 to 2 and tile 2  north-south    131     430    30%
 tile row, channel 0 to 1             north-south      4     430     1%
-tile row, channel 2 to 3             north-south     70     430    16%
+tile row, channel 2 to 3             north-south      4     430     1%
 row A, slot 0                        north-south    141     992    14%
 row A, slot 1                        north-south    141     992    14%
 row A, slot 2                        north-south    141     992    14%
@@ -806,15 +831,31 @@ top-probe-3    slots over their tiles' data pins            0
 8.2.9 Clock tree
 ~~~~~~~~~~~~~~~~
 
-The top's clock tree is built by structure. A trunk from the ``clk`` pin
-feeds balanced branches to the four tiles' clock pins and a branch to the
-SRAM field, which crosses the tile row on TopMetal1. Each tile's clock pin
-is reached earlier than the top's registers by the tile's own insertion
-delay (about 2.0 ns at the slow corner), so that top and tile registers are
-clocked together. The constant macros' clock pins are reached early as
-planned in section 7. Tree and hold buffers are legalized before the last
-setup repair. The targets at the slow corner are given in the following
-table.
+The top's clock tree is built by structure (``flow/cleat_tf/clock_macros.tcl``).
+The tiles' and the constant SRAMs' clock pins leave the clock net before the
+tree builder runs, so that it balances the top's registers alone; it
+otherwise balances them against the latest macro sink, and with the tiles'
+insertion delay read from their views it padded every register to about
+4.9 ns at the slow corner. After the tree:
+
+* a ``sg13g2_buf_16`` at the ``clk`` pin drives the register tree and a
+  spine of ``sg13g2_buf_16`` repeaters, at most 600 um apart, in the south
+  strip; each tile's clock pin has a driver of its own beside it, and a tile
+  more than 0.05 ns ahead of the latest gets further stages beside its pin;
+* ``sg13g2_buf_16`` stages between the pin's buffer and the register tree's
+  root delay the registers until their mean arrival is the tiles' arrival
+  plus the tile's insertion delay (2.37 ns at the slow corner, the midpoint
+  of the view's clock tree paths of 2.10 and 2.64 ns), so that top and tile
+  registers are clocked together;
+* each constant SRAM's clock pin has a ``sg13g2_buf_16`` of its own beside
+  the net where it is tapped: the first net up its read capture branch whose
+  arrival leads the mean register arrival by the planned 0.8 ns (section 7)
+  less the driver's delay, or the last net up that still drives fewer than
+  eight loads.
+
+Tree and hold buffers are legalized before the last setup repair. The
+targets at the slow corner are given in the following table; the figures
+are given in the README.
 
 ============================================  ========================
 Item                                          Target

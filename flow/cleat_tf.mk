@@ -39,7 +39,7 @@ top-synth:
 # to placement starts the floorplan again. The hooks of later stages are read
 # by their own stages.
 TOP_PLACE_HOOKS := $(sort $(wildcard flow/common/*.tcl) flow/cleat_tf/config.mk \
-                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl global_route.tcl capacity.tcl probe.tcl report_timing.tcl), \
+                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl capacity.tcl probe.tcl report_timing.tcl), \
                    $(wildcard flow/cleat_tf/*.tcl)))
 TOP_PLACE_STAMP := $(TOP_RESULTS)/place_inputs.sha1
 
@@ -82,11 +82,12 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.odb:
 	$(TOP_ORFS) finish
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1 \
+	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_clock.tcl) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}"
 	test -f $@
 

@@ -127,4 +127,25 @@ tile-full-6        sign    +0.052     0.00      +0.044     -         0        - 
 top-flat-4         flat    -0.299     -         -0.753     -         -        -             3d86973*
 tile-eco-8         eco     +0.163     0.00      +0.044     -         0        -             3d86973*
 tile-full-8        sign    +0.124     0.00      +0.048     -         0        -             a40df98
+top-route-9        drt     -          -         -          -         406      -             ed4c4b6*
+top-place-23       place   -          -         -          -         -        -             330e75c*
+top-cts-23         cts     +0.413     0.00      +0.050     -         -        -             330e75c*
+top-grt-20         grt     -          -         -          75        -        -             330e75c*
+top-grt-21         grt     -          -         -          17        -        -             330e75c*
+top-grt-22         grt     -          -         -          34        -        -             330e75c*
+top-grt-23         grt     -          -         -          0         -        -             330e75c*
+top-grt-24         grt     -          -         -          17        -        -             330e75c*
+top-route-10       drt     -          -         -          -         0        -             330e75c*
+top-cts-24         cts     +0.471     0.00      +0.050     -         -        -             330e75c*
+top-cts-25         cts     +0.506     0.00      +0.051     -         -        -             330e75c*
+top-grt-25         grt     -          -         -          -         -        -             330e75c*
+top-grt-26         grt     -          -         -          -         -        -             330e75c*
+top-grt-27         grt     +0.133     0.00      -0.005     0         -        -             330e75c*
+top-route-11       final   -1.356     -9.71     -0.273     0         0        285,251       330e75c*
+top-full-6         sign    -1.280     -         -0.394     -         -        285,251       330e75c*
+top-place-25       place   -          -         -          -         -        -             330e75c*
+top-cts-26         cts     -0.275     -4.31     +0.052     -         -        -             330e75c*
+top-place-26       place   -          -         -          -         -        -             330e75c*
+top-cts-27         cts     +0.348     0.00      +0.051     -         -        -             330e75c*
+top-cts-28         cts     +0.346     0.00      +0.055     -         -        -             330e75c*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

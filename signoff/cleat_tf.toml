@@ -104,3 +104,14 @@ reason = "request words held without reset, copied on the synchronized request e
 scheme = "qualified"
 from   = ["u_cdc.held_rdata"]
 reason = "read data held without reset, copied on the synchronized acknowledge edge"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules ran 2 h 50 min on the top's 8.5 mm2 die and had
+# not finished one of their decks when the run was stopped (top-full-5).
+# The top runs the kit's main rules; the command leaves the extra rules out
+# of a release of over 10,000 cells as well. The tile runs both.
+[decks]
+extra_rules = false

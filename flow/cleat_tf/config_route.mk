@@ -8,9 +8,24 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree too. The tree builder reads the
-# tiles' insertion delay from their views and balances the tiles' registers
-# against the top's.
+# The kit's fanout limit of 8 binds the tree too. The tree builder read the
+# tiles' insertion delay from their views, put tiles and SRAMs on one macro
+# tree in the middle of the die and padded every register to about 4.9 ns
+# at the slow corner (top-cts-22). The builder now balances the registers
+# alone; the tiles and the SRAMs are clocked by structure after it
+# (clock_macros.tcl): a spine of buf_16 at most TOP_SPINE_STEP um apart in
+# the south strip reaches the tiles' pins, each padded to within
+# TOP_SPINE_MATCH ns of the latest, and the registers are delayed to the
+# tiles' arrival plus TOP_TILE_INSERTION, the midpoint of the tile view's
+# clock tree paths at the slow corner (2.10 and 2.64 ns, tile-eco-8).
+# Probes of the builder on the placement of top-place-22 with the SRAMs out
+# of its reach read a mean register latency of 4.35 ns with buffers every
+# 200 um and 4.17 ns every 500 um, spread 0.43 and 0.37 ns (top-clock-3
+# and 5, runs/top_route_9_11.rst).
+export TOP_SPINE_STEP     ?= 600
+export TOP_SPINE_MATCH    ?= 0.05
+export TOP_TILE_INSERTION ?= 2.37
+export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #
 # Left to itself the builder used sg13g2_buf_16 for all 3,486 tree buffers and
 # 327 delay buffers, 173,000 um2, which took the rows from 69% to 89% and
@@ -21,7 +36,7 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 # 200 um gave 5.8 ns and the same spread (top-cts-8 to top-cts-10). CTS_ARGS
 # replaces the separate settings, so all are given here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -distance_between_buffers 200 \
+                  -distance_between_buffers 500 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
                   -buf_list {sg13g2_buf_16} \
                   -root_buf sg13g2_buf_16 -obstruction_aware
@@ -65,24 +80,44 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -verbose
 # over the SRAMs moved the violations to TopMetal1 (758, top-route-8), and
 # off Metal4 and TopMetal1 there the global route overflowed by 75 at row
 # A's pin edge (top-grt-19); neither was kept (runs/top_route_7_8.rst).
-export TOP_GRT_ADJUST ?= Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
+# With the SRAMs' pin registers placed under their pins (place.tcl), the
+# band's top rows under row A overflowed by 17 on Metal3 to TopMetal1
+# (top-grt-21); Metal3 held back by 0.2 instead of 0.3 routed without
+# overflow (top-grt-23).
+export TOP_GRT_ADJUST ?= Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0 TopMetal1 0.0
+
+# Over the constant SRAMs, signals are kept off TOP_SRAM_BLOCK_LAYERS and
+# TopMetal1's capacity is held back by TOP_SRAM_TM1_ADJUST (capacity.tcl),
+# so that the links crossing a row spread over it and into the gaps between
+# the macros.
+# TopMetal1 held back by 0.5 and 0.3 there overflowed the band by 75 and 34
+# (top-grt-20, top-grt-22); the global route never used Metal4 over the
+# SRAMs, with or without the obstruction (top-grt-21, top-grt-24).
+export TOP_SRAM_BLOCK_LAYERS ?= Metal4
+export TOP_SRAM_TM1_ADJUST   ?= 0.0
 
 # Repair on the global routes added 97 buffers, one legalized 673 um away,
 # and its incremental route ended with congestion that stopped the antenna
-# repair (GRT-0232, top-grt-11). Timing is met after the tree with margin,
-# so repair waits for the routed database (the ECO stage).
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair (GRT-0232, top-grt-11), so it was left to the ECO on the routed
+# database. That ECO timed its new nets without parasitics (EST-0027) and
+# read setup -4.530 ns (top-eco-3), while top-grt-18, with no repair after
+# the tree, read hold -0.410 ns slow and -0.506 ns fast on the global
+# routes' estimate. With capacity held back the global route ends without
+# overflow, so the flow's repair of design and timing on the global routes'
+# parasitics runs again, with the legalizer's reach of the placement.
+export SKIP_INCREMENTAL_REPAIR ?= 0
 
-# The detailed route does not converge: passes 1 to 6 left 10,219, 10,008,
-# 5,673, 4,416, 3,998 and 3,638 violations at 4 threads, 6 to 11 minutes a
-# pass (top-route-4), and nine passes of the padded placement 1,720
-# (top-route-5), whose repair of antennas after routing then placed 155
-# diodes and raised the count to 7,969 again. The route stops after nine
-# passes and repairs no antenna after it, so that the GDS and the sign-off
-# run exist and show every miss (the README lists them as open). With the
-# shares above, nine passes at 6 threads took ten minutes (top-route-7).
-export DETAILED_ROUTE_END_ITERATION ?= 8
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The detailed route did not converge while signals could use Metal4 over
+# the SRAMs: 3,638 violations after six passes (top-route-4), 688 after nine
+# with capacity held back per layer (top-route-7) and 406 after fourteen
+# (top-route-9). With Metal4 obstructed there and the SRAMs' pin registers
+# under their pins it routed to no violation in eight passes and 18 minutes
+# at 6 threads (top-route-10), so the route runs to the flow's limit of
+# passes again, and antennas are repaired after it with diodes and a further
+# route (51 nets were left without, top-route-10).
+export DETAILED_ROUTE_END_ITERATION ?= 64
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 3
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna.tcl

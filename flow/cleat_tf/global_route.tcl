@@ -95,8 +95,74 @@ foreach tile [$block getInsts] {
 }
 puts "tile edge diodes: $::tile_diode_count"
 
+# ------------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------------
+
+# The flow's repair of design on the global routes split the long links
+# across the tile row with repeaters, which landed over the tiles; its own
+# legalization then found no row within its stock reach and stopped
+# (DPL-0036 on five wire buffers, top-grt-25, and again with no wire split
+# below 2,500 um, top-grt-26). Links across the tile row run in the plain
+# channels and on TopMetal1 with no cell between, so those nets are held
+# from buffering while the repair runs; their drivers may still be sized.
+proc ::repair_design_helper {} {
+  set block [ord::get_db_block]
+  set bottom ""
+  set top ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cleat_tile"} {
+      set box [$inst getBBox]
+      set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+      set top    [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set south 0
+    set north 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "cleat_tile"} {
+        continue
+      }
+      set y [lindex [[$iterm getInst] getLocation] 1]
+      if {$y < $bottom} {
+        set south 1
+      } elseif {$y >= $top} {
+        set north 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set y [[$bterm getBBox] yMin]
+      if {$y < $bottom} {
+        set south 1
+      } elseif {$y >= $top} {
+        set north 1
+      }
+    }
+    if {$south && $north} {
+      lappend held [get_nets [$net getName]]
+    }
+  }
+  puts "repair on the global routes: [llength $held] nets across the tile row held from buffering"
+  if {[llength $held] > 0} {
+    set_dont_touch $held
+  }
+  puts "Perform buffer insertion and gate resizing..."
+  set args [list -verbose]
+  append_env_var args CAP_MARGIN -cap_margin 1
+  append_env_var args SLEW_MARGIN -slew_margin 1
+  log_cmd repair_design {*}$args
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+}
+
 # The legalizer gets the same reach as in the clock tree stage.
-source [file join [file dirname [info script]] pre_cts.tcl]
+source [file join [file dirname [info script]] legalizer.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,7 @@
 source [file join $::env(CLEAT_ROOT) flow/cleat_tile/measure.tcl]
 source [file join $::env(CLEAT_ROOT) flow/cleat_tf/rebuffer.tcl]
 source [file join $::env(CLEAT_ROOT) flow/common/clock_fanout.tcl]
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/clock_macros.tcl]
 
 # ------------------------------------------------------------------------------
 # Constraints on the tree
@@ -95,104 +96,36 @@ puts "far clock sinks: $far_buffers buffers"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Tile clock pins
+# Tiles and constant macros by structure
 # ------------------------------------------------------------------------------
 
-# The tree's leaf buffers drove the tiles' clock pins, 0.15 pF each, with a
-# slew of 0.98 ns at the slow corner, over the 0.75 ns that the flow allows.
-# Each tile's clock pin gets a buf_16 of its own beside the pin.
-foreach tile [[ord::get_db_block] getInsts] {
-  if {[[$tile getMaster] getName] ne "cleat_tile"} {
-    continue
-  }
-  set pin_box [[$tile findITerm clk] getBBox]
-  set x [ord::dbu_to_microns [$pin_box xMin]]
-  set y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 8.0}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins "[$tile getName]/clk"] \
-    -location [list $x $y] -buffer_name "[$tile getName]_clock_driver" \
-    -net_name "[$tile getName]_clock"
-}
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Constant macros ahead of their pin registers
-# ------------------------------------------------------------------------------
+# The tiles' clock pins hang on a buf_16 spine in the south strip, and the
+# registers are delayed so that their mean arrival is the tiles' arrival
+# plus the tile's insertion delay (TOP_TILE_INSERTION, the midpoint of the
+# view's clock tree paths at the slow corner): top and tile registers are
+# then clocked together (specification section 8.2.9).
+straighten_trunks clk
+straighten_trunks ahb_hclk
+set tile_arrival [attach_tile_clocks clk]
+align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
+report_clock_tree aligned
+attach_strip_registers clk
+attach_strip_registers ahb_hclk
+report_clock_tree strip
 
 # The constant macros hold address, data and mask 0.85 to 1.05 ns after their
 # clock at the slow corner, which hold repair would meet with over a thousand
-# delay cells. Each macro's clock pin is instead moved up its branch of the
-# tree to the first net whose driver leads the mean register arrival by
-# 0.8 ns, or to the last net up that still drives fewer than eight loads.
-# The address has about 5 ns of setup to spare.
-set sram_lead 0.8e-9
+# delay cells. Each macro's clock pin goes up its read capture branch to the
+# first net whose driver leads the mean register arrival by 0.8 ns, or to the
+# last net up that still drives fewer than eight loads. The address has about
+# 5 ns of setup to spare.
+attach_sram_clocks 0.8e-9
 
-proc clock_arrival_slow {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times  [::clock_arrival::edges $vertex rise max]
-  set key    [list clk slow rise]
-  if {![dict exists $times $key]} {
-    utl::error FLW 911 "no clock arrival at [get_full_name $pin]"
-  }
-  return [dict get $times $key]
-}
-
-proc sink_count {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    }
-  }
-  return $sinks
-}
-
-lassign [::clock_arrival::measure clk] name register_pins means
-set target [expr {[dict get $means slow] - $sram_lead}]
-puts [format "constant macros: mean register arrival %.3f ns, target %.3f ns" \
-  [expr {[dict get $means slow] * 1e9}] [expr {$target * 1e9}]]
-
-set block [ord::get_db_block]
-sta::worst_slack_cmd max
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
-    continue
-  }
-  set clock_iterm [$inst findITerm A_CLK]
-  set arrival [clock_arrival_slow [get_pins "[$inst getName]/A_CLK"]]
-  set net [$clock_iterm getNet]
-  set chosen $net
-  set levels 0
-  while {$arrival > $target} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
-      break
-    }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    if {$input eq "" || [$input getNet] eq "NULL" || [sink_count [$input getNet]] >= 8} {
-      break
-    }
-    set net [$input getNet]
-    set arrival [clock_arrival_slow [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"]]
-    set chosen $net
-    incr levels
-  }
-  if {$chosen ne [$clock_iterm getNet]} {
-    $clock_iterm disconnect
-    $clock_iterm connect $chosen
-  }
-  puts [format "%-45s moved up %d levels, driver arrival %.3f ns" [$inst getName] $levels [expr {$arrival * 1e9}]]
-}
-
-# The branch buffers that fed only a moved macro are left in place without a
-# load. Destroying them by odb while the timer held them stopped the tool
-# (ORD-2008).
+# The port budgets count from the new mean arrival.
+read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
-report_clock_tree sram
+report_clock_tree macros
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Setup, then hold at both corners

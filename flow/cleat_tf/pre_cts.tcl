@@ -1,21 +1,10 @@
 # ==============================================================================
-# pre_cts.tcl: legalizer reach for the clock tree stage
+# pre_cts.tcl: legalizer reach, clock wires and macro clock pins before the
+# clock tree
 # ==============================================================================
 
-# The tree builder puts some buffers on the routes of long clock wires, over
-# the tiles and in the blocked strip east of them, where the nearest rows lie
-# beyond the legalizer's stock reach of 100 rows. The stage's own legalization
-# then stopped on them (DPL-0036, 49 cells). Every legalization in this stage
-# may move cells up to 900 um, as at placement.
-if {[info commands ::cleat_detailed_placement] eq ""} {
-  rename ::detailed_placement ::cleat_detailed_placement
-  proc ::detailed_placement {args} {
-    if {[lsearch -exact $args -max_displacement] < 0} {
-      lappend args -max_displacement {900 900}
-    }
-    uplevel 1 [list ::cleat_detailed_placement {*}$args]
-  }
-}
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/legalizer.tcl]
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/clock_macros.tcl]
 
 # ------------------------------------------------------------------------------
 # Clock wires
@@ -27,3 +16,11 @@ if {[info commands ::cleat_detailed_placement] eq ""} {
 # (top-cts-A1, A2). Clock nets are routed on Metal4 to TopMetal1 (the global
 # route hook), so the builder plans them with Metal5's resistance.
 set_wire_rc -clock -layer Metal5
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tiles and the constant SRAMs are clocked by structure after the tree
+# (clock_macros.tcl, post_cts.tcl).
+detach_macro_clocks clk

@@ -65,11 +65,16 @@ def budget(args):
 
     # East-west: band and strip at each tile boundary. The hit bus and the
     # loader bus are nets that reach every tile or store, so each of their bits
-    # crosses every boundary between its first and last load. The feeder and
-    # the loader stand in the band between tiles 1 and 2, the settings and the
-    # handshake in the strip beside the south pins there, and the merger in
-    # the field east of the rows, under the keep-out. Store 3 lies in row C
-    # above tiles 1 and 2, so the loader bus ends west of tile 3.
+    # crosses every boundary between its first and last load. The feeder, the
+    # loader and the control registers stand in the band between tiles 1 and
+    # 2, the AHB slave and the handshake in the strip beside the south pins
+    # there, and the merger in the field east of the rows, under the
+    # keep-out, so the event counts cross the band at tiles 2 and 3. Store 3
+    # lies in row C above tiles 1 and 2, so the loader bus ends west of tile
+    # 3. The settings leave the band by the channel between tiles 1 and 2 and
+    # run along the strip to each tile's south pins. A band cut also counts
+    # Metal5 over row A less its supply stripes, which the global route uses
+    # for east-west links (row A's slots span every tile boundary).
     for boundary in range(3):
         west_tiles = boundary + 1
         east_tiles = 3 - boundary
@@ -78,13 +83,14 @@ def budget(args):
             "hit bus": HIT_BUS + HIT_TILE * near,
             "track links": TRK_LINK * west_tiles,
             "loader": LOAD_BUS + LOAD_STORE * near if boundary < 2 else 0,
+            "event counts": EVENTS if boundary == 2 else 0,
         }
         layers = {layer: tracks(layer, b, CELL_SHARE) for layer in HORIZONTAL}
+        layers["Metal5"] += over_sram(SRAM_H)
         cuts.append((f"band, tiles {boundary} and {boundary + 1}", "east-west", links, layers))
 
         links = {
             "settings and status": SETTINGS + STATUS * near,
-            "event counts": EVENTS if boundary == 2 else 0,
             "test": TEST,
         }
         layers = {layer: tracks(layer, s, CELL_SHARE) for layer in HORIZONTAL}
@@ -92,12 +98,12 @@ def budget(args):
 
     # North-south: the tile row, over each tile on TopMetal1 and in each plain
     # channel on Metal2 and Metal4.
-    links = {"handshake to loader": REQUEST, "test": TEST}
+    links = {"handshake to loader": REQUEST, "settings and status": SETTINGS + 4 * STATUS, "test": TEST}
     layers = {"Metal2": tracks("Metal2", c, OPEN_SHARE), "Metal4": tracks("Metal4", c, OPEN_SHARE),
               "TopMetal1": top_metal(c + tile_w)}
     cuts.append(("tile row, channel 1 to 2 and tile 2", "north-south", links, layers))
     for channel in (0, 2):
-        links = {"test": TEST, "event counts": EVENTS if channel == 2 else 0}
+        links = {"test": TEST}
         layers = {"Metal2": tracks("Metal2", c, OPEN_SHARE), "Metal4": tracks("Metal4", c, OPEN_SHARE),
                   "TopMetal1": top_metal(c + tile_w)}
         cuts.append((f"tile row, channel {channel} to {channel + 1}", "north-south", links, layers))

@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A level's own edits ahead of the repair (ECO_PRE_REPAIR_TCL; the top
+# aligns its tiles' clock pins there)
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Cluster buffer outputs
 # ------------------------------------------------------------------------------

@@ -20,26 +20,28 @@ doc/integration.rst.
 
 The block is **not signed off**. The tile signs off: its sign-off run
 `tile-full-8` gives SIGNOFF PASS with 28 checks passed, setup +0.124 ns and
-hold +0.048 ns at their worst corners, DRC, LVS and antennas clean and IR drop 0.05%. The top is routed to GDS on the routed tile's views (tile-eco-4) with 688 detailed-route
-violations left over the SRAM rows (`top-route-7`), and its sign-off run
-(`top-full-5`) fails, with every miss listed in signoff/pending and below;
-it was stopped in the kit's DRC deck after 2 h 50 min.
-Release 1.0 has not been made, and `make signoff` has not been run end to
-end from a clean checkout: the stages were run one at a time, as the run
-table says.
+hold +0.048 ns at their worst corners, DRC, LVS and antennas clean and IR
+drop 0.05%. The top now routes to no violation (`top-route-11`, built on
+the signed-off tile's views): its sign-off run without the DRC deck
+(`top-full-6`) passes placement, macros, grid, routing, LVS, IR drop,
+parasitics, corners, SDC, constraints and exceptions, and fails on slack,
+clocks, electrical limits and antennas, each listed in signoff/pending and
+below. DRC was not run on it. Release 1.0 has not been made, and `make
+signoff` has not been run end to end from a clean checkout: the stages were
+run one at a time, as the run table says. The picture is still that of
+top-route-7.
 
 The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
 bench, the flows, the checks and the documents. The tile of `tile-full-8`
 was built with the flow of commit `a40df98` (routed from `3d86973`, its ECO
-in the two sessions that `a40df98` holds), and the top of `top-full-5` from
-commit `ed4c4b6` on the views of `tile-eco-4`; the final tile views differ
-from those only in their obstructions' extent (1.1 um at the west edge),
-and the top was not built again on them. CI (`.ci/run`, the test command `make ci`) was run in
-a clean clone with an empty home folder on commit `3d86973` and passed in
-about 30 minutes, run at a low priority beside the flow runs; the later
-commits change the ECO's stages, records and documents.
+in the two sessions that `a40df98` holds). The top of `top-route-11` was
+built with this commit's flow except for three parts added after it ran:
+the strip's units and subtrees, the straightened trunks and the repair of
+antennas after the route (runs/top_route_9_11.rst). CI (`.ci/run`, the
+test command `make ci`) was last run in a clean clone with an empty home
+folder on commit `3d86973`, where it passed in about 30 minutes.
 
 The targets and the measured results are given in the following table.
 
@@ -60,14 +62,14 @@ The targets and the measured results are given in the following table.
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
-| Wire budget | every cut at 70% or less | 68% at worst | specification section 8.2.8 |
-| Top global route | no overflow | 0 with capacity held back per layer (was 29,365 on the first design) | `top-grt-18` |
-| Top detailed route | no violation | 688 after nine passes (missed; 2,215 in top-route-6) | `top-route-7` (runs/top_route_7_8.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 6.19 ns, spread 1.43 ns (missed) | `top-route-7`, `make targets-top` |
-| Top setup and hold | met at both corners | hold -0.661 ns slow, -0.577 ns fast, removal -0.404 ns, shift-mode setup -0.616 ns at tile 3's reset pin (missed) | `top-full-5` |
-| Top DRC, LVS, antennas | clean | 688 router violations, 4 LVS shorts, 32 antenna nets (missed) | `top-full-5` |
-| Top IR drop | 1.5% | 0.38% (VDD), 0.33% (VSS) | `top-full-5` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (missed) | `top-full-5` |
+| Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
+| Top global route | no overflow | 0 with Metal4 over the SRAMs obstructed and the SRAMs' pin registers under their pins (29,365 on the first design) | `top-grt-27` |
+| Top detailed route | no violation | 0 after nine passes (688 in top-route-7) | `top-route-11` (runs/top_route_9_11.rst) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 4.57 ns, spread 0.77 ns routed (missed; 3.23 and 0.45 ns after the tree; 6.19 and 1.43 ns on top-route-7) | `top-route-11`, `make targets-top` |
+| Top setup and hold | met at both corners | setup -1.280 ns slow into tile 3, hold -0.394 ns fast from tile 0 (missed: top registers 1.46 ns after the tiles'); shift-mode setup +0.194 ns | `top-full-6` |
+| Top DRC, LVS, antennas | clean | LVS clean, router 0; 56 antenna nets (missed); DRC not run | `top-full-6` |
+| Top IR drop | 1.5% | 0.36% | `top-full-6` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL without DRC (missed: slack, clocks, electrical, antennas) | `top-full-6` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
@@ -93,38 +95,38 @@ Closed:
   runs/tile_route_4.rst).
 - The top's floorplan from the wire budget: tile 3 in MY, SRAM slots over
   their tiles' data pins, plain channels under hard blockages, TopMetal1
-  straps every 151.2 um and four Metal5 stripes a SRAM. Built on the final
-  tile views, with capacity held back per layer, its global route has no
-  overflow (top-grt-18) and its sign-off finds the tile's abstract
-  consistent (macros pass in top-full-5).
+  straps every 151.2 um and four Metal5 stripes a SRAM. With the SRAMs'
+  pin registers placed under their pins and Metal4 over the SRAMs
+  obstructed, the top routes to no violation (top-route-10 and 11, nine
+  passes; 688 in top-route-7), and its LVS, routing, grid, macros and IR
+  drop pass (top-full-6).
 - Scan shift through every chain of both routed levels (7 tile chains of
   936 or 937 flops, 31 top-level chains), and the four-state reset of the
   RTL and of both routed netlists.
 
 Open (each with its figure in signoff/pending):
 
-- The top's detailed route does not converge: 688 violations after nine
-  passes (top-route-7; 2,215 in top-route-6), all over SRAM rows A and B
-  above tiles 1 and 2, where the links to the tiles' constant pins cross
-  the rows. Keeping signals off Metal4 there moved them to TopMetal1
-  (top-route-8), and off TopMetal1 too the global route overflowed
-  (top-grt-19); runs/top_route_7_8.rst. The floorplan options that remove
-  the crossing (constant store 3 out of row C, SRAM rows facing a shared
-  pin channel) were not tried. From that route the top's sign-off run
-  (top-full-5) gives SIGNOFF FAIL: routing, antennas (32 nets), LVS
-  (4 shorts), electrical limits, hold (-0.661 ns slow, -0.577 ns fast),
-  removal and shift-mode setup at tile 3's reset pin, and the fabric
-  clock's port skew (1.212 ns against 0.6 ns). The run was stopped after two hours
-  and fifty minutes in one of the kit's DRC decks, so it has no DRC figure
-  and no summary line. The ECO on
-  it (top-eco-3) repaired hold to -0.015 ns but read setup -4.530 ns,
-  because the resizer timed its new nets without parasitics, and is not
-  signed off.
-- The top's tree misses its targets: mean latency 6.19 ns and spread
-  1.43 ns at the slow corner on top-route-7 (5.05 and 0.79 ns on
-  top-route-6), against 3.5 and 0.5 ns, after three tree settings
-  (runs/top_cts_grt_17_20.rst), and the far-sink buffers' inputs reach
-  1.568 ns of slew against 0.75 ns.
+- The top's timing on its routed database: setup -1.280 ns at the slow
+  corner into tile 3's hit pins and hold -0.394 ns at the fast corner from
+  tile 0's constant address (top-full-6). The tree was built by structure
+  (specification section 8.2.9) and aligned the tiles' pins with the top's
+  registers on placement estimates; routed, the registers came 1.46 ns
+  after the tiles, mostly on a trunk routed round the tile row. The ECO on
+  the extracted top now adds stages beside each tile's clock pin until they
+  align (flow/cleat_tf/eco_clock.tcl); its result is not signed off.
+- The top's electrical limits (53 slew and 32 capacitance misses), 56
+  antenna nets and the fabric clock's port registers (1.029 ns from their
+  mean against 0.6 ns) on top-route-11 (top-full-6). The route now repairs
+  antennas after it, and the strip's registers of both clocks get branches
+  of their own; neither was in top-route-11.
+- The top's DRC was not run on a route without violations; the top runs
+  the kit's main rules alone (signoff/cleat_tf.toml), since top-full-5's
+  run of both sets was stopped after 2 h 50 min in an extra deck.
+- The top's tree misses its targets on the routed top: mean latency
+  4.57 ns and spread 0.77 ns at the slow corner on top-route-11 (6.19 and
+  1.43 ns on top-route-7), against 3.5 and 0.5 ns; 3.23 and 0.45 ns after
+  the tree on placement estimates. A far-sink buffer's input reaches
+  1.228 ns of slew against 0.75 ns.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
