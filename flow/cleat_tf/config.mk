@@ -118,6 +118,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # Units that the specification places in the south strip (place.tcl)
 export TOP_STRIP_UNITS ?= u_rst_sync
+# Rows below an SRAM's halo that its pin registers may take (place.tcl)
+export TOP_PIN_REGISTER_ROWS ?= 10
 # Repair buffers on the links that cross the tile row are first placed over
 # the tiles, up to 660 um from the nearest row in the strip or the band, since
 # the channels between the tiles hold no cell. The legalizer may move cells up

@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
     continue
   }
-  lassign [place_pin_registers $inst $::env(TOP_SRAM_HALO)] moved rows
+  lassign [place_pin_registers $inst $::env(TOP_SRAM_HALO) column $::env(TOP_PIN_REGISTER_ROWS)] moved rows
   puts "pin registers: $moved beside [$inst getName] in $rows rows below its halo"
 }
 

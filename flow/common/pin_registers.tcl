@@ -17,7 +17,9 @@ proc is_pin_register {inst} {
 }
 
 # Returns the number of registers moved and the number of rows they take.
-proc place_pin_registers {sram halo_um} {
+# mode "fill" fills each row before the next, "column" keeps each register
+# in its pin's column over up to max_rows rows.
+proc place_pin_registers {sram halo_um {mode fill} {max_rows 10}} {
   set block  [ord::get_db_block]
   set halo   [ord::microns_to_dbu $halo_um]
   set row_h  [ord::microns_to_dbu 3.78]
@@ -46,25 +48,70 @@ proc place_pin_registers {sram halo_um} {
     }
   }
 
-  # Registers go west to east in the order of their pins, each row filled up
-  # to the macro's east edge plus its halo before the next row down is used.
   set ordered [lsort -integer -index 1 [dict values $registers]]
-  set east    [expr {[[$sram getBBox] xMax] + $halo}]
-  set row     1
-  set x       [[$sram getBBox] xMin]
+  if {$mode eq "fill"} {
+    # Registers go west to east in the order of their pins, each row filled
+    # up to the macro's east edge plus its halo before the next row down is
+    # used.
+    set east [expr {[[$sram getBBox] xMax] + $halo}]
+    set row  1
+    set x    [[$sram getBBox] xMin]
+    foreach entry $ordered {
+      lassign $entry inst pin_x
+      set width [[$inst getMaster] getWidth]
+      set x [expr {max($x, $pin_x - $width / 2)}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}]
+      if {$x + $width > $east} {
+        incr row
+        set x [[$sram getBBox] xMin]
+      }
+      set y [expr {$top_row - ($row - 1) * $row_h}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + $width}]
+    }
+    return [list [llength $ordered] $row]
+  }
+
+  # "column": each register, in the order of its pin, goes into the row
+  # whose next free site lies nearest its pin (the upper row on a tie), so
+  # that every register stands within a few sites of its pin's column; with
+  # "fill" a register that overflowed a row started the next one at the
+  # macro's west edge, up to 700 um from its pin (top-full-6: SRAM outputs
+  # loaded with up to 96.5 fF against 64 fF).
+  set free {}
+  set used 0
+  set tolerance [ord::microns_to_dbu 10]
   foreach entry $ordered {
     lassign $entry inst pin_x
-    set width [[$inst getMaster] getWidth]
-    set x [expr {max($x, $pin_x - $width / 2)}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}]
-    if {$x + $width > $east} {
-      incr row
-      set x [[$sram getBBox] xMin]
+    set width  [[$inst getMaster] getWidth]
+    set target [expr {$pin_x - $width / 2}]
+    set best ""
+    for {set row 0} {$row < $max_rows} {incr row} {
+      if {$row < [llength $free]} {
+        set x [expr {max([lindex $free $row], $target)}]
+        set cost [expr {$x - $target}]
+      } else {
+        # a new row costs as much as a shift of the tolerance
+        set x $target
+        set cost $tolerance
+      }
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $row $cost $x]
+      }
+      if {$row >= [llength $free]} {
+        break
+      }
     }
-    set y [expr {$top_row - ($row - 1) * $row_h}]
-    $inst setLocation $x $y
+    lassign $best row cost x
+    set x [expr {[$core xMin] + (($x - [$core xMin] + $site_w - 1) / $site_w) * $site_w}]
+    while {[llength $free] <= $row} {
+      lappend free [[$sram getBBox] xMin]
+    }
+    lset free $row [expr {$x + $width}]
+    $inst setLocation $x [expr {$top_row - $row * $row_h}]
     $inst setPlacementStatus PLACED
-    set x [expr {$x + $width}]
+    set used [expr {max($used, $row + 1)}]
   }
-  return [list [llength $ordered] $row]
+  return [list [llength $ordered] $used]
 }
