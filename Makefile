@@ -71,15 +71,14 @@ ci: model cases bench mutants check early
 SIGNOFF_CHECKS = scan-shift four-state targets flat-timing
 
 # Every check runs even when one before it fails, and the target fails at the
-# end if any did. The top's ECO (make top-eco) is not part of it while the
-# top's detailed route does not converge, so the top signs off its routed
-# database. The tile's views come from its final database before the top
-# is built on them.
+# end if any did. The tile's views come from its ECO database before the top
+# is built on them, and both levels sign off their ECO databases.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-eco
 	$(MAKE) tile-abstract
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	status=0; \
 	signoff run signoff/cleat_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/tile_full || status=1; \
 	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full || status=1; \

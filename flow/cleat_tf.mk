@@ -5,6 +5,10 @@
 BUILD     ?= build
 NUM_CORES ?= 4
 PYTHON    ?= python3
+# Threads of the top's flow, pinned so that its runs repeat exactly (the
+# detailed router's result depends on the count); NUM_CORES sets sign-off's
+# jobs only.
+TOP_NUM_CORES ?= 8
 
 TOP_WORK    := $(abspath $(BUILD)/cleat_tf)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/base
@@ -14,7 +18,7 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco
 TOP_FINAL    = $(if $(wildcard $(TOP_ECO_RESULTS)/6_final.odb),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
 TOP_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/cleat_tf/config.mk) \
-               WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+               WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES)
 TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.tcl)
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
@@ -70,13 +74,11 @@ top-final: top-route
 	openroad -python -exit -no_init flow/cleat_tf/power_sources.py \
 	  $(TOP_RESULTS)/6_final.odb signoff/cleat_tf.sources.toml
 
-# ECO on the routed top, as for the tile: slew, capacitance, setup and hold
-# repair, routing of the changed nets and fill, then the final report and GDS.
-# The top's route does not converge; with capacity held back a pass takes
-# about a minute at 6 threads (top-route-7), so the ECO's route makes up to
-# nine, as the route does. The top's sign-off reads the routed database until
-# the route converges, so the ECO is not part of make signoff.
-TOP_ECO_ROUTE_PASSES ?= 8
+# ECO on the routed top, as for the tile: the tiles' clock pins aligned on the
+# extracted top (eco_clock.tcl), slew, capacitance, setup and hold repair,
+# routing of the changed nets and fill, then the final report and GDS. The
+# top signs off the ECO's database (signoff/cleat_tf.toml).
+TOP_ECO_ROUTE_PASSES ?= 24
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.odb:

@@ -3,13 +3,16 @@
 # ==============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
+# Threads of the tile's flow, pinned so that its runs repeat exactly (the
+# detailed router's result depends on the count; tile-route-4 ran at 4)
+TILE_NUM_CORES  ?= 4
 TILE_WORK       ?= $(abspath $(BUILD)/cleat_tile)
 TILE_VARIANT    ?= base
 TILE_CONFIG     := $(abspath flow/cleat_tile/config.mk)
 TILE_RESULTS    := $(TILE_WORK)/results/ihp-sg13g2/cleat_tile/$(TILE_VARIANT)
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 TILE_ORFS        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
-                   WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=$(NUM_CORES)
+                   WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=$(TILE_NUM_CORES)
 TILE_CHECK       = $(PYTHON) flow/check_floorplan.py tile --odb $(TILE_PLACED_ODB) --config $(TILE_CONFIG)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-report tile-abstract tile-clean
@@ -48,7 +51,7 @@ TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/cleat_tile/eco
 # the ECO's database once it exists, else the routed one
 TILE_FINAL       = $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS),$(TILE_RESULTS))
 TILE_ECO_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
-                   WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+                   WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco NUM_CORES=$(TILE_NUM_CORES)
 
 tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 
@@ -60,7 +63,7 @@ tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 # 5 nets of tile-eco-6 were repaired with 5 diodes (tile-eco-8).
 TILE_REPAIR_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/cleat_tile/eco_repair
 TILE_REPAIR_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
-                      WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco_repair NUM_CORES=$(NUM_CORES)
+                      WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco_repair NUM_CORES=$(TILE_NUM_CORES)
 
 $(TILE_REPAIR_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl $(TILE_CONFIG)
 	mkdir -p $(TILE_REPAIR_RESULTS)

@@ -9,8 +9,9 @@ patience = 4
 
 [files]
 synth = "build/cleat_tf/results/ihp-sg13g2/cleat_tf/base/1_synth.v"
-odb   = "build/cleat_tf/results/ihp-sg13g2/cleat_tf/base/6_final.odb"
-gds   = "build/cleat_tf/results/ihp-sg13g2/cleat_tf/base/6_final.gds"
+# the ECO database of make top-eco
+odb   = "build/cleat_tf/results/ihp-sg13g2/cleat_tf/eco/6_final.odb"
+gds   = "build/cleat_tf/results/ihp-sg13g2/cleat_tf/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -394,12 +394,31 @@ proc attach_strip_registers {clock} {
       dict set in_strip [$inst getName] $inst
     }
   }
-  # the top of each strip subtree
+  # The top of each strip subtree, with the pin that the chain drives. A
+  # subtree behind a clock gate keeps its gate: the gate's clock pin takes
+  # the chain where the gate stands in the strip, and the subtree stays as
+  # built where the gate stands north of the tile row, since taking its
+  # buffer off the gate's output would clock its registers ungated.
   set heads {}
   dict for {name inst} $in_strip {
     set up [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$up eq "NULL" || ![dict exists $in_strip [[$up getInst] getName]]} {
-      lappend heads $inst
+    if {$up ne "NULL" && [dict exists $in_strip [[$up getInst] getName]]} {
+      continue
+    }
+    if {$up eq "NULL" || [buffer_input [$up getInst]] ne ""} {
+      lappend heads [list $inst A]
+      continue
+    }
+    set gate [$up getInst]
+    if {[string match sg13g2_*lgcp* [[$gate getMaster] getName]] && [lindex [$gate getLocation] 1] < $bottom} {
+      # a gate that a strip buffer drives moves with that buffer's subtree
+      set gate_up [[[$gate findITerm CLK] getNet] getFirstOutput]
+      if {$gate_up eq "NULL" || ![dict exists $in_strip [[$gate_up getInst] getName]]} {
+        lappend heads [list $gate CLK]
+      }
+    } else {
+      puts [format "strip registers under %s: left as built, behind %s (%s) north of the tile row" \
+        $name [$gate getName] [[$gate getMaster] getName]]
     }
   }
   if {[llength $heads] == 0} {
@@ -415,17 +434,21 @@ proc attach_strip_registers {clock} {
   lassign [[$block findInst $::cleat_clock_root_buffers($clock)] getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [expr {[ord::dbu_to_microns $y] + 7.56}]
-  foreach inst $heads {
-    set input [$inst findITerm A]
+  foreach head $heads {
+    lassign $head inst pin
+    set input [$inst findITerm $pin]
     $input disconnect
     $input connect $root
     estimate_parasitics -placement
-    set chain [clock_buffer ${clock}_strip $x $y [get_pins "[$inst getName]/A"]]
+    set chain [clock_buffer ${clock}_strip $x $y [get_pins "[$inst getName]/$pin"]]
     estimate_parasitics -placement
     set stages 1
     while {$stages < 40} {
       set strip_mean [subtree_mean $clock [$inst getName]]
-      if {$strip_mean eq "" || $strip_mean + 0.05e-9 >= [mean_register_arrival $clock]} {
+      if {$strip_mean eq ""} {
+        utl::error FLW 932 "$clock: no register found under the strip subtree of [$inst getName]"
+      }
+      if {$strip_mean + 0.05e-9 >= [mean_register_arrival $clock]} {
         break
       }
       set chain [clock_buffer ${clock}_strip $x $y [get_pins $chain/A]]
@@ -435,9 +458,18 @@ proc attach_strip_registers {clock} {
     puts [format "strip registers under %s: %d stages, mean arrival %.3f ns against %.3f ns" \
       [$inst getName] $stages [expr {$strip_mean * 1e9}] [expr {[mean_register_arrival $clock] * 1e9}]]
   }
-  set times [lmap corners [dict values [dict get [::clock_arrival::latencies] $clock]] {
-    expr {[dict get $corners slow] * 1e9}
-  }]
+  set times {}
+  set missing {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {[dict get $corners slow] eq ""} {
+      lappend missing [get_full_name $pin]
+    } else {
+      lappend times [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  if {$missing ne ""} {
+    utl::error FLW 931 "$clock: [llength $missing] clock pins without an arrival, first [lrange $missing 0 9]"
+  }
   puts [format "%s registers: %d, slow corner %.3f to %.3f ns, mean %.3f ns" $clock [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[mean_register_arrival $clock] * 1e9}]]
 }

@@ -49,7 +49,12 @@ proc report_clock_tree {stage} {
   foreach corner {slow fast} {
     set registers {}
     set macros {}
+    set missing {}
     dict for {pin corners} $latencies {
+      if {[dict get $corners $corner] eq ""} {
+        lappend missing [get_full_name $pin]
+        continue
+      }
       set time [expr {[dict get $corners $corner] * 1e9}]
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {[[$inst getMaster] isBlock]} {
@@ -57,6 +62,11 @@ proc report_clock_tree {stage} {
       } else {
         lappend registers $time
       }
+    }
+    # a clock pin without an arrival is a broken tree: name it and stop
+    if {$missing ne ""} {
+      utl::error FLW 930 [format "%s %s: %d clock pins without an arrival, first %s" \
+        $stage $corner [llength $missing] [lrange $missing 0 9]]
     }
     set low  [tcl::mathfunc::min {*}$registers]
     set high [tcl::mathfunc::max {*}$registers]
