@@ -851,7 +851,20 @@ insertion delay read from their views it padded every register to about
   the net where it is tapped: the first net up its read capture branch whose
   arrival leads the mean register arrival by the planned 0.8 ns (section 7)
   less the driver's delay, or the last net up that still drives fewer than
-  eight loads.
+  eight loads;
+* the subtrees whose registers all stand in the south strip leave the
+  band's tree and hang on ``sg13g2_buf_16`` chains of their own from the
+  pin's buffer, as deep as brings their registers to the mean arrival; a
+  subtree behind a clock gate keeps its gate, whose clock pin takes the
+  chain.
+
+The tree is aligned on placement estimates. On the routed top the band's
+tree comes later than those, and the strip's chains and the tiles' pads,
+which are mostly buffer delay, less so. The ECO on the extracted top
+(``flow/cleat_tf/eco_clock.tcl``) therefore adds ``sg13g2_buf_16`` stages
+beside each tile's clock pin until its arrival plus the insertion delay,
+and at each strip chain's head until its registers' mean, comes within
+0.05 ns of the mean register arrival.
 
 Tree and hold buffers are legalized before the last setup repair. The
 targets at the slow corner are given in the following table; the figures

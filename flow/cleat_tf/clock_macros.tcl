@@ -480,7 +480,7 @@ proc subtree_mean {clock head} {
   set count 0
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    for {set hops 0} {$hops < 16 && $net ne "NULL"} {incr hops} {
+    for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         break

@@ -38,3 +38,42 @@ foreach tile [$block getInsts] {
     $name $stages [expr {$arrival * 1e9}] [expr {$mean * 1e9}] \
     [expr {($arrival + $insertion - $mean) * 1e9}]]
 }
+
+# The strip's subtrees hang on buf_16 chains of their own, whose length was
+# set on placement estimates as well (post_cts.tcl). The chains' delay is
+# mostly the buffers', so the routes delay them less than the band's tree:
+# on top-grt-29 the reset synchronizer's stages were 0.5 ns before the mean
+# register arrival. Each chain gains buf_16 stages at its head, beside it,
+# until its registers' mean comes within TOP_SPINE_MATCH of the mean.
+foreach clock {clk ahb_hclk} {
+  set mean [mean_register_arrival $clock]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match ${clock}_strip* [$inst getName]]} {
+      continue
+    }
+    set up [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$up eq "NULL" || ![string match ${clock}_strip* [[$up getInst] getName]]} {
+      lappend heads $inst
+    }
+  }
+  foreach head $heads {
+    set strip_mean [subtree_mean $clock [$head getName]]
+    if {$strip_mean eq ""} {
+      utl::error FLW 933 "eco clock: no register found under the strip chain of [$head getName]"
+    }
+    set first [$head getName]
+    set stages 0
+    while {$mean - $strip_mean > $match && $stages < 30} {
+      lassign [$head getLocation] x y
+      set name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$head getName]/A] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${clock}_strip_eco -net_name ${clock}_strip_eco]
+      set head [$block findInst [get_full_name $name]]
+      set strip_mean [subtree_mean $clock [$head getName]]
+      incr stages
+    }
+    puts [format "eco clock: %s strip chain at %s, %d stages, registers %.3f ns against the mean %.3f ns" \
+      $clock $first $stages [expr {$strip_mean * 1e9}] [expr {$mean * 1e9}]]
+  }
+}

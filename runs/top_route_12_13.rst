@@ -1,0 +1,113 @@
+..
+   ===========================================================================
+   top_route_12_13.rst: record of top-place-27 to top-full-7
+   ===========================================================================
+
+=====================================================================
+Strip subtrees, pin registers in their columns and the top's ECO
+=====================================================================
+
+Runs top-place-27, top-cts-29, top-grt-28, top-route-12, top-eco-4,
+tile-route-5, top-place-28, top-cts-30, top-grt-29, top-route-13 and
+top-eco-5. Every top run here uses 8 threads and every tile run 4.
+
+1. Reset synchronizer in the strip (top-place-27 to top-route-12)
+=================================================================
+
+With the AHB slave and the clock-domain handshake in the strip as well,
+the global route overflowed by 18,054 (probe of top-place-26's variant), so
+the strip holds the reset synchronizer alone (``TOP_STRIP_UNITS =
+u_rst_sync``). top-place-27 was built so, with the straightened trunks: the
+tree step moves the driver of each clock net that crosses the tile row to
+the foot of the nearest channel, with its loads beyond at the channel's
+mouth (``straighten_trunks``). top-cts-29 read a mean of 3.28 ns and a
+spread of 0.41 ns at the slow corner; on the global routes (top-grt-28) the
+mean was 3.661 ns and the spread 0.783 ns, from one fabric-clock net behind
+the AHB slave's read gate that still crossed the tile row (slew 1.647 ns):
+the trunk search stopped at the clock gate. top-route-12 routed top-grt-28
+to no violation in nine passes; it was stopped in its antenna repair when
+the machine was shut down, and nothing of it is kept.
+
+top-eco-4, the ECO of section 7 of the previous record on top-route-11, was
+stopped the same way while routing its antenna round. Its log had read 14
+to 15 buf_16 stages at each tile's clock pin (offsets -0.025 to +0.045 ns
+from the register mean), 424 slew and 31 capacitance misses repaired with
+138 buffers, 45 hold buffers and 948 nets to route again.
+
+2. The tile rebuilt (tile-route-5)
+==================================
+
+Every database was lost with the machine. The tile was built again from
+its sources at 4 threads (``make tile-final``, then ``make tile-eco`` and
+``make tile-abstract``), as tile-route-4 and tile-eco-8 were. Its detailed
+route started from the same 19,587 violations as tile-route-4's first pass
+and fell by the same counts. While it routed, the top was built on views of
+the tile written from its clock-tree database (``make tile-abstract
+TILE_ABSTRACT_SOURCE=4_cts``): their LEF blocks Metal1 to Metal5 over the
+whole tile and carries the same pins, so the top's placement and routes do
+not depend on them; their timing lacks the routed tile's parasitics.
+
+3. Pin registers in their pins' columns and gated strip subtrees (top-place-28 to top-route-13)
+================================================================================================
+
+top-full-6 read up to 96.5 fF at the SRAMs' data outputs against 64 fF:
+filling each row below an SRAM before the next put the registers that
+overflowed a row at the macro's west edge, up to 700 um from their pins.
+top-place-28 places each register in the row below the halo whose next
+free site is nearest its pin (``column`` mode, ``TOP_PIN_REGISTER_ROWS``):
+95 to 105 registers an SRAM in five or six rows.
+
+The trunk search now walks through clock gates. Its first tree step
+(top-cts-30's first attempt) stopped on a Tcl error: the strip subtrees
+behind the AHB slave's two read gates had their first buffer moved off the
+gate's output onto the root's chain, which would have clocked those
+registers ungated, and the buffer that drove one gate was left with no
+register under it. A strip subtree behind a gate now keeps its gate: the
+gate's clock pin takes the chain where the gate stands in the strip, or
+the gate moves with the strip buffer that drives it; a clock pin without
+an arrival or a chain with no register stops the step by name (FLW-0930
+to FLW-0932).
+
+.. list-table:: Slow corner; tree by placement estimates, later stages by their own parasitics
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Mean, spread (ns)
+     - Note
+   * - top-cts-30
+     - tree
+     - 3.260, 0.472
+     - setup +0.045 ns, hold +0.192 and +0.051 ns; fabric clock 1.384 to
+       1.568 ns after its strip chains
+   * - top-grt-29
+     - global route
+     - 3.797, 0.774
+     - overflow 0; setup +0.030 ns, hold +0.105 and +0.048 ns; the
+       reset synchronizer's two stages at 3.303 ns, store 0's second SRAM's
+       data registers behind far-sink buffers at 4.076 ns; 5% to 95% of
+       the registers within 3.642 to 3.916 ns
+   * - top-route-13
+     - routed, extracted
+     - 4.147, 1.079
+     - setup -0.871 ns, hold +0.063 ns slow and -0.044 ns fast on the
+       tile's tree views; reset synchronizer at 3.394 ns, the rest within
+       3.921 to 4.472 ns
+
+top-route-13 reached no violation after 44 passes (45 minutes). Its
+antenna repair then found 62 nets, placed 87 diodes and routed again to
+none; the second round found two nets and left one Metal5 short to the
+supply net (``VDD`` and ``net10223``, at x = 1738 um, y = 1642 um, over row
+A's SRAMs) after the flow's 64 passes:
+
+.. code-block:: text
+
+   13600 2969 2974 320 274 250 224 204 200 154 109 79 76 57 56 50 49 57 51
+   50 42 39 39 35 35 72 63 63 8 5 5 5 2 6 6 3 3 2 2 1 1 1 1 0
+
+The routed mean rose by 0.35 ns over the global routes (top-route-11:
+0.80 ns, with the trunk's detour), so the trunks ran straight; the strip's
+chains, mostly buffer delay, rose less than the band's tree, and the
+reset synchronizer came 0.75 ns before the mean. The ECO now lengthens
+each strip chain on the extracted top as it lengthens the tiles' pads
+(``flow/cleat_tf/eco_clock.tcl``).
