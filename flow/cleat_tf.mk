@@ -78,7 +78,13 @@ top-final: top-route
 # extracted top (eco_clock.tcl), slew, capacitance, setup and hold repair,
 # routing of the changed nets and fill, then the final report and GDS. The
 # top signs off the ECO's database (signoff/cleat_tf.toml).
-TOP_ECO_ROUTE_PASSES ?= 24
+# The route of top-route-13 needed 44 passes, and the ECO's route of
+# top-eco-5's trial stopped at 19 violations after 24 (15 s a pass), so the
+# ECO's route may take as many passes as the route's. Its jumper round
+# raised the violations from 19 to 64 over store 1's first SRAM, where
+# signals cross on Metal5 and TopMetal1 alone, so antennas are repaired
+# with diodes only, as in the tile.
+TOP_ECO_ROUTE_PASSES ?= 64
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.odb:
@@ -90,7 +96,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1 \
 	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_clock.tcl) \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}"
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
+	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

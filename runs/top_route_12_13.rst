@@ -8,8 +8,9 @@ Strip subtrees, pin registers in their columns and the top's ECO
 =====================================================================
 
 Runs top-place-27, top-cts-29, top-grt-28, top-route-12, top-eco-4,
-tile-route-5, top-place-28, top-cts-30, top-grt-29, top-route-13 and
-top-eco-5. Every top run here uses 8 threads and every tile run 4.
+tile-route-5, top-place-28, top-cts-30, top-grt-29, top-route-13,
+top-eco-5, top-cts-31, top-grt-30, top-route-14 and top-eco-6. Every top
+run here uses 8 threads and every tile run 4.
 
 1. Reset synchronizer in the strip (top-place-27 to top-route-12)
 =================================================================
@@ -111,3 +112,72 @@ chains, mostly buffer delay, rose less than the band's tree, and the
 reset synchronizer came 0.75 ns before the mean. The ECO now lengthens
 each strip chain on the extracted top as it lengthens the tiles' pads
 (``flow/cleat_tf/eco_clock.tcl``).
+
+top-eco-5 ran the ECO on top-route-13 with the tile's tree views, as a
+trial. It padded the tiles' clock pins with 10 or 11 buf_16 stages (offsets
+-0.050 to +0.044 ns), the reset synchronizer's chain with 8 (4.098 ns
+against the mean of 4.147 ns) and three of the fabric clock's four strip
+chains with 3 or 4; repair of design resized 96 cells and placed 121
+buffers on 265 nets, hold repair 22 buffers, and 673 nets were routed again.
+Its route, limited to 24 passes, went from 5,358 violations to 19; the
+jumper round for the 44 antenna nets left raised them to 64, then 51, and
+the diode round to 75. It was stopped there. Every violation lay over
+store 1's first SRAM (section 4), and the ECO now routes with the route's
+64 passes and repairs antennas with diodes alone, in two rounds.
+
+4. SRAM clock drivers beside their macros (top-cts-31 to top-route-14)
+======================================================================
+
+The violations that top-eco-5 left (section 3) lay in one spot over
+store 1's first SRAM, at x = 1720 to 1765 um and y = 1610 to 1655 um, on
+Metal5 and TopMetal1, among the nets of six of the eight SRAM clock
+drivers: all eight had tapped the tree's root net in the channel above
+row A and stood beside its driver at x = 1750 to 1776 um, so the wires down
+to the row A macros' clock pins, on their south edges, crossed store 1's
+macro there, as did the one short that top-route-13 left. A driver whose
+straight way to its pin crosses an SRAM now stands below its macro, just
+beyond the edge nearer the tap (``sram_driver_site`` in
+``flow/cleat_tf/clock_macros.tcl``): the three row A drivers moved to
+x = 1128.8, 2157.4 and 2371.6 um, y = 1531.0 um, and the two row C
+drivers beside their macros' edges; the row B drivers, whose pins face the
+channel that the tap stands in, stayed.
+
+top-cts-31, top-grt-30 and top-route-14 were built from top-place-28 in a
+folder of their own, with the tile's views as in section 3:
+
+.. list-table:: Slow corner
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Mean, spread (ns)
+     - Note
+   * - top-cts-31
+     - tree
+     - 3.302, 0.511
+     - setup +0.045 ns, hold +0.112 and +0.051 ns; SRAM pins 2.275 to
+       2.566 ns
+   * - top-grt-30
+     - global route
+     - 3.777, 0.743
+     - overflow 0; setup +0.224 ns, hold +0.088 and -0.018 ns
+   * - top-route-14
+     - routed, extracted
+     - 4.237, 1.158
+     - setup -0.888 ns, hold +0.053 and -0.030 ns on the tile's tree
+       views; reset synchronizer at 3.402 ns, the rest within 3.909 to
+       4.561 ns (2% to 98% within 3.974 to 4.455 ns); clock slew in the
+       tree 0.791 ns at the slow corner
+
+top-route-14 reached no violation after 33 passes and 50 minutes. Its
+antenna repair placed diodes in two rounds and routed again to none, with
+no antenna net and no violation left:
+
+.. code-block:: text
+
+   14037 2891 2844 456 236 175 140 129 129 69 46 43 42 42 29 29 29 108 31
+   7 7 6 5 5 4 4 4 4 4 1 1 1 0
+
+The latest registers, 0.3 ns after the mean, are SRAM data registers
+behind far-sink buffers (store 2's first and store 0's second SRAM); the
+fabric clock's registers lie within 1.513 and 2.202 ns.

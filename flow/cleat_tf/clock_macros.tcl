@@ -525,6 +525,51 @@ proc sink_count {net} {
   return $sinks
 }
 
+# The driver stands beside the tapped net's driver, unless the straight way
+# from there to the SRAM's clock pin crosses an SRAM: all eight taps of
+# top-cts-30 lay on the tree's root net in the channel above row A, and the
+# drivers' wires down to the row A macros' pins, on their south edges,
+# crossed store 1's first SRAM on Metal5 and TopMetal1 beside the signals
+# that cross there, where the ECO's route stopped with 51 shorts and
+# spacing faults (top-eco-5's trial). Such a driver stands below the macro,
+# just beyond its edge nearer the tap, so that its input can come down the
+# channel between the macros and its output runs along the macro's south
+# side in the rows below it.
+# Returns the site in database units.
+proc sram_driver_site {sram pin tap_x tap_y} {
+  set block [ord::get_db_block]
+  set box   [[$sram findITerm $pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [$box yMin]
+  set lo_x  [expr {min($tap_x, $pin_x)}]
+  set hi_x  [expr {max($tap_x, $pin_x)}]
+  set lo_y  [expr {min($tap_y, $pin_y)}]
+  set hi_y  [expr {max($tap_y, $pin_y)}]
+  set crosses 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::cleat_sram_master} {
+      continue
+    }
+    set b [$inst getBBox]
+    if {[$b xMin] < $hi_x && [$b xMax] > $lo_x && [$b yMin] < $hi_y && [$b yMax] > $lo_y} {
+      set crosses 1
+      break
+    }
+  }
+  if {!$crosses} {
+    return [list $tap_x $tap_y]
+  }
+  set b      [$sram getBBox]
+  set margin [expr {int([ord::microns_to_dbu [expr {$::env(TOP_SRAM_HALO) + 5.0}]])}]
+  if {abs($tap_x - [$b xMin]) <= abs($tap_x - [$b xMax])} {
+    set x [expr {[$b xMin] - $margin}]
+  } else {
+    set x [expr {[$b xMax] + $margin}]
+  }
+  set y [expr {[$b yMin] - $margin}]
+  return [list $x $y]
+}
+
 # Each SRAM's clock pin gets a buf_16 of its own, whose input starts on the
 # clock net of the SRAM's read capture gate and moves up through buffers
 # while the arrival there is later than the target less the driver's delay
@@ -571,12 +616,13 @@ proc attach_sram_clocks {lead} {
     [$sram findITerm $pin] connect $net
     estimate_parasitics -placement
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lassign [sram_driver_site $sram $pin $x $y] x y
     regsub -all {[\\\[\]]} $owner {} short
     regsub -all {\.} $short {_} short
     clock_buffer ${short}_clock_driver [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
       [get_pins "$name/$pin"]
     estimate_parasitics -placement
-    puts [format "%-45s from %s, %d levels above its capture gate, %d loads there, pin arrival %.3f ns" \
-      $name [$net getName] $levels [sink_count $net] [expr {[slow_arrival "$name/$pin"] * 1e9}]]
+    puts [format "%-45s from %s, %d levels above its capture gate, %d loads there, driver at %.1f %.1f um, pin arrival %.3f ns" \
+      $name [$net getName] $levels [sink_count $net] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[slow_arrival "$name/$pin"] * 1e9}]]
   }
 }
