@@ -90,12 +90,37 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.odb:
 	$(TOP_ORFS) finish
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+# The ECO runs in two sessions, as the tile's. The first (variant
+# eco_repair) aligns the clocks, repairs and routes what it changed; the
+# second (variant eco) starts from the first one's final report, repairs
+# what its extraction still shows with no margin, and places diodes on the
+# nets that the first one's route left over the antenna ratio. In one
+# session (top-eco-6) the route after the diodes held one worker on one
+# region for over a quarter of an hour, as the tile's did (tile-eco-2).
+TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_repair
+
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl
+	mkdir -p $(TOP_REPAIR_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1 \
 	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_clock.tcl) \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
+	  ECO_ANTENNA_ROUNDS=0
+	test -f $@
+
+$(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_repair do-6_report
+	cp $(TOP_REPAIR_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) \
+	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_violations.tcl) \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_repair/6_0_eco_drc.rpt \
+	  ECO_SETUP_MARGIN=0.0 HOLD_SLACK_MARGIN=0.0 \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
 	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0
 	test -f $@

@@ -1,0 +1,34 @@
+# ==============================================================================
+# eco_violations.tcl: nets that an earlier ECO session's route left with a
+# violation are routed again
+# ==============================================================================
+
+# Sourced by the ECO's second session (eco.tcl, ECO_PRE_REPAIR_TCL) between
+# the start and the end of the incremental global route. The first
+# session's detailed route writes its violations to ECO_DRC_REPORT; each
+# signal net named there loses its wires and is routed again, as eco.tcl
+# does for the flow's own route report (top-eco-6's first session ended
+# with one violation after 60 passes). A report that is missing stops the
+# session.
+if {![file exists $::env(ECO_DRC_REPORT)]} {
+  utl::error FLW 934 "no route report $::env(ECO_DRC_REPORT)"
+}
+set report [open $::env(ECO_DRC_REPORT)]
+set names {}
+foreach line [split [read $report] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    lappend names [string map {\\ ""} $name]
+  }
+}
+close $report
+set ripped 0
+foreach name [lsort -unique $names] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr ripped
+  }
+}
+puts "eco: $ripped nets with a violation of the first session's route to route again"
