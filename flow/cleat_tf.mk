@@ -43,7 +43,7 @@ top-synth:
 # to placement starts the floorplan again. The hooks of later stages are read
 # by their own stages.
 TOP_PLACE_HOOKS := $(sort $(wildcard flow/common/*.tcl) flow/cleat_tf/config.mk \
-                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl capacity.tcl probe.tcl report_timing.tcl), \
+                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl tile_row_nets.tcl eco_clock.tcl eco_violations.tcl capacity.tcl probe.tcl report_timing.tcl), \
                    $(wildcard flow/cleat_tf/*.tcl)))
 TOP_PLACE_STAMP := $(TOP_RESULTS)/place_inputs.sha1
 
@@ -99,7 +99,8 @@ $(TOP_RESULTS)/6_final.odb:
 # region for over a quarter of an hour, as the tile's did (tile-eco-2).
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_repair
 
-$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl
+$(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl \
+                                   flow/cleat_tf/tile_row_nets.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \

@@ -77,3 +77,13 @@ foreach clock {clk ahb_hclk} {
       $clock $first $stages [expr {$strip_mean * 1e9}] [expr {$mean * 1e9}]]
   }
 }
+
+# The repair that follows holds the links across the tile row, as the
+# repair on the global routes does (tile_row_nets.tcl). They stay held for
+# the rest of the ECO.
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_row_nets.tcl]
+set held [nets_across_tile_row]
+puts "eco: [llength $held] nets across the tile row held from buffering"
+if {[llength $held] > 0} {
+  set_dont_touch $held
+}

@@ -106,47 +106,9 @@ puts "tile edge diodes: $::tile_diode_count"
 # below 2,500 um, top-grt-26). Links across the tile row run in the plain
 # channels and on TopMetal1 with no cell between, so those nets are held
 # from buffering while the repair runs; their drivers may still be sized.
+source [file join [file dirname [info script]] tile_row_nets.tcl]
 proc ::repair_design_helper {} {
-  set block [ord::get_db_block]
-  set bottom ""
-  set top ""
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "cleat_tile"} {
-      set box [$inst getBBox]
-      set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
-      set top    [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
-    }
-  }
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    set south 0
-    set north 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "cleat_tile"} {
-        continue
-      }
-      set y [lindex [[$iterm getInst] getLocation] 1]
-      if {$y < $bottom} {
-        set south 1
-      } elseif {$y >= $top} {
-        set north 1
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set y [[$bterm getBBox] yMin]
-      if {$y < $bottom} {
-        set south 1
-      } elseif {$y >= $top} {
-        set north 1
-      }
-    }
-    if {$south && $north} {
-      lappend held [get_nets [$net getName]]
-    }
-  }
+  set held [nets_across_tile_row]
   puts "repair on the global routes: [llength $held] nets across the tile row held from buffering"
   if {[llength $held] > 0} {
     set_dont_touch $held
