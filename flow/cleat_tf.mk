@@ -43,7 +43,7 @@ top-synth:
 # to placement starts the floorplan again. The hooks of later stages are read
 # by their own stages.
 TOP_PLACE_HOOKS := $(sort $(wildcard flow/common/*.tcl) flow/cleat_tf/config.mk \
-                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl tile_row_nets.tcl eco_clock.tcl eco_violations.tcl capacity.tcl probe.tcl report_timing.tcl), \
+                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl tile_row_nets.tcl eco_clock.tcl eco_violations.tcl eco_names.tcl unique_names.tcl capacity.tcl probe.tcl report_timing.tcl), \
                    $(wildcard flow/cleat_tf/*.tcl)))
 TOP_PLACE_STAMP := $(TOP_RESULTS)/place_inputs.sha1
 
@@ -127,6 +127,14 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+# Renames, in the ECO's database, the nets that bear an instance's name, and
+# writes its final report and GDS again (applied to top-eco-8, whose clock
+# stages were named so)
+top-eco-names:
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tf/eco_names.tcl) RUN_LOG_NAME_STEM=6_0_names
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

@@ -30,7 +30,7 @@ foreach tile [$block getInsts] {
     set x [ord::dbu_to_microns [$box xMin]]
     set y [expr {[ord::dbu_to_microns [$box yMin]] - 7.56}]
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/clk] \
-      -location [list $x $y] -buffer_name ${name}_clock_pad_eco_$stages -net_name ${name}_clock_pad_eco_$stages
+      -location [list $x $y] -buffer_name ${name}_clock_pad_eco_$stages -net_name ${name}_clock_pad_eco_net_$stages
     set arrival [slow_arrival $name/clk]
     incr stages
   }
@@ -68,7 +68,7 @@ foreach clock {clk ahb_hclk} {
       lassign [$head getLocation] x y
       set name [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$head getName]/A] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${clock}_strip_eco -net_name ${clock}_strip_eco]
+        -buffer_name ${clock}_strip_eco -net_name ${clock}_strip_eco_net]
       set head [$block findInst [get_full_name $name]]
       set strip_mean [subtree_mean $clock [$head getName]]
       incr stages

@@ -32,3 +32,7 @@ foreach name [lsort -unique $names] {
   }
 }
 puts "eco: $ripped nets with a violation of the first session's route to route again"
+
+# Nets that bear an instance's name are renamed (unique_names.tcl).
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/unique_names.tcl]
+puts "eco: [rename_colliding_nets] nets renamed that bore an instance's name"
