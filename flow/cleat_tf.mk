@@ -90,9 +90,9 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.odb:
 	$(TOP_ORFS) finish
 
-# The ECO runs in two sessions, as the tile's. The first (variant
+# The ECO runs in sessions, as the tile's. The first (variant
 # eco_repair) aligns the clocks, repairs and routes what it changed; the
-# second (variant eco) starts from the first one's final report, repairs
+# second (variant eco_diodes) starts from the first one's final report, repairs
 # what its extraction still shows with no margin, and places diodes on the
 # nets that the first one's route left over the antenna ratio. In one
 # session (top-eco-6) the route after the diodes held one worker on one
@@ -114,16 +114,33 @@ $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_repair do-6_report
 	cp $(TOP_REPAIR_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_RESULTS)/6_final.sdc
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl
+# The second session (variant eco_diodes) left two Metal5 shorts over store
+# 1's first SRAM (top-eco-8); a third (variant eco) routes their nets again
+# from scratch with the same settings, which cleared them (top-eco-9).
+TOP_DIODE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_diodes
+TOP_ECO_SESSION   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+                    ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) \
+                    ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_violations.tcl) \
+                    ECO_SETUP_MARGIN=0.0 HOLD_SLACK_MARGIN=0.0 \
+                    DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
+                    ECO_ANTENNA_JUMPERS=0
+
+$(TOP_DIODE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl flow/cleat_tf/unique_names.tcl
+	mkdir -p $(TOP_DIODE_RESULTS)
+	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_DIODE_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_SESSION) FLOW_VARIANT=eco_diodes ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_repair/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=2
+	test -f $@
+
+$(TOP_DIODE_RESULTS)/6_final.odb: $(TOP_DIODE_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_diodes do-6_report
+	cp $(TOP_DIODE_RESULTS)/6_1_fill.sdc $(TOP_DIODE_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_DIODE_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) \
-	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_violations.tcl) \
-	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_repair/6_0_eco_drc.rpt \
-	  ECO_SETUP_MARGIN=0.0 HOLD_SLACK_MARGIN=0.0 \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
-	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0
+	cp $(TOP_DIODE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_DIODE_RESULTS) \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_diodes/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -21,27 +21,30 @@ doc/integration.rst.
 The block is **not signed off**. The tile signs off: its sign-off run
 `tile-full-8` gives SIGNOFF PASS with 28 checks passed, setup +0.124 ns and
 hold +0.048 ns at their worst corners, DRC, LVS and antennas clean and IR
-drop 0.05%. The top now routes to no violation (`top-route-11`, built on
-the signed-off tile's views): its sign-off run without the DRC deck
-(`top-full-6`) passes placement, macros, grid, routing, LVS, IR drop,
-parasitics, corners, SDC, constraints and exceptions, and fails on slack,
-clocks, electrical limits and antennas, each listed in signoff/pending and
-below. DRC was not run on it. Release 1.0 has not been made, and `make
-signoff` has not been run end to end from a clean checkout: the stages were
-run one at a time, as the run table says. The picture is still that of
-top-route-7.
+drop 0.05%. The machine was replaced, and the tile was built again from its
+sources with the same flow and thread count (tile-route-5, tile-eco-9): its
+routed and repaired figures equal tile-route-4's and tile-eco-8's, and its
+new sign-off run is `tile-full-9` (runs/top_route_12_13.rst). The top
+routes to no violation and, after its ECO in three sessions, meets setup
+and hold at both corners (top-route-14, top-eco-9: the flow's final report
+reads setup +0.168 ns slow, hold +0.053 ns fast). Its sign-off run
+`top-full-8` and its DRC run `top-drc-8` are described below and in the
+record. Release 1.0 has not been made, and `make signoff` has not been run
+end to end from a clean checkout: the stages were run one at a time, as the
+run table says, and this session's top was built on the tile's clock-tree
+views while the tile routed, so its database holds that abstract, whose
+obstructions are 1.1 to 3.0 um narrower than the final one's.
 
 The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
-bench, the flows, the checks and the documents. The tile of `tile-full-8`
-was built with the flow of commit `a40df98` (routed from `3d86973`, its ECO
-in the two sessions that `a40df98` holds). The top of `top-route-11` was
-built with this commit's flow except for three parts added after it ran:
-the strip's units and subtrees, the straightened trunks and the repair of
-antennas after the route (runs/top_route_9_11.rst). CI (`.ci/run`, the
-test command `make ci`) was last run in a clean clone with an empty home
-folder on commit `3d86973`, where it passed in about 30 minutes.
+bench, the flows, the checks and the documents. The tile of `tile-full-9`
+was built with the flow of commit `88b588c`. The top of `top-eco-9` was
+built with the flow of commit `7b26457`, except that its clock stages' nets
+were named by the ECO of `0340f8c` and renamed afterwards by `make
+top-eco-names`. CI (`.ci/run`, the test command `make ci`) was run in a
+clean clone with an empty home folder on commit `88b588c`, where it passed
+in about 15 minutes.
 
 The targets and the measured results are given in the following table.
 
@@ -177,15 +180,17 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make tile-final`, `tile-eco`, `tile-abstract` | the tile through routing and GDS, its ECO, and its views one corner a session |
 | `make top` | the top through placement with the tile's views (`build/cleat_tf`) |
 | `make top-probe` | the global-route probe of the placed top and its congestion map |
-| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO |
+| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (two sessions) |
+| `make top-eco-names` | renames the ECO database's nets that bear an instance's name, and writes its report and GDS again |
 | `make top-abstract`, `handoff` | the top's views, and GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing` | the project's own checks (verify/) |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
 | `make top-route-picture` | runs/top_route.png |
 
-Flows run with `NUM_CORES=4` unless it is given. `build/` may be a link to a
-cache folder.
+The tile's flow runs at 4 threads and the top's at 8 (`TILE_NUM_CORES`,
+`TOP_NUM_CORES`), pinned so that runs repeat; `NUM_CORES` (4 unless given)
+sets the sign-off runs' jobs. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
