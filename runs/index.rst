@@ -148,4 +148,26 @@ top-cts-26         cts     -0.275     -4.31     +0.052     -         -        - 
 top-place-26       place   -          -         -          -         -        -             330e75c*
 top-cts-27         cts     +0.348     0.00      +0.051     -         -        -             330e75c*
 top-cts-28         cts     +0.346     0.00      +0.055     -         -        -             330e75c*
+top-place-27       place   -          -         -          -         -        -             330e75c*
+top-cts-29         cts     -          -         -          -         -        -             330e75c*
+top-grt-28         grt     -          -         -          0         -        -             330e75c*
+top-route-12       drt     -          -         -          -         0        -             330e75c*
+top-eco-4          eco     -          -         -          -         -        -             330e75c*
+tile-route-5       final   -1.027     -18.12    -0.006     0         0        -             88b588c
+top-place-28       place   -          -         -          -         -        -             88b588c
+top-cts-30         cts     +0.045     0.00      +0.051     -         -        -             f4446ca
+top-grt-29         grt     +0.030     0.00      +0.048     0         -        -             f4446ca
+top-route-13       final   -0.871     -8.75     -0.044     0         1        -             f4446ca
+top-eco-5          eco     -          -         -          -         75       -             035a603
+top-cts-31         cts     +0.045     0.00      +0.051     -         -        -             9e4855c
+top-grt-30         grt     +0.224     0.00      -0.018     0         -        -             9e4855c
+top-route-14       final   -0.888     -10.59    -0.030     0         0        -             9e4855c
+top-eco-6          eco     -          -         -          -         -        -             9e4855c
+top-eco-7          eco     -2.729     -119.37   +0.051     -         -        -             054666d
+top-eco-8          eco     -0.060     -0.13     +0.054     -         2        -             0340f8c
+top-eco-9          final   +0.168     0.00      +0.053     -         0        286,840       30d3682*
+top-full-7         sign    -          -         -          -         -        -             7b26457*
+top-full-8         sign    +0.162     -         +0.043     -         -        286,840       30d3682*
+tile-eco-9         eco     +0.163     0.00      +0.044     -         0        -             88b588c
+tile-full-9        sign    +0.124     0.00      +0.048     -         0        -             88b588c
 =================  ======  =========  ========  =========  ========  =======  ============  ========

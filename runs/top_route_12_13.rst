@@ -21,9 +21,11 @@ the strip holds the reset synchronizer alone (``TOP_STRIP_UNITS =
 u_rst_sync``). top-place-27 was built so, with the straightened trunks: the
 tree step moves the driver of each clock net that crosses the tile row to
 the foot of the nearest channel, with its loads beyond at the channel's
-mouth (``straighten_trunks``). top-cts-29 read a mean of 3.28 ns and a
-spread of 0.41 ns at the slow corner; on the global routes (top-grt-28) the
-mean was 3.661 ns and the spread 0.783 ns, from one fabric-clock net behind
+mouth (``straighten_trunks``). The logs of top-place-27 to top-route-12
+were lost with the machine (section 2); the figures here are those noted
+while they ran. On the global routes (top-grt-28) the mean register
+latency was 3.661 ns and the spread 0.783 ns at the slow corner, from one
+fabric-clock net behind
 the AHB slave's read gate that still crossed the tile row (slew 1.647 ns):
 the trunk search stopped at the clock gate. top-route-12 routed top-grt-28
 to no violation in nine passes; it was stopped in its antenna repair when
@@ -44,9 +46,14 @@ its sources at 4 threads (``make tile-final``, then ``make tile-eco`` and
 route started from the same 19,587 violations as tile-route-4's first pass
 and fell by the same counts. While it routed, the top was built on views of
 the tile written from its clock-tree database (``make tile-abstract
-TILE_ABSTRACT_SOURCE=4_cts``): their LEF blocks Metal1 to Metal5 over the
-whole tile and carries the same pins, so the top's placement and routes do
-not depend on them; their timing lacks the routed tile's parasitics.
+TILE_ABSTRACT_SOURCE=4_cts``). Their LEF carries the same pins as the
+final one, but its obstruction on Metal1 to Metal5 spans x = 7.68 to
+991.2 um of the tile, where the final abstract's spans 6.575 to 994.225 um:
+the top's database holds the earlier abstract, so a top wire within 1.1 um
+of a tile's west edge or 3.0 um of its east edge may meet the tile's own
+wires, which only the DRC and LVS of the merged GDS show. Their timing
+lacks the routed tile's parasitics; the final reports and sign-off of the
+top read the final views.
 
 3. Pin registers in their pins' columns and gated strip subtrees (top-place-28 to top-route-13)
 ================================================================================================
@@ -181,3 +188,102 @@ no antenna net and no violation left:
 The latest registers, 0.3 ns after the mean, are SRAM data registers
 behind far-sink buffers (store 2's first and store 0's second SRAM); the
 fabric clock's registers lie within 1.513 and 2.202 ns.
+
+5. The ECO on top-route-14 (top-eco-6 to top-eco-8)
+===================================================
+
+All three ran on the tile's tree views; the final report of each was
+written on the final tile views (section 2).
+
+top-eco-6 ran the ECO in one session. It padded the tiles' pins with 11 or
+12 stages (offsets -0.037 to +0.034 ns) and the reset synchronizer's chain
+with 9; repair of design placed 123 buffers on 268 nets for 264 slew
+misses, setup repair took its 8 endpoints from -0.240 ns to +0.159 ns, hold
+repair placed 9 buffers, and 629 nets were routed again, to one violation
+after 60 passes in 13 minutes. The route after the 97 diodes for its 44
+antenna nets then held one worker on one region for over 20 minutes at 80%
+of its third pass, as the tile's did in tile-eco-2, and the run was
+stopped. The ECO now runs in two sessions, as the tile's: the first aligns,
+repairs and routes; the second repairs on the first one's extraction with
+no margin, routes again the nets that the first one's route left with a
+violation (``flow/cleat_tf/eco_violations.tcl``) and places diodes.
+
+top-eco-7's first session read setup -2.729 ns at the slow corner on its
+own extraction: its repair of design had put a ``sg13g2_buf_1`` repeater
+on a link from the settings registers in the band to an inverter in the
+strip, over tile 0, and legalization had moved it 1,300 um to the band's
+edge, where it drove the whole link (0.74 pF, slew 4.6 ns); another such
+repeater took the reset's path to tile 3 0.94 ns over its 2.0 ns bound.
+The ECO now holds the 155 links across the tile row from buffering, as the
+repair on the global routes does (``flow/cleat_tf/tile_row_nets.tcl``).
+
+top-eco-8, with the links held: the first session placed 59 buffers on 203
+nets for 199 slew and 4 fanout misses, and repaired setup and hold as
+top-eco-6 did; its route left one violation after 60 passes, and its own
+extraction read setup -0.060 ns and hold +0.116 ns slow, +0.054 ns fast.
+The second session resized 2 cells, routed that net again, placed 26
+diodes for the 15 antenna nets and routed to no antenna net, with two
+Metal5 shorts to the supply stripes over store 1's first SRAM left
+(``net13913`` to ``VSS`` at x = 1749.5 um, y = 1558.5 um; ``net9395`` to
+``VDD`` at x = 1715.9 um, y = 1581.5 um). Its final report on the final tile
+views:
+
+.. code-block:: text
+
+   final  slow  setup   0.168 ns  tns    0.000 ns  hold   0.114 ns
+   final  fast  setup   1.507 ns  tns    0.000 ns  hold   0.053 ns
+   final  slow  registers 1909  latency 3.919 to 4.574 mean 4.244 ns  spread 0.655 ns
+   final  slow  slew at sinks 0.177 ns  in the tree 0.791 ns (wire12719/A)
+
+The tiles' clock pins stand at 1.836 to 1.907 ns, their registers' mean
+4.21 to 4.28 ns with the insertion of 2.37 ns, against the top's 4.244 ns.
+
+top-eco-9 ran a third session on top-eco-8 with the same settings: it
+routed the two shorted nets again from scratch, to no violation and no
+antenna net, and changed no cell. The 19 nets that the ECO's clock stages
+had named after another stage's buffer were then renamed (``make
+top-eco-names``; the ECO now names them apart), and the final report and
+GDS written again: setup +0.168 ns slow, hold +0.114 ns slow and +0.053 ns
+fast, mean 4.242 ns and spread 0.655 ns, as top-eco-8.
+
+6. Sign-off (tile-full-9, top-full-7, top-full-8, top-drc-8)
+=============================================================
+
+tile-eco-9 (``make tile-eco``, two sessions) read setup +0.163 ns and hold
++0.044 ns, as tile-eco-8, and ``signoff run signoff/cleat_tile.toml -j 4``
+(tile-full-9) gave SIGNOFF PASS with 29 checks passed, setup +0.124 ns,
+hold +0.048 ns, and its record within 2% of runs/signoff.csv.
+
+top-full-7 (every layout and timing group but DRC, on top-eco-8 before the
+rename) stopped in structure, crossings, power and IR drop on a netlist
+that held a net and a cell of one name, and found 16 nets without
+parasitics. top-full-8, the same groups on top-eco-9:
+
+.. code-block:: text
+
+   PASS  lock, structure, crossings, placement, parasitics, corners, grid,
+         constrained, exceptions, sdc, power, ir, routing
+   FAIL  slack, clocks, antenna: each only for its pending row, under
+         which nothing fails any more (setup +0.162 ns, hold +0.043 ns)
+   OPEN  electrical  30 slew misses at the slow corner: place11959 drives
+                     558.4 fF, its loads see up to 3.703 ns against
+                     2.507 ns; 21 SRAM inputs up to 0.754 ns against
+                     0.595 ns; scan_in[30] and scan_out[30] unbuffered
+   FAIL  macros      the tile's abstract in the database differs from the
+                     LEF in its obstructions on Metal1 to Metal5
+   FAIL  lvs         27 top wires touch a tile's inner Metal2 at its edge,
+                     one short (net9825 with tile_trk_data[74] and [100]);
+                     the tile's inside: no sign-off of the tile found where
+                     make tile-signoff writes it
+   ERROR goals       bench_cycles_per_event needs the bench in the same
+                     run; die area 8,456,628 um2 against 6,526,438 um2
+
+The edge faults and the short follow from building the top on the tile's
+clock-tree abstract (section 2): its top wires ran within the 1.1 to
+3.0 um that the final abstract adds. ``make targets-top`` on top-eco-9
+read a mean latency of 4.242 ns, a spread of 0.655 ns and 0.791 ns of
+clock slew at a tree buffer's input at the slow corner (0.444 ns fast);
+``make scan-shift`` passed on every chain of both levels and ``make
+four-state-gates-top`` on the top's netlist. Flat timing was not run on
+these databases. top-drc-8, the kit's main rules on top-eco-9's GDS, had
+not finished when this record was written.

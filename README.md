@@ -19,29 +19,31 @@ doc/integration.rst.
 ## Status
 
 The block is **not signed off**. The tile signs off: its sign-off run
-`tile-full-8` gives SIGNOFF PASS with 28 checks passed, setup +0.124 ns and
-hold +0.048 ns at their worst corners, DRC, LVS and antennas clean and IR
-drop 0.05%. The machine was replaced, and the tile was built again from its
-sources with the same flow and thread count (tile-route-5, tile-eco-9): its
-routed and repaired figures equal tile-route-4's and tile-eco-8's, and its
-new sign-off run is `tile-full-9` (runs/top_route_12_13.rst). The top
-routes to no violation and, after its ECO in three sessions, meets setup
-and hold at both corners (top-route-14, top-eco-9: the flow's final report
-reads setup +0.168 ns slow, hold +0.053 ns fast). Its sign-off run
-`top-full-8` and its DRC run `top-drc-8` are described below and in the
-record. Release 1.0 has not been made, and `make signoff` has not been run
-end to end from a clean checkout: the stages were run one at a time, as the
-run table says, and this session's top was built on the tile's clock-tree
-views while the tile routed, so its database holds that abstract, whose
-obstructions are 1.1 to 3.0 um narrower than the final one's.
+`tile-full-9` gives SIGNOFF PASS with 29 checks passed, setup +0.124 ns and
+hold +0.048 ns at their worst corners, DRC, LVS and antennas clean. The
+machine was replaced, and the tile was built again from its sources with
+the same flow and thread count (tile-route-5, tile-eco-9): its routed,
+repaired and signed-off figures equal those of tile-route-4, tile-eco-8 and
+tile-full-8. The top routes to no violation and, after its ECO in three
+sessions, meets setup and hold at both corners in both modes (top-eco-9;
+sign-off's slack, clocks, antenna, routing, LVS, IR drop, parasitics,
+power, structure and crossings pass in `top-full-8`). It fails on
+electrical limits (30 slew and 1 capacitance misses, two scan ports without
+a buffer) and on its abstract of the tile: this session's top was built on
+the tile's clock-tree views while the tile routed, and the final abstract's
+obstructions reach 1.1 to 3.0 um further than those in the top's database.
+Its DRC run `top-drc-8` had not finished when this was written. Release 1.0
+has not been made, and `make signoff` has not been run end to end from a
+clean checkout: the stages were run one at a time, as the run table says.
 
 The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
 bench, the flows, the checks and the documents. The tile of `tile-full-9`
 was built with the flow of commit `88b588c`. The top of `top-eco-9` was
-built with the flow of commit `7b26457`, except that its clock stages' nets
-were named by the ECO of `0340f8c` and renamed afterwards by `make
+placed and routed with the flow of commit `9e4855c`, and its ECO sessions
+ran with the settings that commit `30d3682`'s `make top-eco` gives; its
+clock stages' nets, named by the ECO of `0340f8c`, were renamed by `make
 top-eco-names`. CI (`.ci/run`, the test command `make ci`) was run in a
 clean clone with an empty home folder on commit `88b588c`, where it passed
 in about 15 minutes.
@@ -58,21 +60,21 @@ The targets and the measured results are given in the following table.
 | Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` (mutants-revA2) |
 | Coverage, lines and branches | 90% | 99.6%, 98.2% | sign-off `coverage` (mutants-revA2) |
 | Tile utilization | 58% | 57.3% placed | `tile-place-4` |
-| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-8` |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-8` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `tile-full-8` |
+| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-8`, `tile-full-9` |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-8`, `tile-full-9` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `tile-full-8`, `tile-full-9` (rebuilt) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
-| Top global route | no overflow | 0 with Metal4 over the SRAMs obstructed and the SRAMs' pin registers under their pins (29,365 on the first design) | `top-grt-27` |
-| Top detailed route | no violation | 0 after nine passes (688 in top-route-7) | `top-route-11` (runs/top_route_9_11.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 4.57 ns, spread 0.77 ns routed (missed; 3.23 and 0.45 ns after the tree; 6.19 and 1.43 ns on top-route-7) | `top-route-11`, `make targets-top` |
-| Top setup and hold | met at both corners | setup -1.280 ns slow into tile 3, hold -0.394 ns fast from tile 0 (missed: top registers 1.46 ns after the tiles'); shift-mode setup +0.194 ns | `top-full-6` |
-| Top DRC, LVS, antennas | clean | LVS clean, router 0; 56 antenna nets (missed); DRC not run | `top-full-6` |
-| Top IR drop | 1.5% | 0.36% | `top-full-6` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL without DRC (missed: slack, clocks, electrical, antennas) | `top-full-6` |
+| Top global route | no overflow | 0 with the SRAMs' pin registers in their pins' columns and their clock drivers below the macros (29,365 on the first design) | `top-grt-30` |
+| Top detailed route | no violation | 0 after 33 passes, and after the ECO (688 in top-route-7) | `top-route-14`, `top-eco-9` (runs/top_route_12_13.rst) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 4.242 ns, spread 0.655 ns routed (missed; 3.30 and 0.51 ns after the tree; 4.57 and 0.77 ns on top-route-11) | `top-eco-9`, `make targets-top` |
+| Top setup and hold | met at both corners | met in both modes at every corner; flow report setup +0.168 ns slow, hold +0.053 ns fast (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-8` |
+| Top DRC, LVS, antennas | clean | LVS clean, router 0, no antenna net; DRC not finished | `top-full-8`, `top-drc-8` |
+| Top IR drop | 1.5% | passes | `top-full-8` |
+| Top sign-off | SIGNOFF PASS | not signed off: electrical limits and the tile's abstract fail, DRC not finished | `top-full-8` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
@@ -90,54 +92,42 @@ Closed:
   design missed at 126. Mutants and coverage pass (run mutants-revA2); the
   feeder's slope-clamp mutant now has a test.
 - The tile at 57.3% in its new outline of 998.88 x 1319.22 um, routed with
-  no violation (tile-route-4), with the cluster buffer's pin registers under
-  its pins and every pin inside its span; its layout targets pass. Its
-  clock tree keeps the kit's fanout limit of 8 (the shared clock-fanout
-  split), its ECO repairs timing with a 0.4 ns margin and then antennas in a
-  session of its own, and it signs off (tile-full-8, SIGNOFF PASS;
-  runs/tile_route_4.rst).
-- The top's floorplan from the wire budget: tile 3 in MY, SRAM slots over
-  their tiles' data pins, plain channels under hard blockages, TopMetal1
-  straps every 151.2 um and four Metal5 stripes a SRAM. With the SRAMs'
-  pin registers placed under their pins and Metal4 over the SRAMs
-  obstructed, the top routes to no violation (top-route-10 and 11, nine
-  passes; 688 in top-route-7), and its LVS, routing, grid, macros and IR
-  drop pass (top-full-6).
-- Scan shift through every chain of both routed levels (7 tile chains of
-  936 or 937 flops, 31 top-level chains), and the four-state reset of the
-  RTL and of both routed netlists.
+  no violation, with the cluster buffer's pin registers under its pins and
+  every pin inside its span; its layout targets pass, its ECO repairs timing
+  and then antennas in a session of its own, and it signs off (tile-full-8,
+  and tile-full-9 rebuilt from the sources; runs/tile_route_4.rst,
+  runs/top_route_12_13.rst).
+- The top's floorplan from the wire budget, and its route: no overflow, no
+  detailed-route violation, no antenna net (top-route-14, top-eco-9).
+- The top's timing: after the ECO aligns the tiles' clock pins and the
+  strip's chains on the extracted top, setup and hold pass in both modes at
+  every corner, and so do the clocks' port checks (top-full-8).
+- Scan shift through every chain of both routed levels, and the four-state
+  reset of the RTL and of both routed netlists.
 
 Open (each with its figure in signoff/pending):
 
-- The top's timing on its routed database: setup -1.280 ns at the slow
-  corner into tile 3's hit pins and hold -0.394 ns at the fast corner from
-  tile 0's constant address (top-full-6). The tree was built by structure
-  (specification section 8.2.9) and aligned the tiles' pins with the top's
-  registers on placement estimates; routed, the registers came 1.46 ns
-  after the tiles, mostly on a trunk routed round the tile row. The ECO on
-  the extracted top now adds stages beside each tile's clock pin until they
-  align (flow/cleat_tf/eco_clock.tcl); its result is not signed off.
-- The top's electrical limits (53 slew and 32 capacitance misses), 56
-  antenna nets and the fabric clock's port registers (1.029 ns from their
-  mean against 0.6 ns) on top-route-11 (top-full-6). The route now repairs
-  antennas after it, and the strip's registers of both clocks get branches
-  of their own; neither was in top-route-11.
-- The top's DRC was not run on a route without violations; the top runs
-  the kit's main rules alone (signoff/cleat_tf.toml), since top-full-5's
-  run of both sets was stopped after 2 h 50 min in an extra deck.
+- The top's LVS and macros checks (top-full-8): the top was routed on the
+  tile's clock-tree abstract, written while the tile routed, whose
+  obstructions stop 1.1 to 3.0 um short of the final one's; 27 top wires
+  touch a tile's inner Metal2 at its edge and one short runs through them.
+  A top built after the tile's final views, as `make signoff` orders it,
+  holds the final abstract; that run was not made.
+- The top's electrical limits: one buffer drives 558.4 fF and its loads see
+  3.703 ns of slew, 21 SRAM inputs see up to 0.754 ns against 0.595 ns, and
+  two scan ports meet logic unbuffered (top-full-8).
+- The top's DRC: the run on top-eco-9's GDS (top-drc-8) had not finished
+  when this was written.
 - The top's tree misses its targets on the routed top: mean latency
-  4.57 ns and spread 0.77 ns at the slow corner on top-route-11 (6.19 and
-  1.43 ns on top-route-7), against 3.5 and 0.5 ns; 3.23 and 0.45 ns after
-  the tree on placement estimates. A far-sink buffer's input reaches
-  1.228 ns of slew against 0.75 ns.
+  4.242 ns, spread 0.655 ns and 0.791 ns of slew in the tree at the slow
+  corner (top-eco-9), against 3.5 ns, 0.5 ns and 0.75 ns.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
-- Flat timing (top-flat-4) fails: setup -0.299 ns on 3 paths from the
-  merger into tile 0 (inside the tiles +0.134 ns), hold -0.753 ns at the
-  top's own registers, which the routed top does not repair, and in shift
-  mode the reset from the pin 1.819 ns over its bound (0.930 ns in
-  top-flat-2).
+- Flat timing was last run on top-route-11's predecessor (top-flat-4):
+  setup -0.299 ns on 3 paths from the merger into tile 0, hold -0.753 ns at
+  the top's own registers, and in shift mode the reset 1.819 ns over its
+  bound; it was not run on top-eco-9.
 - Cell counts stand above their estimates: the tile synthesizes to 40,768
   cells at the smallest bin count of 12, against about 18,000.
 - Three mutants survive: a MAC adder bit that only feeds sign copies above
