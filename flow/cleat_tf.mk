@@ -240,8 +240,9 @@ top-congestion-map:
 
 # Picture of the routed top for runs/top_route.png, from the final report's
 # image (ImageMagick shrinks it to 1,400 pixels and 128 colours)
+TOP_PICTURE_VARIANT ?= base
 top-route-picture:
-	magick $(TOP_REPORTS)/final_all.webp.png -resize 1400x -colors 128 runs/top_route.png
+	magick $(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/$(TOP_PICTURE_VARIANT)/final_all.webp.png -resize 1400x -colors 128 runs/top_route.png
 
 top-picture:
 	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def" | openroad -no_init -exit

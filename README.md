@@ -14,7 +14,7 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A, run top-route-7, with the router's remaining violations as crosses over the SRAM rows: four tiles along the south (tile 3 mirrored), three rows of constant SRAMs above them, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top of revision A after its ECO, run top-eco-9 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ## Status
 
@@ -176,7 +176,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing` | the project's own checks (verify/) |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
-| `make top-route-picture` | runs/top_route.png |
+| `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
 
 The tile's flow runs at 4 threads and the top's at 8 (`TILE_NUM_CORES`,
 `TOP_NUM_CORES`), pinned so that runs repeat; `NUM_CORES` (4 unless given)
