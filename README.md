@@ -45,8 +45,9 @@ placed and routed with the flow of commit `9e4855c`, and its ECO sessions
 ran with the settings that commit `30d3682`'s `make top-eco` gives; its
 clock stages' nets, named by the ECO of `0340f8c`, were renamed by `make
 top-eco-names`. CI (`.ci/run`, the test command `make ci`) was run in a
-clean clone with an empty home folder on commit `88b588c`, where it passed
-in about 15 minutes.
+clean clone with an empty home folder on commit `7fc7aa2`, where it passed
+in about 17 minutes; later commits changed the documents and the picture
+target only.
 
 The targets and the measured results are given in the following table.
 
