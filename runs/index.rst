@@ -170,4 +170,5 @@ top-full-7         sign    -          -         -          -         -        - 
 top-full-8         sign    +0.162     -         +0.043     -         -        286,840       30d3682*
 tile-eco-9         eco     +0.163     0.00      +0.044     -         0        -             88b588c
 tile-full-9        sign    +0.124     0.00      +0.048     -         0        -             88b588c
+top-drc-8          sign    -          -         -          -         2,755    -             30d3682*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -285,5 +285,18 @@ read a mean latency of 4.242 ns, a spread of 0.655 ns and 0.791 ns of
 clock slew at a tree buffer's input at the slow corner (0.444 ns fast);
 ``make scan-shift`` passed on every chain of both levels and ``make
 four-state-gates-top`` on the top's netlist. Flat timing was not run on
-these databases. top-drc-8, the kit's main rules on top-eco-9's GDS, had
-not finished when this record was written.
+these databases.
+
+top-drc-8, the kit's main rules on top-eco-9's GDS (34 minutes at 6 jobs):
+
+.. code-block:: text
+
+   OPEN  drc   3 of 6 items passed
+         M2.b   3    at (2030.50, 770.07), (2030.30, 770.07), (3059.04, 1383.25)
+         M4.b   704  first at (2052.33, 963.90), (2897.62, 1462.86)
+         metal1_pin_Offgrid  2,048  at x = 3961 to 3967 um, y = 1291 um
+
+The spacing markers at x = 2030.3 and 2052.3 um lie on the tiles' edges,
+where the top's wires ran within the margin of the clock-tree abstract; the
+rest of the Metal4 markers and the off-grid pins inside the mirrored tile 3
+were not looked into.

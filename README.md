@@ -32,7 +32,9 @@ electrical limits (30 slew and 1 capacitance misses, two scan ports without
 a buffer) and on its abstract of the tile: this session's top was built on
 the tile's clock-tree views while the tile routed, and the final abstract's
 obstructions reach 1.1 to 3.0 um further than those in the top's database.
-Its DRC run `top-drc-8` had not finished when this was written. Release 1.0
+Its DRC run on the kit's main rules (`top-drc-8`) finds 704 Metal4 and 3
+Metal2 spacing markers, the first of them at the tiles' edges, and 2,048
+off-grid Metal1 pin markers inside the mirrored tile 3. Release 1.0
 has not been made, and `make signoff` has not been run end to end from a
 clean checkout: the stages were run one at a time, as the run table says.
 
@@ -73,9 +75,9 @@ The targets and the measured results are given in the following table.
 | Top detailed route | no violation | 0 after 33 passes, and after the ECO (688 in top-route-7) | `top-route-14`, `top-eco-9` (runs/top_route_12_13.rst) |
 | Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 4.242 ns, spread 0.655 ns routed (missed; 3.30 and 0.51 ns after the tree; 4.57 and 0.77 ns on top-route-11) | `top-eco-9`, `make targets-top` |
 | Top setup and hold | met at both corners | met in both modes at every corner; flow report setup +0.168 ns slow, hold +0.053 ns fast (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-8` |
-| Top DRC, LVS, antennas | clean | LVS clean, router 0, no antenna net; DRC not finished | `top-full-8`, `top-drc-8` |
+| Top DRC, LVS, antennas | clean | no antenna net, router 0; LVS 27 edge faults and 1 short at the tiles' edges; DRC 707 spacing and 2,048 off-grid pin markers (missed) | `top-full-8`, `top-drc-8` |
 | Top IR drop | 1.5% | passes | `top-full-8` |
-| Top sign-off | SIGNOFF PASS | not signed off: electrical limits and the tile's abstract fail, DRC not finished | `top-full-8` |
+| Top sign-off | SIGNOFF PASS | not signed off: electrical limits, LVS, macros and DRC fail | `top-full-8`, `top-drc-8` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
@@ -117,8 +119,10 @@ Open (each with its figure in signoff/pending):
 - The top's electrical limits: one buffer drives 558.4 fF and its loads see
   3.703 ns of slew, 21 SRAM inputs see up to 0.754 ns against 0.595 ns, and
   two scan ports meet logic unbuffered (top-full-8).
-- The top's DRC: the run on top-eco-9's GDS (top-drc-8) had not finished
-  when this was written.
+- The top's DRC on the kit's main rules (top-drc-8): 704 Metal4 and 3
+  Metal2 spacing markers, the first at the tiles' edges where the top was
+  routed on the clock-tree abstract, and 2,048 off-grid Metal1 pin markers
+  inside the mirrored tile 3, whose cause was not looked into.
 - The top's tree misses its targets on the routed top: mean latency
   4.242 ns, spread 0.655 ns and 0.791 ns of slew in the tree at the slow
   corner (top-eco-9), against 3.5 ns, 0.5 ns and 0.75 ns.
