@@ -68,7 +68,7 @@ ci: model cases bench mutants check early
 # Sign-off: every level to GDS, then the command and the project's own checks
 # -----------------------------------------------------------------------------
 
-SIGNOFF_CHECKS = scan-shift four-state targets flat-timing
+SIGNOFF_CHECKS = scan-shift four-state targets flat-timing kit-grid
 
 # Every check runs even when one before it fails, and the target fails at the
 # end if any did. The tile's views come from its ECO database before the top

@@ -549,8 +549,8 @@ first stage of the reset synchronizer never ends a chain.
 
 The top is a rectangle about twice as wide as tall. The four tiles stand in
 one row along the south edge, ``u_tile0`` in the west, with plain channels
-between them. A strip south of the tiles holds the AHB slave, the handshake
-and the reset synchronizer beside the south pins. The
+between them. A strip south of the tiles holds the reset synchronizer and
+the AHB slave's local registers beside the south pins. The
 eight constant SRAMs form a field of three rows north of the tiles, each row
 with a channel below it for the pin registers of its SRAMs. The northeast
 corner of the die is a keep-out. The feeder is not fenced, and its input
@@ -693,9 +693,15 @@ placement in the first rows below the SRAM's halo, each under its pin: in
 the channel under rows B and C, and in the band's top rows under row A
 (``flow/common/pin_registers.tcl``). Global placement had left the capture
 registers of the row B SRAMs in the band, so that the macros' outputs crossed
-row A (top-route-7). The units of the strip (the AHB slave, the handshake and
-the reset synchronizer) are moved into the strip after global placement,
-which had drawn most of them into the band. Signals are kept off Metal4 over
+row A (top-route-7). The reset synchronizer is moved into the strip after
+global placement, which had drawn it into the band; the rest of the AHB
+slave and the handshake stay where global placement puts them, since with
+them moved as well the global route overflowed by 18,054 (top-place-26's
+probe). The AHB slave's scratch register and its clock gate are moved too,
+with the logic on the paths from them to the strip's registers: global
+placement had put 15 of its 32 registers in the band, the tree builder
+cloned their clock gate there, and the gate's enable crossed the tile row
+from a ``sg13g2_buf_1`` (558 fF, a slew of 3.7 ns, top-full-8). Signals are kept off Metal4 over
 the SRAMs by a routing obstruction: the macro's signal pins are on Metal2 at
 its south edge, and wires that the detailed router laid on Metal4 between the
 macros' supply bars shorted the bars' via arrays under the Metal5 stripes
@@ -856,7 +862,15 @@ insertion delay read from their views it padded every register to about
   band's tree and hang on ``sg13g2_buf_16`` chains of their own from the
   pin's buffer, as deep as brings their registers to the mean arrival; a
   subtree behind a clock gate keeps its gate, whose clock pin takes the
-  chain.
+  chain;
+* each clock net that crosses the tile row has its driver at the foot of
+  the nearest channel and its loads beyond behind a ``sg13g2_buf_16`` at the
+  channel's mouth, so that it runs straight up the channel. This is done
+  before the registers are aligned and again after, since the alignment's
+  last stage takes over the ``clk`` pin's net, whose load in the band had
+  stood 1.5 mm away across tile 1 (the router took that net round by the
+  channel: 0.482 pF against 0.147 pF estimated, and 0.76 ns more delay to
+  every register behind it, top-eco-9).
 
 The tree is aligned on placement estimates. On the routed top the band's
 tree comes later than those, and the strip's chains and the tiles' pads,

@@ -43,7 +43,7 @@ top-synth:
 # to placement starts the floorplan again. The hooks of later stages are read
 # by their own stages.
 TOP_PLACE_HOOKS := $(sort $(wildcard flow/common/*.tcl) flow/cleat_tf/config.mk \
-                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl tile_row_nets.tcl eco_clock.tcl eco_violations.tcl eco_names.tcl unique_names.tcl capacity.tcl probe.tcl report_timing.tcl), \
+                   $(filter-out $(addprefix flow/cleat_tf/,pre_cts.tcl post_cts.tcl clock_macros.tcl legalizer.tcl global_route.tcl tile_row_nets.tcl eco_clock.tcl eco_violations.tcl eco_names.tcl unique_names.tcl tile_margins.tcl capacity.tcl probe.tcl report_timing.tcl), \
                    $(wildcard flow/cleat_tf/*.tcl)))
 TOP_PLACE_STAMP := $(TOP_RESULTS)/place_inputs.sha1
 
@@ -85,6 +85,15 @@ top-final: top-route
 # signals cross on Metal5 and TopMetal1 alone, so antennas are repaired
 # with diodes only, as in the tile.
 TOP_ECO_ROUTE_PASSES ?= 64
+# The first session's repair of slew and capacitance ran on global routes for
+# the nets that it changed, and after their detailed route 21 SRAM inputs
+# stood up to 0.159 ns over their 0.595 ns (top-full-8): it repairs with a
+# margin, and the second session repairs again on the first one's extraction.
+# Wires over 800 um get repeaters: the reset from rst_n to tile 3's pin ran
+# along the strip on two wires of 0.39 and 0.45 pF with 0.55 and 0.75 ns of
+# delay each, 2.66 ns against its 2.0 ns to the pin, hidden by the view's
+# recovery arc (top-flat-5).
+TOP_ECO_REPAIR_ARGS ?= -slew_margin 20 -cap_margin 20 -max_wire_length 800
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.odb:
@@ -100,11 +109,12 @@ $(TOP_RESULTS)/6_final.odb:
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_repair
 
 $(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl \
-                                   flow/cleat_tf/tile_row_nets.tcl
+                                   flow/cleat_tf/tile_row_nets.tcl flow/cleat_tf/tile_margins.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) ECO_REPAIR_DESIGN=1 \
+	  ECO_REPAIR_DESIGN_ARGS="$(TOP_ECO_REPAIR_ARGS)" \
 	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_clock.tcl) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
 	  ECO_ANTENNA_ROUNDS=0
@@ -128,7 +138,7 @@ TOP_ECO_SESSION   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl
 $(TOP_DIODE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl flow/cleat_tf/unique_names.tcl
 	mkdir -p $(TOP_DIODE_RESULTS)
 	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_DIODE_RESULTS)/6_1_fill.sdc
-	$(TOP_ECO_SESSION) FLOW_VARIANT=eco_diodes ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) \
+	$(TOP_ECO_SESSION) FLOW_VARIANT=eco_diodes ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) ECO_REPAIR_DESIGN=1 \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_repair/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=2
 	test -f $@
 

@@ -182,7 +182,12 @@ proc straighten_trunks {clock} {
       $load setLocation $channel $mouth
     } else {
       estimate_parasitics -placement
-      clock_buffer ${clock}_trunk_$count [ord::dbu_to_microns $channel] [ord::dbu_to_microns $mouth] $far
+      # named by a serial across calls, since the trunks are straightened twice
+      if {![info exists ::cleat_trunk_serial]} {
+        set ::cleat_trunk_serial 0
+      }
+      clock_buffer ${clock}_trunk_$::cleat_trunk_serial [ord::dbu_to_microns $channel] [ord::dbu_to_microns $mouth] $far
+      incr ::cleat_trunk_serial
     }
     estimate_parasitics -placement
     puts [format "%s trunk: %s moved to the channel at x = %.1f um, %d loads beyond at its mouth" \

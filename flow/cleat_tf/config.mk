@@ -118,6 +118,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # Units that the specification places in the south strip (place.tcl)
 export TOP_STRIP_UNITS ?= u_rst_sync
+# Cells of other units that belong in the strip: the AHB slave's scratch
+# register and its clock gate (place.tcl), and the nets of at most this many
+# pins by which other cells follow them
+export TOP_STRIP_CELLS ?= u_ahb.scratch* u_ahb.u_scratch_gate.*
+export TOP_STRIP_FOLLOW_FANOUT ?= 12
 # Rows below an SRAM's halo that its pin registers may take (place.tcl)
 export TOP_PIN_REGISTER_ROWS ?= 10
 # Repair buffers on the links that cross the tile row are first placed over

@@ -49,6 +49,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Setup margin of the ECO on the routed top, for the difference between the
 # flow's extraction and sign-off's
 export ECO_SETUP_MARGIN       = 0.05
+# Setup margin at the tiles' inputs in the ECO, above the SDC's uncertainty:
+# flat timing read them up to 0.53 ns worse than the tile's view
+# (top-flat-5; tile_margins.tcl)
+export TOP_TILE_INPUT_MARGIN ?= 0.55
 
 # ------------------------------------------------------------------------------
 # Routing

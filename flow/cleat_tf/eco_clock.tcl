@@ -13,6 +13,7 @@
 # until its arrival plus TOP_TILE_INSERTION reaches the mean register
 # arrival. A tile that is late is reported and left.
 source [file join $::env(CLEAT_ROOT) flow/cleat_tf/clock_macros.tcl]
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_margins.tcl]
 
 set insertion [expr {$::env(TOP_TILE_INSERTION) * 1e-9}]
 set match     [expr {$::env(TOP_SPINE_MATCH) * 1e-9}]

@@ -10,6 +10,7 @@
 # does for the flow's own route report (top-eco-6's first session ended
 # with one violation after 60 passes). A report that is missing stops the
 # session.
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_margins.tcl]
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   utl::error FLW 934 "no route report $::env(ECO_DRC_REPORT)"
 }

@@ -105,7 +105,7 @@ puts "tile edge diodes: $::tile_diode_count"
 # (DPL-0036 on five wire buffers, top-grt-25, and again with no wire split
 # below 2,500 um, top-grt-26). Links across the tile row run in the plain
 # channels and on TopMetal1 with no cell between, so those nets are held
-# from buffering while the repair runs; their drivers may still be sized.
+# from repair while it runs (neither buffered nor their drivers sized).
 source [file join [file dirname [info script]] tile_row_nets.tcl]
 proc ::repair_design_helper {} {
   set held [nets_across_tile_row]

@@ -27,18 +27,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Units of the south strip
 # ------------------------------------------------------------------------------
 
-# The strip south of the tiles holds the AHB slave, the handshake, the
-# control registers and the reset synchronizer beside the south pins
-# (specification sections 8.2 and 8.2.8). Global placement drew most of them
-# into the band towards the feeder and the merger: the reset synchronizer
-# stood 1.4 mm from the rst_n pin, so the reset of test mode went up and
-# back down to the tiles' reset pins and missed its 2.0 ns by 0.616 ns, and
-# the fabric clock's registers stood on both sides of the tile row and
-# spread by 1.212 ns (top-full-5). A region fence for them in global
+# The strip south of the tiles holds the reset synchronizer and the AHB
+# slave's local registers beside the south pins (specification section 8.2).
+# Global placement drew the synchronizer into the band towards the feeder and
+# the merger: it stood 1.4 mm from the rst_n pin, so the reset of test mode
+# went up and back down to the tiles' reset pins and missed its 2.0 ns by
+# 0.616 ns (top-full-5). A region fence for the strip's units in global
 # placement did not converge (overflow held at 1.12, then a logger error,
-# top-place-24). Each cell of TOP_STRIP_UNITS above the strip moves into
-# the strip's top row at its own x, and the detailed placement that follows
-# spreads them over the strip's rows.
+# top-place-24), and with the whole AHB slave and the handshake moved the
+# global route overflowed by 18,054 (top-place-26's probe), so those stay
+# where global placement puts them. Each cell of TOP_STRIP_UNITS and
+# TOP_STRIP_CELLS above the strip moves into the strip's top row at its own
+# x, and the detailed placement that follows spreads them over the strip's
+# rows.
 set block [ord::get_db_block]
 set strip_top ""
 foreach inst [$block getInsts] {
@@ -51,20 +52,98 @@ set row_h [ord::microns_to_dbu 3.78]
 set core  [$block getCoreArea]
 set strip_row [expr {[$core yMin] + (($strip_top - [$core yMin]) / $row_h - 1) * $row_h}]
 set pattern "^([join $::env(TOP_STRIP_UNITS) |])\\."
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp $pattern [$inst getName]] || [$inst isFixed]} {
-    continue
-  }
+proc in_strip {inst strip_top} {
+  expr {[lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight] <= $strip_top}
+}
+proc to_strip {inst core strip_row} {
   lassign [$inst getLocation] x y
-  if {$y + [[$inst getMaster] getHeight] <= $strip_top} {
-    continue
-  }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
   $inst setLocation $x $strip_row
+}
+set moved 0
+set listed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach glob $::env(TOP_STRIP_CELLS) {
+    if {[string match $glob $name]} {
+      lappend listed_cells $inst
+    }
+  }
+  if {[$inst isFixed] || [in_strip $inst $strip_top]} {
+    continue
+  }
+  set listed [regexp $pattern $name]
+  foreach glob $::env(TOP_STRIP_CELLS) {
+    if {[string match $glob $name]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    continue
+  }
+  to_strip $inst $core $strip_row
   incr moved
 }
-puts "strip units: $moved cells of [join $::env(TOP_STRIP_UNITS) {, }] moved into the strip"
+puts "strip units: $moved cells of [join [concat $::env(TOP_STRIP_UNITS) $::env(TOP_STRIP_CELLS)] {, }] moved into the strip"
+
+# The AHB slave's scratch register took its data from the write data bus,
+# which also runs to the handshake in the band, and global placement put 15
+# of its 32 registers, and the read multiplexers behind them, in the band and
+# between the SRAM rows. The tree builder then cloned their clock gate there,
+# and the gate's enable crossed the tile row as a held net from a buf_1
+# (558 fF, a slew of 3.7 ns, top-full-8). The logic on the paths from the
+# cells of TOP_STRIP_CELLS to the registers and pins of the strip follows
+# them: each combinational cell in the fan-out of those cells that is also in
+# the fan-in of the strip's registers, through nets of at most
+# TOP_STRIP_FOLLOW_FANOUT pins and up to eight levels each way. Scan pins,
+# stitched later, lead nowhere.
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}
+}
+proc cone {starts forward limit} {
+  set seen [dict create]
+  set front $starts
+  for {set level 0} {$level < 8 && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {SCD SCE}} continue
+        if {$forward != [$iterm isOutputSignal]} continue
+        if {[llength [$net getITerms]] > $limit} continue
+        foreach other [$net getITerms] {
+          if {$forward == [$other isOutputSignal]} continue
+          if {[[$other getMTerm] getName] in {SCD SCE}} continue
+          set cell [$other getInst]
+          if {[[$cell getMaster] isBlock] || [is_register $cell] || [dict exists $seen $cell]} continue
+          dict set seen $cell 1
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $seen]
+}
+set strip_registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [in_strip $inst $strip_top]} {
+    lappend strip_registers $inst
+  }
+}
+set ahead [dict create]
+foreach inst [cone $listed_cells 1 $::env(TOP_STRIP_FOLLOW_FANOUT)] {
+  dict set ahead $inst 1
+}
+set followed 0
+foreach inst [cone $strip_registers 0 $::env(TOP_STRIP_FOLLOW_FANOUT)] {
+  if {[dict exists $ahead $inst] && ![$inst isFixed] && ![in_strip $inst $strip_top]} {
+    to_strip $inst $core $strip_row
+    incr followed
+  }
+}
+puts "strip units: $followed cells on the paths from them to the strip's registers followed them"
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -82,5 +161,39 @@ for {set chain 28} {$chain < 31} {incr chain} {
 
 stitch_scan_chains {clk 2 ahb_hclk 1} -scan_in $top_scan_in -scan_out $top_scan_out \
   -avoid_end {*stage1*} -report $::env(REPORTS_DIR)/3_scan_chains.txt
+
+# The RTL ties these chains' outputs low and leaves their inputs unread, so
+# the flow's port buffering passed them by, and a chain whose gate stands near
+# its pin kept no buffer between them (scan_in[30] and scan_out[30],
+# top-full-8). Each of the chains' ports gets a buffer beside its pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+foreach port [concat $top_scan_in $top_scan_out] {
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set tag   [string map {[ _ ] ""} $port]
+  set pins  [$net getITerms]
+  if {[llength $pins] != 1} {
+    utl::error FLW 935 "$port meets [llength $pins] pins; its chain gate alone was expected"
+  }
+  set gate [[lindex $pins 0] getInst]
+  if {[is_buffer $gate]} continue
+  set buffer [odb::dbInst_create $block $port_buffer ${tag}_buffer]
+  set inner  [new_net $block ${tag}_buffered]
+  [lindex $pins 0] disconnect
+  [lindex $pins 0] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan port buffer: $port at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
 
 estimate_parasitics -placement

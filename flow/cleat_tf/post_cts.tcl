@@ -108,6 +108,16 @@ straighten_trunks clk
 straighten_trunks ahb_hclk
 set tile_arrival [attach_tile_clocks clk]
 align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
+# The alignment's last stage stands at the clk pin and took over the pin's
+# net, which the first straightening passes by (a port drives it): its load
+# in the band lay 1.5 mm away across tile 1, and the router took the net
+# round by the channel, 0.482 pF against 0.147 pF estimated, with a slew of
+# 0.791 ns at its load and 0.76 ns more delay to every register behind it
+# (top-eco-9). The trunks are straightened once more, and the registers
+# aligned again to what is left.
+straighten_trunks clk
+straighten_trunks ahb_hclk
+align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
 report_clock_tree aligned
 attach_strip_registers clk
 attach_strip_registers ahb_hclk

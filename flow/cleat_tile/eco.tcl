@@ -85,9 +85,13 @@ foreach pin [get_pins -quiet $sram/A_DOUT*] {
 # ------------------------------------------------------------------------------
 
 # The top also repairs slew and capacitance here, since its route runs no
-# repair on the global routes.
+# repair on the global routes; ECO_REPAIR_DESIGN_ARGS may give it margins.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design
+  set repair_args {}
+  if {[env_var_exists_and_non_empty ECO_REPAIR_DESIGN_ARGS]} {
+    set repair_args $::env(ECO_REPAIR_DESIGN_ARGS)
+  }
+  repair_design {*}$repair_args
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -1,0 +1,20 @@
+# ==============================================================================
+# kit_grid.mk: the Metal1 pin grid of the top's GDS outside the kit's SRAMs
+# ==============================================================================
+
+# Stands in for the deck's rule metal1_pin_Offgrid at the top, where sign-off
+# checks the kit's SRAM inside each tile's GDS (signoff/pending, drc).
+KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+KIT_GRID      = $(KIT_PYTHON) verify/kit_grid/check_kit_grid.py
+KIT_GRID_WORK = $(abspath $(BUILD))/verify_kit_grid
+
+.PHONY: kit-grid kit-grid-bad
+
+kit-grid:
+	$(KIT_GRID) $(TOP_FINAL)/6_final.gds --top cleat_tf
+
+# Expected to fail: an own cell with a Metal1 pin box 1 nm off the grid.
+kit-grid-bad:
+	mkdir -p $(KIT_GRID_WORK)
+	$(KIT_PYTHON) verify/kit_grid/make_bad.py $(KIT_GRID_WORK)/bad.gds
+	$(KIT_GRID) $(KIT_GRID_WORK)/bad.gds --top bad_top
