@@ -875,10 +875,17 @@ insertion delay read from their views it padded every register to about
 The tree is aligned on placement estimates. On the routed top the band's
 tree comes later than those, and the strip's chains and the tiles' pads,
 which are mostly buffer delay, less so. The ECO on the extracted top
-(``flow/cleat_tf/eco_clock.tcl``) therefore adds ``sg13g2_buf_16`` stages
-beside each tile's clock pin until its arrival plus the insertion delay,
-and at each strip chain's head until its registers' mean, comes within
-0.05 ns of the mean register arrival.
+(``flow/cleat_tf/eco_clock.tcl``) therefore first takes the alignment's
+stages out again, from the pin's buffer on, one at a time, while the mean
+register arrival stays more than 0.1 ns above the latest tile's arrival
+plus the insertion delay, and head stages of the strip's chains whose
+registers then stand more than 0.1 ns after the mean; it then adds
+``sg13g2_buf_16`` stages beside each tile's clock pin until its arrival
+plus the insertion delay, and at each strip chain's head until its
+registers' mean, comes within 0.05 ns of the mean register arrival. Padding
+the tiles alone had left the mean where the routes put it (4.242 ns,
+top-eco-9); on that top's routed database the stages taken out bring it to
+3.27 ns.
 
 Tree and hold buffers are legalized before the last setup repair. The
 targets at the slow corner are given in the following table; the figures

@@ -18,6 +18,120 @@ source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_margins.tcl]
 set insertion [expr {$::env(TOP_TILE_INSERTION) * 1e-9}]
 set match     [expr {$::env(TOP_SPINE_MATCH) * 1e-9}]
 set block     [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Registers drawn back to the tiles
+# ------------------------------------------------------------------------------
+
+# Padding the tiles' pins up to the routed registers kept the registers'
+# mean where the routes had put it: 4.242 ns at the slow corner against the
+# target of 3.5 ns (top-eco-9), with the tiles' pins at 0.72 to 0.77 ns
+# before the ECO. The alignment's buf_16 stages (clock_align_*, post_cts.tcl)
+# are now taken out from the clk pin's buffer on, one at a time, while the
+# registers' mean stays more than two matches above the latest tile's
+# arrival plus the tile's insertion; the strip's chains lose head stages
+# likewise below, and the tiles' pins are padded to what is left.
+proc remove_clock_stage {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc stage_below {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set latest 0.0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] eq $::cleat_tile_master} {
+    set latest [expr {max($latest, [slow_arrival [$tile getName]/clk])}]
+  }
+}
+set pin_buffer ""
+foreach inst [$block getInsts] {
+  if {[string match clk_pin_buffer* [$inst getName]]} {
+    set pin_buffer $inst
+  }
+}
+if {$pin_buffer eq ""} {
+  utl::error FLW 937 "eco clock: no buffer at the clk pin"
+}
+set root_net [[$pin_buffer findITerm X] getNet]
+set target  [expr {$latest + $insertion}]
+set removed 0
+set mean    [mean_register_arrival clk]
+set before  $mean
+while {$mean - $target > 2 * $match} {
+  set stage [stage_below $root_net clock_align_*]
+  if {$stage eq ""} {
+    break
+  }
+  remove_clock_stage $stage
+  incr removed
+  set mean [mean_register_arrival clk]
+}
+puts [format "eco clock: %d alignment stages taken out, registers' mean %.3f ns (%.3f ns before), latest tile %.3f ns plus %.3f ns" \
+  $removed [expr {$mean * 1e9}] [expr {$before * 1e9}] [expr {$latest * 1e9}] [expr {$insertion * 1e9}]]
+foreach clock {clk ahb_hclk} {
+  set clock_mean [mean_register_arrival $clock]
+  foreach inst [$block getInsts] {
+    if {![string match ${clock}_strip* [$inst getName]]} {
+      continue
+    }
+    set up [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$up ne "NULL" && [string match ${clock}_strip* [[$up getInst] getName]]} {
+      continue
+    }
+    set head  $inst
+    set first [$head getName]
+    set cut   0
+    set strip_mean [subtree_mean $clock $first]
+    while {$strip_mean ne "" && $strip_mean - $clock_mean > 2 * $match} {
+      set next [stage_below [[$head findITerm X] getNet] ${clock}_strip*]
+      if {$next eq ""} {
+        break
+      }
+      remove_clock_stage $head
+      set head $next
+      incr cut
+      set strip_mean [subtree_mean $clock [$head getName]]
+    }
+    if {$cut > 0} {
+      puts [format "eco clock: %s strip chain at %s, %d stages taken out, registers %.3f ns against the mean %.3f ns" \
+        $clock $first $cut [expr {$strip_mean * 1e9}] [expr {$clock_mean * 1e9}]]
+    }
+  }
+}
+
+# The port budgets count from the mean arrival, so the SDC is read again.
+if {$removed > 0} {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_margins.tcl]
+}
+
+# ------------------------------------------------------------------------------
+# Tiles' clock pins
+# ------------------------------------------------------------------------------
+
 set mean      [mean_register_arrival clk]
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne $::cleat_tile_master} {
