@@ -885,7 +885,11 @@ plus the insertion delay, and at each strip chain's head until its
 registers' mean, comes within 0.05 ns of the mean register arrival. Padding
 the tiles alone had left the mean where the routes put it (4.242 ns,
 top-eco-9); on that top's routed database the stages taken out bring it to
-3.27 ns.
+3.27 ns. Last, each leaf buffer whose registers begin more than the spread
+target (0.5 ns) before the latest register gains ``sg13g2_buf_16`` stages
+at its input while its own latest register stays 0.05 ns below the latest;
+the late end, registers behind far-sink buffers, is left. On the same
+database this took the spread from 0.652 to 0.467 ns with 60 stages.
 
 Tree and hold buffers are legalized before the last setup repair. The
 targets at the slow corner are given in the following table; the figures

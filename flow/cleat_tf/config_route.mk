@@ -24,6 +24,8 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 # and 5, runs/top_route_9_11.rst).
 export TOP_SPINE_STEP     ?= 600
 export TOP_SPINE_MATCH    ?= 0.05
+# the latency spread that the ECO pads early leaf clusters towards (eco_clock.tcl)
+export TOP_SPREAD_TARGET  ?= 0.5
 export TOP_TILE_INSERTION ?= 2.37
 export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #

@@ -193,6 +193,69 @@ foreach clock {clk ahb_hclk} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Early leaf clusters
+# ------------------------------------------------------------------------------
+
+# The registers' latency spread on the routed top stays over its target of
+# TOP_SPREAD_TARGET (0.652 ns on top-eco-9's routed database once the
+# alignment's stages were taken out): the late end is held by registers
+# behind far-sink buffers, whose wires cannot be made shorter here, and the
+# early end by a few leaf clusters (the control registers' read responses,
+# 2.945 ns against a latest register at 3.596 ns). Each leaf buffer whose
+# registers begin more than the target before the latest register gains
+# buf_16 stages at its input, beside it, while its registers' latest
+# arrival stays a match below the latest register's.
+proc register_arrivals {clock} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set arrivals $iterm [dict get $corners slow]
+  }
+  return $arrivals
+}
+
+set spread_target [expr {$::env(TOP_SPREAD_TARGET) * 1e-9}]
+set arrivals [register_arrivals clk]
+set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+set lower    [expr {$latest - $spread_target + $match}]
+set leaves   {}
+dict for {iterm arrival} $arrivals {
+  if {$arrival >= $lower} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [buffer_input [$driver getInst]] eq ""} continue
+  dict set leaves [[$driver getInst] getName] 1
+}
+set padded 0
+foreach leaf [dict keys $leaves] {
+  set stages 0
+  while {$stages < 4} {
+    set arrivals [register_arrivals clk]
+    set times {}
+    foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
+      if {[dict exists $arrivals $iterm]} {
+        lappend times [dict get $arrivals $iterm]
+      }
+    }
+    if {[llength $times] == 0} break
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$low >= $lower || $high + 2 * $match > $latest - $match} break
+    lassign [[$block findInst $leaf] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $leaf/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${leaf}_spread_eco -net_name ${leaf}_spread_eco_net
+    incr stages
+    incr padded
+  }
+  puts [format "eco clock: leaf %s, %d stages, its registers from %.3f ns (lower bound %.3f ns, latest %.3f ns)" \
+    $leaf $stages [expr {$low * 1e9}] [expr {$lower * 1e9}] [expr {$latest * 1e9}]]
+}
+puts "eco clock: $padded stages at early leaf buffers"
+
 # The repair that follows holds the links across the tile row, as the
 # repair on the global routes does (tile_row_nets.tcl). They stay held for
 # the rest of the ECO.
