@@ -78,7 +78,7 @@ set root_net [[$pin_buffer findITerm X] getNet]
 set target  [expr {$latest + $insertion}]
 set removed 0
 set mean    [mean_register_arrival clk]
-set before  $mean
+set mean_before $mean
 while {$mean - $target > 2 * $match} {
   set stage [stage_below $root_net clock_align_*]
   if {$stage eq ""} {
@@ -89,7 +89,7 @@ while {$mean - $target > 2 * $match} {
   set mean [mean_register_arrival clk]
 }
 puts [format "eco clock: %d alignment stages taken out, registers' mean %.3f ns (%.3f ns before), latest tile %.3f ns plus %.3f ns" \
-  $removed [expr {$mean * 1e9}] [expr {$before * 1e9}] [expr {$latest * 1e9}] [expr {$insertion * 1e9}]]
+  $removed [expr {$mean * 1e9}] [expr {$mean_before * 1e9}] [expr {$latest * 1e9}] [expr {$insertion * 1e9}]]
 foreach clock {clk ahb_hclk} {
   set clock_mean [mean_register_arrival $clock]
   foreach inst [$block getInsts] {

@@ -51,8 +51,14 @@ global_route -start_incremental
 
 # A level's own edits ahead of the repair (ECO_PRE_REPAIR_TCL; the top
 # aligns its tiles' clock pins there)
-if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+# It is sourced inside a procedure, so that its variables cannot overwrite
+# this script's: a hook's 'before' once replaced the pin record below, and
+# every net of the top was routed again (top-eco-10's first start).
+proc eco_pre_repair {} {
   source $::env(ECO_PRE_REPAIR_TCL)
+}
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+  eco_pre_repair
 }
 
 # ------------------------------------------------------------------------------
