@@ -89,11 +89,13 @@ TOP_ECO_ROUTE_PASSES ?= 64
 # the nets that it changed, and after their detailed route 21 SRAM inputs
 # stood up to 0.159 ns over their 0.595 ns (top-full-8): it repairs with a
 # margin, and the second session repairs again on the first one's extraction.
-# Wires over 800 um get repeaters: the reset from rst_n to tile 3's pin ran
-# along the strip on two wires of 0.39 and 0.45 pF with 0.55 and 0.75 ns of
-# delay each, 2.66 ns against its 2.0 ns to the pin, hidden by the view's
-# recovery arc (top-flat-5).
-TOP_ECO_REPAIR_ARGS ?= -slew_margin 20 -cap_margin 20 -max_wire_length 800
+# Repeaters on wires over 800 um (-max_wire_length) were tried for the reset
+# from rst_n to tile 3's pin, which ran along the strip on two wires of 0.39
+# and 0.45 pF (2.66 ns against its 2.0 ns to the pin, hidden by the view's
+# recovery arc, top-flat-5); the new nets had no parasitics in the session
+# (EST-0027), and one such repeater, a buf_1, drove 480 fF (top-eco-10's
+# first start). They are left out.
+TOP_ECO_REPAIR_ARGS ?= -slew_margin 20 -cap_margin 20
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.odb:

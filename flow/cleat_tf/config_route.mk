@@ -55,6 +55,10 @@ export ECO_SETUP_MARGIN       = 0.05
 # flat timing read them up to 0.53 ns worse than the tile's view
 # (top-flat-5; tile_margins.tcl)
 export TOP_TILE_INPUT_MARGIN ?= 0.55
+# Held nets across the tile row above this capacitance for each unit of their
+# driver's strength (fF, slow corner; the kit allows 300) are cut at the
+# row's edges by the ECO (eco_clock.tcl)
+export TOP_HELD_NET_CAP ?= 240
 
 # ------------------------------------------------------------------------------
 # Routing
