@@ -73,14 +73,19 @@ SIGNOFF_CHECKS = scan-shift four-state targets flat-timing kit-grid
 # Every check runs even when one before it fails, and the target fails at the
 # end if any did. The tile's views come from its ECO database before the top
 # is built on them, and both levels sign off their ECO databases.
+# The tile's sign-off runs while the top is built on its views, and the
+# top's waits for it, since the top's checks of the tile read its report.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-eco
 	$(MAKE) tile-abstract
-	$(MAKE) top-final
-	$(MAKE) top-eco
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/cleat_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/tile_full || status=1; \
+	signoff run signoff/cleat_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/tile_full \
+	  > $(BUILD)/signoff/tile_full.log 2>&1 & tile=$$!; \
+	$(MAKE) top-final && $(MAKE) top-eco || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/signoff/tile_full.log; \
 	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

@@ -1,0 +1,153 @@
+..
+   ===========================================================================
+   top_route_15.rst: record of top-flat-5 to top-eco-10
+   ===========================================================================
+
+=====================================================================
+The top on the final tile abstract, straight trunks and the ECO's tree
+=====================================================================
+
+Runs top-flat-5, top-place-29, top-cts-32, top-grt-31, top-route-15,
+tile-route-6, top-eco-10 and the sign-off runs of section 8. Every top run
+here uses 8 threads; tile-route-6 used 7 (section 7). The tile is that of
+tile-eco-9 and tile-full-9 throughout, with its final views
+(``make tile-abstract`` from its ECO database).
+
+1. Flat timing of top-eco-9 (top-flat-5)
+========================================
+
+``make flat-timing`` on top-eco-9 (the ECO database of the previous record,
+its routed tiles from tile-eco-9), at the slow and fast corners in both
+modes:
+
+==============  ==========================  ==============================
+Mode, corner    Flat                         Worst path
+==============  ==========================  ==============================
+func, slow      setup -0.094 ns, hold +0.114  feeder ``conv_hit0[17]`` into
+                                             tile 3's hit link register
+shift, slow     setup -0.089 ns (TNS -0.724)  ``rst_n`` to tile 3's input
+                                             FIFO resets
+func, fast      setup +2.800, hold +0.044     passes
+shift, fast     passes                        passes
+==============  ==========================  ==============================
+
+Against top-flat-4 (setup -0.299 ns, hold -0.753 ns, shift reset 1.819 ns
+over) hold now passes at both corners. Two causes remain:
+
+* The tile's Liberty view reads its inputs 0.44 to 0.53 ns better than flat
+  timing at the slow corner (configuration, constants, hit link and track
+  inputs: hit link +0.373 ns in the view, -0.094 ns flat); its outputs read
+  0.25 to 0.34 ns worse. The top's registers at the boundary are clocked
+  0.26 to 0.49 ns after the tiles' registers that they meet.
+* ``rst_n`` reaches tile 3's pin at 2.66 ns (bound 2.0 ns to the pin): two
+  strip wires of 0.39 and 0.45 pF take 0.55 and 0.75 ns. The view's
+  recovery arc at the tile's ``rst_n`` pin adds 1.729 ns to the required
+  time of the ``set_max_delay 2.0`` to that pin, so the top's own timing
+  reads +0.996 ns there and no repair saw the miss.
+
+2. Units of the strip and the scan ports (top-place-29)
+=======================================================
+
+top-eco-9's one capacitance miss (``place11959``, a buf_1 driving 558 fF,
+with 3.7 ns of slew at its loads) was the enable of a clone of the AHB
+slave's scratch clock gate: global placement had put 15 of the scratch
+register's 32 registers, and the read multiplexers behind them, in the
+band and between the SRAM rows, and the tree builder cloned the gate there,
+so that its enable crossed the tile row as a held net. The placement hook
+now moves the register and its gate (``TOP_STRIP_CELLS``) into the strip,
+and with them the combinational cells that lie both in their fan-out and
+in the fan-in of the strip's registers (up to eight levels, through nets of
+at most 12 pins). On top-place-29: 20 cells moved, 94 followed. The six top
+chain ports get a ``sg13g2_buf_2`` beside their pins, since the RTL ties the
+chains' outputs and leaves their inputs unread, and the flow's port
+buffering passed them by (``scan_in[30]`` and ``scan_out[30]`` had none).
+
+3. Clock trunks straightened after the alignment (top-cts-32, top-grt-31)
+=========================================================================
+
+top-eco-9's tree slew of 0.791 ns, and 0.76 ns of its registers' delay
+beyond the tree's estimate, came from one net: the alignment's last
+``sg13g2_buf_16`` at the ``clk`` pin drove a load in the band 1.5 mm away
+across tile 1, and the router took it round by the channel (0.482 pF
+extracted against 0.147 pF estimated). The alignment had taken over the
+pin's net after the trunks were straightened, and the straightening passes
+a net that a port drives. The trunks are now straightened again after the
+alignment, and the registers aligned again (0 further stages needed).
+
+====================  =============  ==============  ============  ==========
+Stage (slow corner)   Mean (ns)      Spread (ns)     Tree slew     Setup (ns)
+====================  =============  ==============  ============  ==========
+top-cts-31, cts       3.302          0.511           -             +0.045
+top-cts-32, cts       3.340          0.457           0.462         +0.512
+top-grt-30, grt       3.777          0.743           -             +0.224
+top-grt-31, grt       3.662          0.620           0.300         +0.485
+top-route-14, final   4.237          1.158           0.791         -0.888
+top-route-15, final   4.132          1.051           0.440         -0.970
+====================  =============  ==============  ============  ==========
+
+top-route-15 routed top-grt-31 in 12 min 42 s to no violation, with no
+antenna net (0 net and 0 pin violations).
+
+4. The ECO's tree (top-eco-10)
+==============================
+
+Padding the tiles' pins up to the routed registers (top-eco-9) kept the
+register mean where the routes put it. ``eco_clock.tcl`` now first takes the
+alignment's stages out again, one at a time from the pin's buffer on, while
+the mean stays more than 0.1 ns above the latest tile's pin plus the tile's
+insertion (2.37 ns), shortens the strip's chains likewise, pads the tiles to
+what is left, and pads early leaf clusters (``TOP_SPREAD_TARGET``, 0.5 ns).
+In a scratch session on top-route-14's routed database the mean fell from
+4.237 to 3.273 ns (9 stages out) and the spread from 0.652 to 0.467 ns (60
+leaf stages).
+
+The first start of top-eco-10 routed every net again: the hook's variable
+``before`` had replaced ``eco.tcl``'s record of each net's pins. The hook is
+now sourced inside a procedure, and the second start routed 1,563 nets. Its
+first session took 8 alignment stages out (mean 4.132 to 3.278 ns before
+the route), and after its route and extraction the tree read mean
+3.365 ns, spread 0.413 ns and tree slew 0.439 ns at the slow corner. It had
+also repaired with ``-max_wire_length 800``: the new nets had no parasitics
+in the session (EST-0027), and one repeater, a buf_1, drove 480 fF, which
+made the worst setup path -1.066 ns. A preview sign-off of that session's
+database (``--only macros,electrical,slack,clocks,placement``) passed
+macros and clocks, and failed electrical on ``u_ahb.fabric_start`` (a held
+net of 637 fF from a register) and that repeater. The second session's
+route held one worker on one region for over 30 minutes in its fourth pass,
+and the run was stopped. Repeaters by wire length were left out again, and
+held nets over 240 fF for each unit of their driver's strength (the kit
+allows 300 fF) are now cut at the row's edges by two ``sg13g2_buf_16``
+at the far loads' x: on top-route-15's routed database, ``fabric_start``
+and one more net.
+
+5. Off-grid Metal1 pin markers at the top (top-drc-8)
+=====================================================
+
+The 2,048 ``metal1_pin_Offgrid`` markers of top-drc-8 lie at y = 1290.74
+to 1291.34 um across all four tiles (x from 19.2 to 4085.7 um), not in
+tile 3 alone as first read. They are vertices of Metal1 pin boxes in the
+kit's SRAM cells inside each tile's cluster buffer (cell
+``RM_IHPSG13_1P_BLDRV``, box (0.001, 3.9; 0.601, 4.5) um, 1 nm off the
+5 nm grid): 512 in one tile's GDS, four tiles, 2,048. Sign-off holds the
+top's own SRAMs as black boxes but checks the kit's SRAM inside a hardened
+block's GDS, where the tile's own sign-off held it as a black box. This is
+a pending row with a reason that starts with 'tool:'. ``make kit-grid``
+stands in for this rule alone: the same grid test on the Metal1 pin layer
+of the top's GDS with the kit's SRAM cells left out (0 markers outside,
+512 inside one tile's GDS), and ``make kit-grid-bad`` fails on a drawn
+input with an off-grid pin box in a cell of its own.
+
+6. The tile's route at 7 threads (tile-route-6)
+===============================================
+
+A clean ``make signoff`` needs the tile's detailed route, about 3.5 h at
+the pinned 4 threads (tile-route-5), and the top after it. The tile was
+routed once more from its sources at 7 threads, in a build folder of its
+own and for its time only: the detailed route reached 0 violations in
+1 h 52 min 53 s (passes from the same 19,587 violations). Its database is
+not used.
+
+7. Results
+==========
+
+Pending the end of top-eco-10.
