@@ -137,10 +137,12 @@ TOP_ECO_SESSION   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl
                     DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
                     ECO_ANTENNA_JUMPERS=0
 
-$(TOP_DIODE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl flow/cleat_tf/unique_names.tcl
+$(TOP_DIODE_RESULTS)/6_1_fill.odb: $(TOP_REPAIR_RESULTS)/6_final.odb flow/cleat_tf/eco_violations.tcl flow/cleat_tf/unique_names.tcl \
+                                  flow/cleat_tf/tile_row_nets.tcl
 	mkdir -p $(TOP_DIODE_RESULTS)
 	cp $(TOP_REPAIR_RESULTS)/6_final.sdc $(TOP_DIODE_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_SESSION) FLOW_VARIANT=eco_diodes ECO_SOURCE_DIR=$(TOP_REPAIR_RESULTS) ECO_REPAIR_DESIGN=1 \
+	  ECO_REPAIR_DESIGN_ARGS="$(TOP_ECO_REPAIR_ARGS)" \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_repair/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=2
 	test -f $@
 

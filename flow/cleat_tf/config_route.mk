@@ -59,6 +59,8 @@ export TOP_TILE_INPUT_MARGIN ?= 0.55
 # driver's strength (fF, slow corner; the kit allows 300) are cut at the
 # row's edges by the ECO (eco_clock.tcl)
 export TOP_HELD_NET_CAP ?= 240
+# ... or with a slew over this (ns, slow corner) at any pin
+export TOP_HELD_NET_SLEW ?= 2.0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -261,74 +261,7 @@ puts "eco clock: $padded stages at early leaf buffers"
 # the rest of the ECO.
 source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_row_nets.tcl]
 
-# A held net is not buffered, so one that runs far along a side as well as
-# across the row carries more than its driver may: on top-eco-10's first
-# session the AHB slave's fabric_start register drove 637 fF and the
-# handshake's gate saw 4.2 ns of slew. Each held net over TOP_HELD_NET_CAP
-# for each unit of its driver's strength at the slow corner (the kit allows
-# 300 fF) is cut where it crosses: a buf_16 at the foot of the row on
-# the driver's side and another at its mouth on the far side, both at the
-# far loads' mean x, so that only the straight crossing between them stays
-# held.
-set slow_scene [sta::find_scene slow]
-set row_box {}
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] eq $::cleat_tile_master} {
-    set box [$tile getBBox]
-    if {$row_box eq ""} {
-      set row_box [list [$box yMin] [$box yMax]]
-    }
-    set row_box [list [expr {min([lindex $row_box 0], [$box yMin])}] [expr {max([lindex $row_box 1], [$box yMax])}]]
-  }
-}
-lassign $row_box row_bottom row_top
-set row_h [ord::microns_to_dbu 3.78]
-set core  [$block getCoreArea]
-set cut_nets 0
-foreach net [nets_across_tile_row] {
-  set cap [expr {[$net capacitance $slow_scene max] * 1e15}]
-  set db_net [sta::sta_to_db_net $net]
-  set driver [$db_net getFirstOutput]
-  # The kit's cells may drive 300 fF for each unit of strength (_1 to _16);
-  # a port counts as the SDC's driving buf_4.
-  set strength 4
-  if {$driver ne "NULL"} {
-    set strength 1
-    regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> strength
-  }
-  if {$cap <= $::env(TOP_HELD_NET_CAP) * $strength} continue
-  if {$driver ne "NULL"} {
-    set driver_y [lindex [[$driver getInst] getLocation] 1]
-  } else {
-    set driver_y [[[lindex [$db_net getBTerms] 0] getBBox] yMin]
-  }
-  set south [expr {$driver_y < $row_bottom}]
-  set far {}
-  set xs {}
-  foreach iterm [$db_net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    set y [lindex [[$iterm getInst] getLocation] 1]
-    if {($south && $y >= $row_top) || (!$south && $y < $row_bottom)} {
-      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lappend xs [lindex [[$iterm getInst] getLocation] 0]
-    }
-  }
-  if {[llength $far] == 0} continue
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 20])}]
-  set foot  [expr {$south ? $row_bottom - $row_h : $row_top}]
-  set mouth [expr {$south ? $row_top : $row_bottom - $row_h}]
-  set mouth_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $mouth]] \
-    -buffer_name held_mouth_$cut_nets -net_name held_mouth_net_$cut_nets]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [get_full_name $mouth_buffer]/A] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $foot]] \
-    -buffer_name held_foot_$cut_nets -net_name held_foot_net_$cut_nets
-  puts [format "eco: held net %s, %.1f fF, cut at x = %.1f um with %d far loads" \
-    [get_full_name $net] $cap [ord::dbu_to_microns $x] [llength $far]]
-  incr cut_nets
-}
-puts "eco: $cut_nets held nets cut at the tile row"
+cut_loaded_held_nets
 
 set held [nets_across_tile_row]
 puts "eco: [llength $held] nets across the tile row held from buffering"

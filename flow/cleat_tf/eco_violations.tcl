@@ -34,6 +34,13 @@ foreach name [lsort -unique $names] {
 }
 puts "eco: $ripped nets with a violation of the first session's route to route again"
 
+# Held nets that the previous session's extraction shows over their limits
+# are cut at the tile row (tile_row_nets.tcl), and held again.
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_row_nets.tcl]
+if {[cut_loaded_held_nets] > 0} {
+  set_dont_touch [nets_across_tile_row]
+}
+
 # Nets that bear an instance's name are renamed (unique_names.tcl).
 source [file join $::env(CLEAT_ROOT) flow/cleat_tf/unique_names.tcl]
 puts "eco: [rename_colliding_nets] nets renamed that bore an instance's name"
