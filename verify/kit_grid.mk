@@ -2,8 +2,9 @@
 # kit_grid.mk: the Metal1 pin grid of the top's GDS outside the kit's SRAMs
 # ==============================================================================
 
-# Stands in for the deck's rule metal1_pin_Offgrid at the top, where sign-off
-# checks the kit's SRAM inside each tile's GDS (signoff/pending, drc).
+# The Metal1 pin grid of the whole top GDS, the tiles' insides included,
+# outside the kit's SRAM cells, whose own pin boxes lie 1 nm off the grid
+# (top-drc-8, top-drc-9).
 KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 KIT_GRID      = $(KIT_PYTHON) verify/kit_grid/check_kit_grid.py
 KIT_GRID_WORK = $(abspath $(BUILD))/verify_kit_grid

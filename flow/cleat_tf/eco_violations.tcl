@@ -35,10 +35,14 @@ foreach name [lsort -unique $names] {
 puts "eco: $ripped nets with a violation of the first session's route to route again"
 
 # Held nets that the previous session's extraction shows over their limits
-# are cut at the tile row (tile_row_nets.tcl), and held again.
+# are cut at the tile row (tile_row_nets.tcl), and the nets across the row
+# are held from this session's repairs.
 source [file join $::env(CLEAT_ROOT) flow/cleat_tf/tile_row_nets.tcl]
-if {[cut_loaded_held_nets] > 0} {
-  set_dont_touch [nets_across_tile_row]
+cut_loaded_held_nets
+set held [nets_across_tile_row]
+puts "eco: [llength $held] nets across the tile row held from buffering"
+if {[llength $held] > 0} {
+  set_dont_touch $held
 }
 
 # Nets that bear an instance's name are renamed (unique_names.tcl).

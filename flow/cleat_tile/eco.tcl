@@ -182,6 +182,16 @@ global_route -end_incremental
 # Detailed route and antennas
 # ------------------------------------------------------------------------------
 
+# A hook may hold nets from the repairs (dont_touch); the antenna repair may
+# need a diode on one, which a held net refuses (ODB-0373 on a cut crossing
+# of the top, top-eco-12's first start). The hold ends with the repairs, and
+# each session that repairs holds its nets again.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1

@@ -1,14 +1,15 @@
 """Drawing grid of Metal1 pin shapes outside the kit's SRAM layouts.
 
-At the top, sign-off runs the kit's DRC deck over the tiles' GDS, which holds
-the kit's SRAM of the cluster buffer, and holds no black box there as it does
-for the top's own SRAMs. The kit's SRAM cells draw Metal1 pin boxes 1 nm off
-the 5 nm drawing grid (for example in RM_IHPSG13_1P_BLDRV), so the deck's
-rule metal1_pin_Offgrid fails inside them. This check stands in for that rule
-alone: it runs the same grid test (Region.grid_check at 5 nm, as the deck's
-ongrid) on the Metal1 pin layer of the whole GDS with every cell of the kit's
-SRAMs left out, fails on any marker, and reports how many markers lie inside
-those cells. It does not judge any other rule.
+The kit's SRAM cells draw Metal1 pin boxes 1 nm off the 5 nm drawing grid
+(for example in RM_IHPSG13_1P_BLDRV). Sign-off holds the kit's SRAMs, and a
+tile whose own run passed, as black boxes; when the top's DRC found no
+passing run of the tile (top-drc-8) it checked inside the tiles, and the
+deck's rule metal1_pin_Offgrid failed in the tiles' SRAMs alone. This
+check runs the same grid test (Region.grid_check at 5 nm, as the deck's
+ongrid) on the Metal1 pin layer of the whole GDS, the tiles' insides
+included, with every cell of the kit's SRAMs left out, fails on any
+marker, and reports how many markers lie inside those cells. It judges no
+other rule.
 
 usage: check_kit_grid.py GDS [--top CELL]
 """
