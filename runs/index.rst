@@ -171,4 +171,19 @@ top-full-8         sign    +0.162     -         +0.043     -         -        28
 tile-eco-9         eco     +0.163     0.00      +0.044     -         0        -             88b588c
 tile-full-9        sign    +0.124     0.00      +0.048     -         0        -             88b588c
 top-drc-8          sign    -          -         -          -         2,755    -             30d3682*
+top-flat-5         flat    -0.094     -         +0.044     -         -        -             99951aa
+top-place-29       place   +0.775     0.00      -0.916     -         -        -             3f8afdb
+top-cts-32         cts     +0.512     0.00      +0.050     -         -        -             3f8afdb
+top-grt-31         grt     +0.485     0.00      +0.050     0         -        -             3f8afdb
+top-route-15       final   -0.970     -3.29     -0.088     0         0        -             3f8afdb
+tile-route-6       drt     -          -         -          -         0        -             3f8afdb*
+top-eco-10         eco     -1.066     -2.16     +0.035     -         -        -             79a6efe
+top-eco-11         final   +0.071     0.00      +0.020     -         0        286,920       3ea11bc
+top-full-9         sign    +0.156     -         +0.028     -         -        286,920       3ea11bc
+top-drc-9          sign    -          -         -          -         611      -             3ea11bc
+top-flat-6         flat    -0.661     -         +0.038     -         -        -             3ea11bc
+top-eco-12         final   +0.468     0.00      +0.017     -         0        290,980       18196fa*
+top-full-10        sign    +0.489     -         +0.028     -         -        290,980       18196fa*
+top-drc-10         sign    -          -         -          -         622      -             18196fa*
+top-flat-7         flat    -0.312     -         +0.038     -         -        -             18196fa*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

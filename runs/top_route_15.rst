@@ -3,12 +3,14 @@
    top_route_15.rst: record of top-flat-5 to top-eco-10
    ===========================================================================
 
-=====================================================================
+======================================================================
 The top on the final tile abstract, straight trunks and the ECO's tree
-=====================================================================
+======================================================================
 
 Runs top-flat-5, top-place-29, top-cts-32, top-grt-31, top-route-15,
-tile-route-6, top-eco-10 and the sign-off runs of section 8. Every top run
+tile-route-6, top-eco-10 (two starts, stopped), top-eco-11 (the first
+complete ECO) with top-full-9, top-drc-9 and top-flat-6 on it, and
+top-eco-12 with the runs of section 7. Every top run
 here uses 8 threads; tile-route-6 used 7 (section 7). The tile is that of
 tile-eco-9 and tile-full-9 throughout, with its final views
 (``make tile-abstract`` from its ECO database).
@@ -20,16 +22,16 @@ tile-eco-9 and tile-full-9 throughout, with its final views
 its routed tiles from tile-eco-9), at the slow and fast corners in both
 modes:
 
-==============  ==========================  ==============================
-Mode, corner    Flat                         Worst path
-==============  ==========================  ==============================
-func, slow      setup -0.094 ns, hold +0.114  feeder ``conv_hit0[17]`` into
-                                             tile 3's hit link register
-shift, slow     setup -0.089 ns (TNS -0.724)  ``rst_n`` to tile 3's input
-                                             FIFO resets
-func, fast      setup +2.800, hold +0.044     passes
-shift, fast     passes                        passes
-==============  ==========================  ==============================
+==============  ================================  ================================
+Mode, corner    Flat                              Worst path
+==============  ================================  ================================
+func, slow      setup -0.094 ns, hold +0.114 ns   feeder ``conv_hit0[17]`` into
+                                                  tile 3's hit link register
+shift, slow     setup -0.089 ns (TNS -0.724 ns)   ``rst_n`` to tile 3's input
+                                                  FIFO resets
+func, fast      setup +2.800 ns, hold +0.044 ns   passes
+shift, fast     passes                            passes
+==============  ================================  ================================
 
 Against top-flat-4 (setup -0.299 ns, hold -0.753 ns, shift reset 1.819 ns
 over) hold now passes at both corners. Two causes remain:
@@ -128,13 +130,14 @@ to 1291.34 um across all four tiles (x from 19.2 to 4085.7 um), not in
 tile 3 alone as first read. They are vertices of Metal1 pin boxes in the
 kit's SRAM cells inside each tile's cluster buffer (cell
 ``RM_IHPSG13_1P_BLDRV``, box (0.001, 3.9; 0.601, 4.5) um, 1 nm off the
-5 nm grid): 512 in one tile's GDS, four tiles, 2,048. Sign-off holds the
-top's own SRAMs as black boxes but checks the kit's SRAM inside a hardened
-block's GDS, where the tile's own sign-off held it as a black box. This is
-a pending row with a reason that starts with 'tool:'. ``make kit-grid``
-stands in for this rule alone: the same grid test on the Metal1 pin layer
-of the top's GDS with the kit's SRAM cells left out (0 markers outside,
-512 inside one tile's GDS), and ``make kit-grid-bad`` fails on a drawn
+5 nm grid): 512 in one tile's GDS, four tiles, 2,048. top-drc-8 ran while
+tile-full-9 was still running, so sign-off found no passing run of the tile
+and checked inside it, kit SRAM and all; the tile's own sign-off holds that
+SRAM as a black box. top-drc-9, run after tile-full-9, held the tile as a
+black box, and the markers are gone. ``make kit-grid`` runs the same grid
+test on the Metal1 pin layer of the whole top GDS, tiles' insides
+included, with the kit's SRAM cells left out: 0 markers outside them
+(10,240 inside, not judged), and ``make kit-grid-bad`` fails on a drawn
 input with an off-grid pin box in a cell of its own.
 
 6. The tile's route at 7 threads (tile-route-6)
@@ -147,7 +150,72 @@ own and for its time only: the detailed route reached 0 violations in
 1 h 52 min 53 s (passes from the same 19,587 violations). Its database is
 not used.
 
-7. Results
-==========
+7. The complete ECO runs (top-eco-11, top-eco-12)
+=================================================
 
-Pending the end of top-eco-10.
+top-eco-11 ran the three sessions with the cut by capacitance alone (two
+nets cut). Its sign-off (top-full-9, every layout and timing group but DRC)
+passed macros and LVS for the first time on revision A, since the top now
+holds the tile's final abstract: their pending rows were the only fault.
+Setup +0.156 ns and hold +0.028 ns, clocks, routing, antennas, IR, power
+and crossings pass. Electrical failed on 26 slew pins at the slow corner
+(worst 3.07 ns): the select of the scratch read multiplexers, which the
+strip's move left crossing the row, and other held links whose capacitance
+lay under their drivers' limits, and 11 SRAM data inputs. top-drc-9 (12 min)
+read 611 M4.b markers and no off-grid marker. Flat timing (top-flat-6)
+passed the mission mode at both corners (setup +0.052 ns slow, hold
++0.038 ns fast) and missed the reset in shift mode by 0.661 ns: rst_n
+reached tile 3's pin at 3.29 ns.
+
+Two changes followed, and top-eco-12 ran with them: held nets are also cut
+where their slew passes 2.0 ns at the slow corner (34 in its first session,
+4 more in the second), and ``tile_margins.tcl`` bounds the reset at each
+tile's pin less the view's recovery arc (1.738 ns), so that the ECO's setup
+repair sees the 2.0 ns at the pin. The reset bound was added while the
+first session ran, so that session ran without it; its second and third
+sessions ran with it (the hooks of commit 18196fa). The second session's
+first start stopped when the antenna repair found a diode's net held
+(ODB-0373); holds now end before the antenna repair, and each session that
+repairs holds the nets across the row itself.
+
+8. Results on top-eco-12
+========================
+
+=======================================  ==========================================
+Check                                    Result
+=======================================  ==========================================
+Route and antennas (flow)                0 violations, 0 antenna nets
+Sign-off top-full-10 (all but DRC)       17 groups pass; macros and LVS fail only on
+                                         their pending rows, which are removed; goals
+                                         err for want of the bench figure (not run
+                                         in this subset) and miss the die area (listed)
+Setup, hold (sign-off)                   +0.489 ns, +0.028 ns
+Electrical (sign-off)                    10 SRAM data inputs over 0.595 ns at the slow
+                                         corner, worst 1.070 ns; held links and scan
+                                         ports pass
+DRC main rules (top-drc-10, 14 min)      622 M4.b markers (below)
+Metal1 pin grid (``make kit-grid``)      0 markers outside the kit's SRAM cells
+Flat timing (top-flat-7)                 mission mode passes at both corners (setup
+                                         +0.110 ns slow, hold +0.038 ns fast); shift
+                                         mode slow corner: reset 0.312 ns over on
+                                         165 endpoints
+Tree (``make targets-top``)              mean 3.379 ns, spread 0.471 ns, tree slew
+                                         0.449 ns at the slow corner: pass
+Scan shift, four-state (top)             pass
+=======================================  ==========================================
+
+The M4.b markers lie between a Metal4 landing of a via stack (2.2 by
+0.29 um, with Via3 and Via4, where a Metal5 wire drops to Metal3) and a
+Metal4 wire of another net 0.08 to 0.175 um beside it; 201 of them are in
+the channel between tiles 1 and 2, and the first ones at x = 2897.6 um in
+the band. The router's own check reads 0 violations there; whether it sees
+those landings was not found.
+
+The reset's top part now reaches tile 3's pin at 2.95 ns: two strip wires
+of 0.62 and 0.44 pF, driven by buf_16, take 0.85 and 0.72 ns. The ECO's
+setup repair saw the miss (-1.29 ns at tile 3's pin before it) and sized
+what it could, but placed no repeater on these wires (RSZ-0062); the
+repair on the global routes, whose new nets have estimates, does not see
+the 2.0 ns yet. The SRAM data inputs' slews come from the ECO's own
+repair of slew, which works on nets whose new parts have no parasitics in
+the session.

@@ -14,42 +14,42 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A after its ECO, run top-eco-9 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top of revision A after its ECO, run top-eco-12 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ## Status
 
 The block is **not signed off**. The tile signs off: its sign-off run
 `tile-full-9` gives SIGNOFF PASS with 29 checks passed, setup +0.124 ns and
-hold +0.048 ns at their worst corners, DRC, LVS and antennas clean. The
-machine was replaced, and the tile was built again from its sources with
-the same flow and thread count (tile-route-5, tile-eco-9): its routed,
-repaired and signed-off figures equal those of tile-route-4, tile-eco-8 and
-tile-full-8. The top routes to no violation and, after its ECO in three
-sessions, meets setup and hold at both corners in both modes (top-eco-9;
-sign-off's slack, clocks, antenna, routing, LVS, IR drop, parasitics,
-power, structure and crossings pass in `top-full-8`). It fails on
-electrical limits (30 slew and 1 capacitance misses, two scan ports without
-a buffer) and on its abstract of the tile: this session's top was built on
-the tile's clock-tree views while the tile routed, and the final abstract's
-obstructions reach 1.1 to 3.0 um further than those in the top's database.
-Its DRC run on the kit's main rules (`top-drc-8`) finds 704 Metal4 and 3
-Metal2 spacing markers, the first of them at the tiles' edges, and 2,048
-off-grid Metal1 pin markers inside the mirrored tile 3. Release 1.0
-has not been made, and `make signoff` has not been run end to end from a
-clean checkout: the stages were run one at a time, as the run table says.
+hold +0.048 ns at their worst corners, DRC, LVS and antennas clean. The top
+was built again on the tile's final views (top-place-29 to top-route-15)
+and repaired by its ECO in three sessions (top-eco-12). Its sign-off run of
+every layout and timing group but DRC (`top-full-10`) passes slack (setup
++0.489 ns, hold +0.028 ns), clocks, macros, LVS, routing, antennas, IR
+drop, power, parasitics, structure and crossings; it fails on 10 SRAM data
+inputs over the macros' slew limit (electrical). The top's DRC on the
+kit's main rules (`top-drc-10`) finds 622 Metal4 spacing markers (M4.b)
+beside via-stack landings. Flat timing across the hierarchy
+(`top-flat-7`) passes the mission mode at both corners and misses the
+reset's bound in shift mode at the slow corner by 0.312 ns. The tree meets
+its targets (mean 3.379 ns, spread 0.471 ns, tree slew 0.449 ns at the
+slow corner). Release 1.0 has not been made, and `make signoff` has not
+been run end to end from a clean checkout: the stages were run one at a
+time, as the run table says, and the tile's route alone takes about 3.5 h
+at its pinned 4 threads (1 h 53 min at 7, tile-route-6).
 
 The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
 bench, the flows, the checks and the documents. The tile of `tile-full-9`
-was built with the flow of commit `88b588c`. The top of `top-eco-9` was
-placed and routed with the flow of commit `9e4855c`, and its ECO sessions
-ran with the settings that commit `30d3682`'s `make top-eco` gives; its
-clock stages' nets, named by the ECO of `0340f8c`, were renamed by `make
-top-eco-names`. CI (`.ci/run`, the test command `make ci`) was run in a
-clean clone with an empty home folder on commit `7fc7aa2`, where it passed
-in about 17 minutes; later commits changed the documents and the picture
-target only.
+was built with the flow of commit `88b588c`. The top of `top-eco-12` was
+placed and routed with the flow of commit `3f8afdb`; its ECO's first
+session ran with the hooks of commit `9c35f60` less the reset bound at the
+tiles' pins, and its second and third sessions with those of commit
+`18196fa` (runs/top_route_15.rst, section 7). CI (`.ci/run`, the test
+command `make ci`) was run in a clean clone with an empty home folder on
+commit `9c35f60`, where it passed in about 16 minutes; the commits after it
+are given with the CI run of this README's commit in the run table's
+record.
 
 The targets and the measured results are given in the following table.
 
@@ -71,17 +71,17 @@ The targets and the measured results are given in the following table.
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
-| Top global route | no overflow | 0 with the SRAMs' pin registers in their pins' columns and their clock drivers below the macros (29,365 on the first design) | `top-grt-30` |
-| Top detailed route | no violation | 0 after 33 passes, and after the ECO (688 in top-route-7) | `top-route-14`, `top-eco-9` (runs/top_route_12_13.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns | mean 4.242 ns, spread 0.655 ns routed (missed; 3.30 and 0.51 ns after the tree; 4.57 and 0.77 ns on top-route-11) | `top-eco-9`, `make targets-top` |
-| Top setup and hold | met at both corners | met in both modes at every corner; flow report setup +0.168 ns slow, hold +0.053 ns fast (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-8` |
-| Top DRC, LVS, antennas | clean | no antenna net, router 0; LVS 27 edge faults and 1 short at the tiles' edges; DRC 707 spacing and 2,048 off-grid pin markers (missed) | `top-full-8`, `top-drc-8` |
-| Top IR drop | 1.5% | passes | `top-full-8` |
-| Top sign-off | SIGNOFF PASS | not signed off: electrical limits, LVS, macros and DRC fail | `top-full-8`, `top-drc-8` |
+| Top global route | no overflow | 0 on the tile's final views, with the clock trunks straightened after the alignment (29,365 on the first design) | `top-grt-31` |
+| Top detailed route | no violation | 0 in 12 min 42 s, and after the ECO's three sessions (688 in top-route-7) | `top-route-15`, `top-eco-12` (runs/top_route_15.rst) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.379 ns, spread 0.471 ns, tree slew 0.449 ns (4.242, 0.655 and 0.791 ns on top-eco-9) | `top-eco-12`, `make targets-top` |
+| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.489 ns, hold +0.028 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-10` |
+| Top DRC, LVS, antennas | clean | LVS and antennas clean, router 0; DRC 622 M4.b markers beside via-stack landings (missed) | `top-full-10`, `top-drc-10` |
+| Top IR drop | 1.5% | passes | `top-full-10` |
+| Top sign-off | SIGNOFF PASS | not signed off: 10 SRAM inputs over their slew limit, 622 DRC markers, and the die area (listed) | `top-full-10`, `top-drc-10` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
-| Flat timing, both corners and modes | met | setup -0.299 ns, hold -0.753 ns, shift reset 1.819 ns over (missed) | `top-flat-4` |
+| Flat timing, both corners and modes | met | mission mode met at both corners (setup +0.110 ns, hold +0.038 ns); shift mode, slow corner: reset 0.312 ns over (missed; 1.819 ns in top-flat-4) | `top-flat-7` |
 | Tile cells | about 18,000 (estimate) | 40,768 at 12 bins, synthesis | `tile-place-3` |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
@@ -100,39 +100,41 @@ Closed:
   and then antennas in a session of its own, and it signs off (tile-full-8,
   and tile-full-9 rebuilt from the sources; runs/tile_route_4.rst,
   runs/top_route_12_13.rst).
-- The top's floorplan from the wire budget, and its route: no overflow, no
-  detailed-route violation, no antenna net (top-route-14, top-eco-9).
-- The top's timing: after the ECO aligns the tiles' clock pins and the
-  strip's chains on the extracted top, setup and hold pass in both modes at
-  every corner, and so do the clocks' port checks (top-full-8).
+- The top's floorplan from the wire budget, and its route on the tile's
+  final views: no overflow, no detailed-route violation, no antenna net
+  (top-route-15, top-eco-12).
+- The top's timing: setup and hold pass in both modes at every corner, and
+  so do the clocks' port checks (top-full-10).
+- The top's LVS and macros checks (top-full-10), which failed while the top
+  held the tile's clock-tree abstract (top-full-8).
+- The top's tree targets on the routed top: the ECO takes the alignment's
+  stages out again, pads early leaf clusters and the tiles' pins, and the
+  clock trunks run straight across the tile row (mean 3.379 ns, spread
+  0.471 ns, tree slew 0.449 ns, top-eco-12).
+- Flat timing of the mission mode at both corners (top-flat-7).
 - Scan shift through every chain of both routed levels, and the four-state
-  reset of the RTL and of both routed netlists.
+  reset of the RTL and of both routed netlists (top-eco-12 for the top).
 
 Open (each with its figure in signoff/pending):
 
-- The top's LVS and macros checks (top-full-8): the top was routed on the
-  tile's clock-tree abstract, written while the tile routed, whose
-  obstructions stop 1.1 to 3.0 um short of the final one's; 27 top wires
-  touch a tile's inner Metal2 at its edge and one short runs through them.
-  A top built after the tile's final views, as `make signoff` orders it,
-  holds the final abstract; that run was not made.
-- The top's electrical limits: one buffer drives 558.4 fF and its loads see
-  3.703 ns of slew, 21 SRAM inputs see up to 0.754 ns against 0.595 ns, and
-  two scan ports meet logic unbuffered (top-full-8).
-- The top's DRC on the kit's main rules (top-drc-8): 704 Metal4 and 3
-  Metal2 spacing markers, the first at the tiles' edges where the top was
-  routed on the clock-tree abstract, and 2,048 off-grid Metal1 pin markers
-  inside the mirrored tile 3, whose cause was not looked into.
-- The top's tree misses its targets on the routed top: mean latency
-  4.242 ns, spread 0.655 ns and 0.791 ns of slew in the tree at the slow
-  corner (top-eco-9), against 3.5 ns, 0.5 ns and 0.75 ns.
+- The top's electrical limits: 10 SRAM data inputs over the macros'
+  0.595 ns of slew at the slow corner, worst 1.070 ns (top-full-10). The
+  held links across the tile row, the scratch register's gate and the scan
+  ports now pass.
+- The top's DRC on the kit's main rules (top-drc-10): 622 M4.b markers,
+  each between a Metal4 landing of a via stack and a Metal4 wire of another
+  net 0.08 to 0.175 um beside it, 201 of them in the channel between tiles
+  1 and 2; the router's own check reads none. The off-grid Metal1 pin
+  markers of top-drc-8 lay inside the tiles' kit SRAMs, which sign-off
+  checked while it found no passing run of the tile; `make kit-grid` finds
+  none elsewhere.
+- Flat timing in shift mode at the slow corner: the reset from rst_n to
+  tile 3's input FIFO is 0.312 ns over its bound (top-flat-7), since the
+  top's part reaches tile 3's pin at 2.95 ns against 2.0 ns over two long
+  strip wires on which the ECO's repair placed no repeater.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
-- Flat timing was last run on top-route-11's predecessor (top-flat-4):
-  setup -0.299 ns on 3 paths from the merger into tile 0, hold -0.753 ns at
-  the top's own registers, and in shift mode the reset 1.819 ns over its
-  bound; it was not run on top-eco-9.
 - Cell counts stand above their estimates: the tile synthesizes to 40,768
   cells at the smallest bin count of 12, against about 18,000.
 - Three mutants survive: a MAC adder bit that only feeds sign copies above
@@ -141,9 +143,12 @@ Open (each with its figure in signoff/pending):
   only through an RTL assertion (tb/README.rst, section 6), and in control
   logic `cluster_buffer.rd_active` without reset, which its own logic
   clears in any specified reset.
+- The top's logic groups of sign-off (size, equiv, rtl, gatesim, frozen,
+  faults, record) and its bench groups were not run on top-eco-12; the
+  sign-off runs here are the subsets named in the run table.
 - Release 1.0 and a clean `make signoff` run were not made. The hand-off
-  folder was built once by `make handoff` from the tile of tile-eco-8 and
-  the top of top-route-7, in the working build folder, not from a clean
+  folder was built by `make handoff` from the tile of tile-eco-9 and the
+  top of top-eco-12, in the working build folder, not from a clean
   checkout; nothing built is committed.
 
 
@@ -175,11 +180,11 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make tile-final`, `tile-eco`, `tile-abstract` | the tile through routing and GDS, its ECO, and its views one corner a session |
 | `make top` | the top through placement with the tile's views (`build/cleat_tf`) |
 | `make top-probe` | the global-route probe of the placed top and its congestion map |
-| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (two sessions) |
+| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (three sessions) |
 | `make top-eco-names` | renames the ECO database's nets that bear an instance's name, and writes its report and GDS again |
 | `make top-abstract`, `handoff` | the top's views, and GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
-| `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing` | the project's own checks (verify/) |
+| `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing`, `kit-grid` | the project's own checks (verify/); `kit-grid-bad`, `targets-bad`, `four-state-bad`, `flat-timing-bad` and `scan-shift-broken` must fail |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
 | `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
 
@@ -199,5 +204,5 @@ sets the sign-off runs' jobs. `build/` may be a link to a cache folder.
 | flow/ | ORFS configuration and Tcl hooks per level, shared scan hooks, the wire budget, checks |
 | designs/, signoff/ | design descriptions and sign-off configurations |
 | doc/ | specification, interface, design review, hand-off, integration notes |
-| verify/ | the project's own checks: scan shift, four-state reset, layout targets, flat timing |
+| verify/ | the project's own checks: scan shift, four-state reset, layout targets, flat timing, the Metal1 pin grid |
 | runs/ | table of runs and run records |
