@@ -128,7 +128,11 @@ $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
 
 # The second session (variant eco_diodes) left two Metal5 shorts over store
 # 1's first SRAM (top-eco-8); a third (variant eco) routes their nets again
-# from scratch with the same settings, which cleared them (top-eco-9).
+# from scratch with the same settings, which cleared them (top-eco-9). It
+# repairs slew once more on the second session's extraction, with no
+# margin: buf_1 repeaters that the earlier sessions' repair had sized on
+# nets with no parasitics drove SRAM data inputs at up to 1.07 ns against
+# 0.595 ns (top-eco-12).
 TOP_DIODE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_diodes
 TOP_ECO_SESSION   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
                     ECO_SDC=$(abspath constraints/cleat_tf_flow.sdc) \
@@ -153,7 +157,7 @@ $(TOP_DIODE_RESULTS)/6_final.odb: $(TOP_DIODE_RESULTS)/6_1_fill.odb
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_DIODE_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_DIODE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ECO_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_DIODE_RESULTS) \
+	$(TOP_ECO_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_DIODE_RESULTS) ECO_REPAIR_DESIGN=1 \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_diodes/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
 	test -f $@
 
