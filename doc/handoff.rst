@@ -29,8 +29,9 @@ typ     ``sg13g2_stdcell_typ_1p20V_25C``    ``typ_1p20V_25C``, tile only
 ======  ==================================  ================================
 
 The views of the top are listed in the following table. Each comes from the
-routed top database ``6_final.odb`` of ``make top-final``
-(not yet built for revision A).
+top's final database ``6_final.odb``: that of the ECO (``make top-eco``)
+once it exists, else that of ``make top-final``. The folder was last built
+from top-eco-13 and the tile of tile-eco-9, in the working build folder.
 
 ========================  =====================================  ======  ========================
 File                      View                                   Corner  Written by

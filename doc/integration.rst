@@ -65,8 +65,8 @@ results are given in the following table.
 =====================  ======  ======================
 Level                  Budget  Worst static drop
 =====================  ======  ======================
-Tile                   1.5%    0.05% VDD, 0.05% VSS (tile-full-8)
-Top                    1.5%    0.38% VDD, 0.33% VSS (top-full-5)
+Tile                   1.5%    0.05% VDD, 0.05% VSS (tile-full-9)
+Top                    1.5%    0.24% VDD, 0.28% VSS (top-full-11)
 =====================  ======  ======================
 
 5. Clocks
@@ -81,12 +81,14 @@ given in the following table.
 ==============  ===========  ==============  ============================
 Clock           Mission      Shift           Insertion delay, slow corner
 ==============  ===========  ==============  ============================
-``clk``         7.142 ns     40 ns           6.19 ns mean (top-route-7)
-``ahb_hclk``    20 ns        40 ns           not measured
+``clk``         7.142 ns     40 ns           3.33 ns mean (top-full-11)
+``ahb_hclk``    20 ns        40 ns           1.90 ns mean (top-full-11)
 ==============  ===========  ==============  ============================
 
 The target for the mean latency of the top's registers on ``clk`` is 3.5 ns
-or less, with a spread of 0.5 ns or less. In shift mode both clocks run at
+or less, with a spread of 0.5 ns or less; the routed top of top-eco-13
+holds 3.378 ns and 0.472 ns (``make targets-top``), and the tiles' clock
+pins are padded so that the tiles' registers are clocked with the top's. In shift mode both clocks run at
 40 ns from the tester. They are not taken to be in phase, since every chain
 holds one clock.
 
@@ -142,10 +144,12 @@ every port               shift      10.0 ns of the 40 ns     as in mission mode
 
 Inputs are timed with a driver of ``sg13g2_buf_4``. Outputs are timed with a
 load of 10 fF, and the ``trk_`` outputs with 20 fF. Paths between the clocks
-are bounded to 7.142 ns inside the block. At the budgets, with no repair on
-the routed top, hold misses by 0.661 ns at the slow corner and 0.577 ns at
-the fast corner, removal from ``ahb_hresetn`` by 0.404 ns, and in shift mode
-setup from ``rst_n`` to tile 3's reset pin by 0.616 ns (run top-full-5).
+are bounded to 7.142 ns inside the block. At the budgets the routed top of
+top-eco-13 meets setup (+0.489 ns) and hold (+0.028 ns) in both modes at
+every corner, timed with the tile's views (top-full-11). Flat timing with
+the routed tiles meets the mission mode at both corners and misses, in
+shift mode at the slow corner, the reset from ``rst_n`` into tile 3 by
+0.312 ns (top-flat-8).
 
 8. Views
 ========
@@ -175,7 +179,8 @@ Two targets cannot be met once the feeder FIFOs leave the top, and both are
 listed misses. The top's utilization lies below 52%, at
 9.7% (run top-place-21), and its die area exceeds the goal of 6,526,438 um2,
 at 8,456,628 um2. The misses of the last sign-off runs
-(top-full-5) are listed in signoff/pending: at the top the
-routing, DRC, LVS, antennas, electrical limits, hold, removal, the reset in
-shift mode and the fabric clock's port skew. The tile signs off
-(tile-full-8). The block is not signed off.
+(top-full-11, top-drc-11, top-flat-8) are listed in signoff/pending: at
+the top 8 SRAM data inputs over their slew limit (worst 0.816 ns against
+0.595 ns), 618 Metal4 spacing markers of the kit's deck beside the supply
+grid's via stacks, and the reset in shift mode (0.312 ns over). The tile
+signs off (tile-full-9). The block is not signed off.

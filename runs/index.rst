@@ -186,4 +186,8 @@ top-eco-12         final   +0.468     0.00      +0.017     -         0        29
 top-full-10        sign    +0.489     -         +0.028     -         -        290,980       18196fa*
 top-drc-10         sign    -          -         -          -         622      -             18196fa*
 top-flat-7         flat    -0.312     -         +0.038     -         -        -             18196fa*
+top-eco-13         final   +0.468     0.00      +0.017     -         0        291,030       45d862d*
+top-full-11        sign    +0.489     -         +0.028     -         -        291,030       45d862d*
+top-drc-11         sign    -          -         -          -         618      -             45d862d*
+top-flat-8         flat    -0.312     -         +0.038     -         -        -             45d862d*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

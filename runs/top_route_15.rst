@@ -10,7 +10,7 @@ The top on the final tile abstract, straight trunks and the ECO's tree
 Runs top-flat-5, top-place-29, top-cts-32, top-grt-31, top-route-15,
 tile-route-6, top-eco-10 (two starts, stopped), top-eco-11 (the first
 complete ECO) with top-full-9, top-drc-9 and top-flat-6 on it, and
-top-eco-12 with the runs of section 7. Every top run
+top-eco-12 and top-eco-13 with the runs of sections 7 and 8. Every top run
 here uses 8 threads; tile-route-6 used 7 (section 7). The tile is that of
 tile-eco-9 and tile-full-9 throughout, with its final views
 (``make tile-abstract`` from its ECO database).
@@ -178,44 +178,53 @@ first start stopped when the antenna repair found a diode's net held
 (ODB-0373); holds now end before the antenna repair, and each session that
 repairs holds the nets across the row itself.
 
-8. Results on top-eco-12
+8. Results on top-eco-13
 ========================
+
+top-eco-12's sign-off (top-full-10) passed every group but electrical
+(10 SRAM data inputs up to 1.070 ns against 0.595 ns at the slow corner)
+and goals; macros and LVS failed only on their pending rows, which were
+removed. Its DRC (top-drc-10) read 622 M4.b markers, and its flat timing
+(top-flat-7) equalled top-flat-8's below. Those inputs were driven by buf_1 repeaters that the repair of
+slew had sized on nets whose new parts had no parasitics in the session
+(EST-0027). top-eco-13 runs the third session again with a repair of slew
+on the second session's extraction (commit 45d862d); its first two
+sessions are top-eco-12's.
 
 =======================================  ==========================================
 Check                                    Result
 =======================================  ==========================================
 Route and antennas (flow)                0 violations, 0 antenna nets
-Sign-off top-full-10 (all but DRC)       17 groups pass; macros and LVS fail only on
-                                         their pending rows, which are removed; goals
-                                         err for want of the bench figure (not run
-                                         in this subset) and miss the die area (listed)
+Sign-off top-full-11 (all but DRC)       19 groups pass; goals err for want of the
+                                         bench figure (not run in this subset) and
+                                         miss the die area (listed)
 Setup, hold (sign-off)                   +0.489 ns, +0.028 ns
-Electrical (sign-off)                    10 SRAM data inputs over 0.595 ns at the slow
-                                         corner, worst 1.070 ns; held links and scan
-                                         ports pass
-DRC main rules (top-drc-10, 14 min)      622 M4.b markers (below)
+Electrical (sign-off)                    8 SRAM data inputs over 0.595 ns at the slow
+                                         corner, worst 0.816 ns; 1 at typical
+                                         (0.478 ns against 0.476 ns)
+DRC main rules (top-drc-11, 14 min)      618 M4.b markers (below)
 Metal1 pin grid (``make kit-grid``)      0 markers outside the kit's SRAM cells
-Flat timing (top-flat-7)                 mission mode passes at both corners (setup
+Flat timing (top-flat-8)                 mission mode passes at both corners (setup
                                          +0.110 ns slow, hold +0.038 ns fast); shift
                                          mode slow corner: reset 0.312 ns over on
                                          165 endpoints
-Tree (``make targets-top``)              mean 3.379 ns, spread 0.471 ns, tree slew
+Tree (``make targets-top``)              mean 3.378 ns, spread 0.472 ns, tree slew
                                          0.449 ns at the slow corner: pass
 Scan shift, four-state (top)             pass
 =======================================  ==========================================
 
-The M4.b markers lie between a Metal4 landing of a via stack (2.2 by
-0.29 um, with Via3 and Via4, where a Metal5 wire drops to Metal3) and a
-Metal4 wire of another net 0.08 to 0.175 um beside it; 201 of them are in
-the channel between tiles 1 and 2, and the first ones at x = 2897.6 um in
-the band. The router's own check reads 0 violations there; whether it sees
-those landings was not found.
+The M4.b markers lie between a Metal4 rectangle of 2.2 by 0.29 um at a via
+stack of the supply grid (from a TopMetal1 strap down to the rails) and a
+Metal4 wire of another net 0.08 to 0.175 um beside it; about 200 of them
+are in the channel between tiles 1 and 2, and the first ones at
+x = 2897.6 um in the band. The database's two vias there (``via3_4`` and
+``via4_5``, five cuts at 0.41 um) give Metal4 landings of 1.84 by 0.29 um,
+0.26 um from the wire, which the router's check passes. The GDS holds those
+two and a third, wider one, which is what five cuts at the via rule's
+0.48 um pitch would give; its source in the GDS stream was not found.
 
-The reset's top part now reaches tile 3's pin at 2.95 ns: two strip wires
-of 0.62 and 0.44 pF, driven by buf_16, take 0.85 and 0.72 ns. The ECO's
-setup repair saw the miss (-1.29 ns at tile 3's pin before it) and sized
-what it could, but placed no repeater on these wires (RSZ-0062); the
-repair on the global routes, whose new nets have estimates, does not see
-the 2.0 ns yet. The SRAM data inputs' slews come from the ECO's own
-repair of slew, which works on nets whose new parts have no parasitics in
-the session.
+The reset's top part reaches tile 3's pin at 2.95 ns: two strip wires of
+0.62 and 0.44 pF, driven by buf_16, take 0.85 and 0.72 ns. The ECO's setup
+repair saw the miss (-1.29 ns at tile 3's pin before it) and sized what it
+could, but placed no repeater on these wires (RSZ-0062); the repair on the
+global routes, whose new nets have estimates, does not see the 2.0 ns yet.

@@ -14,7 +14,7 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A after its ECO, run top-eco-12 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top of revision A after its ECO, run top-eco-13 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ## Status
 
@@ -22,16 +22,16 @@ The block is **not signed off**. The tile signs off: its sign-off run
 `tile-full-9` gives SIGNOFF PASS with 29 checks passed, setup +0.124 ns and
 hold +0.048 ns at their worst corners, DRC, LVS and antennas clean. The top
 was built again on the tile's final views (top-place-29 to top-route-15)
-and repaired by its ECO in three sessions (top-eco-12). Its sign-off run of
-every layout and timing group but DRC (`top-full-10`) passes slack (setup
+and repaired by its ECO in three sessions (top-eco-13). Its sign-off run of
+every layout and timing group but DRC (`top-full-11`) passes slack (setup
 +0.489 ns, hold +0.028 ns), clocks, macros, LVS, routing, antennas, IR
-drop, power, parasitics, structure and crossings; it fails on 10 SRAM data
+drop, power, parasitics, structure and crossings; it fails on 8 SRAM data
 inputs over the macros' slew limit (electrical). The top's DRC on the
-kit's main rules (`top-drc-10`) finds 622 Metal4 spacing markers (M4.b)
-beside via-stack landings. Flat timing across the hierarchy
-(`top-flat-7`) passes the mission mode at both corners and misses the
+kit's main rules (`top-drc-11`) finds 618 Metal4 spacing markers (M4.b)
+beside the supply grid's via stacks. Flat timing across the hierarchy
+(`top-flat-8`) passes the mission mode at both corners and misses the
 reset's bound in shift mode at the slow corner by 0.312 ns. The tree meets
-its targets (mean 3.379 ns, spread 0.471 ns, tree slew 0.449 ns at the
+its targets (mean 3.378 ns, spread 0.472 ns, tree slew 0.449 ns at the
 slow corner). Release 1.0 has not been made, and `make signoff` has not
 been run end to end from a clean checkout: the stages were run one at a
 time, as the run table says, and the tile's route alone takes about 3.5 h
@@ -41,11 +41,11 @@ The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
 bench, the flows, the checks and the documents. The tile of `tile-full-9`
-was built with the flow of commit `88b588c`. The top of `top-eco-12` was
+was built with the flow of commit `88b588c`. The top of `top-eco-13` was
 placed and routed with the flow of commit `3f8afdb`; its ECO's first
 session ran with the hooks of commit `9c35f60` less the reset bound at the
-tiles' pins, and its second and third sessions with those of commit
-`18196fa` (runs/top_route_15.rst, section 7). CI (`.ci/run`, the test
+tiles' pins, its second with those of commit `18196fa`, and its third with
+those of commit `45d862d` (runs/top_route_15.rst, sections 7 and 8). CI (`.ci/run`, the test
 command `make ci`) was run in a clean clone with an empty home folder on
 commit `9c35f60`, where it passed in about 16 minutes; the commits after it
 are given with the CI run of this README's commit in the run table's
@@ -72,16 +72,16 @@ The targets and the measured results are given in the following table.
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 on the tile's final views, with the clock trunks straightened after the alignment (29,365 on the first design) | `top-grt-31` |
-| Top detailed route | no violation | 0 in 12 min 42 s, and after the ECO's three sessions (688 in top-route-7) | `top-route-15`, `top-eco-12` (runs/top_route_15.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.379 ns, spread 0.471 ns, tree slew 0.449 ns (4.242, 0.655 and 0.791 ns on top-eco-9) | `top-eco-12`, `make targets-top` |
-| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.489 ns, hold +0.028 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-10` |
-| Top DRC, LVS, antennas | clean | LVS and antennas clean, router 0; DRC 622 M4.b markers beside via-stack landings (missed) | `top-full-10`, `top-drc-10` |
-| Top IR drop | 1.5% | passes | `top-full-10` |
-| Top sign-off | SIGNOFF PASS | not signed off: 10 SRAM inputs over their slew limit, 622 DRC markers, and the die area (listed) | `top-full-10`, `top-drc-10` |
+| Top detailed route | no violation | 0 in 12 min 42 s, and after the ECO's three sessions (688 in top-route-7) | `top-route-15`, `top-eco-13` (runs/top_route_15.rst) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.378 ns, spread 0.472 ns, tree slew 0.449 ns (4.242, 0.655 and 0.791 ns on top-eco-9) | `top-eco-13`, `make targets-top` |
+| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.489 ns, hold +0.028 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-11` |
+| Top DRC, LVS, antennas | clean | LVS and antennas clean, router 0; DRC 618 M4.b markers beside the supply grid's via stacks (missed) | `top-full-11`, `top-drc-11` |
+| Top IR drop | 1.5% | passes | `top-full-11` |
+| Top sign-off | SIGNOFF PASS | not signed off: 8 SRAM inputs over their slew limit, 618 DRC markers, and the die area (listed) | `top-full-11`, `top-drc-11` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
-| Flat timing, both corners and modes | met | mission mode met at both corners (setup +0.110 ns, hold +0.038 ns); shift mode, slow corner: reset 0.312 ns over (missed; 1.819 ns in top-flat-4) | `top-flat-7` |
+| Flat timing, both corners and modes | met | mission mode met at both corners (setup +0.110 ns, hold +0.038 ns); shift mode, slow corner: reset 0.312 ns over (missed; 1.819 ns in top-flat-4) | `top-flat-8` |
 | Tile cells | about 18,000 (estimate) | 40,768 at 12 bins, synthesis | `tile-place-3` |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
@@ -102,34 +102,35 @@ Closed:
   runs/top_route_12_13.rst).
 - The top's floorplan from the wire budget, and its route on the tile's
   final views: no overflow, no detailed-route violation, no antenna net
-  (top-route-15, top-eco-12).
+  (top-route-15, top-eco-13).
 - The top's timing: setup and hold pass in both modes at every corner, and
-  so do the clocks' port checks (top-full-10).
-- The top's LVS and macros checks (top-full-10), which failed while the top
+  so do the clocks' port checks (top-full-11).
+- The top's LVS and macros checks (top-full-11), which failed while the top
   held the tile's clock-tree abstract (top-full-8).
 - The top's tree targets on the routed top: the ECO takes the alignment's
   stages out again, pads early leaf clusters and the tiles' pins, and the
   clock trunks run straight across the tile row (mean 3.379 ns, spread
-  0.471 ns, tree slew 0.449 ns, top-eco-12).
-- Flat timing of the mission mode at both corners (top-flat-7).
+  0.472 ns, tree slew 0.449 ns, top-eco-13).
+- Flat timing of the mission mode at both corners (top-flat-8).
 - Scan shift through every chain of both routed levels, and the four-state
-  reset of the RTL and of both routed netlists (top-eco-12 for the top).
+  reset of the RTL and of both routed netlists (top-eco-13 for the top).
 
 Open (each with its figure in signoff/pending):
 
-- The top's electrical limits: 10 SRAM data inputs over the macros'
-  0.595 ns of slew at the slow corner, worst 1.070 ns (top-full-10). The
+- The top's electrical limits: 8 SRAM data inputs over the macros'
+  0.595 ns of slew at the slow corner, worst 0.816 ns (top-full-11). The
   held links across the tile row, the scratch register's gate and the scan
   ports now pass.
-- The top's DRC on the kit's main rules (top-drc-10): 622 M4.b markers,
-  each between a Metal4 landing of a via stack and a Metal4 wire of another
-  net 0.08 to 0.175 um beside it, 201 of them in the channel between tiles
-  1 and 2; the router's own check reads none. The off-grid Metal1 pin
+- The top's DRC on the kit's main rules (top-drc-11): 618 M4.b markers,
+  each between a 2.2 um Metal4 rectangle at a via stack of the supply grid
+  and a Metal4 wire of another net 0.08 to 0.175 um beside it; the
+  database's vias there give 1.84 um landings, which the router's check
+  passes, and the source of the GDS's wider one was not found. The off-grid Metal1 pin
   markers of top-drc-8 lay inside the tiles' kit SRAMs, which sign-off
   checked while it found no passing run of the tile; `make kit-grid` finds
   none elsewhere.
 - Flat timing in shift mode at the slow corner: the reset from rst_n to
-  tile 3's input FIFO is 0.312 ns over its bound (top-flat-7), since the
+  tile 3's input FIFO is 0.312 ns over its bound (top-flat-8), since the
   top's part reaches tile 3's pin at 2.95 ns against 2.0 ns over two long
   strip wires on which the ECO's repair placed no repeater.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
@@ -144,11 +145,11 @@ Open (each with its figure in signoff/pending):
   logic `cluster_buffer.rd_active` without reset, which its own logic
   clears in any specified reset.
 - The top's logic groups of sign-off (size, equiv, rtl, gatesim, frozen,
-  faults, record) and its bench groups were not run on top-eco-12; the
+  faults, record) and its bench groups were not run on top-eco-13; the
   sign-off runs here are the subsets named in the run table.
 - Release 1.0 and a clean `make signoff` run were not made. The hand-off
   folder was built by `make handoff` from the tile of tile-eco-9 and the
-  top of top-eco-12, in the working build folder, not from a clean
+  top of top-eco-13, in the working build folder, not from a clean
   checkout; nothing built is committed.
 
 
