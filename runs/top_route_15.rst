@@ -103,16 +103,17 @@ In a scratch session on top-route-14's routed database the mean fell from
 4.237 to 3.273 ns (9 stages out) and the spread from 0.652 to 0.467 ns (60
 leaf stages).
 
-The first start of top-eco-10 routed every net again: the hook's variable
-``before`` had replaced ``eco.tcl``'s record of each net's pins. The hook is
-now sourced inside a procedure, and the second start routed 1,563 nets. Its
+The first start of top-eco-10 set out to route every net again, and was
+stopped: the hook's variable ``before`` had replaced ``eco.tcl``'s record
+of each net's pins. The hook is now sourced inside a procedure, and the second start routed 1,563 nets. Its
 first session took 8 alignment stages out (mean 4.132 to 3.278 ns before
 the route), and after its route and extraction the tree read mean
 3.365 ns, spread 0.413 ns and tree slew 0.439 ns at the slow corner. It had
 also repaired with ``-max_wire_length 800``: the new nets had no parasitics
 in the session (EST-0027), and one repeater, a buf_1, drove 480 fF, which
 made the worst setup path -1.066 ns. A preview sign-off of that session's
-database (``--only macros,electrical,slack,clocks,placement``) passed
+database (a copy of the configuration in the build folder, pointed at it,
+``--only macros,electrical,slack,clocks,placement``) passed
 macros and clocks, and failed electrical on ``u_ahb.fabric_start`` (a held
 net of 637 fF from a register) and that repeater. The second session's
 route held one worker on one region for over 30 minutes in its fourth pass,
