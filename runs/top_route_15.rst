@@ -222,7 +222,11 @@ x = 2897.6 um in the band. The database's two vias there (``via3_4`` and
 ``via4_5``, five cuts at 0.41 um) give Metal4 landings of 1.84 by 0.29 um,
 0.26 um from the wire, which the router's check passes. The GDS holds those
 two and a third, wider one, which is what five cuts at the via rule's
-0.48 um pitch would give; its source in the GDS stream was not found.
+0.48 um pitch would give; its source in the GDS stream was not found. The
+tile's GDS holds 6,450 Metal4 rectangles of the same 2.2 by 0.29 um, but
+there they lie within the tile grid's own Metal4 stripes, 2.2 um wide, of
+the same net, while the top's grid has no Metal4 stripe and its stacks run
+from the rails to TopMetal1.
 
 The reset's top part reaches tile 3's pin at 2.95 ns: two strip wires of
 0.62 and 0.44 pF, driven by buf_16, take 0.85 and 0.72 ns. The ECO's setup
