@@ -47,8 +47,8 @@ session ran with the hooks of commit `9c35f60` less the reset bound at the
 tiles' pins, its second with those of commit `18196fa`, and its third with
 those of commit `45d862d` (runs/top_route_15.rst, sections 7 and 8). CI (`.ci/run`, the test
 command `make ci`) was run in a clean clone with an empty home folder on
-commit `04621e7`, where it passed in about 16 minutes; the commit after it
-changes this paragraph and two sentences of the run record only.
+commit `04621e7`, where it passed in about 16 minutes; the commits after it
+change this paragraph and the run record only.
 
 The targets and the measured results are given in the following table.
 
