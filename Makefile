@@ -69,6 +69,8 @@ ci: model cases bench mutants check early
 # -----------------------------------------------------------------------------
 
 SIGNOFF_CHECKS = scan-shift four-state targets flat-timing kit-grid
+# jobs of the top's sign-off, which runs alone once both levels are built
+SIGNOFF_TOP_JOBS ?= 12
 
 # Every check runs even when one before it fails, and the target fails at the
 # end if any did. The tile's views come from its ECO database before the top
@@ -86,7 +88,7 @@ signoff:
 	$(MAKE) top-final && $(MAKE) top-eco || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff/tile_full.log; \
-	signoff run signoff/cleat_tf.toml -j $(NUM_CORES) --out $(BUILD)/signoff/top_full || status=1; \
+	signoff run signoff/cleat_tf.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

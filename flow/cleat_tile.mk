@@ -4,8 +4,11 @@
 
 FLOW_HOME       ?= /opt/orfs/flow
 # Threads of the tile's flow, pinned so that its runs repeat exactly (the
-# detailed router's result depends on the count; tile-route-4 ran at 4)
-TILE_NUM_CORES  ?= 4
+# detailed router's result depends on the count). Placement and the tree came
+# out the same at 4 and 7; the route took 3 h 34 min at 4 (tile-route-5) and
+# 1 h 53 min at 7 (tile-route-6), so the tile runs at 12 to let one make
+# signoff end within a working day
+TILE_NUM_CORES  ?= 12
 TILE_WORK       ?= $(abspath $(BUILD)/cleat_tile)
 TILE_VARIANT    ?= base
 TILE_CONFIG     := $(abspath flow/cleat_tile/config.mk)
