@@ -107,10 +107,15 @@ tile-report: tile-place
 # database when there is one, and each corner reads its own extraction
 # (the typical one reads the nominal SPEF). Views and GDS are written under a
 # temporary name and moved into place, since the top reads them from there.
+# The top's copy of the GDS has the tile's own cells renamed (unique_gds.py),
+# since the top's GDS merge joins cells of one name: the two levels' grids
+# both build a via named VIA_via3_4_2200_440_1_5_410_410, with different
+# Metal4 landings.
 TILE_ABSTRACT_SOURCE ?= 3_place
 TILE_VIEW_SOURCE ?= $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS)/6_final,$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE))
 TILE_KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TILE_SRAM_LIB   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_GDS_FILE   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 TILE_VIEW       = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(TILE_VIEW_SOURCE).odb \
                   VIEW_SDC=constraints/cleat_tile_view.sdc
 
@@ -131,7 +136,9 @@ endif
 	for view in cleat_tile.lef cleat_tile_slow.lib cleat_tile_fast.lib cleat_tile_typ.lib; do \
 	  mv $(TILE_RESULTS)/$$view.tmp $(TILE_RESULTS)/$$view; done
 ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
-	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
+	$(or $(PYTHON_EXE),python3) flow/cleat_tile/unique_gds.py --top cleat_tile \
+	  --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --kit $(SRAM_GDS_FILE) \
+	  $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
 	mv $(TILE_RESULTS)/6_final.gds.tmp $(TILE_RESULTS)/6_final.gds
 endif
 
