@@ -122,6 +122,13 @@ export TOP_STRIP_UNITS ?= u_rst_sync
 # register and its clock gate (place.tcl), and the nets of at most this many
 # pins by which other cells follow them
 export TOP_STRIP_CELLS ?= u_ahb.scratch* u_ahb.u_scratch_gate.*
+# Nets whose driver belongs in the strip: the compute reset's bypass
+# multiplexer, which ends u_rst_sync but bears no name of it (place.tcl)
+export TOP_STRIP_NETS ?= compute_rst_n
+# Nets whose loads above the strip get a buffer of their own, so that the
+# strip's loads are not fed from the field (place.tcl); a port stands for the
+# net behind its input buffer
+export TOP_SPLIT_NETS ?= rst_n compute_rst_n
 export TOP_STRIP_FOLLOW_FANOUT ?= 12
 # Rows below an SRAM's halo that its pin registers may take (place.tcl)
 export TOP_PIN_REGISTER_ROWS ?= 10
@@ -136,3 +143,9 @@ export MAX_ROUTING_LAYER   = TopMetal1
 
 # Settings from the clock tree on
 include $(TOP_FLOW)/config_route.mk
+
+# The ECO's sessions raise the drivers of SRAM inputs whose slew at the slow
+# corner exceeds this (the macros' limit is 0.595 ns), so that the route's
+# detours stay within the limit (flow/cleat_tile/eco.tcl)
+export ECO_MACRO_INPUT_SLEW    ?= 0.45
+export ECO_MACRO_INPUT_MASTERS ?= $(SRAM)

@@ -86,6 +86,128 @@ foreach inst [$block getInsts] {
 }
 puts "strip units: $moved cells of [join [concat $::env(TOP_STRIP_UNITS) $::env(TOP_STRIP_CELLS)] {, }] moved into the strip"
 
+# The compute reset's scan bypass multiplexer ends u_rst_sync, but synthesis
+# gives it no name of the unit, and global placement pulled it to the unit
+# reset stages in the field: rst_n then crossed the tile row twice on its way
+# to the tiles' pins in the strip, over 1.4 mm of Metal4 in a channel each
+# way that no repair may buffer, and reached tile 3's pin at 2.95 ns against
+# the 2.0 ns that the specification gives the top's part (top-flat-8). The
+# driver of each net of TOP_STRIP_NETS moves into the strip as well.
+set drivers_moved 0
+foreach name $::env(TOP_STRIP_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 939 "strip net $name is not in the netlist"
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    utl::error FLW 940 "strip net $name has [llength $drivers] drivers; one was expected"
+  }
+  set driver [lindex $drivers 0]
+  if {![$driver isFixed] && ![in_strip $driver $strip_top]} {
+    to_strip $driver $core $strip_row
+    incr drivers_moved
+  }
+}
+puts "strip nets: $drivers_moved drivers of [join $::env(TOP_STRIP_NETS) {, }] moved into the strip"
+
+# With the multiplexer in the strip, the repair still built each reset net's
+# buffer tree from its loads' centre, which lies in the field, so that the
+# tiles' pins hung on a branch that came back down from the field (rst_n
+# reached tile 3's pin at 3.94 ns in the first placement so made). Each net of
+# TOP_SPLIT_NETS (a port's name stands for the net behind its input buffer)
+# therefore gives its loads above the strip a buffer of their own, placed at
+# their centre: the strip's loads keep the net, and one branch crosses the
+# tile row.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+    lappend found [$inst getName]
+    set out [[$inst findITerm X] getNet]
+    if {$out ne "NULL"} {
+      lappend found {*}[tree_buffers $out]
+    }
+  }
+  return $found
+}
+proc split_net {block name strip_top} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set pins [[$bterm getNet] getITerms]
+    if {[llength $pins] != 1 || ![is_buffer [[lindex $pins 0] getInst]]} {
+      utl::error FLW 942 "split net $name: its port has no input buffer"
+    }
+    set source [[lindex $pins 0] getInst]
+    set source_pin X
+  } else {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 941 "split net $name is not in the netlist"
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+        set source_pin [[$iterm getMTerm] getName]
+      }
+    }
+    if {$source eq ""} {
+      utl::error FLW 941 "split net $name has no driver"
+    }
+  }
+  # The placer's timing mode left a buffer tree on the net; it goes, so that
+  # the split sees the net's own loads, and the repair that follows builds
+  # each branch again.
+  set buffers [tree_buffers [[$source findITerm $source_pin] getNet]]
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  set net [[$source findITerm $source_pin] getNet]
+  set field {}
+  set strip 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    if {[$box yMin] <= $strip_top} {
+      incr strip
+      continue
+    }
+    lappend field $iterm
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$strip == 0 || [llength $field] == 0} {
+    utl::error FLW 943 "split net $name: [$net getName] has $strip loads in the strip and [llength $field] above it after [llength $buffers] buffers were removed"
+  }
+  set tag [string map {[ _ ] "" . _} $name]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffer [odb::dbInst_create $block $master ${tag}_field_buffer]
+  set branch [new_net $block ${tag}_field]
+  foreach iterm $field {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set n [llength $field]
+  $buffer setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+  $buffer setPlacementStatus PLACED
+  puts "split nets: [$net getName] ([llength $buffers] buffers removed) keeps $strip loads in the strip; $n loads above it behind ${tag}_field_buffer at [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]"
+}
+foreach name $::env(TOP_SPLIT_NETS) {
+  split_net $block $name $strip_top
+}
+
 # The AHB slave's scratch register took its data from the write data bus,
 # which also runs to the handshake in the band, and global placement put 15
 # of its 32 registers, and the read multiplexers behind them, in the band and

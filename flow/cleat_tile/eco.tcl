@@ -99,6 +99,62 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   }
   repair_design {*}$repair_args
 }
+
+# Macro inputs whose slew limit lies far below the cells' own (the top's
+# SRAM data inputs, 0.595 ns at the slow corner) kept a few misses after
+# every repair of slew: the repair sized their drivers on wires that the
+# route then lengthened, or that it estimated for nets without parasitics
+# (EST-0027; 8 pins up to 0.816 ns on top-eco-13, one a buf_1 on a 300 um
+# wire, one a buf_4 on two pins 430 um apart). Here each such pin above
+# ECO_MACRO_INPUT_SLEW at the slow corner has its driver raised a size at a
+# time within its family, and the pins that stay above are reported.
+proc size_macro_input_drivers {target masters} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set resized 0
+  set left {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [get_pins [$iterm getName]]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} continue
+      for {set step 0} {$step < 4} {incr step} {
+        if {[get_property $pin slew_max] <= $target} break
+        set name [[$driver getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $name -> family size]} break
+        set bigger ""
+        foreach next {2 4 8 16} {
+          if {$next > $size && [$db findMaster $family$next] ne "NULL"} {
+            set bigger $family$next
+            break
+          }
+        }
+        if {$bigger eq ""} break
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$bigger] 0]
+        incr resized
+      }
+      if {[get_property $pin slew_max] > $target} {
+        lappend left [format "%s %.3f" [$iterm getName] [get_property $pin slew_max]]
+      }
+    }
+  }
+  puts "macro inputs: $resized drivers raised a size toward [format %.3f $target] ns; [llength $left] pins above it"
+  foreach line [lrange $left 0 19] {
+    puts "  $line"
+  }
+}
+if {[env_var_exists_and_non_empty ECO_MACRO_INPUT_SLEW]} {
+  size_macro_input_drivers $::env(ECO_MACRO_INPUT_SLEW) $::env(ECO_MACRO_INPUT_MASTERS)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
