@@ -339,7 +339,15 @@ levels as follows:
 
 The reset is distributed at both levels as a planned, buffered tree. At the
 top it runs from the pin through the south strip to each tile's ``rst_n``
-pin and to the units' reset stages.
+pin and to the units' reset stages. The synchronizer and its ``scan_mode``
+bypass multiplexer stand in the strip, and both ``rst_n`` behind its input
+buffer and the synchronized reset feed the units above the strip through
+one buffer of their own each, so that the tiles' pins are fed along the
+strip and each net crosses the tile row once (section 8.2.3). Placed as
+global placement left it, the multiplexer stood among the units' reset
+stages in the field, and the reset crossed the tile row twice on its way to
+the tiles' pins: tile 3's pin was reached at 2.95 ns in flat timing
+(top-flat-8).
 
 The assertion is synchronized so that an SRAM access that the pin registers
 present at a clock edge completes at that edge, and the next edge finds the
@@ -693,8 +701,12 @@ placement in the first rows below the SRAM's halo, each under its pin: in
 the channel under rows B and C, and in the band's top rows under row A
 (``flow/common/pin_registers.tcl``). Global placement had left the capture
 registers of the row B SRAMs in the band, so that the macros' outputs crossed
-row A (top-route-7). The reset synchronizer is moved into the strip after
-global placement, which had drawn it into the band; the rest of the AHB
+row A (top-route-7). The reset synchronizer and its bypass multiplexer,
+which synthesis names after no unit (the driver of ``compute_rst_n``), are
+moved into the strip after global placement, which had drawn them into the
+band and the field, and ``rst_n`` and ``compute_rst_n`` give their loads
+above the strip a buffer of their own there (``TOP_STRIP_NETS`` and
+``TOP_SPLIT_NETS`` in the top's flow configuration); the rest of the AHB
 slave and the handshake stay where global placement puts them, since with
 them moved as well the global route overflowed by 18,054 (top-place-26's
 probe). The AHB slave's scratch register and its clock gate are moved too,

@@ -87,8 +87,17 @@ $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_REPAIR_RESULTS)/6_final.odb
 	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0
 	test -f $@
 
+# The tile's GDS has its own cells renamed (unique_gds.py), since the top's
+# GDS merge joins cells of one name: both levels' grids build a via named
+# VIA_via3_4_2200_440_1_5_410_410, with different Metal4 landings, and every
+# top via of that name took the tile's 2.2 um landing (top-drc-11). The
+# renamed GDS is the one that the tile signs off and the top reads.
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb
 	$(TILE_ECO_ORFS) do-6_report do-gds
+	$(or $(PYTHON_EXE),python3) flow/cleat_tile/unique_gds.py --top cleat_tile \
+	  --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --kit $(SRAM_GDS_FILE) \
+	  $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final.gds.unique
+	mv $(TILE_ECO_RESULTS)/6_final.gds.unique $(TILE_ECO_RESULTS)/6_final.gds
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 
 tile-signoff: tile-final
@@ -107,10 +116,7 @@ tile-report: tile-place
 # database when there is one, and each corner reads its own extraction
 # (the typical one reads the nominal SPEF). Views and GDS are written under a
 # temporary name and moved into place, since the top reads them from there.
-# The top's copy of the GDS has the tile's own cells renamed (unique_gds.py),
-# since the top's GDS merge joins cells of one name: the two levels' grids
-# both build a via named VIA_via3_4_2200_440_1_5_410_410, with different
-# Metal4 landings.
+# The GDS is the ECO's, whose own cells are renamed (above).
 TILE_ABSTRACT_SOURCE ?= 3_place
 TILE_VIEW_SOURCE ?= $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS)/6_final,$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE))
 TILE_KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -136,9 +142,7 @@ endif
 	for view in cleat_tile.lef cleat_tile_slow.lib cleat_tile_fast.lib cleat_tile_typ.lib; do \
 	  mv $(TILE_RESULTS)/$$view.tmp $(TILE_RESULTS)/$$view; done
 ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
-	$(or $(PYTHON_EXE),python3) flow/cleat_tile/unique_gds.py --top cleat_tile \
-	  --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --kit $(SRAM_GDS_FILE) \
-	  $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
 	mv $(TILE_RESULTS)/6_final.gds.tmp $(TILE_RESULTS)/6_final.gds
 endif
 
