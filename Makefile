@@ -3,6 +3,10 @@
 # =============================================================================
 
 SHELL       := /bin/bash
+# A target whose recipe fails is removed, so that the next make runs it again
+# (the tile's GDS, written by the flow and then renamed, stood once after its
+# rename had failed)
+.DELETE_ON_ERROR:
 BUILD       ?= build
 NUM_CORES   ?= 4
 PYTHON      ?= python3

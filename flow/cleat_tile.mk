@@ -96,8 +96,8 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_1_fill.odb
 	$(TILE_ECO_ORFS) do-6_report do-gds
 	$(or $(PYTHON_EXE),python3) flow/cleat_tile/unique_gds.py --top cleat_tile \
 	  --kit $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --kit $(SRAM_GDS_FILE) \
-	  $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final.gds.unique
-	mv $(TILE_ECO_RESULTS)/6_final.gds.unique $(TILE_ECO_RESULTS)/6_final.gds
+	  $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_RESULTS)/6_final.unique.gds
+	mv $(TILE_ECO_RESULTS)/6_final.unique.gds $(TILE_ECO_RESULTS)/6_final.gds
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 
 tile-signoff: tile-final

@@ -54,6 +54,9 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
+    if not args.target.endswith(".gds"):
+        sys.exit(f"unique_gds: {args.target}: the target's name must end in .gds, "
+                 "from which KLayout takes the format")
 
     kit = set()
     for path in args.kit:
