@@ -154,11 +154,32 @@ $(TOP_DIODE_RESULTS)/6_final.odb: $(TOP_DIODE_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_diodes do-6_report
 	cp $(TOP_DIODE_RESULTS)/6_1_fill.sdc $(TOP_DIODE_RESULTS)/6_final.sdc
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_DIODE_RESULTS)/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_DIODE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_ECO_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_DIODE_RESULTS) ECO_REPAIR_DESIGN=1 \
+TOP_THIRD_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_third
+
+$(TOP_THIRD_RESULTS)/6_1_fill.odb: $(TOP_DIODE_RESULTS)/6_final.odb
+	mkdir -p $(TOP_THIRD_RESULTS)
+	cp $(TOP_DIODE_RESULTS)/6_final.sdc $(TOP_THIRD_RESULTS)/6_1_fill.sdc
+	$(TOP_ECO_SESSION) FLOW_VARIANT=eco_third ECO_SOURCE_DIR=$(TOP_DIODE_RESULTS) ECO_REPAIR_DESIGN=1 \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_diodes/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
+	test -f $@
+
+$(TOP_THIRD_RESULTS)/6_final.odb: $(TOP_THIRD_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_third do-6_report
+	cp $(TOP_THIRD_RESULTS)/6_1_fill.sdc $(TOP_THIRD_RESULTS)/6_final.sdc
+
+# A fourth session (variant eco) repairs what the third one's extraction still
+# shows: on top-eco-15 the third session's repair of slew had put a buf_1
+# (wire14170) on a 478 fF link to a tile's input, sized without parasitics
+# (EST-0027), and one hold path missed by 7 ps at the fast corner
+# (top-full-12), which the session read as +0.007 ns. Its repair of design
+# may not use the smallest buffer, and it repairs hold to 0.03 ns.
+TOP_FOURTH_SESSION = $(subst HOLD_SLACK_MARGIN=0.0,HOLD_SLACK_MARGIN=0.03,$(TOP_ECO_SESSION))
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_THIRD_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_THIRD_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_THIRD_RESULTS) ECO_REPAIR_DESIGN=1 \
+	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_third/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

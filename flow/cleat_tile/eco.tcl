@@ -97,7 +97,15 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   if {[env_var_exists_and_non_empty ECO_REPAIR_DESIGN_ARGS]} {
     set repair_args $::env(ECO_REPAIR_DESIGN_ARGS)
   }
+  # ECO_REPAIR_DONT_USE keeps cells out of this repair alone: a buf_1 that it
+  # placed on a long link without parasitics drove 478 fF (top-eco-15)
+  if {[env_var_exists_and_non_empty ECO_REPAIR_DONT_USE]} {
+    set_dont_use $::env(ECO_REPAIR_DONT_USE)
+  }
   repair_design {*}$repair_args
+  if {[env_var_exists_and_non_empty ECO_REPAIR_DONT_USE]} {
+    unset_dont_use $::env(ECO_REPAIR_DONT_USE)
+  }
 }
 
 # Macro inputs whose slew limit lies far below the cells' own (the top's
