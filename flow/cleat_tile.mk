@@ -3,11 +3,11 @@
 # ==============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
-# Threads of the tile's flow, pinned so that its runs repeat exactly (the
-# detailed router's result depends on the count). Placement and the tree came
-# out the same at 4 and 7; the route took 3 h 34 min at 4 (tile-route-5) and
-# 1 h 53 min at 7 (tile-route-6), so the tile runs at 12 to let one make
-# signoff end within a working day
+# Threads of the tile's flow, pinned so that its runs repeat exactly. The
+# routed database came out byte for byte the same at 7 (tile-route-6) and 12
+# threads (signoff-1), and the ECO's the same as at 4 (tile-eco-9); the route
+# took 3 h 34 min at 4 (tile-route-5), 1 h 53 min at 7 and 2 h 9 min at 12
+# beside other runs (runs/signoff_1.rst)
 TILE_NUM_CORES  ?= 12
 TILE_WORK       ?= $(abspath $(BUILD)/cleat_tile)
 TILE_VARIANT    ?= base

@@ -190,4 +190,22 @@ top-eco-13         final   +0.468     0.00      +0.017     -         0        29
 top-full-11        sign    +0.489     -         +0.028     -         -        291,030       45d862d*
 top-drc-11         sign    -          -         -          -         618      -             45d862d*
 top-flat-8         flat    -0.312     -         +0.038     -         -        -             45d862d*
+tile-drc-10        sign    -          -         -          -         0        -             52621aa*
+top-drc-12         sign    -          -         -          -         2,048    -             3d7a7fd*
+top-place-30       place   -          -         -          -         -        -             52621aa*
+top-place-31       place   +0.775     0.00      -0.916     -         -        -             52621aa
+top-eco-14         final   +0.66      0.00      -          -         0        -             52621aa*
+tile-route-7       drt     -          -         -          -         0        -             456113f
+tile-full-10       sign    +0.124     0.00      +0.048     -         0        830,870       7e6edcf
+tile-release-1     sign    +0.124     0.00      +0.048     -         0        830,870       7e6edcf
+top-cts-33         cts     +0.38      0.00      -          -         -        -             52621aa
+top-grt-32         grt     +0.44      0.00      -          0         -        -             52621aa
+top-route-16       final   -0.57      -0.66     -          0         0        -             52621aa
+top-eco-15         final   +0.88      0.00      -          -         0        -             7e6edcf
+top-full-12        sign    -          -         -0.007     -         -        -             7e6edcf
+top-flat-9         flat    pass       -         pass       -         -        -             7e6edcf
+top-eco-16         final   +0.88      0.00      -          -         0        -             5682835
+top-full-13        sign    +0.603     0.00      +0.024     -         0        301,385       5682835
+top-record-1       sign    +0.603     0.00      +0.024     -         0        301,385       5682835
+top-flat-10        flat    +0.168     -         +0.031     -         -        -             5682835
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -1,21 +1,22 @@
 name,figure,value
 cleat_tf,bench_const_load_wait_cycles,15
 cleat_tf,bench_cycles_per_event,98
-cleat_tf,bench_cycles_per_event_sorted,105
+cleat_tf,bench_cycles_per_event_alternating,109
+cleat_tf,bench_cycles_per_event_sorted,98
 cleat_tf,bench_road_to_column_max,5
-cleat_tf,cell_area_um2,733197
-cleat_tf,core_area_um2,6.67966e+06
-cleat_tf,die_area_um2,6.79943e+06
-cleat_tf,excepted_endpoints,12394
-cleat_tf,exceptions,18
-cleat_tf,hold_slack_ns,-0.625414
-cleat_tf,max_delays_ns,7.142
+cleat_tf,cell_area_um2,301385
+cleat_tf,core_area_um2,8.32245e+06
+cleat_tf,die_area_um2,8.45663e+06
+cleat_tf,excepted_endpoints,4072
+cleat_tf,exceptions,19
+cleat_tf,hold_slack_ns,0.024351
+cleat_tf,max_delays_ns,9.142
 cleat_tf,period_ns,7.142
-cleat_tf,power_mw,134.103
-cleat_tf,setup_slack_ns,-5.81761
-cleat_tf,synth_cells,19428
-cleat_tf,timed_endpoints,41634
-cleat_tf,wire_length_um,5.48192e+06
+cleat_tf,power_mw,132.043
+cleat_tf,setup_slack_ns,0.603087
+cleat_tf,synth_cells,6518
+cleat_tf,timed_endpoints,16663
+cleat_tf,wire_length_um,2.72374e+06
 cleat_tile,bench_const_load_wait_cycles,15
 cleat_tile,bench_cycles_per_event,98
 cleat_tile,bench_cycles_per_event_alternating,109

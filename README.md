@@ -14,41 +14,60 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A after its ECO, run top-eco-13 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top of revision A after its ECO, run top-eco-16 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ## Status
 
-The block is **not signed off**. The tile signs off: its sign-off run
-`tile-full-9` gives SIGNOFF PASS with 29 checks passed, setup +0.124 ns and
-hold +0.048 ns at their worst corners, DRC, LVS and antennas clean. The top
-was built again on the tile's final views (top-place-29 to top-route-15)
-and repaired by its ECO in three sessions (top-eco-13). Its sign-off run of
-every layout and timing group but DRC (`top-full-11`) passes slack (setup
-+0.489 ns, hold +0.028 ns), clocks, macros, LVS, routing, antennas, IR
-drop, power, parasitics, structure and crossings; it fails on 8 SRAM data
-inputs over the macros' slew limit (electrical). The top's DRC on the
-kit's main rules (`top-drc-11`) finds 618 Metal4 spacing markers (M4.b)
-beside the supply grid's via stacks. Flat timing across the hierarchy
-(`top-flat-8`) passes the mission mode at both corners and misses the
-reset's bound in shift mode at the slow corner by 0.312 ns. The tree meets
-its targets (mean 3.378 ns, spread 0.472 ns, tree slew 0.449 ns at the
-slow corner). Release 1.0 has not been made, and `make signoff` has not
-been run end to end from a clean checkout: the stages were run one at a
-time, as the run table says, and the tile's route alone takes about 3.5 h
-at its pinned 4 threads (1 h 53 min at 7, tile-route-6).
+The block is **not signed off**, and release 1.0 has not been made.
+
+`make signoff` was started from a clean checkout of commit `456113f` with an
+empty build folder and an empty home folder (run signoff-1,
+runs/signoff_1.rst). It rebuilt the tile from its sources at 12 threads:
+its routed database is byte for byte that of tile-route-6 (7 threads), and
+its ECO database and Liberty views are those of tile-eco-9 (4 threads). It
+stopped after 3 h 7 min, when the new step that renames the tile's own GDS
+cells gave KLayout a file name without `.gds`. Commit `7e6edcf` changed that
+name alone, and `make signoff` went on in the same folder: the tile's
+sign-off run `tile-full-10` gives **SIGNOFF PASS** (28 checks passed, setup
++0.124 ns, hold +0.048 ns, DRC, LVS and antennas clean, on the renamed GDS),
+and so does `signoff run --release` of the tile (`tile-release-1`). The top
+was placed, given its tree and routed again; each of these databases is byte
+for byte that of the same top built at 3 threads in the working build
+folder (top-place-31 to top-route-16). The run was stopped in the first of
+the top's three ECO passes, since the rest (the top's ECO, its sign-off and
+the project's checks) needed about two and a half hours more. So the
+project still has no `make signoff` run that went end to end as one command.
+
+The top's ECO took a fourth pass afterwards (commit `5682835`): the third
+pass's repair of slew had put a `sg13g2_buf_1` on a 478 fF link to a tile's
+input without parasitics for it, and one hold path missed by 7 ps at the
+fast corner (top-full-12). The top's figures below come from the same
+design built in the working build folder at 3 threads through its
+placement, tree, route and first three ECO passes (top-eco-15), and at 8
+threads through the fourth (top-eco-16), and signed off there on the tile of signoff-1 (top-full-13,
+every group, 12 jobs) in a clean clone of `7e6edcf` whose build folder
+links those two databases. That run gives **SIGNOFF OPEN**: 28 checks pass,
+among them DRC (the 618 M4.b markers of top-drc-11 are gone), LVS,
+electrical limits (the SRAM data inputs now within theirs), slack in both
+modes at every corner (setup +0.603 ns, hold +0.024 ns), IR drop (0.27%),
+bench, gate-level simulation, equivalence, RTL match, mutants and levels;
+open are the die-area goal, a miss that revision A expects, and the record
+of figures, whose file held the first design's (both listed). A run with
+`--record` on the same databases (top-record-1) then wrote the top's figures
+to runs/signoff.csv, and the record's row left the pending list. The project's
+own checks on the same top: flat timing passes in both modes at both
+corners (the shift-mode reset of top-flat-8, 0.312 ns over, passes with
++0.995 ns), scan shift through every chain, the four-state reset and the
+kit's Metal1 grid pass; the layout targets miss the top's utilization
+(listed) and now its clock latency spread (0.694 ns against 0.5 ns).
 
 The figures below were measured on the commits that the run table
 (runs/index.rst) gives for each run. The RTL of every run here is that of
 commit `c338bab` (revision A, unchanged since); later commits changed the
-bench, the flows, the checks and the documents. The tile of `tile-full-9`
-was built with the flow of commit `88b588c`. The top of `top-eco-13` was
-placed and routed with the flow of commit `3f8afdb`; its ECO's first
-session ran with the hooks of commit `9c35f60` less the reset bound at the
-tiles' pins, its second with those of commit `18196fa`, and its third with
-those of commit `45d862d` (runs/top_route_15.rst, sections 7 and 8). CI (`.ci/run`, the test
+bench, the flows, the checks and the documents. CI (`.ci/run`, the test
 command `make ci`) was run in a clean clone with an empty home folder on
-commit `04621e7`, where it passed in about 16 minutes; the commits after it
-change this paragraph and the run record only.
+commit `5682835`, where it passed in about 17 minutes; the commits after it
+change a comment, the documents, the run record and runs/signoff.csv.
 
 The targets and the measured results are given in the following table.
 
@@ -62,25 +81,26 @@ The targets and the measured results are given in the following table.
 | Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` (mutants-revA2) |
 | Coverage, lines and branches | 90% | 99.6%, 98.2% | sign-off `coverage` (mutants-revA2) |
 | Tile utilization | 58% | 57.3% placed | `tile-place-4` |
-| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-8`, `tile-full-9` |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-8`, `tile-full-9` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | `tile-full-8`, `tile-full-9` (rebuilt) |
+| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-10` (signoff-1) |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-10` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `tile-full-10`, `tile-release-1` (signoff-1) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
-| Top global route | no overflow | 0 on the tile's final views, with the clock trunks straightened after the alignment (29,365 on the first design) | `top-grt-31` |
-| Top detailed route | no violation | 0 in 12 min 42 s, and after the ECO's three sessions (688 in top-route-7) | `top-route-15`, `top-eco-13` (runs/top_route_15.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.378 ns, spread 0.472 ns, tree slew 0.449 ns (4.242, 0.655 and 0.791 ns on top-eco-9) | `top-eco-13`, `make targets-top` |
-| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.489 ns, hold +0.028 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-11` |
-| Top DRC, LVS, antennas | clean | LVS and antennas clean, router 0; DRC 618 M4.b markers beside the supply grid's via stacks (missed) | `top-full-11`, `top-drc-11` |
-| Top IR drop | 1.5% | passes | `top-full-11` |
-| Top sign-off | SIGNOFF PASS | not signed off: 8 SRAM inputs over their slew limit, 618 DRC markers, and the die area (listed) | `top-full-11`, `top-drc-11` |
+| Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
+| Top detailed route | no violation | 0, and after each of the ECO's four passes (688 in top-route-7) | `top-route-16`, `top-eco-16` (runs/signoff_1.rst) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.356 ns, tree slew 0.518 ns; spread 0.694 ns (missed; 0.472 ns on top-eco-13) | `top-eco-16`, `make targets-top` |
+| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.603 ns, hold +0.024 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-13` |
+| Top electrical limits | Liberty's and the SDC's | pass; SRAM data inputs 0.491 ns at worst against 0.595 ns (0.816 ns in top-full-11) | `top-full-13` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11) | `top-full-13` |
+| Top IR drop | 1.5% | 0.27% | `top-full-13` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open the die area (a listed miss) and the record of figures (listed, renewed in top-record-1) | `top-full-13`, `top-record-1` |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` |
-| Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state`, `four-state-gates` |
-| Flat timing, both corners and modes | met | mission mode met at both corners (setup +0.110 ns, hold +0.038 ns); shift mode, slow corner: reset 0.312 ns over (missed; 1.819 ns in top-flat-4) | `top-flat-8` |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (top-eco-16) |
+| Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state` (top-eco-16) |
+| Flat timing, both corners and modes | met | met: setup +0.168 ns (mission) and +0.995 ns (shift, the reset; 0.312 ns over in top-flat-8), hold +0.031 ns | `top-flat-10` |
 | Tile cells | about 18,000 (estimate) | 40,768 at 12 bins, synthesis | `tile-place-3` |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
@@ -96,42 +116,40 @@ Closed:
 - The tile at 57.3% in its new outline of 998.88 x 1319.22 um, routed with
   no violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
-  and then antennas in a session of its own, and it signs off (tile-full-8,
-  and tile-full-9 rebuilt from the sources; runs/tile_route_4.rst,
-  runs/top_route_12_13.rst).
+  and then antennas in a session of its own, and it signs off, rebuilt from
+  its sources in signoff-1 and under `--release` (tile-full-10,
+  tile-release-1; runs/signoff_1.rst).
 - The top's floorplan from the wire budget, and its route on the tile's
   final views: no overflow, no detailed-route violation, no antenna net
-  (top-route-15, top-eco-13).
+  (top-route-16, top-eco-16).
+- The top's DRC: the M4.b markers of top-drc-11 came from the GDS merge,
+  which joined the two levels' equally named but differently drawn via
+  cells; the tile's own cells are now renamed in its GDS (top-full-13).
+- The top's electrical limits: the ECO raises the drivers of SRAM inputs
+  above 0.45 ns, and a fourth ECO pass repairs what the third one's
+  extraction shows (top-full-13).
 - The top's timing: setup and hold pass in both modes at every corner, and
-  so do the clocks' port checks (top-full-11).
-- The top's LVS and macros checks (top-full-11), which failed while the top
-  held the tile's clock-tree abstract (top-full-8).
-- The top's tree targets on the routed top: the ECO takes the alignment's
-  stages out again, pads early leaf clusters and the tiles' pins, and the
-  clock trunks run straight across the tile row (mean 3.379 ns, spread
-  0.472 ns, tree slew 0.449 ns, top-eco-13).
-- Flat timing of the mission mode at both corners (top-flat-8).
-- Scan shift through every chain of both routed levels, and the four-state
-  reset of the RTL and of both routed netlists (top-eco-13 for the top).
+  so do the clocks' port checks; LVS, IR drop, bench, gate-level
+  simulation, equivalence, RTL match, mutants and levels pass (top-full-13).
+- Flat timing at both corners in both modes, with the reset's shift-mode
+  bound: the bypass multiplexer of the compute reset sits in the strip, and
+  the reset nets feed the field through one buffer each (top-flat-10).
+- Scan shift through every chain of both routed levels, the four-state
+  reset of the RTL and of both routed netlists, and the kit's Metal1 grid
+  (top-eco-16).
 
 Open (each with its figure in signoff/pending):
 
-- The top's electrical limits: 8 SRAM data inputs over the macros'
-  0.595 ns of slew at the slow corner, worst 0.816 ns (top-full-11). The
-  held links across the tile row, the scratch register's gate and the scan
-  ports now pass.
-- The top's DRC on the kit's main rules (top-drc-11): 618 M4.b markers,
-  each between a 2.2 um Metal4 rectangle at a via stack of the supply grid
-  and a Metal4 wire of another net 0.08 to 0.175 um beside it; the
-  database's vias there give 1.84 um landings, which the router's check
-  passes, and the source of the GDS's wider one was not found. The off-grid Metal1 pin
-  markers of top-drc-8 lay inside the tiles' kit SRAMs, which sign-off
-  checked while it found no passing run of the tile; `make kit-grid` finds
-  none elsewhere.
-- Flat timing in shift mode at the slow corner: the reset from rst_n to
-  tile 3's input FIFO is 0.312 ns over its bound (top-flat-8), since the
-  top's part reaches tile 3's pin at 2.95 ns against 2.0 ns over two long
-  strip wires on which the ECO's repair placed no repeater.
+- No `make signoff` has yet run end to end as one command from a clean
+  checkout: signoff-1 stopped at a file name in the tile's GDS rename, went
+  on in the same folder after the fix, and was stopped in the top's ECO
+  for want of time; the top's figures come from the same databases built in
+  the working folder (section Status). Release 1.0 waits for such a run.
+- The top's clock latency spread: 0.694 ns at the slow corner against
+  0.5 ns (0.472 ns on top-eco-13), from the constant stores' read registers
+  (3.219 ns) to the control registers' read data (3.913 ns); the new reset
+  placement changed the tree, and the ECO's padding of early leaves did not
+  reach the target. Mean latency and tree slew pass.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
@@ -143,13 +161,9 @@ Open (each with its figure in signoff/pending):
   only through an RTL assertion (tb/README.rst, section 6), and in control
   logic `cluster_buffer.rd_active` without reset, which its own logic
   clears in any specified reset.
-- The top's logic groups of sign-off (size, equiv, rtl, gatesim, frozen,
-  faults, record) and its bench groups were not run on top-eco-13; the
-  sign-off runs here are the subsets named in the run table.
-- Release 1.0 and a clean `make signoff` run were not made. The hand-off
-  folder was built by `make handoff` from the tile of tile-eco-9 and the
-  top of top-eco-13, in the working build folder, not from a clean
-  checkout; nothing built is committed.
+- The hand-off folder was built by `make handoff` from the tile of
+  tile-eco-9 and the top of top-eco-13 in the working build folder, not from
+  a clean checkout, and not yet from top-eco-16; nothing built is committed.
 
 
 ## Revision A and the RTL freeze
@@ -180,7 +194,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make tile-final`, `tile-eco`, `tile-abstract` | the tile through routing and GDS, its ECO, and its views one corner a session |
 | `make top` | the top through placement with the tile's views (`build/cleat_tf`) |
 | `make top-probe` | the global-route probe of the placed top and its congestion map |
-| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (three sessions) |
+| `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (four sessions) |
 | `make top-eco-names` | renames the ECO database's nets that bear an instance's name, and writes its report and GDS again |
 | `make top-abstract`, `handoff` | the top's views, and GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst) |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
