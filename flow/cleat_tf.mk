@@ -5,10 +5,12 @@
 BUILD     ?= build
 NUM_CORES ?= 4
 PYTHON    ?= python3
-# Threads of the top's flow, pinned so that its runs repeat exactly (the
-# detailed router's result depends on the count); NUM_CORES sets sign-off's
-# jobs only.
-TOP_NUM_CORES ?= 8
+# Threads of the top's flow, pinned so that its runs repeat exactly.
+# Placement, tree, global and detailed route came out byte for byte the same
+# at 3 and 8 threads (runs/signoff_1.rst, section 5); 11 leave four cores of a
+# 15-core machine to the tile's sign-off, which runs beside the top's build
+# in make signoff. NUM_CORES sets sign-off's jobs only.
+TOP_NUM_CORES ?= 11
 
 TOP_WORK    := $(abspath $(BUILD)/cleat_tf)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/base

@@ -202,7 +202,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
 | `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
 
-The tile's flow runs at 12 threads and the top's at 8 (`TILE_NUM_CORES`,
+The tile's flow runs at 12 threads and the top's at 11 (`TILE_NUM_CORES`,
 `TOP_NUM_CORES`), pinned so that runs repeat; `NUM_CORES` (4 unless given)
 sets the jobs of the sign-off runs beside a build, and `SIGNOFF_TOP_JOBS`
 (12) those of the top's sign-off in `make signoff`, which runs alone. `build/` may be a link to a cache folder.
