@@ -30,8 +30,10 @@ typ     ``sg13g2_stdcell_typ_1p20V_25C``    ``typ_1p20V_25C``, tile only
 
 The views of the top are listed in the following table. Each comes from the
 top's final database ``6_final.odb``: that of the ECO (``make top-eco``)
-once it exists, else that of ``make top-final``. The folder was last built
-from top-eco-13 and the tile of tile-eco-9, in the working build folder.
+once it exists, else that of ``make top-final``. The folder of release 1.0
+was built by ``make handoff`` (run handoff-1) in the clean checkout of run
+signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
+tile-eco-9's).
 
 ========================  =====================================  ======  ========================
 File                      View                                   Corner  Written by

@@ -65,8 +65,8 @@ results are given in the following table.
 =====================  ======  ======================
 Level                  Budget  Worst static drop
 =====================  ======  ======================
-Tile                   1.5%    0.05% VDD, 0.05% VSS (tile-full-10)
-Top                    1.5%    0.27% at worst (top-full-13)
+Tile                   1.5%    0.05% VDD, 0.05% VSS (tile-full-11)
+Top                    1.5%    0.27% at worst (top-full-14)
 =====================  ======  ======================
 
 5. Clocks
@@ -81,14 +81,14 @@ given in the following table.
 ==============  ===========  ==============  ============================
 Clock           Mission      Shift           Insertion delay, slow corner
 ==============  ===========  ==============  ============================
-``clk``         7.142 ns     40 ns           3.31 ns mean (top-full-13)
-``ahb_hclk``    20 ns        40 ns           1.83 ns mean (top-full-13)
+``clk``         7.142 ns     40 ns           3.31 ns mean (top-full-14)
+``ahb_hclk``    20 ns        40 ns           1.83 ns mean (top-full-14)
 ==============  ===========  ==============  ============================
 
 The target for the mean latency of the top's registers on ``clk`` is 3.5 ns
-or less, with a spread of 0.5 ns or less; the routed top of top-eco-16
-holds 3.356 ns and misses the spread at 0.694 ns (``make targets-top``; a
-listed miss, 0.472 ns on top-eco-13), and the tiles' clock
+or less, with a spread of 0.5 ns or less; the routed top of release 1.0
+(top-eco-17, run signoff-2) holds 3.356 ns and misses the spread at
+0.694 ns (``make targets``; a listed miss, 0.472 ns on top-eco-13), and the tiles' clock
 pins are padded so that the tiles' registers are clocked with the top's. In shift mode both clocks run at
 40 ns from the tester. They are not taken to be in phase, since every chain
 holds one clock.
@@ -146,9 +146,10 @@ every port               shift      10.0 ns of the 40 ns     as in mission mode
 Inputs are timed with a driver of ``sg13g2_buf_4``. Outputs are timed with a
 load of 10 fF, and the ``trk_`` outputs with 20 fF. Paths between the clocks
 are bounded to 7.142 ns inside the block. At the budgets the routed top of
-top-eco-16 meets setup (+0.603 ns) and hold (+0.024 ns) in both modes at
-every corner, timed with the tile's views (top-full-13). Flat timing with
-the routed tiles meets both modes at both corners (top-flat-10), the reset
+release 1.0 (top-eco-17) meets setup (+0.603 ns) and hold (+0.024 ns) in
+both modes at every corner, timed with the tile's views (top-full-14).
+Flat timing with the routed tiles meets both modes at both corners
+(top-flat-11), the reset
 from ``rst_n`` into the tiles in shift mode with 0.995 ns to spare at the
 slow corner.
 
@@ -179,10 +180,10 @@ sections 2 and 3).
 Two targets cannot be met once the feeder FIFOs leave the top, and both are
 listed misses. The top's utilization lies below 52%, at
 9.7% (run top-place-21), and its die area exceeds the goal of 6,526,438 um2,
-at 8,456,628 um2. The top's last sign-off run (top-full-13, on top-eco-16)
-gives SIGNOFF OPEN with the die area open, and the project's layout
-targets miss the top's clock latency spread (0.694 ns against 0.5 ns at the
-slow corner); both are listed in signoff/pending. The tile signs off
-(tile-full-10, and tile-release-1 under ``--release``). The block is not
-signed off: the top is open, and no ``make signoff`` has yet run end to end
-as one command from a clean checkout.
+at 8,456,628 um2. In release 1.0 (run signoff-2, one ``make signoff`` from
+a clean checkout) the top's sign-off (top-full-14) gives SIGNOFF OPEN with
+the die area open, and SIGNOFF FAIL under ``--release`` on the same goal
+(top-release-1); the project's layout targets miss the top's clock latency
+spread (0.694 ns against 0.5 ns at the slow corner); both are listed in
+signoff/pending. The tile signs off (tile-full-11, and tile-release-2 under
+``--release``). The block is not signed off: the top is open.

@@ -208,4 +208,15 @@ top-eco-16         final   +0.88      0.00      -          -         0        - 
 top-full-13        sign    +0.603     0.00      +0.024     -         0        301,385       5682835
 top-record-1       sign    +0.603     0.00      +0.024     -         0        301,385       5682835
 top-flat-10        flat    +0.168     -         +0.031     -         -        -             5682835
+tile-route-8       drt     -          -         -          -         0        -             5bd1d2f
+tile-full-11       sign    +0.124     0.00      +0.048     -         0        830,870       5bd1d2f
+tile-release-2     sign    +0.124     0.00      +0.048     -         0        830,870       5bd1d2f
+top-route-17       drt     -          -         -          -         0        -             5bd1d2f
+top-eco-17         final   +0.88      0.00      -          -         0        -             5bd1d2f
+top-full-14        sign    +0.603     0.00      +0.024     -         0        301,385       5bd1d2f
+top-release-1      sign    +0.603     0.00      +0.024     -         0        301,385       5bd1d2f
+top-flat-11        flat    +0.168     -         +0.031     -         -        -             5bd1d2f
+top-exp-2          final   -          -         -          -         0        -             5bd1d2f*
+top-exp-3          final   -          -         -          -         0        -             5bd1d2f*
+top-full-15        sign    +0.611     0.00      +0.030     -         0        305,790       5bd1d2f*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

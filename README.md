@@ -14,60 +14,67 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A after its ECO, run top-eco-16 (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top of revision A after its ECO, run top-eco-16, whose database signoff-2 rebuilt byte for byte (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
+This is **release 1.0**. The block is **not signed off**: the tile signs
+off, and the top does not, because of the misses listed below.
 
-`make signoff` was started from a clean checkout of commit `456113f` with an
-empty build folder and an empty home folder (run signoff-1,
-runs/signoff_1.rst). It rebuilt the tile from its sources at 12 threads:
-its routed database is byte for byte that of tile-route-6 (7 threads), and
-its ECO database and Liberty views are those of tile-eco-9 (4 threads). It
-stopped after 3 h 7 min, when the new step that renames the tile's own GDS
-cells gave KLayout a file name without `.gds`. Commit `7e6edcf` changed that
-name alone, and `make signoff` went on in the same folder: the tile's
-sign-off run `tile-full-10` gives **SIGNOFF PASS** (28 checks passed, setup
-+0.124 ns, hold +0.048 ns, DRC, LVS and antennas clean, on the renamed GDS),
-and so does `signoff run --release` of the tile (`tile-release-1`). The top
-was placed, given its tree and routed again; each of these databases is byte
-for byte that of the same top built at 3 threads in the working build
-folder (top-place-31 to top-route-16). The run was stopped in the first of
-the top's three ECO passes, since the rest (the top's ECO, its sign-off and
-the project's checks) needed about two and a half hours more. So the
-project still has no `make signoff` run that went end to end as one command.
+The figures of release 1.0 come from one run, signoff-2
+(runs/signoff_2.rst): `make signoff` from a clean checkout of commit
+`5bd1d2f` with an empty build folder and an empty home folder, end to end
+as one command, not stopped or resumed, from 07:05:02 to 12:32:03 UTC
+(5 h 27 min) on a 15-core machine. The commits from `5bd1d2f` to release
+1.0 change only the README, the documents in doc/ and tb/README.rst and the
+run records in runs/; nothing that the run reads. Its exit status was 2:
+every step ran, and the target failed at its end, as it is written to,
+because the project's layout targets failed on the top's two listed misses.
 
-The top's ECO took a fourth pass afterwards (commit `5682835`): the third
-pass's repair of slew had put a `sg13g2_buf_1` on a 478 fF link to a tile's
-input without parasitics for it, and one hold path missed by 7 ps at the
-fast corner (top-full-12). The top's figures below come from the same
-design built in the working build folder at 3 threads through its
-placement, tree, route and first three ECO passes (top-eco-15), and at 8
-threads through the fourth (top-eco-16), and signed off there on the tile of signoff-1 (top-full-13,
-every group, 12 jobs) in a clean clone of `7e6edcf` whose build folder
-links those two databases. That run gives **SIGNOFF OPEN**: 28 checks pass,
-among them DRC (the 618 M4.b markers of top-drc-11 are gone), LVS,
-electrical limits (the SRAM data inputs now within theirs), slack in both
-modes at every corner (setup +0.603 ns, hold +0.024 ns), IR drop (0.27%),
-bench, gate-level simulation, equivalence, RTL match, mutants and levels;
-open are the die-area goal, a miss that revision A expects, and the record
-of figures, whose file held the first design's (both listed). A run with
-`--record` on the same databases (top-record-1) then wrote the top's figures
-to runs/signoff.csv, and the record's row left the pending list. The project's
-own checks on the same top: flat timing passes in both modes at both
-corners (the shift-mode reset of top-flat-8, 0.312 ns over, passes with
-+0.995 ns), scan shift through every chain, the four-state reset and the
-kit's Metal1 grid pass; the layout targets miss the top's utilization
-(listed) and now its clock latency spread (0.694 ns against 0.5 ns).
+- The tile, rebuilt from its sources (its routed and ECO databases are byte
+  for byte those of tile-route-6 and tile-eco-9): **SIGNOFF PASS**
+  (tile-full-11, 28 checks passed, setup +0.124 ns, hold +0.048 ns), and
+  `signoff run --release` of the tile gives **SIGNOFF PASS** as well
+  (tile-release-2).
+- The top, rebuilt on the tile's views through its placement, tree, route
+  and the four sessions of its ECO (the ECO database is byte for byte
+  top-eco-16's): **SIGNOFF OPEN** (top-full-14): 29 checks pass, among
+  them DRC (0 markers), LVS, antennas, electrical limits, slack in both
+  modes at every corner (setup +0.603 ns, hold +0.024 ns), IR drop
+  (0.27%), bench, gate-level simulation, equivalence, RTL match, mutants,
+  levels and the record of figures; open is the die-area goal, a miss
+  that revision A expects (listed). `signoff run --release` of the top
+  gives **SIGNOFF FAIL** (top-release-1): the same 29 pass, and the die-area
+  goal fails, since nothing may be open under `--release`.
+- The project's checks in the run: scan shift through every chain of both
+  routed levels, the four-state reset on the RTL, flat timing at both
+  corners in both modes (top-flat-11: setup +0.168 ns in mission mode,
+  +0.995 ns in shift mode for the reset, hold +0.031 ns) and the kit's
+  Metal1 grid pass; the layout targets pass for the tile and miss the top's
+  utilization (9.7%) and clock latency spread (0.694 ns against 0.5 ns),
+  both listed. The four-state reset of both routed netlists passes
+  (`make four-state-gates four-state-gates-top`, run after it in the same
+  folder).
+- `make handoff` in the same folder built the hand-off views of both levels
+  (handoff-1, doc/handoff.rst).
 
-The figures below were measured on the commits that the run table
-(runs/index.rst) gives for each run. The RTL of every run here is that of
-commit `c338bab` (revision A, unchanged since); later commits changed the
-bench, the flows, the checks and the documents. CI (`.ci/run`, the test
-command `make ci`) was run in a clean clone with an empty home folder on
-commit `5682835`, where it passed in about 17 minutes; the commits after it
-change a comment, the documents, the run record and runs/signoff.csv.
+The hand-off views of release 1.0, built by `make handoff` (handoff-1) in
+`build/handoff/` from the databases of signoff-2 (nothing built is
+committed; doc/handoff.rst gives each file):
+
+| Level | View | Corner | Run that made its source |
+|---|---|---|---|
+| `cleat_tile` | GDS, LEF abstract, scan-inserted netlist, scan description | all | tile-eco of signoff-2 (tile-full-11) |
+| `cleat_tile` | Liberty, mission mode | slow, typical, fast (a session each, from its own SPEF) | tile-abstract of signoff-2 |
+| `cleat_tile` | SPEF | slow, fast | tile-eco of signoff-2 |
+| `cleat_tf` | GDS with tiles and SRAMs, scan-inserted netlist, scan description | all | top-eco-17 (signoff-2; top-full-14) |
+| `cleat_tf` | LEF abstract, Liberty, mission mode | slow, fast (a session each, from its own SPEF) | top-abstract in handoff-1, from top-eco-17 |
+| `cleat_tf` | SPEF | slow, fast | top-eco-17 |
+| both | SDC of mission and shift mode | all | constraints/ of commit `5bd1d2f` |
+
+CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
+empty home folder on commit `5bd1d2f` in about 15 minutes; the commits after
+it change only documents and records.
 
 The targets and the measured results are given in the following table.
 
@@ -81,27 +88,27 @@ The targets and the measured results are given in the following table.
 | Mutants, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` (mutants-revA2) |
 | Coverage, lines and branches | 90% | 99.6%, 98.2% | sign-off `coverage` (mutants-revA2) |
 | Tile utilization | 58% | 57.3% placed | `tile-place-4` |
-| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-10` (signoff-1) |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-10` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `tile-full-10`, `tile-release-1` (signoff-1) |
+| Tile setup and hold, routed | met at both corners | setup +0.124 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-11` (signoff-2) |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-11` (signoff-2) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `tile-full-11`, `tile-release-2` (signoff-2) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
-| Top detailed route | no violation | 0, and after each of the ECO's four passes (688 in top-route-7) | `top-route-16`, `top-eco-16` (runs/signoff_1.rst) |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.356 ns, tree slew 0.518 ns; spread 0.694 ns (missed; 0.472 ns on top-eco-13) | `top-eco-16`, `make targets-top` |
-| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.603 ns, hold +0.024 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-13` |
-| Top electrical limits | Liberty's and the SDC's | pass; SRAM data inputs 0.491 ns at worst against 0.595 ns (0.816 ns in top-full-11) | `top-full-13` |
-| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11) | `top-full-13` |
-| Top IR drop | 1.5% | 0.27% | `top-full-13` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open the die area (a listed miss) and the record of figures (listed, renewed in top-record-1) | `top-full-13`, `top-record-1` |
+| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | `top-route-17`, `top-eco-17` (signoff-2) |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.356 ns, tree slew 0.518 ns; spread 0.694 ns (missed; 0.472 ns on top-eco-13) | `top-eco-17` (signoff-2), `make targets` |
+| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.603 ns, hold +0.024 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-14` (signoff-2) |
+| Top electrical limits | Liberty's and the SDC's | pass (SRAM data inputs 0.816 ns against 0.595 ns in top-full-11) | `top-full-14` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11) | `top-full-14` |
+| Top IR drop | 1.5% | 0.27% | `top-full-14` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open the die area (a listed miss); under `--release` SIGNOFF FAIL on the same goal | `top-full-14`, `top-release-1` (signoff-2) |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (top-eco-16) |
-| Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state` (top-eco-16) |
-| Flat timing, both corners and modes | met | met: setup +0.168 ns (mission) and +0.995 ns (shift, the reset; 0.312 ns over in top-flat-8), hold +0.031 ns | `top-flat-10` |
-| Tile cells | about 18,000 (estimate) | 40,768 at 12 bins, synthesis | `tile-place-3` |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-2) |
+| Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state` (signoff-2), `four-state-gates`, `four-state-gates-top` after it |
+| Flat timing, both corners and modes | met | met: setup +0.168 ns (mission) and +0.995 ns (shift, the reset; 0.312 ns over in top-flat-8), hold +0.031 ns | `top-flat-11` (signoff-2) |
+| Tile cells | about 18,000 (estimate) | 40,767 at 12 bins, synthesis | `tile-full-11` (signoff-2) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
 Closed:
@@ -117,43 +124,48 @@ Closed:
   no violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
   and then antennas in a session of its own, and it signs off, rebuilt from
-  its sources in signoff-1 and under `--release` (tile-full-10,
-  tile-release-1; runs/signoff_1.rst).
+  its sources, also under `--release` (tile-full-11, tile-release-2;
+  signoff-2).
+- One `make signoff` from a clean checkout, end to end as one command, in
+  5 h 27 min (signoff-2), and `make handoff` from its databases.
 - The top's floorplan from the wire budget, and its route on the tile's
   final views: no overflow, no detailed-route violation, no antenna net
-  (top-route-16, top-eco-16).
+  (top-route-17, top-eco-17).
 - The top's DRC: the M4.b markers of top-drc-11 came from the GDS merge,
   which joined the two levels' equally named but differently drawn via
-  cells; the tile's own cells are now renamed in its GDS (top-full-13).
+  cells; the tile's own cells are renamed in its GDS (top-full-14).
 - The top's electrical limits: the ECO raises the drivers of SRAM inputs
-  above 0.45 ns, and a fourth ECO pass repairs what the third one's
-  extraction shows (top-full-13).
+  above 0.45 ns, and a fourth ECO session repairs what the third one's
+  extraction shows (top-full-14).
 - The top's timing: setup and hold pass in both modes at every corner, and
   so do the clocks' port checks; LVS, IR drop, bench, gate-level
-  simulation, equivalence, RTL match, mutants and levels pass (top-full-13).
+  simulation, equivalence, RTL match, mutants, levels and the record pass
+  (top-full-14).
 - Flat timing at both corners in both modes, with the reset's shift-mode
   bound: the bypass multiplexer of the compute reset sits in the strip, and
-  the reset nets feed the field through one buffer each (top-flat-10).
+  the reset nets feed the field through one buffer each (top-flat-11).
 - Scan shift through every chain of both routed levels, the four-state
   reset of the RTL and of both routed netlists, and the kit's Metal1 grid
-  (top-eco-16).
+  (signoff-2).
 
 Open (each with its figure in signoff/pending):
 
-- No `make signoff` has yet run end to end as one command from a clean
-  checkout: signoff-1 stopped at a file name in the tile's GDS rename, went
-  on in the same folder after the fix, and was stopped in the top's ECO
-  for want of time; the top's figures come from the same databases built in
-  the working folder (section Status). Release 1.0 waits for such a run.
 - The top's clock latency spread: 0.694 ns at the slow corner against
-  0.5 ns (0.472 ns on top-eco-13), from the constant stores' read registers
-  (3.219 ns) to the control registers' read data (3.913 ns); the new reset
-  placement changed the tree, and the ECO's padding of early leaves did not
-  reach the target. Mean latency and tree slew pass.
+  0.5 ns in release 1.0 (0.472 ns on top-eco-13), from the constant stores'
+  read registers (3.219 ns) to the control registers' read data
+  (3.913 ns): the ECO's padding judged each leaf by its own registers, and
+  nested stages made the registers below two padded buffers late. Two
+  further attempts on signoff-2's routed top (runs/signoff_2.rst, section
+  4): judging each buffer by all the registers below it gave 0.538 ns
+  (top-exp-2); planning the stages on the extracted arrivals, since an
+  edited net loses its parasitics, gave 0.410 ns (top-exp-3), whose
+  sign-off passes every group but the listed die area and the record (two
+  fewer excepted endpoints, not yet read). That change is not in release
+  1.0. Mean latency and tree slew pass.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
-- Cell counts stand above their estimates: the tile synthesizes to 40,768
+- Cell counts stand above their estimates: the tile synthesizes to 40,767
   cells at the smallest bin count of 12, against about 18,000.
 - Three mutants survive: a MAC adder bit that only feeds sign copies above
   any reachable sum, a reset bypass in a tile's synchronizer, and constant
@@ -161,9 +173,6 @@ Open (each with its figure in signoff/pending):
   only through an RTL assertion (tb/README.rst, section 6), and in control
   logic `cluster_buffer.rd_active` without reset, which its own logic
   clears in any specified reset.
-- The hand-off folder was built by `make handoff` from the tile of
-  tile-eco-9 and the top of top-eco-13 in the working build folder, not from
-  a clean checkout, and not yet from top-eco-16; nothing built is committed.
 
 
 ## Revision A and the RTL freeze
