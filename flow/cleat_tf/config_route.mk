@@ -24,8 +24,13 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 # and 5, runs/top_route_9_11.rst).
 export TOP_SPINE_STEP     ?= 600
 export TOP_SPINE_MATCH    ?= 0.05
-# the latency spread that the ECO pads early leaf clusters towards (eco_clock.tcl)
-export TOP_SPREAD_TARGET  ?= 0.5
+# the latency spread that the ECO pads early clock buffers towards
+# (eco_clock.tcl): the target of 0.5 ns less 0.1 ns for what the later ECO
+# sessions' repairs and routes move, and the delay of one buf_16 stage
+# beside its buffer at the slow corner, by which a stage is judged before
+# it goes in
+export TOP_SPREAD_TARGET  ?= 0.4
+export TOP_SPREAD_STAGE   ?= 0.10
 export TOP_TILE_INSERTION ?= 2.37
 export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #

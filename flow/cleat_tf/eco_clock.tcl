@@ -201,60 +201,252 @@ foreach clock {clk ahb_hclk} {
 # TOP_SPREAD_TARGET (0.652 ns on top-eco-9's routed database once the
 # alignment's stages were taken out): the late end is held by registers
 # behind far-sink buffers, whose wires cannot be made shorter here, and the
-# early end by a few leaf clusters (the control registers' read responses,
-# 2.945 ns against a latest register at 3.596 ns). Each leaf buffer whose
-# registers begin more than the target before the latest register gains
-# buf_16 stages at its input, beside it, while its registers' latest
-# arrival stays a match below the latest register's.
+# early end by leaf clusters (the control registers' read responses, the
+# loader's and compute stores' handshake registers). Early registers get
+# buf_16 stages between their clock driver and them, beside the driver.
+#
+# A stage delays every register below the point where it goes in, through
+# the buffers under it. Judged by a buffer's own registers alone, a parent
+# such as clkbuf_5_7_0_clk_regs took four stages after a far-sink buffer
+# below it (clock_far_14112904) had taken two, and the registers behind
+# both came out 0.3 ns after the latest register (u_regs.cresp_rdata[17] at
+# 3.913 ns, spread 0.694 ns, top-eco-16). And arrivals measured after a
+# stage has gone in cannot judge the next one: an edited net loses its
+# extracted parasitics, so that a long clock wire reads as none. Stages
+# judged so on the design of top-eco-16 left its registers within 0.345 ns
+# by that reading and 0.538 ns once routed, the latest behind three stages
+# at the end of a 0.225 ns wire to a far-sink buffer (top-exp-2).
+#
+# So the stages are planned on the extracted arrivals alone, each counted
+# as TOP_SPREAD_STAGE, and put in at the end:
+# - buffers above early registers, parents first, each judged by all the
+#   registers below it with the stages planned above it: stages while the
+#   earliest of them is below the lower bound and the latest stays a stage
+#   and a match below the latest register. A buffer with a macro, a tile or
+#   any other sink below it gets none, and a clock gate is passed but not
+#   padded itself;
+# - then the early registers left on each clock driver (a parent whose other
+#   loads lead to late far-sink buffers, or a clock gate): stages in front
+#   of them alone, by the same rule.
+# Every stage stands beside the driver and drives what the driver drove,
+# so that no long wire ends at a new input. On the same design this gave
+# 0.410 ns once routed, with 408 stages (top-exp-3, runs/signoff_2.rst).
+
+# Slow arrivals of the registers by database pin; ::register_sta_pins keeps
+# each one's timing pin for insert_buffer (flat names may hold '/').
 proc register_arrivals {clock} {
   set arrivals {}
+  set ::register_sta_pins {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     dict set arrivals $iterm [dict get $corners slow]
+    dict set ::register_sta_pins $iterm $pin
   }
   return $arrivals
 }
 
+# The clock input of a buffer or clock gate, or "" for any other cell
+proc clock_stage_input {inst} {
+  set input [buffer_input $inst]
+  if {$input eq "" && [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc clock_stage_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Register pins below a buffer, through the buffers and clock gates under
+# it; "" when anything else is clocked below it.
+proc registers_below {inst arrivals} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set net [clock_stage_output $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $arrivals $iterm]} {
+        lappend found $iterm
+        continue
+      }
+      set load [$iterm getInst]
+      set input [clock_stage_input $load]
+      if {$input ne "" && [$input getId] == [$iterm getId]} {
+        lappend queue $load
+        continue
+      }
+      # a macro, tile or other sink: not padded from here
+      return ""
+    }
+  }
+  return $found
+}
+
+# Number of buffers and clock gates above a buffer
+proc buffer_depth {inst} {
+  set depth 0
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set input [clock_stage_input $inst]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_stage_input [$driver getInst]] eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    incr depth
+  }
+  return $depth
+}
+
+# Planned arrival of each register: extracted arrival plus the stages
+# planned above it
+proc planned_range {pins arrivals extra} {
+  set times [lmap iterm $pins {expr {[dict get $arrivals $iterm] + [dict get $extra $iterm]}}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Stages that bring a group from low towards the lower bound while its
+# latest stays a stage below the ceiling
+proc stages_needed {low high lower ceiling stage max} {
+  set stages 0
+  while {$stages < $max && $low < $lower && $high + $stage <= $ceiling} {
+    set low  [expr {$low + $stage}]
+    set high [expr {$high + $stage}]
+    incr stages
+  }
+  return $stages
+}
+
 set spread_target [expr {$::env(TOP_SPREAD_TARGET) * 1e-9}]
+set stage_delay   [expr {$::env(TOP_SPREAD_STAGE) * 1e-9}]
 set arrivals [register_arrivals clk]
 set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
 set lower    [expr {$latest - $spread_target + $match}]
-set leaves   {}
+set ceiling  [expr {$latest - $match}]
+set extra    {}
+foreach iterm [dict keys $arrivals] {
+  dict set extra $iterm 0.0
+}
+
+# Candidates: the buffers above every early register
+set candidates {}
 dict for {iterm arrival} $arrivals {
   if {$arrival >= $lower} continue
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || [buffer_input [$driver getInst]] eq ""} continue
-  dict set leaves [[$driver getInst] getName] 1
+  set net [$iterm getNet]
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [clock_stage_input $inst]
+    if {$input eq ""} break
+    # clock gates are passed, not padded
+    if {[buffer_input $inst] ne ""} {
+      dict set candidates [$inst getName] 1
+    }
+    set net [$input getNet]
+  }
 }
-set padded 0
-foreach leaf [dict keys $leaves] {
-  set stages 0
-  while {$stages < 4} {
-    set arrivals [register_arrivals clk]
-    set times {}
-    foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
-      if {[dict exists $arrivals $iterm]} {
-        lappend times [dict get $arrivals $iterm]
+set order {}
+foreach name [dict keys $candidates] {
+  lappend order [list [buffer_depth [$block findInst $name]] $name]
+}
+set order [lsort -index 0 -integer [lsort -index 1 $order]]
+puts [format "eco clock: registers %.3f to %.3f ns, lower bound %.3f ns, ceiling %.3f ns, %d clock buffers above early registers" \
+  [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$lower * 1e9}] [expr {$ceiling * 1e9}] [llength $order]]
+
+# plan: list of {driver name, load pins or "", stages}
+set plan {}
+foreach entry $order {
+  set name [lindex $entry 1]
+  set pins [registers_below [$block findInst $name] $arrivals]
+  if {$pins eq "" || [llength $pins] == 0} continue
+  lassign [planned_range $pins $arrivals $extra] low high
+  set stages [stages_needed $low $high $lower $ceiling $stage_delay 6]
+  if {$stages == 0} continue
+  foreach iterm $pins {
+    dict set extra $iterm [expr {[dict get $extra $iterm] + $stages * $stage_delay}]
+  }
+  lappend plan [list $name "" $stages]
+  puts [format "eco clock: buffer %s (depth %d), %d stages planned, its %d registers %.3f to %.3f ns" \
+    $name [lindex $entry 0] $stages [llength $pins] [expr {$low * 1e9}] [expr {$high * 1e9}]]
+}
+
+set groups {}
+dict for {iterm arrival} $arrivals {
+  if {$arrival + [dict get $extra $iterm] >= $lower} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [clock_stage_input [$driver getInst]] eq ""} continue
+  dict lappend groups [[$driver getInst] getName] $iterm
+}
+foreach name [lsort [dict keys $groups]] {
+  set pins [dict get $groups $name]
+  lassign [planned_range $pins $arrivals $extra] low high
+  set stages [stages_needed $low $high $lower $ceiling $stage_delay 6]
+  if {$stages == 0} continue
+  foreach iterm $pins {
+    dict set extra $iterm [expr {[dict get $extra $iterm] + $stages * $stage_delay}]
+  }
+  lappend plan [list $name $pins $stages]
+  puts [format "eco clock: %d early registers on %s, %d stages planned in front of them alone, %.3f to %.3f ns" \
+    [llength $pins] $name $stages [expr {$low * 1e9}] [expr {$high * 1e9}]]
+}
+
+# The stages go in: the first beside the driver in front of its loads (all
+# of them, or the early registers alone), each further one in front of the
+# one before.
+set count 0
+foreach item $plan {
+  lassign $item name pins stages
+  set driver [$block findInst $name]
+  lassign [$driver getLocation] x y
+  if {$pins eq ""} {
+    set loads {}
+    foreach iterm [[clock_stage_output $driver] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $::register_sta_pins $iterm]} {
+        lappend loads [dict get $::register_sta_pins $iterm]
+      } else {
+        lappend loads [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
       }
     }
-    if {[llength $times] == 0} break
-    set low  [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    if {$low >= $lower || $high + 2 * $match > $latest - $match} break
-    lassign [[$block findInst $leaf] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $leaf/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${leaf}_spread_eco -net_name ${leaf}_spread_eco_net
-    incr stages
-    incr padded
+  } else {
+    set loads [lmap iterm $pins {dict get $::register_sta_pins $iterm}]
   }
-  puts [format "eco clock: leaf %s, %d stages, its registers from %.3f ns (lower bound %.3f ns, latest %.3f ns)" \
-    $leaf $stages [expr {$low * 1e9}] [expr {$lower * 1e9}] [expr {$latest * 1e9}]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name spread_stage_$count -net_name spread_stage_net_$count]
+    set loads [get_pins [get_full_name $buffer]/A]
+    incr count
+  }
 }
-puts "eco clock: $padded stages at early leaf buffers"
+set times [lmap iterm [dict keys $arrivals] {expr {[dict get $arrivals $iterm] + [dict get $extra $iterm]}}]
+puts [format "eco clock: %d stages put in, registers planned from %.3f to %.3f ns, spread %.3f ns" \
+  $count [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+  [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]]
 
 # The repair that follows holds the links across the tile row, as the
 # repair on the global routes does (tile_row_nets.tcl). They stay held for

@@ -18,8 +18,19 @@ doc/integration.rst.
 
 ## Status
 
-This is **release 1.0**. The block is **not signed off**: the tile signs
-off, and the top does not, because of the misses listed below.
+Release 1.0 is commit `e29bfc2` (tag `release-1.0`). The block is **not
+signed off**: the tile signs off, and the top does not, because of the
+misses listed below.
+
+After release 1.0, one commit changes the top's ECO clock step
+(`flow/cleat_tf/eco_clock.tcl`): its padding stages are planned on the
+extracted arrivals, since an edited net loses its parasitics. Built on
+signoff-2's routed top (top-exp-3, runs/signoff_2.rst section 4), it meets
+the clock latency spread with 0.410 ns (mean 3.453 ns), and its sign-off
+(top-full-15) passes every group but the listed die area and the record,
+where two endpoints fewer are excepted (4,070 against 4,072; listed, not
+yet read). No `make signoff` from a clean checkout has run on it yet, so
+the figures below stay those of release 1.0.
 
 The figures of release 1.0 come from one run, signoff-2
 (runs/signoff_2.rst): `make signoff` from a clean checkout of commit
@@ -160,8 +171,9 @@ Open (each with its figure in signoff/pending):
   (top-exp-2); planning the stages on the extracted arrivals, since an
   edited net loses its parasitics, gave 0.410 ns (top-exp-3), whose
   sign-off passes every group but the listed die area and the record (two
-  fewer excepted endpoints, not yet read). That change is not in release
-  1.0. Mean latency and tree slew pass.
+  fewer excepted endpoints, not yet read). That change is committed after
+  release 1.0 and waits for a `make signoff` from a clean checkout. Mean
+  latency and tree slew pass.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
