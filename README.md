@@ -84,8 +84,9 @@ committed; doc/handoff.rst gives each file):
 | both | SDC of mission and shift mode | all | constraints/ of commit `5bd1d2f` |
 
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
-empty home folder on commit `5bd1d2f` in about 15 minutes; the commits after
-it change only documents and records.
+empty home folder on commit `5bd1d2f` in about 15 minutes, and again on
+commit `a6421e8` (the ECO clock step after release 1.0) in about 17 minutes;
+the commit after that changes only this README.
 
 The targets and the measured results are given in the following table.
 
