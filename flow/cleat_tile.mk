@@ -19,7 +19,7 @@ TILE_ORFS        = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
 TILE_CHECK       = $(PYTHON) flow/check_floorplan.py tile --odb $(TILE_PLACED_ODB) --config $(TILE_CONFIG)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-check tile-report tile-abstract tile-clean
-.PHONY: tile-cts tile-route tile-final tile-signoff tile-eco
+.PHONY: tile-cts tile-route tile-final tile-signoff tile-eco tile-route-picture
 
 tile: tile-place
 
@@ -145,6 +145,12 @@ ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
 	mv $(TILE_RESULTS)/6_final.gds.tmp $(TILE_RESULTS)/6_final.gds
 endif
+
+# Picture of the routed tile for runs/tile_route.png, from the final report's
+# image of the ECO (ImageMagick shrinks it to 1,000 pixels and 128 colours)
+TILE_PICTURE_VARIANT ?= eco
+tile-route-picture:
+	magick $(TILE_WORK)/reports/ihp-sg13g2/cleat_tile/$(TILE_PICTURE_VARIANT)/final_all.webp.png -resize 1000x -colors 128 runs/tile_route.png
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -26,11 +26,13 @@ export TOP_SPINE_STEP     ?= 600
 export TOP_SPINE_MATCH    ?= 0.05
 # the latency spread that the ECO pads early clock buffers towards
 # (eco_clock.tcl): the target of 0.5 ns less 0.1 ns for what the later ECO
-# sessions' repairs and routes move, and the delay of one buf_16 stage
-# beside its buffer at the slow corner, by which a stage is judged before
-# it goes in
+# sessions' repairs and routes move, the delay of one padding stage beside
+# its buffer at the slow corner, by which a stage is judged before it goes
+# in, and the cell of the padding stages (the choice is recorded in the run
+# record of release 1.1)
 export TOP_SPREAD_TARGET  ?= 0.4
 export TOP_SPREAD_STAGE   ?= 0.10
+export TOP_SPREAD_CELL    ?= sg13g2_buf_16
 export TOP_TILE_INSERTION ?= 2.37
 export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #

@@ -436,7 +436,7 @@ foreach item $plan {
     set loads [lmap iterm $pins {dict get $::register_sta_pins $iterm}]
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    set buffer [insert_buffer -buffer_cell $::env(TOP_SPREAD_CELL) -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name spread_stage_$count -net_name spread_stage_net_$count]
     set loads [get_pins [get_full_name $buffer]/A]
