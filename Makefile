@@ -10,7 +10,10 @@ SHELL       := /bin/bash
 BUILD       ?= build
 NUM_CORES   ?= 4
 PYTHON      ?= python3
-export NUM_CORES
+# where the machine's flow and kit lie, when the environment does not say
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+export NUM_CORES FLOW_HOME PDK_ROOT
 
 .PHONY: all model cases bench mutants early check ci signoff clean
 

@@ -5,6 +5,7 @@
 TILE_FLOW  := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TILE_ROOT  := $(abspath $(TILE_FLOW)/../..)
 COMMON     := $(abspath $(TILE_FLOW)/../common)
+PDK_ROOT   ?= /opt/pdk
 SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM       := RM_IHPSG13_1P_256x32_c2_bm_bist
 
