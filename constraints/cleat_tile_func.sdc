@@ -77,6 +77,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # ------------------------------------------------------------------------------
 
 # rst_n is asynchronous to clk and passes the tile's own reset synchronizer,
-# so it is bounded to one period from the pin and has no hold check.
+# so it is bounded to one period from the pin and has no hold check. Its
+# delay counts from the clock's edge: without one the bound has no start and
+# the synchronizer's first stage is left unconstrained.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

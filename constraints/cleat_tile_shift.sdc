@@ -54,6 +54,8 @@ set_output_delay {*}$outside -min 0.0  [all_outputs]
 
 # rst_n is asynchronous to clk and reaches the flops directly in this mode.
 # The top's distribution takes up to 2.0 ns of the one mission period from the
-# block's pin, so the tile keeps 5.0 ns. There is no hold check.
+# block's pin, so the tile keeps 5.0 ns. There is no hold check. Its delay
+# counts from the clock's edge: without one the bound has no start.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -35,20 +35,22 @@ was built by ``make handoff`` (run handoff-1) in the clean checkout of run
 signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
 tile-eco-9's).
 
-========================  =====================================  ======  ========================
-File                      View                                   Corner  Written by
-========================  =====================================  ======  ========================
-``cleat_tf.gds``          layout, tiles and SRAMs merged         all     ``make top-final``
-``cleat_tf.lef``          abstract                               all     ``make top-abstract``
-``cleat_tf_slow.lib``     timing model, mission mode             slow    ``make top-abstract``
-``cleat_tf_fast.lib``     timing model, mission mode             fast    ``make top-abstract``
-``cleat_tf.v``            scan-inserted netlist (``6_final.v``)  all     ``make top-final``
-``cleat_tf_slow.spef``    parasitics                             slow    ``make top-final``
-``cleat_tf_fast.spef``    parasitics                             fast    ``make top-final``
-``cleat_tf_func.sdc``     constraints, mission mode              all     source
-``cleat_tf_shift.sdc``    constraints, scan shift                all     source
-``cleat_tf_scan.txt``     scan description                       all     ``make handoff``
-========================  =====================================  ======  ========================
+===========================  =====================================  ======  ========================
+File                         View                                   Corner  Written by
+===========================  =====================================  ======  ========================
+``cleat_tf.gds``             layout, tiles and SRAMs merged         all     ``make top-final``
+``cleat_tf.lef``             abstract                               all     ``make top-abstract``
+``cleat_tf_slow.lib``        timing model, mission mode             slow    ``make top-abstract``
+``cleat_tf_fast.lib``        timing model, mission mode             fast    ``make top-abstract``
+``cleat_tf.v``               scan-inserted netlist with diodes      all     ``make handoff``
+``cleat_tf_slow.spef``       parasitics                             slow    ``make top-final``
+``cleat_tf_fast.spef``       parasitics                             fast    ``make top-final``
+``cleat_tf_func_slow.sdc``   constraints, mission mode              slow    ``make handoff``
+``cleat_tf_func_fast.sdc``   constraints, mission mode              fast    ``make handoff``
+``cleat_tf_shift_slow.sdc``  constraints, scan shift                slow    ``make handoff``
+``cleat_tf_shift_fast.sdc``  constraints, scan shift                fast    ``make handoff``
+``cleat_tf_scan.txt``        scan description                       all     ``make handoff``
+===========================  =====================================  ======  ========================
 
 The views of the tile are listed in the following table. GDS, netlist,
 parasitics and scan description come from the tile's ECO database
@@ -58,27 +60,86 @@ Liberty views are written from the ECO database. Without an ECO,
 ``make tile-abstract`` writes them from the placed tile, and such views are
 not handed off.
 
-==========================  =====================================  ======  ========================
-File                        View                                   Corner  Written by
-==========================  =====================================  ======  ========================
-``cleat_tile.gds``          layout, SRAM merged                    all     ``make tile-eco``
-``cleat_tile.lef``          abstract                               all     ``make tile-abstract``
-``cleat_tile_slow.lib``     timing model, mission mode             slow    ``make tile-abstract``
-``cleat_tile_fast.lib``     timing model, mission mode             fast    ``make tile-abstract``
-``cleat_tile_typ.lib``      timing model, mission mode             typ     ``make tile-abstract``
-``cleat_tile.v``            scan-inserted netlist (``6_final.v``)  all     ``make tile-eco``
-``cleat_tile_slow.spef``    parasitics                             slow    ``make tile-eco``
-``cleat_tile_fast.spef``    parasitics                             fast    ``make tile-eco``
-``cleat_tile_func.sdc``     constraints, mission mode              all     source
-``cleat_tile_shift.sdc``    constraints, scan shift                all     source
-``cleat_tile_scan.txt``     scan description                       all     ``make handoff``
-==========================  =====================================  ======  ========================
+=============================  =====================================  ======  ========================
+File                           View                                   Corner  Written by
+=============================  =====================================  ======  ========================
+``cleat_tile.gds``             layout, SRAM merged                    all     ``make tile-eco``
+``cleat_tile.lef``             abstract                               all     ``make tile-abstract``
+``cleat_tile_slow.lib``        timing model, mission mode             slow    ``make tile-abstract``
+``cleat_tile_fast.lib``        timing model, mission mode             fast    ``make tile-abstract``
+``cleat_tile_typ.lib``         timing model, mission mode             typ     ``make tile-abstract``
+``cleat_tile.v``               scan-inserted netlist with diodes      all     ``make handoff``
+``cleat_tile_slow.spef``       parasitics                             slow    ``make tile-eco``
+``cleat_tile_fast.spef``       parasitics                             fast    ``make tile-eco``
+``cleat_tile_func_slow.sdc``   constraints, mission mode              slow    ``make handoff``
+``cleat_tile_func_fast.sdc``   constraints, mission mode              fast    ``make handoff``
+``cleat_tile_shift_slow.sdc``  constraints, scan shift                slow    ``make handoff``
+``cleat_tile_shift_fast.sdc``  constraints, scan shift                fast    ``make handoff``
+``cleat_tile_scan.txt``        scan description                       all     ``make handoff``
+=============================  =====================================  ======  ========================
 
-The constraint files read the sign-off tool's SDC helpers, which define the
-clock references of the port budgets, so they are read where that tool is
-installed.
+The netlists are written from the final database with every cell that
+has a pin on a signal net, the antenna diodes among them, and without fill,
+taps and end caps. The flow's own final netlist (``6_final.v``) leaves the
+diodes out while the SPEF holds their pins, so a timing tool reading the two
+would warn on each diode and lose its capacitance (2.35 ps of hold slack at
+the fast corner on signoff-3's routed tile before its ECO). The constraint
+files are plain SDC and need nothing beside the netlist, the Liberty and the
+SPEF of their level (section 2).
 
-2. Scan description
+2. Constraints
+==============
+
+Each level has one SDC for each mode and corner. ``make handoff`` writes
+them from the project's constraints (``constraints/<level>_<mode>.sdc``) on
+the routed database that the other views come from, in one timing session
+for each corner with that corner's Liberty and SPEF. The project's
+constraints state each port budget from the register whose clock arrival
+is nearest the mean of the level's registers, a pin that only the routed
+tree gives. In the hand-off SDC every such delay is written from the
+clock's edge, as shown in the following table, where the arrival is that
+of the reference register's clock pin with the 5% derates.
+
+====================  ====  ======================
+Delay                 Side  Value written
+====================  ====  ======================
+``set_input_delay``   -max  budget + late arrival
+``set_input_delay``   -min  budget + early arrival
+``set_output_delay``  -max  budget - late arrival
+``set_output_delay``  -min  budget - early arrival
+====================  ====  ======================
+
+The header of each file names the run and the database (with its sha256)
+that the figures come from, and gives each clock's reference pin with its
+mean, early and late arrival. ``set_propagated_clock`` follows the clocks,
+because the arrivals were measured on the propagated tree. Every other
+command is that of the project's constraints, with object lists written as
+the port and pin names that they gave.
+
+The integrator keeps the clocks, the uncertainties, the derates, the case
+analysis of the mode and the exceptions. The driving cell
+(``sg13g2_buf_4``) and the loads (10 fF, 20 fF on the track stream) stand
+for the neighbours and are replaced by the chip's. The port delays hold
+for this routed database and the chip's clock arriving at the level's
+clock pin at time zero. Where the chip's tree brings the clock to the
+level's pin later or earlier, the budgets of the specification (section
+8.3 for the tile) stay, and the delays move with the arrival.
+
+``make handoff`` reads each written SDC alone in a plain OpenSTA session
+with the hand-off netlist, the corner's Liberty (the kit's cells, the
+SRAMs, and at the top the tile's view) and SPEF of its level. The check
+fails on a command outside plain SDC (a ``source``, a variable, a Tcl
+command or an unknown query), on any warning or error while the file is
+read, on a clock of the project's constraints that is missing, on an
+unconstrained endpoint or another ``check_setup`` problem, and on a worst
+setup or hold slack of a clock more than 1 ps from that of the project's
+constraints on the same database. In the same target the check must refuse
+the tile's mission-mode constraints as written in the project (which
+source the sign-off tool's helper) and two copies of the tile's written
+SDC, one without its clock and one without its output delays, and
+``make handoff`` fails if it passes any of them.
+
+3. Scan description
 ===================
 
 Each level's scan description is a plain text file that traces every chain
@@ -91,7 +152,7 @@ pins and refers to the tile's description for its flops, and the lengths of
 the top's chains include it. A chain that cannot be traced, a flop on no
 chain or a chain of two clocks stops ``make handoff`` without a description.
 
-3. Scan chains
+4. Scan chains
 ==============
 
 The scan chains of revision A follow the specification, sections 6 and

@@ -25,7 +25,7 @@ TOP_TIMING   = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tf/report_timing.
 TOP_CHECK    = openroad -python -exit -no_init flow/check_floorplan_top.py
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-eco top-signoff
-.PHONY: top-probe top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff
+.PHONY: top-probe top-timing top-check-floorplan top-early top-picture top-route-picture top-congestion-map top-clean top-abstract handoff handoff-sdc
 
 top: top-place
 
@@ -231,22 +231,84 @@ handoff: top-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cleat_tf $(HANDOFF)/cleat_tile
 	cp $(HANDOFF_TILE).gds $(HANDOFF)/cleat_tile/cleat_tile.gds
-	cp $(HANDOFF_TILE).v $(HANDOFF)/cleat_tile/cleat_tile.v
+	HANDOFF_ODB=$(HANDOFF_TILE).odb HANDOFF_NETLIST=$(HANDOFF)/cleat_tile/cleat_tile.v \
+	  openroad -exit -no_init flow/handoff_netlist.tcl > $(BUILD)/handoff_cleat_tile_netlist.log 2>&1 \
+	  || { tail -5 $(BUILD)/handoff_cleat_tile_netlist.log; exit 1; }
 	cp $(HANDOFF_TILE)_slow.spef $(HANDOFF)/cleat_tile/cleat_tile_slow.spef
 	cp $(HANDOFF_TILE)_fast.spef $(HANDOFF)/cleat_tile/cleat_tile_fast.spef
 	cp $(TILE_VIEW_DIR)/cleat_tile.lef $(TILE_VIEW_DIR)/cleat_tile_slow.lib \
 	   $(TILE_VIEW_DIR)/cleat_tile_typ.lib $(TILE_VIEW_DIR)/cleat_tile_fast.lib $(HANDOFF)/cleat_tile/
-	cp constraints/cleat_tile_func.sdc constraints/cleat_tile_shift.sdc $(HANDOFF)/cleat_tile/
 	$(SCAN_DESCRIPTION) $(HANDOFF_TILE).odb $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/cleat_tf/cleat_tf.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/cleat_tf/cleat_tf.v
+	HANDOFF_ODB=$(TOP_FINAL)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/cleat_tf/cleat_tf.v \
+	  openroad -exit -no_init flow/handoff_netlist.tcl > $(BUILD)/handoff_cleat_tf_netlist.log 2>&1 \
+	  || { tail -5 $(BUILD)/handoff_cleat_tf_netlist.log; exit 1; }
 	cp $(TOP_FINAL)/6_final_slow.spef $(HANDOFF)/cleat_tf/cleat_tf_slow.spef
 	cp $(TOP_FINAL)/6_final_fast.spef $(HANDOFF)/cleat_tf/cleat_tf_fast.spef
 	cp $(TOP_RESULTS)/cleat_tf.lef $(TOP_RESULTS)/cleat_tf_slow.lib $(TOP_RESULTS)/cleat_tf_fast.lib \
 	   $(HANDOFF)/cleat_tf/
-	cp constraints/cleat_tf_func.sdc constraints/cleat_tf_shift.sdc $(HANDOFF)/cleat_tf/
 	$(SCAN_DESCRIPTION) $(TOP_FINAL)/6_final.odb $(HANDOFF)/cleat_tf/cleat_tf_scan.txt \
 	  --tile $(HANDOFF)/cleat_tile/cleat_tile_scan.txt
+	$(MAKE) --no-print-directory handoff-sdc
+
+# Plain SDC of each level, mode and corner, with the port budgets' clock
+# references resolved on the routed design (flow/handoff_sdc.tcl), each read
+# alone by plain STA with the hand-off netlist, Liberty and SPEF
+# (flow/check_handoff_sdc.tcl). HANDOFF_RUN names the run in the headers.
+HANDOFF_RUN     ?=
+HANDOFF_WORK     = $(BUILD)/handoff_sdc
+HANDOFF_CORNERS  = slow fast
+handoff_kit_lib  = $(TOP_KIT_LIB)/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
+handoff_sram     = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
+handoff_libs_cleat_tile = $(call handoff_kit_lib,$(1)) $(TOP_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_$(call handoff_sram,$(1)).lib
+handoff_libs_cleat_tf   = $(call handoff_kit_lib,$(1)) $(call top_sram_libs,$(call handoff_sram,$(1))) \
+                          $(TILE_VIEW_DIR)/cleat_tile_$(1).lib
+handoff_odb_cleat_tile  = $(HANDOFF_TILE).odb
+handoff_odb_cleat_tf    = $(TOP_FINAL)/6_final.odb
+
+# level, mode, corner
+define handoff_sdc_rule
+	HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" HANDOFF_ODB=$(handoff_odb_$(1)) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  HANDOFF_CORNER=$(3) HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+	  HANDOFF_FACTS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).facts HANDOFF_BUILD=$(BUILD) HANDOFF_RUN="$(HANDOFF_RUN)" \
+	  openroad -exit -no_init flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).write.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_$(3).write.log; exit 1; }
+	$(call handoff_check,$(1),$(3),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_WORK)/$(1)_$(2)_$(3).facts) \
+	  > $(HANDOFF_WORK)/$(1)_$(2)_$(3).check.log 2>&1; status=$$?; tail -3 $(HANDOFF_WORK)/$(1)_$(2)_$(3).check.log; [ $$status = 0 ]
+
+endef
+
+# level, corner, SDC, facts of the source, and the netlist if not the
+# hand-off one
+handoff_check = CHECK_SDC=$(3) CHECK_LIBS="$(call handoff_libs_$(1),$(2))" \
+  CHECK_NETLIST=$(if $(5),$(5),$(HANDOFF)/$(1)/$(1).v) CHECK_TOP=$(1) \
+  CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef CHECK_FACTS=$(4) sta -no_init -exit flow/check_handoff_sdc.tcl
+
+# The check must refuse the tile's constraints as the project writes them,
+# which source the sign-off tool's helper, the tile's written SDC with its
+# clock or its output delays taken out, and the flow's own netlist of the
+# tile, which lacks the antenna diodes that the SPEF holds.
+HANDOFF_BAD  = $(HANDOFF_WORK)/bad
+HANDOFF_GOOD = $(HANDOFF)/cleat_tile/cleat_tile_func_slow.sdc
+handoff_bad_cases = source:constraints/cleat_tile_func.sdc: no_clock:$(HANDOFF_BAD)/no_clock.sdc: \
+                    no_outputs:$(HANDOFF_BAD)/no_outputs.sdc: flow_netlist:$(HANDOFF_GOOD):$(HANDOFF_TILE).v
+
+handoff-sdc:
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_BAD)
+	$(foreach level,cleat_tile cleat_tf,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_rule,$(level),$(mode),$(corner)))))
+	grep -v '^create_clock' $(HANDOFF_GOOD) > $(HANDOFF_BAD)/no_clock.sdc
+	grep -v '^set_output_delay' $(HANDOFF_GOOD) > $(HANDOFF_BAD)/no_outputs.sdc
+	for case in $(handoff_bad_cases); do \
+	  IFS=: read name sdc netlist <<< "$$case"; netlist=$${netlist:-$(HANDOFF)/cleat_tile/cleat_tile.v}; \
+	  log=$(HANDOFF_BAD)/$$name.log; \
+	  if $(call handoff_check,cleat_tile,slow,$$sdc,$(HANDOFF_WORK)/cleat_tile_func_slow.facts,$$netlist) > $$log 2>&1; then \
+	    echo "the check passed a bad input: $$name"; exit 1; \
+	  fi; \
+	  grep -q '^HANDOFF SDC FAIL' $$log || { echo "the check ended without a verdict on $$name"; tail -5 $$log; exit 1; }; \
+	  echo "refused as it must be: $$name"; grep -m 3 '^  ' $$log; \
+	done
 
 # ------------------------------------------------------------------------------
 # Reports and checks
