@@ -28,11 +28,13 @@ export TOP_SPINE_MATCH    ?= 0.05
 # (eco_clock.tcl): the target of 0.5 ns less 0.1 ns for what the later ECO
 # sessions' repairs and routes move, the delay of one padding stage beside
 # its buffer at the slow corner, by which a stage is judged before it goes
-# in, and the cell of the padding stages (the choice is recorded in the run
-# record of release 1.1)
+# in, and the cell of the padding stages. sg13g2_buf_4 holds the spread and
+# the tree slew of sg13g2_buf_16 at about a quarter of its power a stage
+# (top-exp-4 against top-exp-3 and top-exp-6), and its stage is 0.13 ns
+# against 0.10 ns.
 export TOP_SPREAD_TARGET  ?= 0.4
-export TOP_SPREAD_STAGE   ?= 0.10
-export TOP_SPREAD_CELL    ?= sg13g2_buf_16
+export TOP_SPREAD_STAGE   ?= 0.13
+export TOP_SPREAD_CELL    ?= sg13g2_buf_4
 export TOP_TILE_INSERTION ?= 2.37
 export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #

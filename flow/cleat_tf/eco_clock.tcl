@@ -203,7 +203,8 @@ foreach clock {clk ahb_hclk} {
 # behind far-sink buffers, whose wires cannot be made shorter here, and the
 # early end by leaf clusters (the control registers' read responses, the
 # loader's and compute stores' handshake registers). Early registers get
-# buf_16 stages between their clock driver and them, beside the driver.
+# stages of TOP_SPREAD_CELL between their clock driver and them, beside the
+# driver.
 #
 # A stage delays every register below the point where it goes in, through
 # the buffers under it. Judged by a buffer's own registers alone, a parent
