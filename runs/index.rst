@@ -219,4 +219,11 @@ top-flat-11        flat    +0.168     -         +0.031     -         -        - 
 top-exp-2          final   -          -         -          -         0        -             5bd1d2f*
 top-exp-3          final   -          -         -          -         0        -             5bd1d2f*
 top-full-15        sign    +0.611     0.00      +0.030     -         0        305,790       5bd1d2f*
+tile-route-9       drt     -          -         -          -         0        -             1b1171a
+tile-full-12       sign    +0.124     0.00      +0.048     -         0        830,870       1b1171a
+tile-sdc-1         sign    +0.124     0.00      +0.048     -         -        -             3248eed
+top-route-18       drt     -          -         -          -         0        -             1b1171a
+top-exp-4          final   +0.581     0.00      +0.027     -         0        -             1b1171a*
+top-exp-5          final   -          -         -          -         0        -             1b1171a*
+top-exp-6          eco     -          -         -          -         0        -             1b1171a*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

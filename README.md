@@ -16,21 +16,48 @@ doc/integration.rst.
 
 ![Routed top of revision A after its ECO, run top-eco-16, whose database signoff-2 rebuilt byte for byte (flow final report image): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
+![Routed sector tile after its ECO, run tile-eco-9, whose database signoff-2 rebuilt byte for byte (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
+
 ## Status
 
 Release 1.0 is commit `e29bfc2` (tag `release-1.0`). The block is **not
 signed off**: the tile signs off, and the top does not, because of the
 misses listed below.
 
-After release 1.0, one commit changes the top's ECO clock step
-(`flow/cleat_tf/eco_clock.tcl`): its padding stages are planned on the
-extracted arrivals, since an edited net loses its parasitics. Built on
-signoff-2's routed top (top-exp-3, runs/signoff_2.rst section 4), it meets
-the clock latency spread with 0.410 ns (mean 3.453 ns), and its sign-off
-(top-full-15) passes every group but the listed die area and the record,
-where two endpoints fewer are excepted (4,070 against 4,072; listed, not
-yet read). No `make signoff` from a clean checkout has run on it yet, so
-the figures below stay those of release 1.0.
+After release 1.0 these changes are committed, and none of them has yet been
+built by one `make signoff` from a clean checkout, so the figures below stay
+those of release 1.0. Release 1.1 is to be that run.
+
+- The top's ECO clock step (`flow/cleat_tf/eco_clock.tcl`) plans its padding
+  stages on the extracted arrivals, since an edited net loses its
+  parasitics. On signoff-2's routed top (top-exp-3, record of signoff-2,
+  section 4) it meets the clock latency spread with 0.410 ns (mean
+  3.453 ns), and its sign-off (top-full-15) passes every group but the
+  listed die area and the record, where one antenna diode on a reset net
+  fewer is counted (record of signoff-3, section 1).
+- `make handoff` writes plain SDC for each level, mode and corner, with the
+  port budgets' clock references resolved on the routed database, and reads
+  each back alone in plain OpenSTA with the hand-off netlist, Liberty and
+  SPEF; the check must refuse four bad inputs (CLEAT-TF hand-off views,
+  section 2). The hand-off netlists keep the antenna diodes that the SPEF
+  holds. On signoff-3's routed tile and routed top (before the top's ECO)
+  every written SDC passes with the slacks of the project's SDC to 0.001 ps.
+- The tile's `rst_n` has an input delay in both modes, without which its
+  reset bound had no start. The tile's Liberty views and its record do not
+  move (record of signoff-3, sections 3 and 4).
+- The clock padding cell is a setting (`TOP_SPREAD_CELL`) and is now
+  `sg13g2_buf_4`: on signoff-3's routed top it gave a spread of 0.390 ns,
+  mean 3.468 ns and tree slew 0.534 ns, with its stages at 1.45 mW against
+  5.24 mW for `sg13g2_buf_16` (top-exp-4 and top-exp-6; the record of
+  signoff-3, sections 2 and 5, gives the kit's buffers and delay cells).
+- The kit's and flow's folders default to the machine's, so that
+  `make signoff` runs with an empty environment.
+
+signoff-3, a `make signoff` from a clean checkout of `1b1171a` made while
+this work was written, rebuilt the tile byte for byte (route and ECO as
+tile-route-6 and tile-eco-9) and signed it off again (**SIGNOFF PASS**,
+tile-full-12); it was stopped in the top's ECO, since its commit holds
+neither the hand-off SDC nor the padding choice.
 
 The figures of release 1.0 come from one run, signoff-2
 (runs/signoff_2.rst): `make signoff` from a clean checkout of commit
@@ -85,8 +112,11 @@ committed; doc/handoff.rst gives each file):
 
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` in about 15 minutes, and again on
-commit `a6421e8` (the ECO clock step after release 1.0) in about 17 minutes;
-the commit after that changes only this README.
+commit `a6421e8` (the ECO clock step after release 1.0) in about 17 minutes,
+and on commit `3248eed` (the hand-off SDC and the tile's reset input delay)
+in about 26 minutes at low priority beside other runs; the commits after it
+change the ECO's padding cell, which CI does not build, a script of the run
+record and documents.
 
 The targets and the measured results are given in the following table.
 
@@ -172,9 +202,12 @@ Open (each with its figure in signoff/pending):
   (top-exp-2); planning the stages on the extracted arrivals, since an
   edited net loses its parasitics, gave 0.410 ns (top-exp-3), whose
   sign-off passes every group but the listed die area and the record (two
-  fewer excepted endpoints, not yet read). That change is committed after
-  release 1.0 and waits for a `make signoff` from a clean checkout. Mean
-  latency and tree slew pass.
+  fewer excepted endpoints and one fewer timed endpoint: an antenna diode
+  on a reset net that the ECO's diode session put in for release 1.0 and
+  not for top-exp-3; record of signoff-3, section 1). That change is
+  committed after release 1.0 and waits for a `make signoff` from a clean
+  checkout, on which the record is renewed. Mean latency and tree slew
+  pass.
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
@@ -218,11 +251,13 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make top-probe` | the global-route probe of the placed top and its congestion map |
 | `make top-cts`, `top-route`, `top-final`, `top-eco` | the top's clock tree, routing, GDS and ECO (four sessions) |
 | `make top-eco-names` | renames the ECO database's nets that bear an instance's name, and writes its report and GDS again |
-| `make top-abstract`, `handoff` | the top's views, and GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst) |
+| `make top-abstract`, `handoff` | the top's views, and GDS, LEF, Liberty, netlist, SPEF, SDC and scan description of both levels in one folder (doc/handoff.rst); `HANDOFF_RUN` names the run in the SDC headers |
+| `make handoff-sdc` | the plain SDC of each level, mode and corner and their check in plain OpenSTA, which must refuse four bad inputs |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing`, `kit-grid` | the project's own checks (verify/); `kit-grid-bad`, `targets-bad`, `four-state-bad`, `flat-timing-bad` and `scan-shift-broken` must fail |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
 | `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
+| `make tile-route-picture` | runs/tile_route.png from the tile ECO's final report |
 
 The tile's flow runs at 12 threads and the top's at 11 (`TILE_NUM_CORES`,
 `TOP_NUM_CORES`), pinned so that runs repeat; `NUM_CORES` (4 unless given)
