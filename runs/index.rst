@@ -226,4 +226,5 @@ top-route-18       drt     -          -         -          -         0        - 
 top-exp-4          final   +0.581     0.00      +0.027     -         0        -             1b1171a*
 top-exp-5          final   -          -         -          -         0        -             1b1171a*
 top-exp-6          eco     -          -         -          -         0        -             1b1171a*
+handoff-2          views   -          -         -          -         -        -             306b02a
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -158,6 +158,14 @@ the flow's netlist                      ``reading the design: Warning 1650: ... 
                                         ANTENNA_122 not found``
 ======================================  =============================================
 
+``make handoff HANDOFF_RUN=signoff-3`` then ran end to end in a fresh
+clone of ``306b02a`` on signoff-3's databases (run handoff-2; the top's
+routed base, since its ECO had been stopped, so the top's setup reads
+-1.002 ns before the ECO's repairs): exit status 0 in 6 min 51 s, the eight
+SDC pass with their slacks within 0.001 ps of the project's SDC, the four
+bad inputs are refused, and the top's hand-off netlist holds its 1,547
+antenna diodes.
+
 4. The run (signoff-3)
 ======================
 
