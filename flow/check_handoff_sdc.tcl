@@ -197,17 +197,7 @@ foreach trouble [sta::check_timing_cmd 0 0 0 0 1 0 0] {
 # Slacks
 # ------------------------------------------------------------------------------
 
-proc worst {clock side} {
-  set worst ""
-  foreach end [sta::find_timing_paths -path_delay $side -to [get_clocks $clock] \
-                 -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.6f $worst]}]
-}
+source [file join [file dirname [info script]] common worst_slack.tcl]
 
 # Each clock's worst setup and hold slack against the source SDC's, to 1 ps
 set figures {}

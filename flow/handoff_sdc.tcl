@@ -361,17 +361,7 @@ close $out
 
 # Clocks, worst slacks and unconstrained endpoints with the source SDC, for
 # the check of the written file
-proc worst {clock side} {
-  set worst ""
-  foreach end [sta::find_timing_paths -path_delay $side -to [get_clocks $clock] \
-                 -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.6f $worst]}]
-}
+source [file join [file dirname [info script]] common worst_slack.tcl]
 
 set facts [open $::env(HANDOFF_FACTS) w]
 foreach clock [all_clocks] {
