@@ -40,8 +40,9 @@ those of release 1.0. Release 1.1 is to be that run.
   each back alone in plain OpenSTA with the hand-off netlist, Liberty and
   SPEF; the check must refuse four bad inputs (CLEAT-TF hand-off views,
   section 2). The hand-off netlists keep the antenna diodes that the SPEF
-  holds. On signoff-3's routed tile and routed top (before the top's ECO)
-  every written SDC passes with the slacks of the project's SDC to 0.001 ps.
+  holds. `make handoff` on signoff-3's routed tile and routed top (before
+  the top's ECO) ran end to end, and every written SDC passes with the
+  slacks of the project's SDC to 0.001 ps (handoff-2).
 - The tile's `rst_n` has an input delay in both modes, without which its
   reset bound had no start. The tile's Liberty views and its record do not
   move (record of signoff-3, sections 3 and 4).
