@@ -212,6 +212,15 @@ Open (each with its figure in signoff/pending):
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2).
+- Antennas across the tiles' edges: sign-off reads each tile as a black
+  box, and the strict antenna check of the whole top GDS (`make
+  antenna-strict`), run on top-exp-4's ECO'd top, finds six gates over the
+  kit's ratio of 200: three tile inputs at 320.6, 291.4 and 234.0, two at
+  205.2 and 203.8, and one input inside an SRAM at 202.4 (antenna-1, record
+  of signoff-4, section 3). Their diodes beside the tile pins are joined
+  through a higher metal than the wire that breaks the ratio, and one was
+  split from its net by the top's repair. Release 1.0 was not checked by
+  it.
 - Cell counts stand above their estimates: the tile synthesizes to 40,767
   cells at the smallest bin count of 12, against about 18,000.
 - Three mutants survive: a MAC adder bit that only feeds sign copies above
@@ -256,6 +265,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make handoff-sdc` | the plain SDC of each level, mode and corner and their check in plain OpenSTA, which must refuse four bad inputs |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and the project's own checks |
 | `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing`, `kit-grid` | the project's own checks (verify/); `kit-grid-bad`, `targets-bad`, `four-state-bad`, `flat-timing-bad` and `scan-shift-broken` must fail |
+| `make antenna-strict` | the strict antenna check of the routed top's whole GDS, tiles and SRAMs included (verify/antenna); `antenna-strict-bad` must fail |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
 | `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
 | `make tile-route-picture` | runs/tile_route.png from the tile ECO's final report |
@@ -277,5 +287,5 @@ sets the jobs of the sign-off runs beside a build, and `SIGNOFF_TOP_JOBS`
 | flow/ | ORFS configuration and Tcl hooks per level, shared scan hooks, the wire budget, checks |
 | designs/, signoff/ | design descriptions and sign-off configurations |
 | doc/ | specification, interface, design review, hand-off, integration notes |
-| verify/ | the project's own checks: scan shift, four-state reset, layout targets, flat timing, the Metal1 pin grid |
+| verify/ | the project's own checks: scan shift, four-state reset, layout targets, flat timing, the Metal1 pin grid, the strict antenna check |
 | runs/ | table of runs and run records |
