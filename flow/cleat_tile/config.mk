@@ -128,6 +128,10 @@ export SKIP_ANTENNA_REPAIR   = 1
 # Detailed route, fill and final report
 # ------------------------------------------------------------------------------
 
+# The tree's non-default rules come off before the detailed route
+# (detail_route.tcl says why).
+export PRE_DETAIL_ROUTE_TCL  = $(TILE_FLOW)/detail_route.tcl
+
 # Decap cells break M1.b on this kit.
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL     = $(TILE_FLOW)/fill.tcl
