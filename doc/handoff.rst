@@ -60,11 +60,22 @@ Liberty views are written from the ECO database. Without an ECO,
 ``make tile-abstract`` writes them from the placed tile, and such views are
 not handed off.
 
+The abstract that OpenROAD writes gives the pins no antenna figures. Each
+signal pin of the LEF written from the ECO database carries them
+(``flow/cleat_tile/antenna_lef.py``): ``ANTENNAGATEAREA`` is the gate area of
+the cell inputs on the pin's net inside the tile, ``ANTENNADIFFAREA`` the
+diffusion of its driver or diodes, and ``ANTENNAPARTIALMETALAREA`` the net's
+wire area inside the tile on each layer, each segment's length times the
+layer's width without vias. An input pin has an ``ANTENNADIFFAREA`` only
+where the tile's own antenna repair put a diode on its net. OpenROAD's
+antenna check at the top counts a block pin's gate and diffusion areas but
+not its ``ANTENNAPARTIALMETALAREA`` (record of signoff-4, section 3).
+
 =============================  =====================================  ======  ========================
 File                           View                                   Corner  Written by
 =============================  =====================================  ======  ========================
 ``cleat_tile.gds``             layout, SRAM merged                    all     ``make tile-eco``
-``cleat_tile.lef``             abstract                               all     ``make tile-abstract``
+``cleat_tile.lef``             abstract with antenna figures          all     ``make tile-abstract``
 ``cleat_tile_slow.lib``        timing model, mission mode             slow    ``make tile-abstract``
 ``cleat_tile_fast.lib``        timing model, mission mode             fast    ``make tile-abstract``
 ``cleat_tile_typ.lib``         timing model, mission mode             typ     ``make tile-abstract``

@@ -116,7 +116,9 @@ tile-report: tile-place
 # database when there is one, and each corner reads its own extraction
 # (the typical one reads the nominal SPEF). Views and GDS are written under a
 # temporary name and moved into place, since the top reads them from there.
-# The GDS is the ECO's, whose own cells are renamed (above).
+# The GDS is the ECO's, whose own cells are renamed (above). The LEF of the
+# ECO's database carries each pin's antenna figures (antenna_lef.py), which
+# write_abstract_lef leaves out; the placed tile's has none, having no wires.
 TILE_ABSTRACT_SOURCE ?= 3_place
 TILE_VIEW_SOURCE ?= $(if $(wildcard $(TILE_ECO_RESULTS)/6_final.odb),$(TILE_ECO_RESULTS)/6_final,$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE))
 TILE_KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -139,6 +141,11 @@ endif
 	$(TILE_VIEW) VIEW_LIBS="$(TILE_KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(TILE_SRAM_LIB)_typ_1p20V_25C.lib" \
 	  VIEW_SPEF=$(TILE_VIEW_SOURCE).spef \
 	  VIEW_OUT=$(TILE_RESULTS)/cleat_tile_typ.lib.tmp openroad -threads 1 -exit -no_init flow/cleat_tile/abstract.tcl
+ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
+	openroad -python -exit -no_init flow/cleat_tile/antenna_lef.py --odb $(TILE_VIEW_SOURCE).odb \
+	  --lef $(TILE_RESULTS)/cleat_tile.lef.tmp --out $(TILE_RESULTS)/cleat_tile.lef.antenna
+	mv $(TILE_RESULTS)/cleat_tile.lef.antenna $(TILE_RESULTS)/cleat_tile.lef.tmp
+endif
 	for view in cleat_tile.lef cleat_tile_slow.lib cleat_tile_fast.lib cleat_tile_typ.lib; do \
 	  mv $(TILE_RESULTS)/$$view.tmp $(TILE_RESULTS)/$$view; done
 ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
