@@ -76,14 +76,19 @@ ci: model cases bench mutants check early
 # -----------------------------------------------------------------------------
 
 SIGNOFF_CHECKS = scan-shift four-state targets flat-timing kit-grid
-# jobs of the top's sign-off, which runs alone once both levels are built
+# jobs of the top's sign-off, which runs once both levels are built, and
+# threads of the strict antenna check beside it and the project's checks
+# (31 to 33 minutes on the top at 3 and 8 threads, runs antenna-1 and
+# antenna-2)
 SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_ANTENNA_THREADS ?= 3
 
 # Every check runs even when one before it fails, and the target fails at the
 # end if any did. The tile's views come from its ECO database before the top
 # is built on them, and both levels sign off their ECO databases.
 # The tile's sign-off runs while the top is built on its views, and the
 # top's waits for it, since the top's checks of the tile read its report.
+# The strict antenna check of the top's GDS runs beside the top's sign-off.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-eco
@@ -95,8 +100,12 @@ signoff:
 	$(MAKE) top-final && $(MAKE) top-eco || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff/tile_full.log; \
+	$(MAKE) antenna-strict ANTENNA_THREADS=$(SIGNOFF_ANTENNA_THREADS) \
+	  > $(BUILD)/signoff/antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run signoff/cleat_tf.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/top_full || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/signoff/antenna_strict.log; \
 	exit $$status
 
 clean:

@@ -7,7 +7,8 @@
 # driver that only a higher metal joins. This check runs a strict copy of
 # the kit's antenna deck on the whole top GDS (verify/antenna/check_antenna.py
 # says what it judges). On the top it took 33 minutes at 3 threads and
-# 3.9 GB (run antenna-1, record of signoff-4, section 3).
+# 3.9 GB, and 31 minutes at 8 (runs antenna-1 and antenna-2, record of
+# signoff-4, section 3).
 ANTENNA_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 ANTENNA_THREADS ?= 4
 ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
