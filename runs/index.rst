@@ -17,7 +17,8 @@ top_place_2_5.rst). Run 3 used the hooks of commit f545009 without the
 removal of rebuffer chains. A star marks a run made from the named commit
 with the change that the next commit holds, or with a setting given on the
 command line, as its record says. DRC is the detailed router's violation count in a final
-row and the markers of the kit's DRC deck in a sign-off row.
+or drt row, the markers of the kit's DRC deck in a sign-off row, and the
+nets that the strict antenna check reports in a gds row.
 
 =================  ======  =========  ========  =========  ========  =======  ============  ========
 Run                Stage   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)    Commit
@@ -227,4 +228,16 @@ top-exp-4          final   +0.581     0.00      +0.027     -         0        - 
 top-exp-5          final   -          -         -          -         0        -             1b1171a*
 top-exp-6          eco     -          -         -          -         0        -             1b1171a*
 handoff-2          views   -          -         -          -         -        -             306b02a
+signoff-4          drt     -          -         -          -         4        -             2a6d93c
+tile-route-10      grt     +0.148     0.00      +0.047     0         -        -             5b94c58*
+tile-route-10      final   -0.743     -8.79     +0.002     -         0        -             5b94c58*
+tile-eco-10        final   -0.099     -0.10     +0.050     -         0        -             5b94c58*
+tile-full-13       sign    -0.131     -0.13     +0.046     -         0        831,757       5b94c58*
+tile-route-11      grt     +0.273     0.00      +0.046     0         -        -             5b94c58*
+tile-route-11      final   -0.998     -12.79    -0.005     -         0        -             5b94c58*
+antenna-1          gds     -          -         -          -         6        -             5b94c58
+antenna-bad-1      gds     -          -         -          -         1        -             5b94c58
+antenna-2          gds     -          -         -          -         6        -             5b94c58
+tile-eco-11        final   +0.044     0.00      +0.043     -         0        -             5b94c58*
+tile-full-14       sign    -          -         -          -         -        -             5b94c58*
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -53,6 +53,27 @@ those of release 1.0. Release 1.1 is to be that run.
   signoff-3, sections 2 and 5, gives the kit's buffers and delay cells).
 - The kit's and flow's folders default to the machine's, so that
   `make signoff` runs with an empty environment.
+- The strict antenna check of the top's whole GDS (`make antenna-strict`,
+  verify/antenna) runs in `make signoff` beside the top's sign-off. It
+  reads the nets that cross the tiles' edges, which sign-off does not, and
+  fails on top-exp-4's top (antenna-1; the miss is listed below).
+- The tile's detailed route takes the tree's non-default rules off its 484
+  nets first (`flow/cleat_tile/detail_route.tcl`): on signoff-4's global
+  route it then reached no violation after its 5th iteration (counted from
+  0), in 38 min 45 s at 12 threads, against 2 h 13 min in signoff-3
+  (tile-route-11, record of signoff-4, sections 1, 2 and 5).
+- The tile's abstract LEF from its ECO database carries each pin's gate,
+  diffusion and in-tile wire areas (`flow/cleat_tile/antenna_lef.py`),
+  which OpenROAD's abstract leaves out, so that the top's antenna repair
+  sees the gates behind the tile's inputs (CLEAT-TF hand-off views,
+  section 1).
+
+signoff-4, the `make signoff` of release 1.1 from a clean checkout of
+`2a6d93c`, was stopped after 2 h 27 min in the tile's detailed route,
+whose last four violations stood for over 30 iterations of up to
+9 minutes each, as in signoff-3; at that pace the whole run takes about
+6 h, longer than its working window (record of signoff-4, section 1).
+Release 1.1 therefore still waits for its run.
 
 signoff-3, a `make signoff` from a clean checkout of `1b1171a` made while
 this work was written, rebuilt the tile byte for byte (route and ECO as
@@ -220,7 +241,10 @@ Open (each with its figure in signoff/pending):
   of signoff-4, section 3). Their diodes beside the tile pins are joined
   through a higher metal than the wire that breaks the ratio, and one was
   split from its net by the top's repair. Release 1.0 was not checked by
-  it.
+  it. A diode beside each of the tile's 245 input pins inside the tile
+  (tile-route-10) cost the tile its setup: its sign-off failed by 0.131 ns
+  on the input FIFO's read path under the pins (tile-full-13, record of
+  signoff-4, section 4), so the flow does not take it.
 - Cell counts stand above their estimates: the tile synthesizes to 40,767
   cells at the smallest bin count of 12, against about 18,000.
 - Three mutants survive: a MAC adder bit that only feeds sign copies above
