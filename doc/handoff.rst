@@ -33,7 +33,9 @@ top's final database ``6_final.odb``: that of the ECO (``make top-eco``)
 once it exists, else that of ``make top-final``. The folder of release 1.0
 was built by ``make handoff`` (run handoff-1) in the clean checkout of run
 signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
-tile-eco-9's).
+tile-eco-9's); that of release 1.1 by ``make handoff HANDOFF_RUN=signoff-5``
+(run handoff-3) in the clean checkout of run signoff-5, from the ECO
+databases of that run.
 
 ===========================  =====================================  ======  ========================
 File                         View                                   Corner  Written by

@@ -240,4 +240,13 @@ antenna-bad-1      gds     -          -         -          -         1        - 
 antenna-2          gds     -          -         -          -         6        -             5b94c58
 tile-eco-11        final   +0.044     0.00      +0.043     -         0        -             5b94c58*
 tile-full-14       sign    -          -         -          -         -        -             5b94c58*
+signoff-5          grt     +0.273     0.00      +0.046     0         -        -             fe73865
+signoff-5          final   +0.044     0.00      +0.043     -         0        -             fe73865
+tile-full-15       sign    +0.015     0.00      +0.046     -         0        -             fe73865
+tile-release-3     sign    -          -         -          -         -        -             fe73865
+top-full-16        sign    +0.437     0.00      +0.033     -         0        287,862       fe73865
+top-record-1       sign    -          -         -          -         -        -             fe73865
+top-release-2      sign    -          -         -          -         -        -             fe73865
+antenna-3          gds     -          -         -          -         18       -             fe73865
+handoff-3          views   -          -         -          -         -        -             fe73865
 =================  ======  =========  ========  =========  ========  =======  ============  ========
