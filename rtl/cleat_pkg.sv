@@ -14,7 +14,7 @@ package cleat_pkg;
   localparam int NROADS           = 4;      // roads kept per tile and event
   localparam int BUF_EVENT        = 128;    // cluster buffer words per event half
   localparam int TILE_FIFO_DEPTH  = 48;     // hit words in a tile's input FIFO
-  localparam int HIT_LINK_RESERVE = 10;      // five beats pass a count before clu_ready falls
+  localparam int HIT_LINK_RESERVE = 11;      // five beats and the fifth's end entry pass a count
   localparam int TILE_CHAINS      = 7;
   localparam int TOP_CHAINS       = 3;      // two compute, one fabric
   localparam int SCAN_CHAINS      = NTILES * TILE_CHAINS + TOP_CHAINS;

@@ -219,6 +219,8 @@ module tile_hit_input
   // the source can still take a beat in the cycle of the count and in each
   // of the two after it. With the beats in the feeder's input and conversion
   // registers, five beats of two words can arrive that the count never saw.
+  // An end beat inside them takes a beat's slot, but the end beat of the
+  // fifth comes in the slot after it: 11 entries in all.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_room <= 1'b0;
