@@ -69,7 +69,7 @@ check: tile-place
 	CHECK_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	CHECK_SUPPLIES="VDD VSS" openroad -exit -no_init flow/ci_place_checks.tcl
 
-ci: model cases bench mutants check early
+ci: model cases bench bench-short mutants check early
 
 # -----------------------------------------------------------------------------
 # Sign-off: every level to GDS, then the command and the project's own checks

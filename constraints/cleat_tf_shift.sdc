@@ -87,8 +87,22 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The bound is shared with the tiles: the top's distribution takes at most
-# 2.0 ns to each tile's rst_n pin, and the tile keeps 5.0 ns to its flops.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile*/rst_n]
+# 2.0 ns to each tile's rst_n pin and to each unit's reset stage, and the
+# tile keeps 5.0 ns to its flops.
+# The tile's view checks rst_n by a recovery arc whose value a path delay
+# adds to its required time, so each tile's bound is set lower by that value
+# (tile_reset_bound, cleat_tf_reset.tcl).
+source [file join [file dirname [info script]] cleat_tf_reset.tcl]
+
+# rst_n to each tile's pin, less the view's recovery arc
+set_max_delay [tile_reset_bound u_tile0 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile0/rst_n]
+set_max_delay [tile_reset_bound u_tile1 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile1/rst_n]
+set_max_delay [tile_reset_bound u_tile2 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile2/rst_n]
+set_max_delay [tile_reset_bound u_tile3 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile3/rst_n]
+
+# rst_n to the units' reset stages, register and scan bypass
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins -of_objects [get_cells {g_unit_reset*u_stage/*}] -filter {direction == input}]
 
 
 # ------------------------------------------------------------------------------

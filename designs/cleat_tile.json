@@ -66,7 +66,8 @@
       "+test=reset_compute +seed=3",
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
-      "+test=first_access +seed=6"
+      "+test=first_access +seed=6",
+      "+test=dense"
     ],
     "instance": "dut.u_tile0"
   },

@@ -160,8 +160,8 @@ that is not yet known is marked open.
    * - RA1
      - high
      - Two sorted events in opposite order (sectors 3, 2, 1, 0, then 0, 1, 2, 3) give tile 0 97 words in 49 beats while it reads one a cycle. With the 30-word FIFOs of the first design a cycle model of the hit link gives about 132 cycles an event, against 112.
-     - Each tile has an input FIFO of 48 entries with a reserve of 10 words behind a registered ``hit_room``, so the source stalls about 10 cycles an event on this order (specification section 12.2).
-     - bench ``sorted``, which also plays the ``alternating`` case (``cycles_per_event_alternating``, 112 or less): 126 on the first design (commit ``22d2947``), 109 on revision A (run bench-revA), passed
+     - Each tile has an input FIFO of 48 entries with a reserve of 11 entries behind a registered ``hit_room``, so the source stalls about 11 cycles an event on this order (specification section 12.2).
+     - bench ``sorted``, which also plays the ``alternating`` case (``cycles_per_event_alternating``, 112 or less): 126 on the first design (commit ``22d2947``), 109 on revision A (run bench-revA) and 111 with the reserve of RF1 (run bench-reserve), passed
    * - RA2
      - high
      - In shift mode the synchronizers are bypassed and ``rst_n`` runs from the top's pin to the tile flops in one path. The tile's budget alone took the whole period of 7.142 ns, and the routed first design took about 9.4 ns end to end.
@@ -177,3 +177,25 @@ that is not yet known is marked open.
      - With its input FIFO the tile holds about 6,500 flops, and five chains would hold about 1,300 each, over the limit of about 1,000.
      - The tile has seven chains of about 1,000 flops, and the top three, so the top level has 31 chains.
      - scan shift check (``make scan-shift``) on every chain of both routed levels: seven tile chains of 936 or 937 flops and 31 top-level chains pass, passed
+
+4. Input FIFO reserve
+=====================
+
+Revision A's reserve did not count the end entry of a last beat, and the
+tile's input FIFO could be written while full. The RTL freeze is lifted for
+this repair alone, and the finding is entered in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RF1
+     - high
+     - One sector's events of 4 to 20 beats at full rate, every slot in that sector. When the fifth beat that a high ``hit_room`` admits is a last beat, its end entry comes in the slot after it, an eleventh entry that a reserve of 10 did not hold. The tile's assertion ``fifo_no_overflow`` fires, and with assertions off an earlier event leaves with no track and an all-zero trailer.
+     - ``hit_room`` keeps a reserve of 11 entries (specification sections 3.2 and 12.2). The alternating sorted order then takes 111 cycles an event, within the 112 of the limit.
+     - bench run ``short_sector``, at full rate and with ``trk_ready`` held for 50 to 1,500 cycles, in the mutants and coverage of both levels and in ``make bench-short``: it fails at event 16 with a reserve of 10 (``make bench-short-bad``) and passes with 11, passed

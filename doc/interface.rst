@@ -82,7 +82,7 @@ Port               Dir    Width  Function
 ``cfg_chi2_cut``   in     32     chi-square cut, registered at the pin
 ``cfg_sector``     in     2      sector of the tile, tied at the top
 ``sts_ready``      out    1      tile out of reset
-``sts_idle``       out    1      no event in flight
+``sts_idle``       out    1      tile idle
 ``scan_en``        in     1      shift enable
 ``scan_mode``      in     1      test mode
 ``scan_in``        in     7      chain inputs
@@ -101,6 +101,9 @@ only on the order. A cycle without ``cst_req`` is free for a load or a
 read-back in the constant store. The fit leaves one such cycle after every
 road.
 
+A tile is idle when it holds no hit, end-of-event beat, road, track or
+trailer of any event.
+
 3. AHB-Lite slave
 =================
 
@@ -112,13 +115,21 @@ transfer of another size, at an unaligned or unmapped address, or to the
 compute side while the compute domain is in reset, gets a two-cycle ERROR
 response. ``ahb_hrdata`` is zero in both cycles of every ERROR response, so
 it never shows data held from before a compute reset. IDLE and BUSY
-transfers get a zero-wait OKAY. Fabric-side
-registers answer with no wait state. A compute-side access inserts wait
-states until the handshake completes, six to eight fabric cycles for a
-register or an idle constant store, and up to 15 when a constant access waits
-22 compute cycles for a free cycle. ``ahb_hreadyout`` and ``ahb_hresp`` are registered. Their next state
+transfers get a zero-wait OKAY.
+
+Fabric-side registers answer with no wait state. A compute-side access
+inserts wait states (cycles with ``ahb_hreadyout`` low) until the handshake
+completes. It takes six or seven wait states for a register and seven to
+nine for an idle constant store, also when the access follows another at
+once, and up to 15 when a constant access waits 22 compute cycles for a free
+cycle. ``ahb_hreadyout`` and ``ahb_hresp`` are registered. Their next state
 is decoded from ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` in the
 address phase, so a read followed by IDLE still gets its wait states.
+
+The wait-state figures and the timing of ``STATUS`` bit 0 (section 3.3) hold
+for ``clk`` at 140 MHz and ``ahb_hclk`` at 50 MHz. Other frequencies are
+outside this specification. ``ahb_hclk`` may stop between transfers, since
+the compute domain does not use it.
 
 3.2 Address map
 ---------------
@@ -163,13 +174,24 @@ Offset   Name                 Type  Reset        Contents
 0x101C   ``STS_OVERFLOW``     RO    0            roads lost beyond four in a tile
 0x1020   ``STS_UNFITTED``     RO    0            roads not fitted
 0x1024   ``STS_REJECTED``     RO    0            tracks dropped by the cut
-0x1028   ``STS_TILES``        RO    0            3:0 tile ready, 7:4 tile idle
+0x1028   ``STS_TILES``        RO    0            3:0 tile ready, 7:4 tile idle (section 2)
 =======  ===================  ====  ===========  ==================================================
 
-The counters follow the trailers as they leave ``trk_data``. ``STATUS`` bit 0
-rises at most four fabric cycles after the compute domain leaves reset, and
-falls at most four fabric cycles after ``rst_n`` falls. A compute-side
-access that starts while it reads 0 gets ERROR.
+``STS_TRACKS`` is incremented as the second beat of each track record leaves
+``trk_data``. As the second beat of each event trailer leaves,
+``STS_EVENTS`` is incremented and the trailer's fields, saturated as in the
+trailer, are added to ``STS_DROPPED``, ``STS_OVERFLOW``, ``STS_UNFITTED`` and
+``STS_REJECTED``. A counter changes at the third rising edge of ``clk``
+after the edge at which its beat leaves.
+
+``STATUS`` bit 0 rises at the third or fourth rising edge of ``ahb_hclk``
+after the top's compute units leave reset, and falls at the latest at the
+fourth rising edge of ``ahb_hclk`` after ``rst_n`` falls. Both figures count
+to the edge at which the register changes, and a read returns the new value
+when its address phase is sampled at a later edge. The compute units leave
+reset at the third rising edge of ``clk`` after ``rst_n`` rises, and the
+tiles at the fourth (specification section 5.1). A compute-side access that
+starts while the bit reads 0 gets ERROR.
 
 4. Requests that meet
 =====================
@@ -191,14 +213,21 @@ Two constant or register accesses               AHB-Lite carries one transfer at
                                                 meet in the handshake.
 AHB access to the compute side during a         ERROR response, nothing is changed.
 compute reset
-AHB access in the first cycle after             Taken. A fabric-side register is written or read. A
-``ahb_hresetn`` rises                           compute-side access in the first two cycles gets ERROR
-                                                while ``STATUS`` bit 0 is still 0.
+AHB access after ``ahb_hresetn`` rises          The address phase sampled at the first rising edge of
+                                                ``ahb_hclk`` with ``ahb_hresetn`` high is taken. A
+                                                compute-side access gets ERROR at that edge and the
+                                                next, and is taken from the third, while the compute
+                                                domain is up.
 AHB access in the first cycle after ``rst_n``   ERROR until ``STATUS`` bit 0 reads 1, then taken.
 rises
 Settings write during traffic                   ``CFG_LAYER_MIN`` applies from the next end-of-event
-                                                beat that a tile takes, ``CFG_CHI2_CUT`` from the next
-                                                track that a tile finishes.
+                                                beat that a tile takes. All four tiles take the
+                                                end-of-event beat and the new value in the same
+                                                cycle, so an event is judged with one value.
+                                                ``CFG_CHI2_CUT`` applies to each track whose
+                                                chi-square a tile compares after the new value
+                                                reaches it. A track already compared keeps its
+                                                outcome.
 Status read during traffic                      Returns the counter as it stands when the compute side
                                                 copies the request.
 Cluster buffer write against replay read        The write wins, and the replay read takes a later free

@@ -212,8 +212,7 @@ Hit input
    ``CFG_LAYER_MIN``. The entries enter a FIFO of 48 entries of 33 bits (a
    word and its end flag), which takes up to two writes and one read a
    cycle. ``hit_room`` is a register, low in reset, loaded each cycle with
-   whether the FIFO has at least 8 free entries after that cycle
-   (section 12.2).
+   whether at least the reserve of section 12.2 is free after that cycle.
 
 Fill
    Each hit read from the input FIFO passes ``bin_range``, sets its layer bit
@@ -312,6 +311,11 @@ The clocks are asynchronous. They meet only in ``cdc_request`` and the reset
 synchronizers. Every register bank with an enable is clocked through
 ``clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
 
+The block and its figures, among them the wait states of interface section
+3.1, are specified for ``clk`` at 140 MHz and ``ahb_hclk`` at 50 MHz. Other
+frequencies are outside this specification. ``ahb_hclk`` may stop between
+transfers, since the compute domain does not use it.
+
 5. Resets
 =========
 
@@ -372,11 +376,17 @@ The first record after the reset is beat 0 of a record of event 0.
 --------------------------------
 
 ``ahb_hresetn`` is released synchronously to ``ahb_hclk`` by the AHB-Lite
-rules, so it drives the fabric domain directly. A transfer in the first cycle
-after its release is taken. A fabric reset alone clears the AHB slave and the
-fabric side of the handshake. The compute domain does not use the fabric
-reset. Its minimum length is 16 fabric cycles (320 ns), which covers the
-longest compute-side access (section 5.3).
+rules, so it drives the fabric domain directly. A fabric reset alone clears
+the AHB slave and the fabric side of the handshake. The compute domain does
+not use the fabric reset. Its minimum length is 16 fabric cycles (320 ns),
+which covers the longest compute-side access (section 5.3).
+
+The address phase sampled at the first rising edge of ``ahb_hclk`` with
+``ahb_hresetn`` high is taken. A compute-side access gets ERROR at that edge
+and the next, and is taken from the third, while the compute domain is up.
+The compute domain's ready reaches the fabric side through a two-stage
+synchronizer that the fabric reset clears, so the first two address phases
+still see it low.
 
 5.3 Handshake phases
 --------------------
@@ -1073,30 +1083,36 @@ cycle after. A high ``hit_room`` therefore admits five beats that the count
 does not hold yet: the beats in the feeder's input and conversion registers,
 the beat in the tile's pin register, the beat that the source sends in the
 next cycle and the one that the newly loaded ``clu_ready`` admits. Each
-carries up to two words, and an end beat takes one beat slot and one entry,
-so the reserve is 10 words. With 8 words a stalled tile fed a steady stream
-of one sector wrote into a full FIFO in a bench run of the RTL.
+carries up to two words. An end beat among them takes a beat slot and one
+entry, so it adds nothing. When the fifth admitted beat is a last beat,
+however, its end-of-event beat comes in the slot after it, in which
+``clu_ready`` is low whatever ``hit_room`` says, and takes an eleventh
+entry. The reserve is therefore 11 entries (``HIT_LINK_RESERVE``). With a
+reserve of 10, one sector's events of 4 to 20 beats at full rate wrote into
+the full FIFO (bench run ``short_sector``).
 
 The depth is set by the worst order that the link allows, two consecutive
 events sorted by sector in opposite order (sectors 3, 2, 1, 0 and then 0, 1,
 2, 3). Tile 0 then receives the 48 hits of the first event, its end beat and
 the 48 hits of the next, 97 words in 49 beats, while it reads one word a
 cycle. Its backlog grows by about 48 words. With 48 entries less the reserve
-of 10, about 38 words are usable, so the source is stalled for about 10
-cycles at each such crunch. A repeated pair of events has one crunch an
-event, and the unstalled stream takes 97 beats an event, so the order stays
-within 112 cycles an event. One sorted event alone needs about 21 words.
+of 11, 37 words are usable, so the source is stalled for about 11 cycles at
+each such crunch. A repeated pair of events has one crunch an event, and the
+unstalled stream takes 97 beats an event, so the order stays within 112
+cycles an event. One sorted event alone needs about 21 words.
 
-The measured rates are given in the following table. The first design's
-30-word FIFOs in the feeder missed the limit on the alternating order.
+The measured rates are given in the following table: with the first
+design's 30-word FIFOs in the feeder, which missed the limit on the
+alternating order, with a reserve of 10 entries (run bench-revA), and with
+the reserve of 11 that the RTL uses (run bench-reserve).
 
-==========================  =====  =============  ==========
-Order                       Limit  First design   Revision A
-==========================  =====  =============  ==========
-Mixed sectors (workload)    112    98             98
-Sorted by sector            112    105            98
-Alternating sorted order    112    126            109
-==========================  =====  =============  ==========
+==========================  =====  =============  ==========  ==========
+Order                       Limit  First design   Reserve 10  Reserve 11
+==========================  =====  =============  ==========  ==========
+Mixed sectors (workload)    112    98             98          98
+Sorted by sector            112    105            98          98
+Alternating sorted order    112    126            109         111
+==========================  =====  =============  ==========  ==========
 
 12.4 Compute reset and the SRAMs
 --------------------------------

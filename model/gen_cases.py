@@ -462,6 +462,64 @@ def one_sector_case(workload):
 
 
 # -----------------------------------------------------------------------------
+# short_sector
+# -----------------------------------------------------------------------------
+
+# A fitted road needs seven layers, so the shortest event with four fitted roads has four
+# beats. A slope of 0 to 85 gives step 0, and the eight hits of such a track flag its bin
+# in every row.
+SHORT_BEATS = (4, 20)
+SHORT_RUN_EVENTS = (8, 12)
+SHORT_ROUNDS = 2
+FLAT_SLOPE_MAX = ((1 << m.POS_SHIFT) - 1) // m.NBINS
+
+
+def straight_track(rng, sector, bin_, eta):
+    azimuth = (bin_ + 0.5) * COUNTS_PER_BIN
+    return [m.cluster_word(layer, sector, eta, round(azimuth + rng.gauss(0, 2.0)), rng.randint(0, FLAT_SLOPE_MAX))
+            for layer in range(m.NLAYERS)]
+
+
+def short_sector_case(workload):
+    case = Case("short_sector", f"full-rate events of {SHORT_BEATS[0]} to {SHORT_BEATS[1]} beats, every slot a "
+                "cluster of one sector, straight tracks of step 0 that give four fitted roads, runs of "
+                f"{SHORT_RUN_EVENTS[0]} to {SHORT_RUN_EVENTS[1]} events a sector",
+                workload.layer_min, workload.chi2_cut, list(workload.sets))
+    block = case.block()
+    rng = random.Random(9)
+
+    def short_event(rng, sector, beats):
+        eta = WORKLOAD_ETA[sector]
+        count = rng.randint(1, min(m.NROADS, 2 * beats // m.NLAYERS))
+        tracks = [straight_track(rng, sector, bin_, eta) for bin_ in rng.sample(range(m.NBINS), count)]
+        noise = noise_hits(rng, sector, 2 * beats - count * m.NLAYERS, eta)
+        clusters = interleave(rng, tracks + [noise])
+        result = try_tile(case, block, clusters, sector)
+        if len(result.tracks) != m.NROADS:
+            raise Retry
+        return clusters
+
+    sectors = [sector for _ in range(SHORT_ROUNDS) for sector in rng.sample(range(m.NTILES), m.NTILES)]
+    for sector in sectors:
+        for _ in range(rng.randint(*SHORT_RUN_EVENTS)):
+            beats = rng.randint(*SHORT_BEATS)
+            case.events.append(build_until(rng, lambda rng: short_event(rng, sector, beats)))
+
+    # Coverage
+    lengths = [len(pack(clusters)) for clusters in case.events]
+    require(min(lengths) == SHORT_BEATS[0] and max(lengths) == SHORT_BEATS[1], "shortest and longest events")
+    require(all(len(clusters) == 2 * length for clusters, length in zip(case.events, lengths)), "no empty slot")
+    require(all(len({m.cluster_fields(word)["sector"] for word in clusters}) == 1 for clusters in case.events),
+            "one sector an event")
+    results = case.block().run([beat for clusters in case.events for beat in pack(clusters)])
+    require(all(len(tile.tracks) == m.NROADS for result in results for tile in result.tiles if tile.hits),
+            "four tracks in each event's tile")
+    case.notes.append(f"{len(case.events)} events of {sum(lengths)} beats in runs of sectors "
+                      + " ".join(str(sector) for sector in sectors))
+    return case
+
+
+# -----------------------------------------------------------------------------
 # edges
 # -----------------------------------------------------------------------------
 
@@ -1350,7 +1408,7 @@ def readme(rows):
         "of AHB transfers.",
         "",
     ]
-    widths = [11, 56, 6, 6, 5, 10, 6]
+    widths = [max(len(name) for name, _, _ in rows), 56, 6, 6, 5, 10, 6]
     rule = "  ".join("=" * width for width in widths)
     titles = ("Case", "Covers", "Events", "Beats", "Layer", "Cut", "AHB")
     lines += [rule, "  ".join(f"{text:<{width}}" for text, width in zip(titles, widths)).rstrip(), rule]
@@ -1373,7 +1431,8 @@ def readme(rows):
 def build_cases():
     workload = workload_case()
     return [workload, sorted_case(workload), alternating_case(workload), edges_case(), extreme_case(),
-            quarters_case(), random_case(), dense_case(), one_sector_case(workload)]
+            quarters_case(), random_case(), dense_case(), one_sector_case(workload),
+            short_sector_case(workload)]
 
 
 def main():

@@ -116,3 +116,16 @@ reason = "read data held without reset, copied on the synchronized acknowledge e
 # of a release of over 10,000 cells as well. The tile runs both.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# The design's bench list holds the twelve runs that the bench allows, so the
+# run of one sector's short events, the input FIFO's overrun case, is drawn
+# into mutants and coverage as a bench of its own. make bench-short runs it
+# on the RTL.
+[[extra_bench]]
+top      = "cleat_tf_tb"
+files    = ["tb/cleat_tf_tb.sv"]
+plusargs = ["+test=short_sector +seed=7"]

@@ -119,3 +119,31 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the tile's reset synchronizer, so the pin drives the resets directly in test"
+
+# ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# The design's bench list holds the twelve runs that the bench allows, so the
+# run of one sector's short events, the input FIFO's overrun case, is drawn
+# into mutants and coverage as a bench of its own. make bench-short runs it
+# on the RTL.
+[[extra_bench]]
+top      = "cleat_tf_tb"
+files    = ["rtl/cleat_pkg.sv",
+             "rtl/clock_gate.sv",
+             "rtl/sync_2ff.sv",
+             "rtl/reset_sync.sv",
+             "rtl/reset_stage.sv",
+             "rtl/sram_256x64.sv",
+             "rtl/feeder_ready.sv",
+             "rtl/cluster_feeder.sv",
+             "rtl/constant_store.sv",
+             "rtl/track_merge.sv",
+             "rtl/ahb_slave.sv",
+             "rtl/cdc_request.sv",
+             "rtl/control_regs.sv",
+             "rtl/constant_loader.sv",
+             "rtl/cleat_tf.sv",
+             "tb/cleat_tf_tb.sv"]
+plusargs = ["+test=short_sector +seed=7"]

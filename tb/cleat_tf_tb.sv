@@ -1265,6 +1265,50 @@ module cleat_tf_tb;
     end
   endtask
 
+  // A tile fits an event in 76 cycles, longer than one of these events
+  // takes to arrive, so the tile FIFO stays at its reserve through each run
+  // of one sector and clu_ready falls inside most events.
+  task automatic test_short_sector();
+    int watched;
+    int held;
+    int holds;
+    load_case("short_sector");
+    power_on();
+    run_ahb_list(LIST_ALL);
+
+    watched = expect_trailers() < 64 ? expect_trailers() : 64;
+    for (int index = 0; index < 64; index++) begin
+      ready_low[index]   = 0;
+      ready_rises[index] = 0;
+    end
+    ready_watch = 1'b1;
+    stream_start(0, 0, 1'b0, cluster_count);
+    wait_drained();
+    ready_watch = 1'b0;
+    check_counters();
+    held = 0;
+    for (int index = 0; index < watched; index++)
+      if (ready_low[index] != 0) held++;
+    $display("clu_ready low inside %0d of the first %0d events", held, watched);
+    if (2 * held < watched)
+      check_fail($sformatf("clu_ready low inside %0d of %0d events, expected at least half", held,
+                           watched));
+
+    // trk_ready holds
+    restart_case();
+    stream_start(0, 0, 1'b0, cluster_count);
+    holds = 0;
+    while (source_next < cluster_count) begin
+      repeat ($urandom_range(600, 100)) @(posedge clk);
+      sink_hold = $urandom_range(1500, 50);
+      holds++;
+      wait (sink_hold == 0);
+    end
+    wait_drained();
+    check_counters();
+    $display("%0d holds of trk_ready", holds);
+  endtask
+
   task automatic test_ahb();
     int          id;
     logic [31:0] data;
@@ -2137,6 +2181,7 @@ module cleat_tf_tb;
       "random":        test_case("random", "");
       "dense":         test_dense();
       "stalls":        test_stalls();
+      "short_sector":  test_short_sector();
       "ahb":           test_ahb();
       "reset_compute": test_reset_compute();
       "reset_fabric":  test_reset_fabric();

@@ -24,24 +24,3 @@ if {[llength $tile_clock_pins] != 4} {
 set_clock_uncertainty -setup $tile_input_margin $tile_clock_pins
 puts [format "tile inputs: setup uncertainty %.2f ns at %d tiles' clock pins" \
   $tile_input_margin [llength $tile_clock_pins]]
-
-# The reset's part at the top is bounded at 2.0 ns to each tile's rst_n pin
-# (the SDC's set_max_delay), but the tile's view checks that pin with a
-# recovery arc whose negative setup adds about 1.74 ns to the required time
-# at the slow corner: rst_n reached tile 3's pin at 2.66 ns (top-flat-5) and
-# then 3.29 ns (top-eco-10's first full run), with the top's own timing
-# reading +0.45 ns and flat timing -0.661 ns. Each tile's bound is set again,
-# less that arc's share, so that the ECO's repair sees 2.0 ns at the pin.
-set reset_port [get_ports rst_n]
-foreach pin $tile_clock_pins {
-  set reset_pin [get_pins [get_name [$pin instance]]/rst_n]
-  set path [lindex [find_timing_paths -from $reset_port -to $reset_pin -path_delay max] 0]
-  if {$path eq "" || ![$path is_path_delay]} {
-    utl::error FLW 938 "tile inputs: no bounded path from rst_n to [get_full_name $reset_pin]"
-  }
-  set share [expr {[$path data_required_time] - 2.0e-9}]
-  set bound [expr {(2.0e-9 - $share) * 1e9}]
-  set_max_delay $bound -ignore_clock_latency -from $reset_port -to $reset_pin
-  puts [format "tile inputs: %s bounded at %.3f ns (view's arc %.3f ns)" \
-    [get_full_name $reset_pin] $bound [expr {$share * 1e9}]]
-}
