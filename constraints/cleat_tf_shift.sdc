@@ -89,12 +89,30 @@ set_false_path -hold -from [get_ports rst_n]
 # The bound is shared with the tiles: the top's distribution takes at most
 # 2.0 ns to each tile's rst_n pin and to each unit's reset stage, and the
 # tile keeps 5.0 ns to its flops.
-# The tile's view checks rst_n by a recovery arc whose value a path delay
-# adds to its required time, so each tile's bound is set lower by that value
-# (tile_reset_bound, cleat_tf_reset.tcl).
-source [file join [file dirname [info script]] cleat_tf_reset.tcl]
+# The tile's view checks rst_n against its clock pin by a setup arc, negative
+# by about the tile's clock insertion (-1.89 ns at the slow corner), which a
+# path delay adds to its required time. Each tile's bound is set lower by the
+# arc's value at the session's corner, so that the pin is held at the bound.
+# A tile read as its netlist has no such arc.
+proc tile_reset_bound {tile bound} {
+  set pin [get_pins $tile/rst_n]
+  set check 0.0
+  if {![$pin is_hierarchical]} {
+    foreach edge [get_timing_edges -from [get_pins $tile/clk] -to $pin] {
+      if {[$edge role] ni {setup recovery}} {
+        continue
+      }
+      foreach arc [$edge timing_arcs] {
+        foreach delay [$edge arc_delays $arc] {
+          set check [expr {min($check, [sta::time_sta_ui $delay])}]
+        }
+      }
+    }
+  }
+  return [format %.4f [expr {$bound + $check}]]
+}
 
-# rst_n to each tile's pin, less the view's recovery arc
+# rst_n to each tile's pin, less the view's arc
 set_max_delay [tile_reset_bound u_tile0 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile0/rst_n]
 set_max_delay [tile_reset_bound u_tile1 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile1/rst_n]
 set_max_delay [tile_reset_bound u_tile2 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile2/rst_n]
