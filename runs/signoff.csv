@@ -19,13 +19,13 @@ cleat_tf,timed_endpoints,16662
 cleat_tf,wire_length_um,2.72699e+06
 cleat_tile,bench_const_load_wait_cycles,15
 cleat_tile,bench_cycles_per_event,98
-cleat_tile,bench_cycles_per_event_alternating,109
+cleat_tile,bench_cycles_per_event_alternating,111
 cleat_tile,bench_cycles_per_event_sorted,98
 cleat_tile,bench_road_to_column_max,5
 cleat_tile,cell_area_um2,830870
 cleat_tile,core_area_um2,1.28261e+06
 cleat_tile,die_area_um2,1.31774e+06
-cleat_tile,excepted_endpoints,13112
+cleat_tile,excepted_endpoints,13122
 cleat_tile,exceptions,8
 cleat_tile,hold_slack_ns,0.048173
 cleat_tile,max_delays_ns,12.142
