@@ -249,4 +249,13 @@ top-record-1       sign    -          -         -          -         -        - 
 top-release-2      sign    -          -         -          -         -        -             fe73865
 antenna-3          gds     -          -         -          -         18       -             fe73865
 handoff-3          views   -          -         -          -         -        -             fe73865
+bench-reserve      bench   -          -         -          -         -        -             3d354ce
+signoff-6          grt     -0.085     -0.09     +0.015     0         -        -             23dad75
+signoff-6          final   +0.164     0.00      +0.049     -         0        -             23dad75
+tile-full-16       sign    +0.120     0.00      +0.050     -         0        -             3d354ce
+tile-record-1      sign    -          -         -          -         -        -             af11e67
+tile-full-17       sign    TILE17W    0.00      TILE17H    -         0        -             2b5ce17
+top-mutants-1      sign    -          -         -          -         -        -             2b5ce17
+signoff-6          grt     +0.045     0.00      +0.051     0         -        -             af11e67
+signoff-6          drt     -0.732     -3.06     -0.108     -         0        -             af11e67
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -20,6 +20,46 @@ doc/integration.rst.
 
 ## Status
 
+### Since release 1.1
+
+The tile's input FIFO keeps a reserve of 11 entries (design review, finding
+RF1), for which the RTL freeze was lifted (section "Revision A and the RTL
+freeze" below). The top's mode constraints hold the shift-mode reset at
+2.0 ns to each tile's `rst_n` pin and to each unit's reset stage at sign-off:
+the tile's view checks `rst_n` by a setup arc, negative by about the
+tile's clock insertion, which a path delay adds to its required time, so
+sign-off had accepted about 3.7 ns to the tiles' pins with release 1.1's
+view. Each tile's bound now takes that arc off at the session's corner
+(-1.89 ns at the slow corner on the relaid tile). The tile's bench list takes `dense`,
+and the new bench run `short_sector` fails with the old reserve and passes
+with the new one.
+
+Both levels are being laid out again from their sources in signoff-6
+(runs/signoff_6.rst), in one build folder that began empty, in steps and
+not as one `make signoff` from a clean checkout. The figures below name
+their runs:
+
+- The tile, from commit `23dad75` (whose tile sources equal those of this
+  commit): routed with no violation in 30 min 42 s at 12 threads, ECO
+  +0.164 ns at the slow corner and fast hold +0.049 ns. Its sign-off on the
+  new layout, tile-full-16 (commit `3d354ce`), passed 28 groups and failed
+  the record on one figure, 13,122 excepted endpoints against 13,112, which
+  tile-record-1 wrote again with the alternating order's new rate (111
+  cycles an event); tile-full-17 (commit `2b5ce17`) is its sign-off with the
+  new record: TILE_FULL_17.
+- The top, from commit `af11e67`: placed and routed on the new tile's views
+  (global route without overflow, setup +0.045 ns; detailed route with no
+  violation, -0.732 ns and fast hold -0.108 ns before the ECO). Its ECO
+  was still running when this commit was made, so the top is neither
+  signed off nor checked on the new layout. TOP_STATE
+- Until the top is signed off on the new layout, the top's rows of the
+  table below, the hand-off views and the integration notes stay those of
+  release 1.1 (signoff-5), whose tiles keep the reserve of 10. They are not
+  the figures of the present sources.
+
+### Release 1.1
+
+
 Release 1.1 (tag `release-1.1`) has the figures of one run, signoff-5
 (runs/signoff_5.rst): `make signoff` from a clean
 checkout of commit `fe73865` with an empty build folder and an empty home
@@ -114,20 +154,23 @@ empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
 it ran on the landed head (the last one on `fe73865`, in 1,314 s).
 
-The targets and the measured results are given in the following table.
+The targets and the measured results are given in the following table. The
+bench, mutants and coverage rows and the tile's rows are of the present
+sources (signoff-6 and the bench and mutant runs beside it); the top's
+layout rows are of release 1.1 (signoff-5), as said above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, mixed sectors | 112 cycles an event or less | 98 | bench `workload` (bench-revA) |
+| Sustained rate, mixed sectors | 112 cycles an event or less | 98 | bench `workload` (bench-reserve) |
 | Sustained rate, sorted by sector | 112 cycles an event or less | 98 | bench `sorted` |
-| Sustained rate, alternating sorted order | 112 cycles an event or less | 109 (126 on the first design) | bench `sorted`, `alternating` case |
+| Sustained rate, alternating sorted order | 112 cycles an event or less | 111 (109 with the reserve of 10, 126 on the first design) | bench `sorted`, `alternating` case (bench-reserve) |
 | Road flag to first constant column | 6 cycles or less | 5 | bench, assertion in every tile |
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` (top-full-16, tile-full-15) |
-| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` (top-full-16, tile-full-15) |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-mutants-1, tile-full-16) |
+| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-mutants-1, tile-full-16) |
 | Tile utilization | 58% | 57.3% placed | `tile-place-4` |
-| Tile setup and hold, routed | met at both corners | setup +0.015 ns, hold +0.046 ns (setup -0.624 ns in tile-full-4) | `tile-full-15` (signoff-5) |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.05% | `tile-full-15` (signoff-5) |
+| Tile setup and hold, routed | met at both corners | setup +0.120 ns, hold +0.050 ns (setup -0.624 ns in tile-full-4) | `tile-full-16` (signoff-6) |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-16` (signoff-6) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `tile-full-15`, `tile-release-3` (signoff-5) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
@@ -146,7 +189,7 @@ The targets and the measured results are given in the following table.
 | Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-5) |
 | Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state` (signoff-5), `four-state-gates`, `four-state-gates-top` after it in the same folder |
 | Flat timing, both corners and modes | met | met: setup +0.061 ns (mission, slow corner, the feeder into tile 3's hit link) and +1.062 ns (shift), hold +0.035 ns (fast corner) | `make flat-timing` (signoff-5) |
-| Tile cells | about 18,000 (estimate) | 40,767 at 12 bins, synthesis | `tile-full-15` (signoff-5) |
+| Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-16` (signoff-6) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
 Closed:
@@ -154,10 +197,16 @@ Closed:
 - Revision A in the specification, the interface and the review table
   (RA1 to RA4), with the wire budget, the tile's input FIFO and its depth,
   the shared reset bound and the tree targets.
-- The RTL of revision A, which passes all twelve bench runs (bench-revA),
-  with 109 cycles an event on the alternating sorted order that the first
-  design missed at 126. Mutants and coverage pass at both levels
-  (top-full-16, tile-full-15); the feeder's slope-clamp mutant has a test.
+- The RTL of revision A with the input FIFO's reserve of 11 (RF1), which
+  passes all twelve bench runs at both levels (bench-reserve) and the run
+  `short_sector`, which fails with the reserve of 10 (`make
+  bench-short-bad`: `fifo_no_overflow` in tile 2, event 16), with 111
+  cycles an event on the alternating sorted order that the first design
+  missed at 126. Mutants and coverage pass at both levels (top-mutants-1,
+  tile-full-16); the feeder's slope-clamp mutant has a test.
+- The top's shift-mode reset bound in its mode constraints: 2.0 ns at each
+  tile's pin, less the tile view's setup arc, and at each unit's reset
+  stage.
 - The tile at 57.3% in its outline of 998.88 x 1319.22 um, routed with no
   violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
@@ -184,6 +233,15 @@ Closed:
 Open (each with its figure in signoff/pending where sign-off or the
 targets read it):
 
+- The top's relayout on the repaired tile (signoff-6): its ECO, sign-off,
+  the project's checks on it, the strict antenna check and the hand-off
+  views (above).
+- The bench run `short_sector` is in neither level's bench or gatesim list,
+  since sign-off allows twelve runs and both lists hold twelve (pending row
+  `bench_short_sector`, a fault of the tool's limit rather than of the
+  design): sign-off draws it into mutants and coverage as an extra bench,
+  which does not count under `--release`, and `make bench-short` runs it on
+  the RTL in `make ci`. No netlist runs it.
 - The top's clock latency spread: 0.555 ns at the slow corner against
   0.5 ns in release 1.1 (signoff-5), from `u_merge.trk_done` (3.150 ns) to
   the constant store 3's read register `g_sram[1].dout_reg[63]` (3.705 ns).
@@ -240,7 +298,23 @@ with a registered `hit_room`, the feeder keeps no storage, the tile has
 seven scan chains and the top three, `ahb_hrdata` is zero with every ERROR
 response, and assertions check the fit sequencer's end of an event. The
 revised RTL passed the bench (run bench-revA, commit `c338bab`), and the RTL
-is frozen again at that commit.
+was frozen again at that commit.
+
+The freeze is lifted a second time for one repair of the tile's input FIFO
+(design review, finding RF1; specification section 12.2): `hit_room` keeps a
+reserve of 11 entries where revision A kept 10, since the end entry of a last
+beat comes in the slot after the five beats that the reserve counted, and one
+sector's short events wrote into the full FIFO. The change is one constant
+of the compare that loads `hit_room` in each tile, and the same package
+changes the top's flow and mode constraints for the shift-mode reset, so
+both levels are laid out again from their sources by `make signoff` rather
+than by an ECO on routed databases. An ECO would have kept the old RTL as
+the source that make rebuilds, with the repair as a patch on a copy, and the
+layout would still have been rebuilt for the constraints. The repaired RTL
+passes the bench (run bench-reserve, commit `3d354ce`) and is frozen at
+that commit. The ECO's own re-bound of the reset at the tiles' pins
+(`flow/cleat_tf/tile_margins.tcl` at `d6f12cf`) is no longer used, since the
+mode constraints now hold that bound at sign-off.
 
 ## Use
 
@@ -250,7 +324,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, vector check, bench at both levels, mutants and coverage, tile through placement with its floorplan and placed-database checks, early sign-off at both levels |
+| `make ci` | the test command: model checks, vector check, bench at both levels, the run `short_sector` on the RTL, mutants and coverage, tile through placement with its floorplan and placed-database checks, early sign-off at both levels |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make tile` | the tile from RTL through placement (`build/cleat_tile`) |
 | `make tile-final`, `tile-eco`, `tile-abstract` | the tile through routing and GDS, its ECO, and its views one corner a session |
@@ -264,6 +338,7 @@ sign-off and is required, together with OpenROAD-flow-scripts, Yosys with
 | `make scan-shift`, `four-state`, `four-state-gates`, `four-state-gates-top`, `targets`, `flat-timing`, `kit-grid` | the project's own checks (verify/); `kit-grid-bad`, `targets-bad`, `four-state-bad`, `flat-timing-bad` and `scan-shift-broken` must fail |
 | `make antenna-strict` | the strict antenna check of the routed top's whole GDS, tiles and SRAMs included (verify/antenna); `antenna-strict-bad` must fail |
 | `make cases` | checks that `tests/cases` equals a fresh run of `model/gen_cases.py` |
+| `make bench-short` | the bench's run `short_sector` on the RTL with Verilator, which the bench list of twelve runs leaves out; `bench-short-bad` must fail |
 | `make top-route-picture` | runs/top_route.png from the routed top's final report (`TOP_PICTURE_VARIANT=eco` for the ECO's) |
 | `make tile-route-picture` | runs/tile_route.png from the tile ECO's final report |
 
@@ -277,7 +352,7 @@ sets the jobs of the sign-off runs beside a build, and `SIGNOFF_TOP_JOBS`
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, twelve runs, and the table of verification items |
+| tb/ | top-level testbench, twelve runs in sign-off's bench list and the run `short_sector`, and the table of verification items |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated vectors |
 | constraints/ | SDC per level and mode, and the flows' own SDC |
