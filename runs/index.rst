@@ -254,8 +254,12 @@ signoff-6          grt     -0.085     -0.09     +0.015     0         -        - 
 signoff-6          final   +0.164     0.00      +0.049     -         0        -             23dad75
 tile-full-16       sign    +0.120     0.00      +0.050     -         0        -             3d354ce
 tile-record-1      sign    -          -         -          -         -        -             af11e67
-tile-full-17       sign    TILE17W    0.00      TILE17H    -         0        -             2b5ce17
+tile-full-17       sign    +0.120     0.00      +0.050     -         0        -             2b5ce17
 top-mutants-1      sign    -          -         -          -         -        -             2b5ce17
 signoff-6          grt     +0.045     0.00      +0.051     0         -        -             af11e67
 signoff-6          drt     -0.732     -3.06     -0.108     -         0        -             af11e67
+signoff-6          final   +0.013     0.00      +0.034     -         0        -             af11e67
+top-full-17        sign    -4.765     -835.1    +0.035     -         0        286,178       af11e67
+antenna-4          gds     -          -         -          -         11       -             af11e67
+handoff-4          views   -          -         -          -         -        -             af11e67
 =================  ======  =========  ========  =========  ========  =======  ============  ========

@@ -14,9 +14,9 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top of revision A after its ECO in signoff-5, the run of release 1.1 (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top after its ECO in signoff-6, on the repaired tile (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco); it does not sign off: four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
-![Routed sector tile after its ECO in signoff-5, the run of release 1.1 (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
+![Routed sector tile after its ECO in signoff-6, on the repaired RTL (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
 
 ## Status
 
@@ -34,7 +34,7 @@ view. Each tile's bound now takes that arc off at the session's corner
 and the new bench run `short_sector` fails with the old reserve and passes
 with the new one.
 
-Both levels are being laid out again from their sources in signoff-6
+Both levels were laid out again from their sources in signoff-6
 (runs/signoff_6.rst), in one build folder that began empty, in steps and
 not as one `make signoff` from a clean checkout. The figures below name
 their runs:
@@ -45,20 +45,33 @@ their runs:
   new layout, tile-full-16 (commit `3d354ce`), passed 28 groups and failed
   the record on one figure, 13,122 excepted endpoints against 13,112, which
   tile-record-1 wrote again with the alternating order's new rate (111
-  cycles an event); tile-full-17 (commit `2b5ce17`) is its sign-off with the
-  new record: TILE_FULL_17.
+  cycles an event); tile-full-17 (commit `2b5ce17`), its sign-off with the
+  new record: **SIGNOFF PASS**, 29 groups, setup +0.120 ns, hold +0.050 ns.
 - The top, from commit `af11e67`: placed and routed on the new tile's views
-  (global route without overflow, setup +0.045 ns; detailed route with no
-  violation, -0.732 ns and fast hold -0.108 ns before the ECO). Its ECO
-  was still running when this commit was made, so the top is neither
-  signed off nor checked on the new layout. TOP_STATE
-- Until the top is signed off on the new layout, the top's rows of the
-  table below, the hand-off views and the integration notes stay those of
-  release 1.1 (signoff-5), whose tiles keep the reserve of 10. They are not
-  the figures of the present sources.
+  (global route without overflow; detailed route with no violation in
+  58 min, one worker held 28 violations for 23 minutes), and its ECO's four
+  sessions end at setup +0.013 ns and fast hold +0.034 ns in the flow, with
+  the clock latency spread met for the first time (0.403 ns, mean
+  3.479 ns). Its sign-off, top-full-17, gives **SIGNOFF FAIL**: recovery in
+  mission mode misses by 4.765 ns at the slow corner on 518 endpoints, from
+  the reset stage of constant store 3 to the store's registers, and the
+  clock-pin slew at the typical corner is 162 ps against 150 ps at three
+  pins. All nine reset stages stand together in the band rather than
+  beside their units, which the new 2.0 ns bound at the stages most likely
+  drew them to (record of signoff-6, section 3). Flat timing fails on the
+  same paths. 27 groups pass, DRC, LVS, antennas, electrical limits, IR
+  drop (0.31%), bench, gate-level simulation and mutants among them, and the
+  record fails on five figures that the new layout and constraints moved.
+- The hand-off views and the integration notes stay those of release 1.1
+  (signoff-5), whose tiles keep the reserve of 10: the top of signoff-6
+  does not sign off, and `make handoff` on it (handoff-4) failed its plain
+  SDC check on the warnings that the reset stages' bound gives in plain
+  OpenSTA (record of signoff-6, section 5).
+
+The block is **not signed off**: the tile signs off on the present sources,
+and the top does not.
 
 ### Release 1.1
-
 
 Release 1.1 (tag `release-1.1`) has the figures of one run, signoff-5
 (runs/signoff_5.rst): `make signoff` from a clean
@@ -152,12 +165,11 @@ committed; doc/handoff.rst gives each file):
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
-it ran on the landed head (the last one on `fe73865`, in 1,314 s).
+it ran on the landed head (the last one on `d6f12cf`, in 1,347 s).
 
-The targets and the measured results are given in the following table. The
-bench, mutants and coverage rows and the tile's rows are of the present
-sources (signoff-6 and the bench and mutant runs beside it); the top's
-layout rows are of release 1.1 (signoff-5), as said above.
+The targets and the measured results are given in the following table, on
+the present sources (signoff-6 and the bench and mutant runs beside it)
+where a row names them, and otherwise as release 1.1 gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -168,27 +180,27 @@ layout rows are of release 1.1 (signoff-5), as said above.
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
 | Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-mutants-1, tile-full-16) |
 | Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-mutants-1, tile-full-16) |
-| Tile utilization | 58% | 57.3% placed | `tile-place-4` |
+| Tile utilization | 58% | 57.2% placed | signoff-6, `make targets` |
 | Tile setup and hold, routed | met at both corners | setup +0.120 ns, hold +0.050 ns (setup -0.624 ns in tile-full-4) | `tile-full-16` (signoff-6) |
 | Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-16` (signoff-6) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | `tile-full-15`, `tile-release-3` (signoff-5) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (and with `--release` in release 1.1, tile-release-3) | `tile-full-17` (signoff-6) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
-| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-5 |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.394 ns, tree slew 0.493 ns; spread 0.555 ns (missed; 0.694 ns in release 1.0, 0.390 ns on top-exp-4) | signoff-5, `make targets` |
-| Top setup and hold | met at both corners | met in both modes at every corner; setup +0.437 ns, hold +0.033 ns (setup -1.280 ns, hold -0.394 ns in top-full-6) | `top-full-16` (signoff-5) |
-| Top electrical limits | Liberty's and the SDC's | pass (SRAM data inputs 0.816 ns against 0.595 ns in top-full-11) | `top-full-16` |
-| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 18 gate polygons (antenna-3, listed) | `top-full-16`, `antenna-strict` in signoff-5 |
-| Top IR drop | 1.5% | 0.25% | `top-full-16` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open the die area (a listed miss) and the record, since written again; under `--release` SIGNOFF FAIL on the die-area goal alone | `top-full-16`, `top-record-1`, `top-release-2` (signoff-5) |
+| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-6 |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.479 ns, spread 0.403 ns, tree slew 0.413 ns (spread 0.555 ns in release 1.1, 0.694 ns in release 1.0) | signoff-6, `make targets` |
+| Top setup and hold | met at both corners | missed: recovery -4.765 ns at the slow corner on 518 endpoints behind constant store 3's reset stage, -0.128 ns at the typical one; setup and hold otherwise met (release 1.1: +0.437 ns and +0.033 ns, top-full-16) | `top-full-17` (signoff-6) |
+| Top electrical limits | Liberty's and the SDC's | pass (SRAM data inputs 0.816 ns against 0.595 ns in top-full-11) | `top-full-17` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 11 gates, ratios 200.0 to 236.2 (antenna-4, listed; 18 polygons up to 945.7 in antenna-3) | `top-full-17`, `antenna-strict` in signoff-6 |
+| Top IR drop | 1.5% | 0.31% (0.25% in release 1.1) | `top-full-17` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack (recovery) and clocks (clock-pin slew 162 ps at the typical corner, 150 ps allowed), and record; 27 groups pass, the die area open (listed) (release 1.1: SIGNOFF OPEN on the die area, top-full-16) | `top-full-17` (signoff-6) |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-5) |
-| Four-state reset | no control output unknown | pass on the RTL and on both routed netlists | `make four-state` (signoff-5), `four-state-gates`, `four-state-gates-top` after it in the same folder |
-| Flat timing, both corners and modes | met | met: setup +0.061 ns (mission, slow corner, the feeder into tile 3's hit link) and +1.062 ns (shift), hold +0.035 ns (fast corner) | `make flat-timing` (signoff-5) |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-6) |
+| Four-state reset | no control output unknown | pass on the RTL (signoff-6) and on both routed netlists of release 1.1 | `make four-state` (signoff-6), `four-state-gates`, `four-state-gates-top` (signoff-5) |
+| Flat timing, both corners and modes | met | missed in mission mode at the slow corner, -4.750 ns on the same reset paths; shift mode +0.013 ns at the slow corner and +1.081 ns at the fast corner (release 1.1: met, +0.061 ns) | `make flat-timing` (signoff-6) |
 | Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-16` (signoff-6) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
@@ -233,35 +245,30 @@ Closed:
 Open (each with its figure in signoff/pending where sign-off or the
 targets read it):
 
-- The top's relayout on the repaired tile (signoff-6): its ECO, sign-off,
-  the project's checks on it, the strict antenna check and the hand-off
-  views (above).
+- The top's relayout on the repaired tile (signoff-6) does not sign off
+  (top-full-17): recovery behind the reset stages, which stand together in
+  the band, and the clock-pin slew of three pins at the typical corner;
+  flat timing fails on the same reset paths, and the hand-off SDC check
+  fails on the reset stages' bound, whose pins are no timing endpoints in
+  plain OpenSTA (record of signoff-6, sections 3 to 5).
 - The bench run `short_sector` is in neither level's bench or gatesim list,
   since sign-off allows twelve runs and both lists hold twelve (pending row
   `bench_short_sector`, a fault of the tool's limit rather than of the
   design): sign-off draws it into mutants and coverage as an extra bench,
   which does not count under `--release`, and `make bench-short` runs it on
   the RTL in `make ci`. No netlist runs it.
-- The top's clock latency spread: 0.555 ns at the slow corner against
-  0.5 ns in release 1.1 (signoff-5), from `u_merge.trk_done` (3.150 ns) to
-  the constant store 3's read register `g_sram[1].dout_reg[63]` (3.705 ns).
-  The ECO's clock step planned the registers from 3.154 to 3.503 ns on the
-  routed top, and after its own route the stores' read registers came up
-  to 0.2 ns later than planned (record of signoff-5, section 3). Attempts:
-  0.694 ns in release 1.0 (nested padding stages), 0.538 ns with stages
-  judged one by one (top-exp-2), 0.410 ns with stages planned on the
-  extracted arrivals (top-exp-3) and 0.390 ns with `sg13g2_buf_4` as the
-  padding cell (top-exp-4, the best figure; both on copies of routed tops,
-  not from a clean run). Mean latency and tree slew pass.
+- The top's clock latency spread met its 0.5 ns on signoff-6's layout
+  (0.403 ns, `make targets`), although that layout does not sign off, so
+  its pending row goes. It stood at 0.555 ns in release 1.1 (signoff-5).
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2); revision B is the work on them.
 - Antennas across the tiles' edges: sign-off reads each tile as a black
   box, and the strict antenna check of the whole top GDS (`make
-  antenna-strict`), fails in signoff-5 on 18 gate polygons over the
-  ratio, from 202.1 to 945.7 (antenna-3), not yet traced to their nets; the
-  worst pair, at 945.7 from Metal2 up, stands at (3058.2, 1401.4) um in the
-  band just north of tile 2's northeast corner. On top-exp-4's top it found six gates over the
+  antenna-strict`), fails in signoff-6 on 11 gates over the ratio, from
+  200.0 to 236.2 (antenna-4), the worst at (2521.6, 1302) um from Metal4,
+  not traced to their nets. In signoff-5 it failed on 18 gate polygons,
+  from 202.1 to 945.7 (antenna-3). On top-exp-4's top it found six gates over the
   kit's ratio of 200 (antenna-1, record of signoff-4, section 3): tile
   inputs whose diodes beside the pins are joined through a higher metal than
   the wire that breaks the ratio, one split from its net by the top's
