@@ -87,8 +87,12 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The bound is shared with the tiles: the top's distribution takes at most
-# 2.0 ns to each tile's rst_n pin and to each unit's reset stage, and the
-# tile keeps 5.0 ns to its flops.
+# 2.0 ns to each tile's rst_n pin, and the tile keeps 5.0 ns to its flops.
+# The top's own units are timed whole by the bound above, from rst_n through
+# each unit's reset stage bypass to the unit's registers, and have no share at
+# the stage: the bypass multiplexer's input is no timing endpoint, and a bound
+# at the stage's register input would time the synchronizer's reset arc
+# instead.
 # The tile's view checks rst_n against its clock pin by a setup arc, negative
 # by about the tile's clock insertion (-1.89 ns at the slow corner), which a
 # path delay adds to its required time. Each tile's bound is set lower by the
@@ -117,10 +121,6 @@ set_max_delay [tile_reset_bound u_tile0 2.0] -ignore_clock_latency -from [get_po
 set_max_delay [tile_reset_bound u_tile1 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile1/rst_n]
 set_max_delay [tile_reset_bound u_tile2 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile2/rst_n]
 set_max_delay [tile_reset_bound u_tile3 2.0] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_tile3/rst_n]
-
-# rst_n to the units' reset stages, register and scan bypass
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins -of_objects [get_cells {g_unit_reset*u_stage/*}] -filter {direction == input}]
 
 
 # ------------------------------------------------------------------------------

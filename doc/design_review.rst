@@ -165,8 +165,8 @@ that is not yet known is marked open.
    * - RA2
      - high
      - In shift mode the synchronizers are bypassed and ``rst_n`` runs from the top's pin to the tile flops in one path. The tile's budget alone took the whole period of 7.142 ns, and the routed first design took about 9.4 ns end to end.
-     - The bound is shared between the levels, with 2.0 ns at the top to each tile's ``rst_n`` pin and each unit's reset stage and 5.0 ns in the tile, held by the tile's shift-mode SDC. Both levels distribute the reset as a planned, buffered tree (specification section 5.1).
-     - tile shift-mode SDC bound of 5.0 ns, the top's 2.0 ns to each tile pin and reset stage, and flat timing (``make flat-timing``) of the whole path within 7.142 ns: flat run top-flat-10 passes with 0.995 ns to spare at the slow corner, once the synchronizer's bypass multiplexer sits in the strip and each reset net feeds the field through one buffer (0.312 ns over in top-flat-8, 2.270 ns on the first design), passed
+     - The bound is shared between the levels, with 2.0 ns at the top to each tile's ``rst_n`` pin, held by the top's shift-mode SDC, and 5.0 ns in the tile, held by the tile's shift-mode SDC; the top's own units are timed whole within the period, through their reset stages' bypass. Both levels distribute the reset as a planned, buffered tree (specification section 5.1).
+     - tile shift-mode SDC bound of 5.0 ns, the top's 2.0 ns to each tile pin, and flat timing (``make flat-timing``) of the whole path within 7.142 ns: flat run top-flat-10 passes with 0.995 ns to spare at the slow corner, once the synchronizer's bypass multiplexer sits in the strip and each reset net feeds the field through one buffer (0.312 ns over in top-flat-8, 2.270 ns on the first design), passed
    * - RA3
      - low
      - The LEFs of the tile and the SRAMs allow symmetry X and Y, but the specification and the checks allowed only R0 and MX, so a top with a tile placed MY fails them.

@@ -121,7 +121,8 @@ record or event.
 
 In shift mode the synchronizers are bypassed and ``rst_n`` reaches the flops
 directly. The path is bounded to 7.142 ns, with 2.0 ns from the top's pin to
-each tile's pin and to each unit's reset stage, and 5.0 ns inside the tile.
+each tile's pin and 5.0 ns inside the tile; the top's own units are timed
+whole within the 7.142 ns, through their reset stages' bypass.
 The shift-mode SDC holds the 2.0 ns at each tile's pin with the tile's
 Liberty view, whose setup arc on ``rst_n`` (about -1.89 ns at the slow
 corner) it takes off each tile's bound. The hand-off SDC of release 1.1

@@ -336,18 +336,25 @@ passes through the top and then a tile to the flops without a register on
 the way. Its bound of one compute period (7.142 ns) is shared between the
 levels as follows:
 
-* at most 2.0 ns from the top's ``rst_n`` pin to each tile's ``rst_n`` pin
-  and to each top unit's reset stage,
+* at most 2.0 ns from the top's ``rst_n`` pin to each tile's ``rst_n`` pin,
+  held by the top's shift-mode SDC,
 * at most 5.0 ns from a tile's ``rst_n`` pin to its flops, held by the
   tile's own shift-mode SDC.
 
+The top's own units are timed whole: the top's shift-mode SDC holds the
+whole period from its ``rst_n`` pin through each unit's reset stage bypass
+to the unit's registers, and gives the stage no share of its own, since the
+bypass multiplexer's input is no timing endpoint.
+
 The reset is distributed at both levels as a planned, buffered tree. At the
 top it runs from the pin through the south strip to each tile's ``rst_n``
-pin and to the units' reset stages. The synchronizer and its ``scan_mode``
-bypass multiplexer stand in the strip, and both ``rst_n`` behind its input
-buffer and the synchronized reset feed the units above the strip through
-one buffer of their own each, so that the tiles' pins are fed along the
-strip and each net crosses the tile row once (section 8.2.3). Placed as
+pin and to the units' reset stages. Each reset stage stands at the centre
+of the registers that it resets and feeds them through a balanced tree of
+buffers with at most eight loads each. The synchronizer and its
+``scan_mode`` bypass multiplexer stand in the strip, and both ``rst_n``
+behind its input buffer and the synchronized reset feed the units above the
+strip through one buffer of their own each, so that the tiles' pins are fed
+along the strip and each net crosses the tile row once (section 8.2.3). Placed as
 global placement left it, the multiplexer stood among the units' reset
 stages in the field, and the reset crossed the tile row twice on its way to
 the tiles' pins: tile 3's pin was reached at 2.95 ns in flat timing
@@ -719,7 +726,15 @@ above the strip a buffer of their own there (``TOP_STRIP_NETS`` and
 ``TOP_SPLIT_NETS`` in the top's flow configuration); the rest of the AHB
 slave and the handshake stay where global placement puts them, since with
 them moved as well the global route overflowed by 18,054 (top-place-26's
-probe). The AHB slave's scratch register and its clock gate are moved too,
+probe). Each unit's reset stage moves to the centre of the registers
+that it resets, and its output feeds them through a tree of
+``sg13g2_buf_4`` buffers with at most eight loads each, each placed at the
+centre of its loads (``TOP_RESET_FANOUT`` and ``TOP_RESET_BUFFER``,
+``flow/cleat_tf/reset_stages.tcl``): global placement had put all nine
+stages together in the band, and the placement repair had fed each unit
+through a chain of buffers up to 22 deep, behind which constant store 3's
+registers missed recovery by 4.765 ns (top-full-17). The AHB slave's
+scratch register and its clock gate are moved too,
 with the logic on the paths from them to the strip's registers: global
 placement had put 15 of its 32 registers in the band, the tree builder
 cloned their clock gate there, and the gate's enable crossed the tile row

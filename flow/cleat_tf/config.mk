@@ -130,6 +130,10 @@ export TOP_STRIP_NETS ?= compute_rst_n
 # net behind its input buffer
 export TOP_SPLIT_NETS ?= rst_n compute_rst_n
 export TOP_STRIP_FOLLOW_FANOUT ?= 12
+# Loads of each buffer in the trees from the units' reset stages, and their
+# cell (reset_stages.tcl)
+export TOP_RESET_FANOUT ?= 8
+export TOP_RESET_BUFFER ?= sg13g2_buf_4
 # Rows below an SRAM's halo that its pin registers may take (place.tcl)
 export TOP_PIN_REGISTER_ROWS ?= 10
 # Repair buffers on the links that cross the tile row are first placed over

@@ -417,12 +417,26 @@ foreach name [lsort [dict keys $groups]] {
 
 # The stages go in: the first beside the driver in front of its loads (all
 # of them, or the early registers alone), each further one in front of the
-# one before.
+# one before. The first takes the driver's own cell where that is a buffer
+# stronger than TOP_SPREAD_CELL, since the tree sized the driver for those
+# loads: a buf_4 in front of a buf_16's loads, two far-sink buffers up to
+# 400 um away among them, gave a clock-pin slew of 162 ps at the typical
+# corner at three registers (top-full-17).
+proc first_stage_cell {driver} {
+  set cell $::env(TOP_SPREAD_CELL)
+  set master [[$driver getMaster] getName]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] &&
+      [regexp {_([0-9]+)$} $cell -> own] && $drive > $own} {
+    return $master
+  }
+  return $cell
+}
 set count 0
 foreach item $plan {
   lassign $item name pins stages
   set driver [$block findInst $name]
   lassign [$driver getLocation] x y
+  set first_cell [first_stage_cell $driver]
   if {$pins eq ""} {
     set loads {}
     foreach iterm [[clock_stage_output $driver] getITerms] {
@@ -437,7 +451,8 @@ foreach item $plan {
     set loads [lmap iterm $pins {dict get $::register_sta_pins $iterm}]
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell $::env(TOP_SPREAD_CELL) -load_pins $loads \
+    set cell [expr {$stage == 0 ? $first_cell : $::env(TOP_SPREAD_CELL)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name spread_stage_$count -net_name spread_stage_net_$count]
     set loads [get_pins [get_full_name $buffer]/A]

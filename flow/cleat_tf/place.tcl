@@ -204,6 +204,20 @@ proc split_net {block name strip_top} {
   $buffer setPlacementStatus PLACED
   puts "split nets: [$net getName] ([llength $buffers] buffers removed) keeps $strip loads in the strip; $n loads above it behind ${tag}_field_buffer at [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]"
 }
+# Each unit's reset stage moves beside its unit, with a balanced tree to the
+# unit's registers (reset_stages.tcl), before the reset nets are split, so
+# that the field's buffers stand at the centre of the stages where they are.
+source [file join $::env(CLEAT_ROOT) flow/cleat_tf/reset_stages.tcl]
+set stage_count 0
+while {[llength [reset_stage_cells $block $stage_count]] > 0} {
+  incr stage_count
+}
+if {$stage_count == 0} {
+  utl::error FLW 954 "reset stages: none found in the netlist"
+}
+set reset_tree_buffers [place_reset_stages $block $stage_count]
+puts "reset stages: $stage_count stages beside their units, $reset_tree_buffers tree buffers"
+
 foreach name $::env(TOP_SPLIT_NETS) {
   split_net $block $name $strip_top
 }
