@@ -35,7 +35,10 @@ was built by ``make handoff`` (run handoff-1) in the clean checkout of run
 signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
 tile-eco-9's); that of release 1.1 by ``make handoff HANDOFF_RUN=signoff-5``
 (run handoff-3) in the clean checkout of run signoff-5, from the ECO
-databases of that run.
+databases of that run. The present views were built by ``make handoff
+HANDOFF_RUN=signoff-7`` (run handoff-5) in the build folder of runs
+signoff-6 and signoff-7, from the tile's ECO database of signoff-6 and the
+top's of signoff-7.
 
 ===========================  =====================================  ======  ========================
 File                         View                                   Corner  Written by

@@ -262,4 +262,12 @@ signoff-6          final   +0.013     0.00      +0.034     -         0        - 
 top-full-17        sign    -4.765     -835.1    +0.035     -         0        286,178       af11e67
 antenna-4          gds     -          -         -          -         11       -             af11e67
 handoff-4          views   -          -         -          -         -        -             af11e67
+signoff-7          place   +0.743     0.00      -1.002     -         -        -             5ae37c3
+signoff-7          grt     +0.455     0.00      -0.011     0         -        -             5ae37c3
+signoff-7          drt     -0.696     -0.94     -0.128     -         0        -             5ae37c3
+signoff-7          final   +0.462     0.00      +0.020     -         0        -             5ae37c3
+top-record-2       sign    +0.457     0.00      +0.041     -         0        292,095       5ae37c3
+antenna-5          gds     -          -         -          -         6        -             5ae37c3
+handoff-5          views   -          -         -          -         -        -             5ae37c3
+top-full-18        sign    +0.457     0.00      +0.041     -         0        292,095       1f3fffe
 =================  ======  =========  ========  =========  ========  =======  ============  ========

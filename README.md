@@ -14,7 +14,7 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top after its ECO in signoff-6, on the repaired tile (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco); it does not sign off: four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top after its ECO in signoff-7, on the repaired tile (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ![Routed sector tile after its ECO in signoff-6, on the repaired RTL (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
 
@@ -25,19 +25,23 @@ doc/integration.rst.
 The tile's input FIFO keeps a reserve of 11 entries (design review, finding
 RF1), for which the RTL freeze was lifted (section "Revision A and the RTL
 freeze" below). The top's mode constraints hold the shift-mode reset at
-2.0 ns to each tile's `rst_n` pin and to each unit's reset stage at sign-off:
-the tile's view checks `rst_n` by a setup arc, negative by about the
-tile's clock insertion, which a path delay adds to its required time, so
-sign-off had accepted about 3.7 ns to the tiles' pins with release 1.1's
-view. Each tile's bound now takes that arc off at the session's corner
-(-1.89 ns at the slow corner on the relaid tile). The tile's bench list takes `dense`,
+2.0 ns to each tile's `rst_n` pin at sign-off: the tile's view checks
+`rst_n` by a setup arc, negative by about the tile's clock insertion, which
+a path delay adds to its required time, so sign-off had accepted about
+3.7 ns to the tiles' pins with release 1.1's view. Each tile's bound now
+takes that arc off at the session's corner (-1.89 ns at the slow corner on
+the relaid tile). The top's own units are timed whole, from `rst_n`
+through their reset stages' bypass, within the period (specification
+section 5.1). Each unit's reset stage stands at the centre of the registers
+that it resets, with a balanced tree of buffers to them
+(`flow/cleat_tf/reset_stages.tcl`). The tile's bench list takes `dense`,
 and the new bench run `short_sector` fails with the old reserve and passes
 with the new one.
 
-Both levels were laid out again from their sources in signoff-6
-(runs/signoff_6.rst), in one build folder that began empty, in steps and
-not as one `make signoff` from a clean checkout. The figures below name
-their runs:
+The tile was laid out again in signoff-6 (runs/signoff_6.rst) and the top
+in signoff-7 (runs/signoff_7.rst), in one build folder that began empty at
+signoff-6, in steps and not as one `make signoff` from a clean checkout.
+The figures below name their runs:
 
 - The tile, from commit `23dad75` (whose tile sources equal those of this
   commit): routed with no violation in 30 min 42 s at 12 threads, ECO
@@ -47,29 +51,33 @@ their runs:
   tile-record-1 wrote again with the alternating order's new rate (111
   cycles an event); tile-full-17 (commit `2b5ce17`), its sign-off with the
   new record: **SIGNOFF PASS**, 29 groups, setup +0.120 ns, hold +0.050 ns.
-- The top, from commit `af11e67`: placed and routed on the new tile's views
-  (global route without overflow; detailed route with no violation in
-  58 min, one worker held 28 violations for 23 minutes), and its ECO's four
-  sessions end at setup +0.013 ns and fast hold +0.034 ns in the flow, with
-  the clock latency spread met for the first time (0.403 ns, mean
-  3.479 ns). Its sign-off, top-full-17, gives **SIGNOFF FAIL**: recovery in
-  mission mode misses by 4.765 ns at the slow corner on 518 endpoints, from
-  the reset stage of constant store 3 to the store's registers, and the
-  clock-pin slew at the typical corner is 162 ps against 150 ps at three
-  pins. All nine reset stages stand together in the band rather than
-  beside their units, which the new 2.0 ns bound at the stages most likely
-  drew them to (record of signoff-6, section 3). Flat timing fails on the
-  same paths. 27 groups pass, DRC, LVS, antennas, electrical limits, IR
-  drop (0.31%), bench, gate-level simulation and mutants among them, and the
-  record fails on five figures that the new layout and constraints moved.
-- The hand-off views and the integration notes stay those of release 1.1
-  (signoff-5), whose tiles keep the reserve of 10: the top of signoff-6
-  does not sign off, and `make handoff` on it (handoff-4) failed its plain
-  SDC check on the warnings that the reset stages' bound gives in plain
-  OpenSTA (record of signoff-6, section 5).
+- The top, from commit `5ae37c3` (signoff-7): placed with its reset stages
+  beside their units, routed on the tile's views (global route without
+  overflow; detailed route with no violation in 47 min 41 s at 11 threads),
+  and its ECO's four sessions end at setup +0.462 ns and fast hold
+  +0.020 ns in the flow, with a clock latency mean of 3.437 ns and a
+  spread of 0.416 ns. top-record-2 (`--record` on it) wrote the record:
+  **SIGNOFF OPEN**, 29 groups passed, setup +0.457 ns, hold +0.041 ns, IR
+  drop 0.29%, and open only the die-area goal, a listed miss.
+  top-full-18 (commit `1f3fffe`, with the new record): **SIGNOFF OPEN**,
+  30 groups passed, the record (20 of 20) among them, with the same
+  figures, and open only the die-area goal. `--release` was not run; it
+  fails on any open goal (top-release-2 in release 1.1).
+- The project's checks on these layouts: scan shift through every chain,
+  the four-state reset of the RTL, flat timing (setup +0.112 ns in mission
+  mode at the slow corner, +1.212 ns in shift mode, hold +0.044 ns) and the
+  kit's Metal1 grid pass; the layout targets miss only the top's listed
+  utilization; the strict antenna check of the whole top GDS fails on 14
+  gate polygons on six nets, ratios 200.2 to 280.0 (antenna-5, listed
+  below).
+- The hand-off views are those of signoff-7 (handoff-5, `make handoff
+  HANDOFF_RUN=signoff-7`): the eight plain SDC pass with the project SDC's
+  slacks to within 1 ps, and the four bad inputs are refused. The
+  integration notes give the figures of these runs.
 
 The block is **not signed off**: the tile signs off on the present sources,
-and the top does not.
+and the top's sign-off is open on the die-area goal, which revision A
+misses by design (specification section 8.2).
 
 ### Release 1.1
 
@@ -168,8 +176,9 @@ minutes and on commit `3248eed` in about 26 minutes; on each landing since,
 it ran on the landed head (the last one on `d6f12cf`, in 1,347 s).
 
 The targets and the measured results are given in the following table, on
-the present sources (signoff-6 and the bench and mutant runs beside it)
-where a row names them, and otherwise as release 1.1 gave them.
+the present sources (signoff-6 for the tile, signoff-7 for the top, and the
+bench and mutant runs beside them) where a row names them, and otherwise as
+release 1.1 gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -178,8 +187,8 @@ where a row names them, and otherwise as release 1.1 gave them.
 | Sustained rate, alternating sorted order | 112 cycles an event or less | 111 (109 with the reserve of 10, 126 on the first design) | bench `sorted`, `alternating` case (bench-reserve) |
 | Road flag to first constant column | 6 cycles or less | 5 | bench, assertion in every tile |
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-mutants-1, tile-full-16) |
-| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-mutants-1, tile-full-16) |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-record-2, tile-full-16) |
+| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-record-2, tile-full-16) |
 | Tile utilization | 58% | 57.2% placed | signoff-6, `make targets` |
 | Tile setup and hold, routed | met at both corners | setup +0.120 ns, hold +0.050 ns (setup -0.624 ns in tile-full-4) | `tile-full-16` (signoff-6) |
 | Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-16` (signoff-6) |
@@ -190,17 +199,17 @@ where a row names them, and otherwise as release 1.1 gave them.
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
-| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-6 |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.479 ns, spread 0.403 ns, tree slew 0.413 ns (spread 0.555 ns in release 1.1, 0.694 ns in release 1.0) | signoff-6, `make targets` |
-| Top setup and hold | met at both corners | missed: recovery -4.765 ns at the slow corner on 518 endpoints behind constant store 3's reset stage, -0.128 ns at the typical one; setup and hold otherwise met (release 1.1: +0.437 ns and +0.033 ns, top-full-16) | `top-full-17` (signoff-6) |
-| Top electrical limits | Liberty's and the SDC's | pass (SRAM data inputs 0.816 ns against 0.595 ns in top-full-11) | `top-full-17` |
-| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 11 gates, ratios 200.0 to 236.2 (antenna-4, listed; 18 polygons up to 945.7 in antenna-3) | `top-full-17`, `antenna-strict` in signoff-6 |
-| Top IR drop | 1.5% | 0.31% (0.25% in release 1.1) | `top-full-17` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack (recovery) and clocks (clock-pin slew 162 ps at the typical corner, 150 ps allowed), and record; 27 groups pass, the die area open (listed) (release 1.1: SIGNOFF OPEN on the die area, top-full-16) | `top-full-17` (signoff-6) |
+| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-7 |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.437 ns, spread 0.416 ns, tree slew 0.436 ns (spread 0.555 ns in release 1.1, 0.694 ns in release 1.0); clock-pin slew at the typical corner 49 ps against 150 ps (162 ps at three pins in top-full-17) | signoff-7, `make targets`; sign-off `clocks` (`top-full-18`) |
+| Top setup and hold | met at both corners | met: setup +0.457 ns, hold +0.041 ns, shift mode +0.541 ns (release 1.1: +0.437 ns and +0.033 ns, top-full-16) | `top-full-18` (signoff-7) |
+| Top electrical limits | Liberty's and the SDC's | pass | `top-full-18` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 14 gate polygons on six nets, ratios 200.2 to 280.0 (antenna-5, listed; 18 polygons up to 945.7 in antenna-3) | `top-full-18`, `antenna-strict` in signoff-7 |
+| Top IR drop | 1.5% | 0.29% (0.25% in release 1.1) | `top-full-18` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area (listed); 29 groups pass, the record among them (release 1.1: SIGNOFF OPEN on the die area, top-full-16) | `top-full-18` (signoff-7) |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-6) |
-| Four-state reset | no control output unknown | pass on the RTL (signoff-6) and on both routed netlists of release 1.1 | `make four-state` (signoff-6), `four-state-gates`, `four-state-gates-top` (signoff-5) |
-| Flat timing, both corners and modes | met | missed in mission mode at the slow corner, -4.750 ns on the same reset paths; shift mode +0.013 ns at the slow corner and +1.081 ns at the fast corner (release 1.1: met, +0.061 ns) | `make flat-timing` (signoff-6) |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-7) |
+| Four-state reset | no control output unknown | pass on the RTL (signoff-7) and on both routed netlists of release 1.1 | `make four-state` (signoff-7), `four-state-gates`, `four-state-gates-top` (signoff-5) |
+| Flat timing, both corners and modes | met | met: mission mode +0.112 ns at the slow corner and +2.908 ns at the fast one, shift mode +1.212 ns, hold +0.044 ns (-4.750 ns on the reset stages' paths in signoff-6) | `make flat-timing` (signoff-7) |
 | Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-16` (signoff-6) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
@@ -216,9 +225,15 @@ Closed:
   cycles an event on the alternating sorted order that the first design
   missed at 126. Mutants and coverage pass at both levels (top-mutants-1,
   tile-full-16); the feeder's slope-clamp mutant has a test.
-- The top's shift-mode reset bound in its mode constraints: 2.0 ns at each
-  tile's pin, less the tile view's setup arc, and at each unit's reset
-  stage.
+- The top's shift-mode reset bound in its mode constraints and hand-off
+  SDC: 2.0 ns at each tile's pin, less the tile view's setup arc, and the
+  whole period to the top's own units through their reset stages' bypass
+  (handoff-5).
+- The top's reset stages beside their units with balanced trees, and the
+  top of signoff-7 routed and timed on the relaid tile: setup and hold in
+  both modes at every corner, DRC, LVS, electrical limits, clocks (clock
+  latency mean and spread targets met), IR drop, flat timing and the
+  record (top-full-18).
 - The tile at 57.3% in its outline of 998.88 x 1319.22 um, routed with no
   violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
@@ -233,42 +248,42 @@ Closed:
 - The top's floorplan from the wire budget, and its route on the tile's
   final views: no overflow, no detailed-route violation, no antenna net
   that sign-off reads, DRC, LVS, IR drop, electrical limits and timing in
-  both modes at every corner (top-full-16).
+  both modes at every corner (top-full-18; top-full-16 in release 1.1).
 - Flat timing at both corners in both modes, with the reset's shift-mode
-  bound (signoff-5: setup +0.061 ns in mission mode, +1.062 ns in shift mode, hold +0.035 ns).
-- Scan shift through every chain of both routed levels, the four-state
-  reset of the RTL and of both routed netlists, and the kit's Metal1 grid
-  (signoff-5).
-- The hand-off SDC in plain SDC, read back alone and checked against four
-  bad inputs (handoff-3).
+  bound (signoff-7: setup +0.112 ns in mission mode, +1.212 ns in shift
+  mode, hold +0.044 ns).
+- Scan shift through every chain of both routed levels and the four-state
+  reset of the RTL (signoff-7), the four-state reset of both routed
+  netlists of release 1.1 (signoff-5), and the kit's Metal1 grid
+  (signoff-7).
+- The hand-off views of signoff-7, with the hand-off SDC in plain SDC,
+  read back alone and checked against four bad inputs (handoff-5).
 
 Open (each with its figure in signoff/pending where sign-off or the
 targets read it):
 
-- The top's relayout on the repaired tile (signoff-6) does not sign off
-  (top-full-17): recovery behind the reset stages, which stand together in
-  the band, and the clock-pin slew of three pins at the typical corner;
-  flat timing fails on the same reset paths, and the hand-off SDC check
-  fails on the reset stages' bound, whose pins are no timing endpoints in
-  plain OpenSTA (record of signoff-6, sections 3 to 5).
 - The bench run `short_sector` is in neither level's bench or gatesim list,
   since sign-off allows twelve runs and both lists hold twelve (pending row
   `bench_short_sector`, a fault of the tool's limit rather than of the
   design): sign-off draws it into mutants and coverage as an extra bench,
   which does not count under `--release`, and `make bench-short` runs it on
-  the RTL in `make ci`. No netlist runs it.
-- The top's clock latency spread met its 0.5 ns on signoff-6's layout
-  (0.403 ns, `make targets`), although that layout does not sign off, so
-  its pending row goes. It stood at 0.555 ns in release 1.1 (signoff-5).
+  the RTL in `make ci`. No netlist runs it. Tried again with signoff 1.6d
+  in a scratch copy whose tile list held 13 runs: the design check still
+  fails with "13 runs (at most 12)".
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2); revision B is the work on them.
 - Antennas across the tiles' edges: sign-off reads each tile as a black
   box, and the strict antenna check of the whole top GDS (`make
-  antenna-strict`), fails in signoff-6 on 11 gates over the ratio, from
-  200.0 to 236.2 (antenna-4), the worst at (2521.6, 1302) um from Metal4,
-  not traced to their nets. In signoff-5 it failed on 18 gate polygons,
-  from 202.1 to 945.7 (antenna-3). On top-exp-4's top it found six gates over the
+  antenna-strict`) fails in signoff-7 on 14 gate polygons on six nets over
+  the ratio, from 200.2 to 280.0 (antenna-5, record of signoff-7, section
+  4): gates inside tiles 2 and 3 behind inputs with the top's diode beside
+  the pin, two repair buffers of the top and one register pin of constant
+  store 0, each on a net whose diode or driver the deck reaches only
+  through a higher metal than the wire that breaks the ratio; not
+  repaired. In signoff-6 it failed on 11 gates, from 200.0 to 236.2
+  (antenna-4), and in signoff-5 on 18 gate polygons, from 202.1 to 945.7
+  (antenna-3). On top-exp-4's top it found six gates over the
   kit's ratio of 200 (antenna-1, record of signoff-4, section 3): tile
   inputs whose diodes beside the pins are joined through a higher metal than
   the wire that breaks the ratio, one split from its net by the top's
@@ -279,7 +294,7 @@ targets read it):
   cells at the smallest bin count of 12, against about 18,000.
 - Mutants that survive, which no test of the locked bench kills (the
   reasons are read from the RTL, record of signoff-5, sections 2 and 3):
-  - at the top (top-full-16): a MAC adder bit of tile 2
+  - at the top (top-full-16, and the same four in top-record-2): a MAC adder bit of tile 2
     (`propagate_level[175]` stuck at 1) that only feeds sign copies above
     any reachable sum, the scan-mode bypass of tile 0's reset synchronizer,
     constant store 2's reset stage stuck inactive, which the bench's reset
