@@ -173,7 +173,9 @@ committed; doc/handoff.rst gives each file):
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
-it ran on the landed head (the last one on `d6f12cf`, in 1,347 s).
+it ran on the landed head (the last one on `7f8c76f`, in 1,732 s), and it
+passed in a clean clone of `5e5f60e` with an empty environment and home
+folder in 25 min 20 s.
 
 The targets and the measured results are given in the following table, on
 the present sources (signoff-6 for the tile, signoff-7 for the top, and the
