@@ -127,9 +127,9 @@ is decoded from ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` in the
 address phase, so a read followed by IDLE still gets its wait states.
 
 The wait-state figures and the timing of ``STATUS`` bit 0 (section 3.3) hold
-for ``clk`` at 140 MHz and ``ahb_hclk`` at 50 MHz. Other frequencies are
-outside this specification. ``ahb_hclk`` may stop between transfers, since
-the compute domain does not use it.
+in mission mode for ``clk`` at 140 MHz and ``ahb_hclk`` at 50 MHz. Other
+mission-mode frequencies are outside this specification. ``ahb_hclk`` may
+stop between transfers, since the compute domain does not use it.
 
 3.2 Address map
 ---------------

@@ -311,8 +311,9 @@ The clocks are asynchronous. They meet only in ``cdc_request`` and the reset
 synchronizers. Every register bank with an enable is clocked through
 ``clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
 
-The block and its figures, among them the wait states of interface section
-3.1, are specified for ``clk`` at 140 MHz and ``ahb_hclk`` at 50 MHz. Other
+In mission mode the block and its figures, among them the wait states of
+interface section 3.1, are specified for ``clk`` at 140 MHz and ``ahb_hclk``
+at 50 MHz, and in shift mode for both clocks at 40 ns (section 6). Other
 frequencies are outside this specification. ``ahb_hclk`` may stop between
 transfers, since the compute domain does not use it.
 
