@@ -68,11 +68,20 @@ TILE_REPAIR_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/cleat_tile/eco_repair
 TILE_REPAIR_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
                       WORK_HOME=$(TILE_WORK) FLOW_VARIANT=eco_repair NUM_CORES=$(TILE_NUM_CORES)
 
-$(TILE_REPAIR_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl $(TILE_CONFIG)
+# Both sessions put a diode beside each gate on the tile's input ports and on
+# its SRAM's nets, and beside each SRAM input pin (eco_diodes.tcl): the top's
+# wire into a tile joins the gates behind its pin through whatever metal the
+# top's router takes, and the strict antenna check of the top's GDS found
+# such gates over the kit's ratio with the top's diode beside the pin.
+# The second session places only those that the first one's diodes do not
+# already cover, such as beside its own hold buffers.
+TILE_ECO_DIODES = ECO_DIODE_TCL=$(abspath flow/cleat_tile/eco_diodes.tcl) ECO_DIODE_PORTS=1
+
+$(TILE_REPAIR_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tile/eco_diodes.tcl $(TILE_CONFIG)
 	mkdir -p $(TILE_REPAIR_RESULTS)
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_REPAIR_RESULTS)/6_1_fill.sdc
 	$(TILE_REPAIR_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(TILE_RESULTS)
+	  ECO_SOURCE_DIR=$(TILE_RESULTS) $(TILE_ECO_DIODES)
 	test -f $@
 
 $(TILE_REPAIR_RESULTS)/6_final.odb: $(TILE_REPAIR_RESULTS)/6_1_fill.odb
@@ -84,7 +93,7 @@ $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_REPAIR_RESULTS)/6_final.odb
 	cp $(TILE_REPAIR_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(TILE_REPAIR_RESULTS) ECO_SETUP_MARGIN=0.0 HOLD_SLACK_MARGIN=0.0 \
-	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0
+	  ECO_ANTENNA_ROUNDS=2 ECO_ANTENNA_JUMPERS=0 $(TILE_ECO_DIODES)
 	test -f $@
 
 # The tile's GDS has its own cells renamed (unique_gds.py), since the top's

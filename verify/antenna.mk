@@ -16,7 +16,7 @@ ANTENNA_WORK     = $(abspath $(BUILD))/verify_antenna
 ANTENNA_CHECK    = $(ANTENNA_PYTHON) verify/antenna/check_antenna.py
 ANTENNA_RUN      = klayout -b -r $(ANTENNA_WORK)/strict.drc -rd threads=$(ANTENNA_THREADS)
 
-.PHONY: antenna-strict antenna-strict-bad antenna-deck
+.PHONY: antenna-strict antenna-strict-bad antenna-deck antenna-trace
 
 antenna-deck:
 	mkdir -p $(ANTENNA_WORK)
@@ -26,7 +26,14 @@ antenna-strict: antenna-deck
 	rm -f $(ANTENNA_WORK)/top.lyrdb
 	$(ANTENNA_RUN) -rd input=$(TOP_FINAL)/6_final.gds -rd topcell=cleat_tf \
 	  -rd report=$(ANTENNA_WORK)/top.lyrdb -rd log=$(ANTENNA_WORK)/top.log > $(ANTENNA_WORK)/top.out 2>&1
-	$(ANTENNA_CHECK) $(ANTENNA_WORK)/top.lyrdb
+	set -o pipefail; $(ANTENNA_CHECK) $(ANTENNA_WORK)/top.lyrdb | tee $(ANTENNA_WORK)/top.check
+
+# Names what the top's database holds under each gate that the last
+# antenna-strict reported (verify/antenna/trace_gates.py): an aid to reading
+# the check, which judges nothing.
+antenna-trace:
+	openroad -python -exit -no_init verify/antenna/trace_gates.py --odb $(TOP_FINAL)/6_final.odb \
+	  --log $(ANTENNA_WORK)/top.check
 
 # Expected to fail: two gates on 300 um of Metal1, one without a diode
 # (verify/antenna/make_bad.py); the check must report that one alone.

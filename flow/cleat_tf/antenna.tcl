@@ -8,9 +8,9 @@ source [file join $::env(CLEAT_ROOT) flow cleat_tile measure.tcl]
 # Antenna repair
 # ------------------------------------------------------------------------------
 
-# The tiles' inputs and the gates that the tiles drive already have diodes
-# beside the tile edges (global_route.tcl). The rest are repaired here with
-# diodes, as in the tile. In the first design the crowded SRAM channels left
+# The macros' input pins and the gates on the macros' nets already have
+# diodes beside them (global_route.tcl, eco_diodes.tcl). The rest are
+# repaired here with diodes, as in the tile. In the first design the crowded SRAM channels left
 # no room to legalize them (DPL-0036); revision A's channels are nearly empty.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose

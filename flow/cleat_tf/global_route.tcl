@@ -47,10 +47,16 @@ foreach net [[ord::get_db_block] getNets] {
 # Diodes at the tile edges
 # ------------------------------------------------------------------------------
 
-# The tile's abstract carries no antenna figures, so the router cannot see the
-# gates behind a tile input or the gate area that a tile output drives. Every
-# tile input gets a diode beside its pin, and every gate that a tile output
-# drives gets one beside it.
+# OpenROAD's antenna check at the top reads a tile pin's gate and diffusion
+# areas from the tile's abstract (antenna_lef.py) but not its wires inside
+# the tile, and no check but the strict one of the whole GDS (verify/antenna)
+# sees a gate inside a tile or an SRAM. Every tile input gets a diode beside
+# its pin, and every gate that a tile output drives gets one beside it. Then
+# eco_diodes.tcl gives each SRAM input pin a diode, and each gate on any net
+# that touches a tile or SRAM pin one of its own, where none stands within
+# reach; the ECO's first and last sessions place those that their repairs
+# need again. A diode beside the pin alone is not enough: the router may
+# join it through a higher metal than the wire that breaks the ratio.
 set block      [ord::get_db_block]
 set db         [ord::get_db]
 set diode      [$db findMaster sg13g2_antennanp]
@@ -94,6 +100,9 @@ foreach tile [$block getInsts] {
   }
 }
 puts "tile edge diodes: $::tile_diode_count"
+set ::eco_diode_prefix macro_diode
+source [file join $::env(CLEAT_ROOT) flow cleat_tile eco_diodes.tcl]
+unset ::eco_diode_prefix
 
 # ------------------------------------------------------------------------------
 # Repair on the global routes
@@ -128,3 +137,4 @@ source [file join [file dirname [info script]] legalizer.tcl]
 detailed_placement
 check_placement -verbose
 global_connect
+eco_diode_report

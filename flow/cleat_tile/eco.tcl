@@ -166,6 +166,17 @@ if {[env_var_exists_and_non_empty ECO_MACRO_INPUT_SLEW]} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Antenna diodes beside macro pins and the gates on their nets
+# (ECO_DIODE_TCL, eco_diodes.tcl), after the repairs, so that no buffer
+# they insert stands between a diode and its gate. Sourced inside a
+# procedure, as the hook above.
+proc place_eco_diodes {} {
+  source $::env(ECO_DIODE_TCL)
+}
+if {[env_var_exists_and_non_empty ECO_DIODE_TCL]} {
+  place_eco_diodes
+}
+
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
@@ -195,6 +206,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+if {[info commands eco_diode_report] ne ""} {
+  eco_diode_report
+}
 
 # ------------------------------------------------------------------------------
 # Nets to route again
