@@ -22,8 +22,13 @@
 #   input port of the level, clocks excepted, gets a diode beside its cell,
 #   since the top's wire into the tile joins there.
 #
-# A pin or cell input that already has a diode of its net within
-# ECO_DIODE_REACH um (10) keeps it and gets no other. The new diodes are
+# Each new diode carries the name of the pin or cell input that it serves
+# (odb property cleat_diode_for). A pin or cell input keeps the diode that
+# names it, wherever the legalization put it, and gets no other; one without
+# such a diode also keeps a diode of its net within ECO_DIODE_REACH um (10),
+# such as the top's tile-edge diodes or the flows' antenna repairs. Without
+# the names the tile's second session placed 292 diodes again for the 307
+# of 431 that its first session's legalization had moved more than 10 um. The new diodes are
 # placed at their pin or cell and legalized with the session's other new
 # cells; eco.tcl routes their nets again, since their pins changed.
 # eco_diode_report, called by eco.tcl after the legalization, prints how far
@@ -74,11 +79,15 @@ foreach clock_net [sta::find_all_clk_nets] {
   dict set ::eco_clock_nets [$clock_net getName] 1
 }
 
-# Is there a diode of this net within reach of (x, y)?
-proc has_diode_near {net x y reach} {
+# Does a diode of this net name the target, or stand within reach of (x, y)?
+proc has_diode_near {net target x y reach} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![is_diode $inst]} continue
+    set property [odb::dbStringProperty_find $inst cleat_diode_for]
+    if {$property ne "NULL" && [$property getValue] eq $target} {
+      return 1
+    }
     set box [$inst getBBox]
     set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
     set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
@@ -89,7 +98,7 @@ proc has_diode_near {net x y reach} {
   return 0
 }
 
-proc add_diode {block diode diode_pin net x y why} {
+proc add_diode {block diode diode_pin net target x y why} {
   set index [llength $::eco_diodes]
   while {[$block findInst "${::eco_diode_prefix}_$index"] ne "NULL"} {
     incr index
@@ -106,6 +115,7 @@ proc add_diode {block diode diode_pin net x y why} {
     $net setDoNotTouch 0
   }
   odb::dbITerm_connect [$inst findITerm $diode_pin] $net
+  odb::dbStringProperty_create $inst cleat_diode_for $target
   if {$held} {
     $net setDoNotTouch 1
   }
@@ -121,8 +131,9 @@ proc diodes_at_gates {block diode diode_pin net reach why} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[has_diode_near $net $x $y $reach]} continue
-    add_diode $block $diode $diode_pin $net $x [$box yMin] $why
+    set target "gate [$load getName]"
+    if {[has_diode_near $net $target $x $y $reach]} continue
+    add_diode $block $diode $diode_pin $net $target $x [$box yMin] $why
   }
 }
 
@@ -158,8 +169,9 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
     if {[$iterm isInputSignal]} {
       lassign [outside_pin $inst $iterm $row_height $diode] x y
-      if {![has_diode_near $net $x $y $reach]} {
-        add_diode $block $diode $diode_pin $net $x $y "pin [$iterm getName]"
+      set target "pin [$iterm getName]"
+      if {![has_diode_near $net $target $x $y $reach]} {
+        add_diode $block $diode $diode_pin $net $target $x $y $target
       }
       incr pins_done
     }
