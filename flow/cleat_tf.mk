@@ -112,18 +112,19 @@ $(TOP_RESULTS)/6_final.odb:
 # region for over a quarter of an hour, as the tile's did (tile-eco-2).
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_repair
 
-# The first and the last session put a diode beside each input pin of a tile
-# or an SRAM, and beside each gate on a net that touches a pin of one
-# (eco_diodes.tcl), where the diodes of the global route (global_route.tcl)
-# do not already stand within reach: neither OpenROAD's antenna check nor
+# A fifth session, after the repairs, puts a diode beside each input pin of
+# a tile or an SRAM, and beside each gate on a net that touches a pin of one
+# (eco_diodes.tcl), where the repairs took the diode of the global route
+# (global_route.tcl) off its target: neither OpenROAD's antenna check nor
 # sign-off's sees the wires and gates inside a macro, and a diode that the
 # router joins through a higher metal than the wire that breaks the ratio
-# does not protect the gate. The last session places only those that the
-# repairs of the sessions between left without one.
+# does not protect the gate. In the first session, with its repairs, 976
+# diodes among 2,009 new cells stopped the incremental global route on
+# GRT-0232.
 TOP_ECO_DIODES = ECO_DIODE_TCL=$(abspath flow/cleat_tile/eco_diodes.tcl)
 
 $(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl \
-                                   flow/cleat_tf/tile_row_nets.tcl flow/cleat_tf/tile_margins.tcl flow/cleat_tile/eco_diodes.tcl
+                                   flow/cleat_tf/tile_row_nets.tcl flow/cleat_tf/tile_margins.tcl
 	mkdir -p $(TOP_REPAIR_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(abspath flow/cleat_tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
@@ -131,7 +132,7 @@ $(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/e
 	  ECO_REPAIR_DESIGN_ARGS="$(TOP_ECO_REPAIR_ARGS)" \
 	  ECO_PRE_REPAIR_TCL=$(abspath flow/cleat_tf/eco_clock.tcl) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) ECO_PLACEMENT_ARGS="-max_displacement {900 900}" \
-	  ECO_ANTENNA_ROUNDS=0 $(TOP_ECO_DIODES)
+	  ECO_ANTENNA_ROUNDS=0
 	test -f $@
 
 $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR_RESULTS)/6_1_fill.odb
@@ -179,19 +180,35 @@ $(TOP_THIRD_RESULTS)/6_final.odb: $(TOP_THIRD_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_third do-6_report
 	cp $(TOP_THIRD_RESULTS)/6_1_fill.sdc $(TOP_THIRD_RESULTS)/6_final.sdc
 
-# A fourth session (variant eco) repairs what the third one's extraction still
+# A fourth session (variant eco_fourth) repairs what the third one's extraction still
 # shows: on top-eco-15 the third session's repair of slew had put a buf_1
 # (wire14170) on a 478 fF link to a tile's input, sized without parasitics
 # (EST-0027), and one hold path missed by 7 ps at the fast corner
 # (top-full-12), which the session read as +0.007 ns. Its repair of design
 # may not use the smallest buffer, and it repairs hold to 0.03 ns.
 TOP_FOURTH_SESSION = $(subst HOLD_SLACK_MARGIN=0.0,HOLD_SLACK_MARGIN=0.03,$(TOP_ECO_SESSION))
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_THIRD_RESULTS)/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_THIRD_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_THIRD_RESULTS) ECO_REPAIR_DESIGN=1 \
-	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 $(TOP_ECO_DIODES) \
+TOP_FOURTH_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_fourth
+$(TOP_FOURTH_RESULTS)/6_1_fill.odb: $(TOP_THIRD_RESULTS)/6_final.odb
+	mkdir -p $(TOP_FOURTH_RESULTS)
+	cp $(TOP_THIRD_RESULTS)/6_final.sdc $(TOP_FOURTH_RESULTS)/6_1_fill.sdc
+	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco_fourth ECO_SOURCE_DIR=$(TOP_THIRD_RESULTS) ECO_REPAIR_DESIGN=1 \
+	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_third/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
+	test -f $@
+
+$(TOP_FOURTH_RESULTS)/6_final.odb: $(TOP_FOURTH_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_fourth do-6_report
+	cp $(TOP_FOURTH_RESULTS)/6_1_fill.sdc $(TOP_FOURTH_RESULTS)/6_final.sdc
+
+# The fifth session (variant eco) repairs as the fourth, then places the
+# diodes (above), and lets its incremental global route end with overflow
+# for the detailed route to settle.
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_FOURTH_RESULTS)/6_final.odb flow/cleat_tile/eco_diodes.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_FOURTH_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_FOURTH_RESULTS) ECO_REPAIR_DESIGN=1 \
+	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 $(TOP_ECO_DIODES) ECO_ALLOW_CONGESTION=1 \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_fourth/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -22,16 +22,16 @@ cleat_tile,bench_cycles_per_event,98
 cleat_tile,bench_cycles_per_event_alternating,111
 cleat_tile,bench_cycles_per_event_sorted,98
 cleat_tile,bench_road_to_column_max,5
-cleat_tile,cell_area_um2,830870
+cleat_tile,cell_area_um2,830571
 cleat_tile,core_area_um2,1.28261e+06
 cleat_tile,die_area_um2,1.31774e+06
-cleat_tile,excepted_endpoints,13122
+cleat_tile,excepted_endpoints,13128
 cleat_tile,exceptions,8
-cleat_tile,hold_slack_ns,0.048173
+cleat_tile,hold_slack_ns,0.047752
 cleat_tile,max_delays_ns,12.142
 cleat_tile,period_ns,7.142
-cleat_tile,power_mw,27.5193
-cleat_tile,setup_slack_ns,0.124428
-cleat_tile,synth_cells,40767
-cleat_tile,timed_endpoints,39842
-cleat_tile,wire_length_um,2.28072e+06
+cleat_tile,power_mw,27.0422
+cleat_tile,setup_slack_ns,0.209441
+cleat_tile,synth_cells,40628
+cleat_tile,timed_endpoints,39850
+cleat_tile,wire_length_um,2.27044e+06
