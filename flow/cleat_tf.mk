@@ -112,16 +112,14 @@ $(TOP_RESULTS)/6_final.odb:
 # region for over a quarter of an hour, as the tile's did (tile-eco-2).
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_repair
 
-# A fifth session, after the repairs, puts a diode beside each input pin of
-# a tile or an SRAM, and beside each gate on a net that touches a pin of one
-# (eco_diodes.tcl), where the repairs took the diode of the global route
-# (global_route.tcl) off its target: neither OpenROAD's antenna check nor
-# sign-off's sees the wires and gates inside a macro, and a diode that the
-# router joins through a higher metal than the wire that breaks the ratio
-# does not protect the gate. In the first session, with its repairs, 976
-# diodes among 2,009 new cells stopped the incremental global route on
-# GRT-0232.
-TOP_ECO_DIODES = ECO_DIODE_TCL=$(abspath flow/cleat_tile/eco_diodes.tcl)
+# The diodes beside the macros' pins and the gates on their nets are placed
+# before the global route (global_route.tcl, eco_diodes.tcl) and not again
+# in the ECO: in its first session 976 diodes among 2,009 new or resized
+# cells stopped the incremental global route on GRT-0232, and in a fifth
+# session of their own, with the global route let through with overflow,
+# 977 diodes left the detailed route at 2,354 violations after seven
+# iterations (signoff-8). The targets that the ECO's repairs took off their
+# diodes are open (README).
 
 $(TOP_REPAIR_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/cleat_tile/eco.tcl flow/cleat_tf/eco_clock.tcl \
                                    flow/cleat_tf/tile_row_nets.tcl flow/cleat_tf/tile_margins.tcl
@@ -180,35 +178,19 @@ $(TOP_THIRD_RESULTS)/6_final.odb: $(TOP_THIRD_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_third do-6_report
 	cp $(TOP_THIRD_RESULTS)/6_1_fill.sdc $(TOP_THIRD_RESULTS)/6_final.sdc
 
-# A fourth session (variant eco_fourth) repairs what the third one's extraction still
+# A fourth session (variant eco) repairs what the third one's extraction still
 # shows: on top-eco-15 the third session's repair of slew had put a buf_1
 # (wire14170) on a 478 fF link to a tile's input, sized without parasitics
 # (EST-0027), and one hold path missed by 7 ps at the fast corner
 # (top-full-12), which the session read as +0.007 ns. Its repair of design
 # may not use the smallest buffer, and it repairs hold to 0.03 ns.
 TOP_FOURTH_SESSION = $(subst HOLD_SLACK_MARGIN=0.0,HOLD_SLACK_MARGIN=0.03,$(TOP_ECO_SESSION))
-TOP_FOURTH_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/cleat_tf/eco_fourth
-$(TOP_FOURTH_RESULTS)/6_1_fill.odb: $(TOP_THIRD_RESULTS)/6_final.odb
-	mkdir -p $(TOP_FOURTH_RESULTS)
-	cp $(TOP_THIRD_RESULTS)/6_final.sdc $(TOP_FOURTH_RESULTS)/6_1_fill.sdc
-	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco_fourth ECO_SOURCE_DIR=$(TOP_THIRD_RESULTS) ECO_REPAIR_DESIGN=1 \
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_THIRD_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_THIRD_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_THIRD_RESULTS) ECO_REPAIR_DESIGN=1 \
 	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 \
 	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_third/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
-	test -f $@
-
-$(TOP_FOURTH_RESULTS)/6_final.odb: $(TOP_FOURTH_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco_fourth do-6_report
-	cp $(TOP_FOURTH_RESULTS)/6_1_fill.sdc $(TOP_FOURTH_RESULTS)/6_final.sdc
-
-# The fifth session (variant eco) repairs as the fourth, then places the
-# diodes (above), and lets its incremental global route end with overflow
-# for the detailed route to settle.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_FOURTH_RESULTS)/6_final.odb flow/cleat_tile/eco_diodes.tcl
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_FOURTH_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_FOURTH_SESSION) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(TOP_FOURTH_RESULTS) ECO_REPAIR_DESIGN=1 \
-	  ECO_REPAIR_DONT_USE=sg13g2_buf_1 $(TOP_ECO_DIODES) ECO_ALLOW_CONGESTION=1 \
-	  ECO_DRC_REPORT=$(TOP_WORK)/reports/ihp-sg13g2/cleat_tf/eco_fourth/6_0_eco_drc.rpt ECO_ANTENNA_ROUNDS=1
 	test -f $@
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -254,14 +254,7 @@ foreach name [lsort -unique $drc_nets] {
 }
 puts "eco: $ripped nets with a violation of the routed database to route again"
 
-# ECO_ALLOW_CONGESTION = 1 lets the incremental global route end with
-# overflow and leaves it to the detailed route: the top's first session,
-# with 976 diodes among its 2,009 new cells, stopped on GRT-0232 there.
-if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
-  global_route -end_incremental -allow_congestion
-} else {
-  global_route -end_incremental
-}
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Detailed route and antennas
