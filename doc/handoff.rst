@@ -36,9 +36,8 @@ signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
 tile-eco-9's); that of release 1.1 by ``make handoff HANDOFF_RUN=signoff-5``
 (run handoff-3) in the clean checkout of run signoff-5, from the ECO
 databases of that run. The present views were built by ``make handoff
-HANDOFF_RUN=signoff-7`` (run handoff-5) in the build folder of runs
-signoff-6 and signoff-7, from the tile's ECO database of signoff-6 and the
-top's of signoff-7.
+HANDOFF_RUN=signoff-8`` (run handoff-6) in the build folder of run
+signoff-8, from the ECO databases of both levels of that run.
 
 ===========================  =====================================  ======  ========================
 File                         View                                   Corner  Written by
@@ -71,8 +70,10 @@ signal pin of the LEF written from the ECO database carries them
 the cell inputs on the pin's net inside the tile, ``ANTENNADIFFAREA`` the
 diffusion of its driver or diodes, and ``ANTENNAPARTIALMETALAREA`` the net's
 wire area inside the tile on each layer, each segment's length times the
-layer's width without vias. An input pin has an ``ANTENNADIFFAREA`` only
-where the tile's own antenna repair put a diode on its net. OpenROAD's
+layer's width without vias. Every signal input pin but ``clk`` has an
+``ANTENNADIFFAREA``, from the diodes that the tile's ECO puts beside each
+gate on an input port's net (``flow/cleat_tile/eco_diodes.tcl``; 245 of the
+246 input pins in signoff-8). OpenROAD's
 antenna check at the top counts a block pin's gate and diffusion areas but
 not its ``ANTENNAPARTIALMETALAREA`` (record of signoff-4, section 3).
 

@@ -270,4 +270,17 @@ top-record-2       sign    +0.457     0.00      +0.041     -         0        29
 antenna-5          gds     -          -         -          -         6        -             5ae37c3
 handoff-5          views   -          -         -          -         -        -             5ae37c3
 top-full-18        sign    +0.457     0.00      +0.041     -         0        292,095       1f3fffe
+signoff-8          grt     -0.085     -0.09     +0.015     0         -        -             b46614c
+tile-eco-12        final   +0.195     0.00      +0.041     -         0        -             962da6e
+signoff-8          final   +0.195     0.00      +0.041     -         0        -             b46614c
+tile-record-2      sign    +0.209     0.00      +0.048     -         0        830,571       b46614c
+tile-full-18       sign    +0.209     0.00      +0.048     -         0        830,571       0c3c9e6
+signoff-8          grt     +0.537     0.00      +0.041     0         -        -             b46614c
+signoff-8          drt     -0.788     -3.82     -0.201     -         0        -             b46614c
+signoff-8          final   +0.281     0.00      +0.032     -         0        -             0c3c9e6
+top-eco-18         drt     -          -         -          -         2,354    -             0c3c9e6
+top-record-3       sign    +0.279     0.00      +0.014     -         0        322,285       b4268e0
+antenna-6          gds     -          -         -          -         1        -             b4268e0
+handoff-6          views   -          -         -          -         -        -             b4268e0
+top-full-19        sign    +0.279     0.00      +0.014     -         0        322,285       28c77e5
 =================  ======  =========  ========  =========  ========  =======  ============  ========

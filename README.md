@@ -14,9 +14,9 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top after its ECO in signoff-7, on the repaired tile (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top after its ECO in signoff-8, with the diodes beside the macros' pins and the gates on their nets (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
-![Routed sector tile after its ECO in signoff-6, on the repaired RTL (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
+![Routed sector tile after its ECO in signoff-8, with its diodes beside the gates on its input ports' and SRAM's nets (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
 
 ## Status
 
@@ -38,46 +38,61 @@ that it resets, with a balanced tree of buffers to them
 and the new bench run `short_sector` fails with the old reserve and passes
 with the new one.
 
-The tile was laid out again in signoff-6 (runs/signoff_6.rst) and the top
-in signoff-7 (runs/signoff_7.rst), in one build folder that began empty at
-signoff-6, in steps and not as one `make signoff` from a clean checkout.
-The figures below name their runs:
+Every gate that can be reached across the edge of a tile or an SRAM has an
+antenna diode of its own beside it (`flow/cleat_tile/eco_diodes.tcl`):
+each input pin of a macro, clocks excepted, has one beside the pin, each
+cell input on a net that touches a macro pin one beside its cell, and in
+the tile each cell input on an input port's net one beside its cell. The
+tile places them in its ECO, after the repairs, and the top before its
+global route. A diode beside the pin alone did not serve, since the router
+may join it through a higher metal than the wire that breaks the ratio.
+The top's ECO places none: its repairs leave 717 macro input pins and 260
+gates without a diode of their own (listed below).
 
-- The tile, from commit `23dad75` (whose tile sources equal those of this
-  commit): routed with no violation in 30 min 42 s at 12 threads, ECO
-  +0.164 ns at the slow corner and fast hold +0.049 ns. Its sign-off on the
-  new layout, tile-full-16 (commit `3d354ce`), passed 28 groups and failed
-  the record on one figure, 13,122 excepted endpoints against 13,112, which
-  tile-record-1 wrote again with the alternating order's new rate (111
-  cycles an event); tile-full-17 (commit `2b5ce17`), its sign-off with the
-  new record: **SIGNOFF PASS**, 29 groups, setup +0.120 ns, hold +0.050 ns.
-- The top, from commit `5ae37c3` (signoff-7): placed with its reset stages
-  beside their units, routed on the tile's views (global route without
-  overflow; detailed route with no violation in 47 min 41 s at 11 threads),
-  and its ECO's four sessions end at setup +0.462 ns and fast hold
-  +0.020 ns in the flow, with a clock latency mean of 3.437 ns and a
-  spread of 0.416 ns. top-record-2 (`--record` on it) wrote the record:
-  **SIGNOFF OPEN**, 29 groups passed, setup +0.457 ns, hold +0.041 ns, IR
-  drop 0.29%, and open only the die-area goal, a listed miss.
-  top-full-18 (commit `1f3fffe`, with the new record): **SIGNOFF OPEN**,
-  30 groups passed, the record (20 of 20) among them, with the same
-  figures, and open only the die-area goal. `--release` was not run; it
-  fails on any open goal (top-release-2 in release 1.1).
+Both levels were laid out again in signoff-8 (runs/signoff_8.rst), in one
+build folder that began empty, in steps and not as one `make signoff` from
+a clean checkout. The figures below name their runs:
+
+- The tile, from commit `b46614c`: routed with no violation in 16 min 18 s
+  at 12 threads; its ECO placed 431 diodes (152 SRAM input pins, 279
+  gates) and ends at setup +0.195 ns at the slow corner and fast hold
+  +0.041 ns. tile-record-2 (`--record` on it) wrote the tile's record, and
+  tile-full-18 (commit `0c3c9e6`, with that record): **SIGNOFF PASS**, 29
+  groups, setup +0.209 ns, hold +0.048 ns.
+- The top, from commit `b46614c` with the ECO of `0c3c9e6` in four
+  sessions (`b4268e0` holds the flow that they ran): 5,175 diodes at its
+  global route (no overflow), detailed route with no violation in
+  13 min 47 s at 11 threads, and the ECO ends at setup +0.281 ns and fast
+  hold +0.032 ns in the flow, with a clock latency mean of 3.584 ns and a
+  spread of 0.410 ns. top-record-3 (`--record` on it) wrote the top's
+  record: **SIGNOFF OPEN**, 29 groups passed, setup +0.279 ns, hold
+  +0.014 ns, shift mode +0.469 ns, IR drop 0.35%, 130.8 mW, and open only
+  the die-area goal, a listed miss. top-full-19 (commit `28c77e5`, with that record): **SIGNOFF OPEN**, 30
+  groups passed, the record (20 of 20) among them, with the same figures,
+  and open only the die-area goal. `--release` was not run;
+  it fails on any open goal (top-release-2 in release 1.1).
 - The project's checks on these layouts: scan shift through every chain,
-  the four-state reset of the RTL, flat timing (setup +0.112 ns in mission
-  mode at the slow corner, +1.212 ns in shift mode, hold +0.044 ns) and the
-  kit's Metal1 grid pass; the layout targets miss only the top's listed
-  utilization; the strict antenna check of the whole top GDS fails on 14
-  gate polygons on six nets, ratios 200.2 to 280.0 (antenna-5, listed
-  below).
-- The hand-off views are those of signoff-7 (handoff-5, `make handoff
-  HANDOFF_RUN=signoff-7`): the eight plain SDC pass with the project SDC's
+  the four-state reset of the RTL and the kit's Metal1 grid pass. Flat
+  timing fails in mission mode at the slow corner by 0.015 ns on one path,
+  from the feeder's conversion register `conv_hit1[9]` into tile 3's hit
+  link (`link_data[41]`), where the top with the tile's view reads
+  +0.562 ns at tile 3's hit inputs; the rest passes (shift mode +1.168 ns, the fast corner
+  +2.752 ns, hold +0.032 ns). The layout targets miss the top's listed
+  utilization and its clock latency mean (3.584 ns against 3.5 ns). The
+  strict antenna check of the whole top GDS fails on one gate, the input
+  of the repair repeater `wire14669` on `tile_trk_data[52]`, at 233.8 from
+  Metal4 (antenna-6; 14 polygons on six nets, up to 280.0, in signoff-7).
+  All three are listed below.
+- The hand-off views are those of signoff-8 (handoff-6, `make handoff
+  HANDOFF_RUN=signoff-8`): the eight plain SDC pass with the project SDC's
   slacks to within 1 ps, and the four bad inputs are refused. The
   integration notes give the figures of these runs.
 
 The block is **not signed off**: the tile signs off on the present sources,
 and the top's sign-off is open on the die-area goal, which revision A
-misses by design (specification section 8.2).
+misses by design (specification section 8.2). On the top's layout the
+project's flat timing, layout targets and strict antenna check fail on the
+misses listed below.
 
 ### Release 1.1
 
@@ -173,14 +188,14 @@ committed; doc/handoff.rst gives each file):
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
-it ran on the landed head (the last one on `7f8c76f`, in 1,732 s), and it
+it ran on the landed head (the last one on `d5b0799`, in 1,766 s), and it
 passed in a clean clone of `5e5f60e` with an empty environment and home
 folder in 25 min 20 s.
 
 The targets and the measured results are given in the following table, on
-the present sources (signoff-6 for the tile, signoff-7 for the top, and the
-bench and mutant runs beside them) where a row names them, and otherwise as
-release 1.1 gave them.
+the present sources (signoff-8 for both levels, and the bench and mutant
+runs beside them) where a row names them, and otherwise as release 1.1 gave
+them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -189,30 +204,30 @@ release 1.1 gave them.
 | Sustained rate, alternating sorted order | 112 cycles an event or less | 111 (109 with the reserve of 10, 126 on the first design) | bench `sorted`, `alternating` case (bench-reserve) |
 | Road flag to first constant column | 6 cycles or less | 5 | bench, assertion in every tile |
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-record-2, tile-full-16) |
-| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-record-2, tile-full-16) |
-| Tile utilization | 58% | 57.2% placed | signoff-6, `make targets` |
-| Tile setup and hold, routed | met at both corners | setup +0.120 ns, hold +0.050 ns (setup -0.624 ns in tile-full-4) | `tile-full-16` (signoff-6) |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-16` (signoff-6) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (and with `--release` in release 1.1, tile-release-3) | `tile-full-17` (signoff-6) |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-record-3, tile-full-18) |
+| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-record-3, tile-full-18) |
+| Tile utilization | 58% | 57.2% placed | signoff-8, `make targets` |
+| Tile setup and hold, routed | met at both corners | setup +0.209 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-18` (signoff-8) |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-18` (signoff-8) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, the record among them (and with `--release` in release 1.1, tile-release-3) | `tile-full-18` (signoff-8) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
-| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-7 |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.437 ns, spread 0.416 ns, tree slew 0.436 ns (spread 0.555 ns in release 1.1, 0.694 ns in release 1.0); clock-pin slew at the typical corner 49 ps against 150 ps (162 ps at three pins in top-full-17) | signoff-7, `make targets`; sign-off `clocks` (`top-full-18`) |
-| Top setup and hold | met at both corners | met: setup +0.457 ns, hold +0.041 ns, shift mode +0.541 ns (release 1.1: +0.437 ns and +0.033 ns, top-full-16) | `top-full-18` (signoff-7) |
-| Top electrical limits | Liberty's and the SDC's | pass | `top-full-18` |
-| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 14 gate polygons on six nets, ratios 200.2 to 280.0 (antenna-5, listed; 18 polygons up to 945.7 in antenna-3) | `top-full-18`, `antenna-strict` in signoff-7 |
-| Top IR drop | 1.5% | 0.29% (0.25% in release 1.1) | `top-full-18` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area (listed); 29 groups pass, the record among them (release 1.1: SIGNOFF OPEN on the die area, top-full-16) | `top-full-18` (signoff-7) |
+| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-8 |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.584 ns (missed; 3.437 ns in signoff-7), spread 0.410 ns, tree slew 0.528 ns; clock-pin slew at the typical corner 66 ps against 150 ps | signoff-8, `make targets`; sign-off `clocks` (`top-record-3`) |
+| Top setup and hold | met at both corners | met: setup +0.279 ns, hold +0.014 ns, shift mode +0.469 ns (signoff-7: +0.457 ns and +0.041 ns) | `top-record-3` (signoff-8) |
+| Top electrical limits | Liberty's and the SDC's | pass | `top-record-3` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on one gate, 233.8 from Metal4 at a repair repeater's input (antenna-6, listed; 14 polygons up to 280.0 in antenna-5, signoff-7) | `top-full-19`, `antenna-strict` in signoff-8 |
+| Top IR drop | 1.5% | 0.35% | `top-record-3` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area (listed); 30 groups pass, the record among them (signoff-7: the same, top-full-18) | `top-full-19` (signoff-8) |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-7) |
-| Four-state reset | no control output unknown | pass on the RTL (signoff-7) and on both routed netlists of release 1.1 | `make four-state` (signoff-7), `four-state-gates`, `four-state-gates-top` (signoff-5) |
-| Flat timing, both corners and modes | met | met: mission mode +0.112 ns at the slow corner and +2.908 ns at the fast one, shift mode +1.212 ns, hold +0.044 ns (-4.750 ns on the reset stages' paths in signoff-6) | `make flat-timing` (signoff-7) |
-| Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-16` (signoff-6) |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-8) |
+| Four-state reset | no control output unknown | pass on the RTL (signoff-8) and on both routed netlists of release 1.1 | `make four-state` (signoff-8), `four-state-gates`, `four-state-gates-top` (signoff-5) |
+| Flat timing, both corners and modes | met | missed in mission mode at the slow corner by 0.015 ns on one path into tile 3 (listed); the fast corner +2.752 ns, shift mode +1.168 ns, hold +0.032 ns (signoff-7: +0.112 ns) | `make flat-timing` (signoff-8) |
+| Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-18` (signoff-8) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
 Closed:
@@ -230,12 +245,17 @@ Closed:
 - The top's shift-mode reset bound in its mode constraints and hand-off
   SDC: 2.0 ns at each tile's pin, less the tile view's setup arc, and the
   whole period to the top's own units through their reset stages' bypass
-  (handoff-5).
+  (handoff-6).
 - The top's reset stages beside their units with balanced trees, and the
-  top of signoff-7 routed and timed on the relaid tile: setup and hold in
-  both modes at every corner, DRC, LVS, electrical limits, clocks (clock
-  latency mean and spread targets met), IR drop, flat timing and the
-  record (top-full-18).
+  top of signoff-8 routed and timed on the tile's views: setup and hold in
+  both modes at every corner, DRC, LVS, electrical limits, sign-off's
+  clock checks, the clock latency spread, IR drop and the record
+  (top-full-19).
+- Antenna diodes beside every input pin of a tile or an SRAM and beside
+  every gate on their nets, in the tile's ECO and before the top's global
+  route (`flow/cleat_tile/eco_diodes.tcl`): no gate inside a tile or an
+  SRAM, and no macro input, is over the kit's ratio in the strict check of
+  the whole top GDS (antenna-6).
 - The tile at 57.3% in its outline of 998.88 x 1319.22 um, routed with no
   violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
@@ -250,16 +270,16 @@ Closed:
 - The top's floorplan from the wire budget, and its route on the tile's
   final views: no overflow, no detailed-route violation, no antenna net
   that sign-off reads, DRC, LVS, IR drop, electrical limits and timing in
-  both modes at every corner (top-full-18; top-full-16 in release 1.1).
-- Flat timing at both corners in both modes, with the reset's shift-mode
-  bound (signoff-7: setup +0.112 ns in mission mode, +1.212 ns in shift
-  mode, hold +0.044 ns).
+  both modes at every corner (top-full-19; top-full-16 in release 1.1).
+- Flat timing in shift mode and at the fast corner, with the reset's
+  shift-mode bound (signoff-8: +1.168 ns in shift mode, +2.752 ns at the
+  fast corner, hold +0.032 ns).
 - Scan shift through every chain of both routed levels and the four-state
-  reset of the RTL (signoff-7), the four-state reset of both routed
+  reset of the RTL (signoff-8), the four-state reset of both routed
   netlists of release 1.1 (signoff-5), and the kit's Metal1 grid
-  (signoff-7).
-- The hand-off views of signoff-7, with the hand-off SDC in plain SDC,
-  read back alone and checked against four bad inputs (handoff-5).
+  (signoff-8).
+- The hand-off views of signoff-8, with the hand-off SDC in plain SDC,
+  read back alone and checked against four bad inputs (handoff-6).
 
 Open (each with its figure in signoff/pending where sign-off or the
 targets read it):
@@ -275,24 +295,32 @@ targets read it):
 - The top's utilization (9.7%) and die area (8,456,628 um2 against
   6,526,438 um2) are misses that revision A expects (specification section
   8.2); revision B is the work on them.
-- Antennas across the tiles' edges: sign-off reads each tile as a black
-  box, and the strict antenna check of the whole top GDS (`make
-  antenna-strict`) fails in signoff-7 on 14 gate polygons on six nets over
-  the ratio, from 200.2 to 280.0 (antenna-5, record of signoff-7, section
-  4): gates inside tiles 2 and 3 behind inputs with the top's diode beside
-  the pin, two repair buffers of the top and one register pin of constant
-  store 0, each on a net whose diode or driver the deck reaches only
-  through a higher metal than the wire that breaks the ratio; not
-  repaired. In signoff-6 it failed on 11 gates, from 200.0 to 236.2
-  (antenna-4), and in signoff-5 on 18 gate polygons, from 202.1 to 945.7
-  (antenna-3). On top-exp-4's top it found six gates over the
-  kit's ratio of 200 (antenna-1, record of signoff-4, section 3): tile
-  inputs whose diodes beside the pins are joined through a higher metal than
-  the wire that breaks the ratio, one split from its net by the top's
-  repair, and one input inside an SRAM. A diode beside each of the tile's
-  245 input pins inside the tile (tile-route-10) cost the tile its setup
-  (tile-full-13, by 0.131 ns), so release 1.1 does not take it.
-- Cell counts stand above their estimates: the tile synthesizes to 40,767
+- Antennas: sign-off reads each tile and SRAM as a black box, and the
+  strict antenna check of the whole top GDS (`make antenna-strict`) fails
+  in signoff-8 on one gate, the input of the repair repeater `wire14669`
+  (`sg13g2_buf_1`) on `tile_trk_data[52]`, a net that a tile output drives,
+  at 233.8 from Metal4 (antenna-6, record of signoff-8, section 5). The
+  top's ECO places no diode of its own: its repairs put 260 gates on the
+  macros' nets after the global route's diodes and took 717 macro input
+  pins off theirs, mostly behind repair buffers. Diodes for them in the
+  ECO stopped its incremental global route on congestion (976 diodes in
+  the first session) or left its detailed route at about 2,350 violations
+  after seven iterations (977 diodes in a session of their own), so they
+  are not placed. Of those targets only `wire14669`'s input is over the
+  ratio.
+- Flat timing misses in mission mode at the slow corner by 0.015 ns, on
+  the one path from the feeder's conversion register `conv_hit1[9]` into
+  tile 3's hit link register `link_data[41]` (signoff-8, `make
+  flat-timing`); the top with the tile's Liberty view reads the same path
+  family at +0.562 ns at tile 3's hit inputs, 0.577 ns more than flat
+  timing, and sign-off's +0.279 ns does not see it. signoff-7's layout
+  met it at +0.112 ns. Not repaired.
+- The top's clock latency mean is 3.584 ns against the target of 3.5 ns or
+  less (signoff-8, `make targets`; 3.437 ns in signoff-7). The ECO's clock
+  step pads the early registers up to a lower bound of 3.442 ns on its
+  estimates, and the registers' latest arrival after its route is
+  3.880 ns; the rise against signoff-7 was not traced. Not repaired.
+- Cell counts stand above their estimates: the tile synthesizes to 40,628
   cells at the smallest bin count of 12, against about 18,000.
 - Mutants that survive, which no test of the locked bench kills (the
   reasons are read from the RTL, record of signoff-5, sections 2 and 3):
