@@ -189,8 +189,9 @@ CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
 it ran on the landed head (the last one on `d5b0799`, in 1,766 s), and it
-passed in a clean clone of `5e5f60e` with an empty environment and home
-folder in 25 min 20 s.
+passed in a clean clone of `28c77e5` (the sources of signoff-8; the later
+commits change documents, pictures and a pending row) with an empty environment and home folder
+in 18 min 41 s.
 
 The targets and the measured results are given in the following table, on
 the present sources (signoff-8 for both levels, and the bench and mutant
