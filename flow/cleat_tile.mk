@@ -123,7 +123,9 @@ tile-report: tile-place
 # loaded the fast view takes the slow clock to output. They are written in
 # mission mode from their own SDC, without port drivers, from the ECO's
 # database when there is one, and each corner reads its own extraction
-# (the typical one reads the nominal SPEF). Views and GDS are written under a
+# (the typical one reads the nominal SPEF). Their checks carry the SDC's
+# derates, and each view has the tile's mean register clock arrival from its
+# clk pin beside it (.insertion, ns), which the top aligns its clock to. Views and GDS are written under a
 # temporary name and moved into place, since the top reads them from there.
 # The GDS is the ECO's, whose own cells are renamed (above). The LEF of the
 # ECO's database carries each pin's antenna figures (antenna_lef.py), which
@@ -157,6 +159,8 @@ ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
 endif
 	for view in cleat_tile.lef cleat_tile_slow.lib cleat_tile_fast.lib cleat_tile_typ.lib; do \
 	  mv $(TILE_RESULTS)/$$view.tmp $(TILE_RESULTS)/$$view; done
+	for corner in slow fast typ; do \
+	  mv $(TILE_RESULTS)/cleat_tile_$$corner.lib.tmp.insertion $(TILE_RESULTS)/cleat_tile_$$corner.lib.insertion; done
 ifeq ($(TILE_VIEW_SOURCE),$(TILE_ECO_RESULTS)/6_final)
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.gds.tmp
 	mv $(TILE_RESULTS)/6_final.gds.tmp $(TILE_RESULTS)/6_final.gds

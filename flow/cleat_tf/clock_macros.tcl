@@ -26,6 +26,16 @@
 set ::cleat_sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set ::cleat_tile_master cleat_tile
 
+# The tile's mean register clock arrival from its clk pin at the slow corner,
+# in seconds, as the tile's view step wrote it (TOP_TILE_INSERTION)
+proc tile_insertion {} {
+  set value $::env(TOP_TILE_INSERTION)
+  if {![string is double -strict $value] || $value <= 0} {
+    utl::error FLW 942 "TOP_TILE_INSERTION is '$value': the tile's view step writes it beside the slow view (make tile-abstract)"
+  }
+  return [expr {$value * 1e-9}]
+}
+
 proc clock_port_net {clock} {
   set bterm [[ord::get_db_block] findBTerm $clock]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {

@@ -16,8 +16,11 @@ TILE_HOOKS := $(CLEAT_ROOT)/flow/cleat_tile
 # (clock_macros.tcl): a spine of buf_16 at most TOP_SPINE_STEP um apart in
 # the south strip reaches the tiles' pins, each padded to within
 # TOP_SPINE_MATCH ns of the latest, and the registers are delayed to the
-# tiles' arrival plus TOP_TILE_INSERTION, the midpoint of the tile view's
-# clock tree paths at the slow corner (2.10 and 2.64 ns, tile-eco-8).
+# tiles' arrival plus TOP_TILE_INSERTION, the tile's mean register clock
+# arrival from its clk pin at the slow corner, which the tile's view step
+# writes beside its slow view (flow/cleat_tile/abstract.tcl). It was a
+# constant of 2.37 ns, the midpoint of an older view's clock tree paths,
+# while the tile's view of signoff-8 gave 2.19 to 2.75 ns with its driver.
 # Probes of the builder on the placement of top-place-22 with the SRAMs out
 # of its reach read a mean register latency of 4.35 ns with buffers every
 # 200 um and 4.17 ns every 500 um, spread 0.43 and 0.37 ns (top-clock-3
@@ -35,7 +38,7 @@ export TOP_SPINE_MATCH    ?= 0.05
 export TOP_SPREAD_TARGET  ?= 0.4
 export TOP_SPREAD_STAGE   ?= 0.13
 export TOP_SPREAD_CELL    ?= sg13g2_buf_4
-export TOP_TILE_INSERTION ?= 2.37
+export TOP_TILE_INSERTION ?= $(shell cat $(TILE_SLOW_LIB).insertion 2>/dev/null || echo missing)
 export TOP_SRAM_DRIVER_DELAY ?= 0.12
 #
 # Left to itself the builder used sg13g2_buf_16 for all 3,486 tree buffers and
@@ -60,10 +63,14 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Setup margin of the ECO on the routed top, for the difference between the
 # flow's extraction and sign-off's
 export ECO_SETUP_MARGIN       = 0.05
-# Setup margin at the tiles' inputs in the ECO, above the SDC's uncertainty:
-# flat timing read them up to 0.53 ns worse than the tile's view
-# (top-flat-5; tile_margins.tcl)
-export TOP_TILE_INPUT_MARGIN ?= 0.55
+# Setup margin at the tiles' inputs in the ECO, above the SDC's uncertainty
+# (tile_margins.tcl). Flat timing read the inputs up to 0.61 ns worse than
+# the tile's view of signoff-8, whose checks held the mission-mode SDC's
+# clock driver and no derates, and so the margin was 0.55 ns. The view now
+# has neither, with its checks at the top's transition limit, and flat
+# timing of signoff-8's layout read it 0.08 to 0.17 ns pessimistic at the
+# inputs; the margin keeps 0.05 ns for what the routes after the repair move.
+export TOP_TILE_INPUT_MARGIN ?= 0.05
 # Held nets across the tile row above this capacitance for each unit of their
 # driver's strength (fF, slow corner; the kit allows 300) are cut at the
 # row's edges by the ECO (eco_clock.tcl)

@@ -101,13 +101,13 @@ estimate_parasitics -placement
 
 # The tiles' clock pins hang on a buf_16 spine in the south strip, and the
 # registers are delayed so that their mean arrival is the tiles' arrival
-# plus the tile's insertion delay (TOP_TILE_INSERTION, the midpoint of the
-# view's clock tree paths at the slow corner): top and tile registers are
+# plus the tile's insertion delay (TOP_TILE_INSERTION, the tile's mean
+# register clock arrival from its clk pin at the slow corner): top and tile registers are
 # then clocked together (specification section 8.2.9).
 straighten_trunks clk
 straighten_trunks ahb_hclk
 set tile_arrival [attach_tile_clocks clk]
-align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
+align_registers [expr {$tile_arrival + [tile_insertion]}]
 # The alignment's last stage stands at the clk pin and took over the pin's
 # net, which the first straightening passes by (a port drives it): its load
 # in the band lay 1.5 mm away across tile 1, and the router took the net
@@ -117,7 +117,7 @@ align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
 # aligned again to what is left.
 straighten_trunks clk
 straighten_trunks ahb_hclk
-align_registers [expr {$tile_arrival + $::env(TOP_TILE_INSERTION) * 1e-9}]
+align_registers [expr {$tile_arrival + [tile_insertion]}]
 report_clock_tree aligned
 attach_strip_registers clk
 attach_strip_registers ahb_hclk
