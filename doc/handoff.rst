@@ -18,6 +18,21 @@ by ``make top-abstract`` and the tile's by ``make tile-abstract``, one
 corner in each session. Both levels' Liberty views hold mission mode with
 ``scan_en`` left free, so that the scan paths keep their arcs.
 
+The views are written from the mission-mode SDC without its port drivers
+(``constraints/<level>_view.sdc``): the level above adds its own driver and
+wire. Their clock pins take an edge of 0.10 ns, what the top's clock pads
+give at the tiles' pins at the slow corner. The setup checks of the other
+inputs are taken with an edge of 0.75 ns, the top's transition limit, and
+their hold checks with a sharp edge, since each check is a single value and
+a slower edge makes the data later inside the level. OpenSTA's timing model
+leaves the SDC's derates out of its check values, so each check is written
+again from the worst checked path from its pin in the same session, with the
+5% derates (``flow/cleat_tile/abstract.tcl``); the delay arcs are nominal,
+and the level above applies its derates to them. The mean clock arrival at
+the level's registers from its clock pin (the insertion delay) is written
+beside each view as ``<view>.insertion`` in ns; the top aligns its clock
+tree to the tile's.
+
 The corners are given in the following table.
 
 ======  ==================================  ================================

@@ -172,6 +172,14 @@ corners and sources. The timing models hold mission mode at the slow and the
 fast corner, with ``scan_en`` left free so that the scan paths keep their
 arcs. The constraints of both modes are handed off with them.
 
+The timing models are written without the mode SDC's port drivers, with a
+clock edge of 0.10 ns, the data inputs' setup checks at an edge of 0.75 ns
+and their hold checks at a sharp edge, and each check carries the 5% derates
+(CLEAT-TF hand-off views, section 1). A model's checks are single values, so
+an input reached by a sharper edge than 0.75 ns meets its setup with time to
+spare that the model does not show, and one reached by a slower edge has
+less than the model shows.
+
 9. Scan access
 ==============
 
