@@ -71,6 +71,10 @@ export ECO_SETUP_MARGIN       = 0.05
 # timing of signoff-8's layout read it 0.08 to 0.17 ns pessimistic at the
 # inputs; the margin keeps 0.05 ns for what the routes after the repair move.
 export TOP_TILE_INPUT_MARGIN ?= 0.05
+# Early cell derate of the tiles' view in the ECO, for the hold of the
+# tiles' outputs that the view reads up to 0.041 ns better than flat timing
+# at the fast corner (tile_margins.tcl)
+export TOP_TILE_EARLY_DERATE ?= 0.92
 # Held nets across the tile row above this capacitance for each unit of their
 # driver's strength (fF, slow corner; the kit allows 300) are cut at the
 # row's edges by the ECO (eco_clock.tcl)
