@@ -51,8 +51,9 @@ signoff-2, from top-eco-17 and the tile of that run (whose ECO database is
 tile-eco-9's); that of release 1.1 by ``make handoff HANDOFF_RUN=signoff-5``
 (run handoff-3) in the clean checkout of run signoff-5, from the ECO
 databases of that run. The present views were built by ``make handoff
-HANDOFF_RUN=signoff-8`` (run handoff-6) in the build folder of run
-signoff-8, from the ECO databases of both levels of that run.
+HANDOFF_RUN=signoff-9`` (run handoff-7) in the build folder of run
+signoff-9, from the top's ECO database of that run and the tile's ECO
+database of signoff-8, which signoff-9 kept.
 
 ===========================  =====================================  ======  ========================
 File                         View                                   Corner  Written by

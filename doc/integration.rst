@@ -61,13 +61,13 @@ fewer or other crossings needs the analysis again.
 
 The static drop of 3% is shared as 1.5% in a tile and 1.5% at the top. The
 results of the routed levels whose views are handed off (the tile and the
-top of run signoff-8) are given in the following table.
+top of run signoff-9) are given in the following table.
 
 =====================  ======  ======================
 Level                  Budget  Worst static drop
 =====================  ======  ======================
-Tile                   1.5%    0.07% at worst (tile-full-18)
-Top                    1.5%    0.35% at worst (top-record-3)
+Tile                   1.5%    0.07% at worst (tile-full-19)
+Top                    1.5%    0.26% at worst (top-record-4)
 =====================  ======  ======================
 
 5. Clocks
@@ -82,17 +82,21 @@ given in the following table.
 ==============  ===========  ==============  ==================================
 Clock           Mission      Shift           Insertion delay, slow corner
 ==============  ===========  ==============  ==================================
-``clk``         7.142 ns     40 ns           3.529 ns mean (top-record-3)
-``ahb_hclk``    20 ns        40 ns           1.708 ns mean (top-record-3)
+``clk``         7.142 ns     40 ns           3.009 ns mean (top-record-4)
+``ahb_hclk``    20 ns        40 ns           1.725 ns mean (top-record-4)
 ==============  ===========  ==============  ==================================
 
-Both figures are sign-off's mean clock arrival at the top's registers on
-the routed top of signoff-8 (top-record-3, slow corner, mission mode). The
+Both figures are sign-off's mean clock arrival at the port registers of the
+routed top of signoff-9 (top-record-4, slow corner, mission mode). The
 project's layout targets measure the ``clk`` latency of the top's 1,909
-registers at 3.584 ns mean, over the target of 3.5 ns or less (a listed
-miss, section 10), with a spread of 0.410 ns, from 3.469 to 3.880 ns,
-against 0.5 ns or less (``make targets`` in signoff-8). The tiles' clock pins are padded so that
-the tiles' registers are clocked with the top's. In shift mode both clocks run at
+registers at 3.047 ns mean, against the target of 3.5 ns or less, with a
+spread of 0.435 ns, from 2.903 to 3.338 ns, against 0.5 ns or less
+(``make targets`` in signoff-9). The top aligns its registers to the
+tiles' clock pins plus the tile's mean register clock arrival from its clk
+pin (2.090 ns at the slow corner, written beside the tile's slow view), and
+the tiles' clock pins are padded so that the tiles' registers are clocked
+with the top's: flat, the top's registers have a mean of 3.086 ns and the
+tiles' 3.095 to 3.194 ns (``make flat-timing`` in signoff-9). In shift mode both clocks run at
 40 ns from the tester. They are not taken to be in phase, since every chain
 holds one clock.
 
@@ -124,9 +128,9 @@ directly. The path is bounded to 7.142 ns, with 2.0 ns from the top's pin to
 each tile's pin and 5.0 ns inside the tile; the top's own units are timed
 whole within the 7.142 ns, through their reset stages' bypass.
 The shift-mode SDC holds the 2.0 ns at each tile's pin with the tile's
-Liberty view, whose setup arc on ``rst_n`` (about -1.89 ns at the slow
-corner) it takes off each tile's bound, and so does the hand-off SDC of
-signoff-8 (handoff-6). The hand-off SDC of release 1.1
+Liberty view, whose setup arc on ``rst_n`` (-1.380 ns at the slow corner
+in the views of signoff-9) it takes off each tile's bound, and so does the
+hand-off SDC of signoff-9 (handoff-7). The hand-off SDC of release 1.1
 (handoff-3) has the bound without that correction, which its view widens to
 about 3.7 ns at the slow corner.
 
@@ -156,13 +160,14 @@ every port               shift      10.0 ns of the 40 ns     as in mission mode
 Inputs are timed with a driver of ``sg13g2_buf_4``. Outputs are timed with a
 load of 10 fF, and the ``trk_`` outputs with 20 fF. Paths between the clocks
 are bounded to 7.142 ns inside the block. At the budgets the routed top of
-signoff-8 meets setup (+0.279 ns) and hold (+0.014 ns) in both modes at
-every corner, timed with the tile's views (top-record-3).
-Flat timing with the routed tiles (``make flat-timing`` in signoff-8)
-misses in mission mode at the slow corner by 0.015 ns on one path, from
-the feeder's conversion register into tile 3's hit link (section 10), and
-meets the rest: +2.752 ns at the fast corner, +1.168 ns in shift mode and
-hold +0.032 ns.
+signoff-9 meets setup (+0.133 ns) and hold (+0.027 ns) in both modes at
+every corner, timed with the tile's views (top-record-4).
+Flat timing with the routed tiles (``make flat-timing`` in signoff-9)
+meets both modes at both corners: +0.200 ns in mission mode at the slow
+corner (tile 3's hit link +1.068 ns), +2.802 ns at the fast corner,
++1.092 ns in shift mode and hold +0.033 ns. The tile's views read its
+inputs 0.04 to 0.09 ns worse than flat timing, and the hold of its
+outputs 0.021 to 0.044 ns better (section 8).
 
 8. Views
 ========
@@ -199,13 +204,11 @@ sections 2 and 3).
 Two targets cannot be met once the feeder FIFOs leave the top, and both are
 listed misses. The top's utilization lies below 52%, at 9.7% (run
 top-place-21), and its die area exceeds the goal of 6,526,438 um2, at
-8,456,628 um2. The top of signoff-8, whose views are handed off, gives
-SIGNOFF OPEN at its sign-off with the die area open (top-full-19).
-Three more misses stand on the layout of signoff-8: the strict antenna
-check of the whole GDS finds one gate over the kit's ratio, the input of a
-repair repeater on a net that a tile output drives, at 233.8 (antenna-6);
-flat timing misses by 0.015 ns on one path from the feeder into tile 3's
-hit link at the slow corner; and the top's clock latency mean is
-3.584 ns against 3.5 ns. All are listed in signoff/pending or the README.
-The tile signs off (tile-full-18). The
+8,456,628 um2. The top of signoff-9, whose views are handed off, gives
+SIGNOFF OPEN at its sign-off with the die area open (top-record-4,
+top-full-20). One more miss stands on the layout of signoff-9: the strict
+antenna check of the whole GDS finds 15 gate polygons on 7 gates over the
+kit's ratio, up to 435.6, four of them inside tiles behind inputs whose top
+nets lost their diode by the pin to the ECO's repair buffers (antenna-7,
+pending row ``antenna_strict``). The tile signs off (tile-full-19). The
 block is not signed off: the top is open.

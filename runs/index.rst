@@ -283,4 +283,11 @@ top-record-3       sign    +0.279     0.00      +0.014     -         0        32
 antenna-6          gds     -          -         -          -         1        -             b4268e0
 handoff-6          views   -          -         -          -         -        -             b4268e0
 top-full-19        sign    +0.279     0.00      +0.014     -         0        322,285       28c77e5
+signoff-9          grt     +0.131     0.00      +0.049     0         -        -             f0227e3
+signoff-9          drt     +0.190     0.00      -0.087     -         0        -             f0227e3
+tile-full-19       sign    +0.209     0.00      +0.048     -         0        830,571       f0227e3
+signoff-9          final   +0.180     0.00      +0.018     -         0        -             a8d5663
+top-record-4       sign    +0.133     0.00      +0.027     -         0        326,980       a8d5663
+antenna-7          gds     -          -         -          -         7        -             a8d5663
+handoff-7          views   -          -         -          -         -        -             a8d5663
 =================  ======  =========  ========  =========  ========  =======  ============  ========

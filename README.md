@@ -14,7 +14,7 @@ doc/specification.rst, the ports and registers are in doc/interface.rst, the
 review table in doc/design_review.rst and the integration notes in
 doc/integration.rst.
 
-![Routed top after its ECO in signoff-8, with the diodes beside the macros' pins and the gates on their nets (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
+![Routed top after its ECO in signoff-9, with the diodes beside the macros' pins and the gates on their nets (flow final report image, drawn by make top-route-picture TOP_PICTURE_VARIANT=eco): four tiles along the south (tile 3 mirrored) with the plain channels between them, three rows of constant SRAMs above them with the band's logic between, the keep-out in the northeast corner](runs/top_route.png)
 
 ![Routed sector tile after its ECO in signoff-8, with its diodes beside the gates on its input ports' and SRAM's nets (flow final report image, drawn by make tile-route-picture): the SRAM in the northwest corner, pins on the north and south edges, and the densest wiring in the west half](runs/tile_route.png)
 
@@ -29,8 +29,9 @@ freeze" below). The top's mode constraints hold the shift-mode reset at
 `rst_n` by a setup arc, negative by about the tile's clock insertion, which
 a path delay adds to its required time, so sign-off had accepted about
 3.7 ns to the tiles' pins with release 1.1's view. Each tile's bound now
-takes that arc off at the session's corner (-1.89 ns at the slow corner on
-the relaid tile). The top's own units are timed whole, from `rst_n`
+takes that arc off at the session's corner (-1.380 ns at the slow corner
+in the tile's views of signoff-9, -1.89 ns with the views' former clock
+driver). The top's own units are timed whole, from `rst_n`
 through their reset stages' bypass, within the period (specification
 section 5.1). Each unit's reset stage stands at the centre of the registers
 that it resets, with a balanced tree of buffers to them
@@ -38,61 +39,62 @@ that it resets, with a balanced tree of buffers to them
 and the new bench run `short_sector` fails with the old reserve and passes
 with the new one.
 
-Every gate that can be reached across the edge of a tile or an SRAM has an
-antenna diode of its own beside it (`flow/cleat_tile/eco_diodes.tcl`):
+Every gate that can be reached across the edge of a tile or an SRAM is
+given an antenna diode of its own beside it (`flow/cleat_tile/eco_diodes.tcl`):
 each input pin of a macro, clocks excepted, has one beside the pin, each
 cell input on a net that touches a macro pin one beside its cell, and in
 the tile each cell input on an input port's net one beside its cell. The
 tile places them in its ECO, after the repairs, and the top before its
 global route. A diode beside the pin alone did not serve, since the router
 may join it through a higher metal than the wire that breaks the ratio.
-The top's ECO places none: its repairs leave 717 macro input pins and 260
-gates without a diode of their own (listed below).
+The top's ECO places none, and its repairs leave macro input pins and
+gates without a diode of their own (717 pins and 260 gates in signoff-8;
+listed below).
 
-Both levels were laid out again in signoff-8 (runs/signoff_8.rst), in one
-build folder that began empty, in steps and not as one `make signoff` from
-a clean checkout. The figures below name their runs:
+The tile's and the top's timing views are written without the mode SDC's
+port drivers, which OpenSTA had kept through the view SDC's `set_drive 0`
+(a driver on the tile's clk pin put 0.318 ns into every clock path of the
+view), and each of their checks carries the SDC's derates, which
+OpenSTA's timing model leaves out (`flow/cleat_tile/abstract.tcl`). The
+top aligns its clock to the tile's mean register clock arrival from its
+clk pin as the view step measures it (2.090 ns at the slow corner), and to
+the mean that its ECO's spread stages will leave. Together these made flat
+timing of signoff-8 miss on tile 3's hit link and the top's clock latency
+mean miss its target (record of signoff-9, section 2).
 
-- The tile, from commit `b46614c`: routed with no violation in 16 min 18 s
-  at 12 threads; its ECO placed 431 diodes (152 SRAM input pins, 279
-  gates) and ends at setup +0.195 ns at the slow corner and fast hold
-  +0.041 ns. tile-record-2 (`--record` on it) wrote the tile's record, and
-  tile-full-18 (commit `0c3c9e6`, with that record): **SIGNOFF PASS**, 29
-  groups, setup +0.209 ns, hold +0.048 ns.
-- The top, from commit `b46614c` with the ECO of `0c3c9e6` in four
-  sessions (`b4268e0` holds the flow that they ran): 5,175 diodes at its
-  global route (no overflow), detailed route with no violation in
-  13 min 47 s at 11 threads, and the ECO ends at setup +0.281 ns and fast
-  hold +0.032 ns in the flow, with a clock latency mean of 3.584 ns and a
-  spread of 0.410 ns. top-record-3 (`--record` on it) wrote the top's
-  record: **SIGNOFF OPEN**, 29 groups passed, setup +0.279 ns, hold
-  +0.014 ns, shift mode +0.469 ns, IR drop 0.35%, 130.8 mW, and open only
-  the die-area goal, a listed miss. top-full-19 (commit `28c77e5`, with that record): **SIGNOFF OPEN**, 30
-  groups passed, the record (20 of 20) among them, with the same figures,
-  and open only the die-area goal. `--release` was not run;
-  it fails on any open goal (top-release-2 in release 1.1).
-- The project's checks on these layouts: scan shift through every chain,
-  the four-state reset of the RTL and the kit's Metal1 grid pass. Flat
-  timing fails in mission mode at the slow corner by 0.015 ns on one path,
-  from the feeder's conversion register `conv_hit1[9]` into tile 3's hit
-  link (`link_data[41]`), where the top with the tile's view reads
-  +0.562 ns at tile 3's hit inputs; the rest passes (shift mode +1.168 ns, the fast corner
-  +2.752 ns, hold +0.032 ns). The layout targets miss the top's listed
-  utilization and its clock latency mean (3.584 ns against 3.5 ns). The
-  strict antenna check of the whole top GDS fails on one gate, the input
-  of the repair repeater `wire14669` on `tile_trk_data[52]`, at 233.8 from
-  Metal4 (antenna-6; 14 polygons on six nets, up to 280.0, in signoff-7).
-  All three are listed below.
-- The hand-off views are those of signoff-8 (handoff-6, `make handoff
-  HANDOFF_RUN=signoff-8`): the eight plain SDC pass with the project SDC's
+The tile's views were written again and the top was laid out again from
+its placement in signoff-9 (runs/signoff_9.rst), in steps in the build
+folder of signoff-8 and not as one `make signoff` from a clean checkout.
+The figures below name their runs:
+
+- The tile keeps signoff-8's layout: tile-full-19 (commit `f0227e3`):
+  **SIGNOFF PASS**, 29 groups, setup +0.209 ns, hold +0.048 ns.
+- The top, from the sources of `f0227e3` through its route and with the
+  ECO of `a8d5663` in four sessions: global route with no overflow, a
+  detailed route with no violation, and the ECO ends at setup +0.180 ns
+  and fast hold +0.018 ns in the flow, with a clock latency mean of
+  3.047 ns and a spread of 0.435 ns. top-record-4 (`--record` on it, commit `a8d5663`) wrote the top's record: **SIGNOFF OPEN**, 29 groups passed, setup +0.133 ns, hold +0.027 ns, shift mode +0.371 ns, IR drop 0.26%, 129.2 mW, and open only the die-area goal, a listed miss. top-full-20 (commit `ef2cf3b`, with that record): **SIGNOFF OPEN**, 30 groups passed, the record (20 of 20) among them, with the same figures, and open only the die-area goal. `--release` was not run.
+- The project's checks on these layouts: flat timing passes at both
+  corners in both modes (mission mode +0.200 ns at the slow corner, tile
+  3's hit link +1.068 ns, shift mode +1.092 ns, hold +0.033 ns); the
+  layout targets pass but for the top's listed utilization (clock latency
+  mean 3.047 ns, spread 0.435 ns); scan shift through every chain of both
+  routed levels, the four-state reset of the RTL and the kit's Metal1 grid
+  pass. The strict antenna check of the whole top GDS fails
+  on 15 gate polygons on 7 gates, up to 435.6 from Metal3 (antenna-7),
+  where signoff-8's layout had one gate at 233.8 (antenna-6): four gates
+  inside tiles 0, 1 and 2 behind inputs whose nets lost their diode by the
+  pin to the ECO's repair buffers, and three top gates without a diode of
+  their own. It is listed below (pending row `antenna_strict`).
+- The hand-off views are those of signoff-9 (handoff-7, `make handoff
+  HANDOFF_RUN=signoff-9`): the eight plain SDC pass with the project SDC's
   slacks to within 1 ps, and the four bad inputs are refused. The
   integration notes give the figures of these runs.
 
-The block is **not signed off**: the tile signs off on the present sources,
-and the top's sign-off is open on the die-area goal, which revision A
-misses by design (specification section 8.2). On the top's layout the
-project's flat timing, layout targets and strict antenna check fail on the
-misses listed below.
+The block is **not signed off**: the tile signs off, and the top's
+sign-off is open on the die-area goal, which revision A misses by design
+(specification section 8.2). On the top's layout the project's layout
+targets and strict antenna check fail on the misses listed below.
 
 ### Release 1.1
 
@@ -188,14 +190,14 @@ committed; doc/handoff.rst gives each file):
 CI (`.ci/run`, the test command `make ci`) passed in a clean clone with an
 empty home folder on commit `5bd1d2f` (release 1.0's run) in about 15
 minutes and on commit `3248eed` in about 26 minutes; on each landing since,
-it ran on the landed head (the last one on `d5b0799`, in 1,766 s), and it
-passed in a clean clone of `28c77e5` (the sources of signoff-8; the later
-commits change documents, pictures and a pending row) with an empty environment and home folder
-in 18 min 41 s.
+it ran on the landed head (the last one on `180a82d`, in 1,195 s), and it
+passed in a clean clone of `a8d5663` (the flow and constraints of
+signoff-9; the later commits change the record, documents, pictures and
+signoff/pending) with an empty environment and home folder in 22 min 19 s.
 
 The targets and the measured results are given in the following table, on
-the present sources (signoff-8 for both levels, and the bench and mutant
-runs beside them) where a row names them, and otherwise as release 1.1 gave
+the present sources (signoff-9 for the top and the tile's views, signoff-8
+for the tile's layout, and the bench and mutant runs beside them) where a row names them, and otherwise as release 1.1 gave
 them.
 
 | Target | Specification | Measured | Run |
@@ -205,30 +207,30 @@ them.
 | Sustained rate, alternating sorted order | 112 cycles an event or less | 111 (109 with the reserve of 10, 126 on the first design) | bench `sorted`, `alternating` case (bench-reserve) |
 | Road flag to first constant column | 6 cycles or less | 5 | bench, assertion in every tile |
 | Constant load wait during fitting | bounded by the free cycle after a road | 15 fabric wait states | bench `ahb` |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-record-3, tile-full-18) |
-| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-record-3, tile-full-18) |
-| Tile utilization | 58% | 57.2% placed | signoff-8, `make targets` |
-| Tile setup and hold, routed | met at both corners | setup +0.209 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-18` (signoff-8) |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-18` (signoff-8) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, the record among them (and with `--release` in release 1.1, tile-release-3) | `tile-full-18` (signoff-8) |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20; tile 28 of 30, 18 of 20 | sign-off `mutants` with the extra bench `short_sector` (top-record-4, tile-full-19) |
+| Coverage, lines and branches | 90% | top 99.6%, 98.2%; tile 99.7%, 99.3% | sign-off `coverage` with the extra bench (top-record-4, tile-full-19) |
+| Tile utilization | 58% | 57.2% placed | signoff-9, `make targets` |
+| Tile setup and hold, routed | met at both corners | setup +0.209 ns, hold +0.048 ns (setup -0.624 ns in tile-full-4) | `tile-full-19` (signoff-9) |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% | clean, IR 0.07% | `tile-full-19` (signoff-9) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, the record among them (and with `--release` in release 1.1, tile-release-3) | `tile-full-19` (signoff-9) |
 | Top outline | 2:1 | 4104.96 x 2060.10 um (1.993) | `top-place-21` |
 | Top die area (goal) | 6,526,438 um2 or less | 8,456,628 um2 (missed, specification section 8.2) | `top-place-21` |
 | Top utilization | 52% | 9.7% at the floorplan (missed, specification section 8.2) | `top-place-21` |
 | Plain channels between tiles | 30 um at most, no cell | 29.76 um under hard blockages, empty | `top-place-21` |
 | Wire budget | every cut at 70% or less | 50% at worst, with the control registers in the band and Metal5 over row A counted | specification section 8.2.8 |
 | Top global route | no overflow | 0 (29,365 on the first design) | `top-grt-32` |
-| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-8 |
-| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.584 ns (missed; 3.437 ns in signoff-7), spread 0.410 ns, tree slew 0.528 ns; clock-pin slew at the typical corner 66 ps against 150 ps | signoff-8, `make targets`; sign-off `clocks` (`top-record-3`) |
-| Top setup and hold | met at both corners | met: setup +0.279 ns, hold +0.014 ns, shift mode +0.469 ns (signoff-7: +0.457 ns and +0.041 ns) | `top-record-3` (signoff-8) |
-| Top electrical limits | Liberty's and the SDC's | pass | `top-record-3` |
-| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on one gate, 233.8 from Metal4 at a repair repeater's input (antenna-6, listed; 14 polygons up to 280.0 in antenna-5, signoff-7) | `top-full-19`, `antenna-strict` in signoff-8 |
-| Top IR drop | 1.5% | 0.35% | `top-record-3` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area (listed); 30 groups pass, the record among them (signoff-7: the same, top-full-18) | `top-full-19` (signoff-8) |
+| Top detailed route | no violation | 0, and after each of the ECO's four sessions (688 in top-route-7) | signoff-9 |
+| Top clock tree, slow corner | mean latency 3.5 ns, spread 0.5 ns, tree slew 0.75 ns | mean 3.047 ns (3.584 ns in signoff-8), spread 0.435 ns, tree slew 0.374 ns; clock-pin slew at the typical corner 51 ps against 150 ps | signoff-9, `make targets`; sign-off `clocks` (`top-record-4`) |
+| Top setup and hold | met at both corners | met: setup +0.133 ns, hold +0.027 ns, shift mode +0.371 ns (signoff-8: +0.279 ns and +0.014 ns) | `top-record-4` (signoff-9) |
+| Top electrical limits | Liberty's and the SDC's | pass | `top-record-4` |
+| Top DRC, LVS, antennas | clean | clean, router 0 (618 M4.b markers in top-drc-11); the strict check of the whole GDS fails on 15 gate polygons on 7 gates, up to 435.6 from Metal3 (antenna-7, listed; one gate at 233.8 in antenna-6, signoff-8) | `top-full-20`, `antenna-strict` in signoff-9 |
+| Top IR drop | 1.5% | 0.26% | `top-record-4` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area (listed); 30 groups pass, the record among them (signoff-8: the same, top-full-19) | `top-full-20` (signoff-9) |
 | Scan chains | about 1,000 flops each, one domain | tile 7 x 936 or 937, top 954, 955 and 171 | `tile-place-4`, `top-place-19` |
-| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-8) |
-| Four-state reset | no control output unknown | pass on the RTL (signoff-8) and on both routed netlists of release 1.1 | `make four-state` (signoff-8), `four-state-gates`, `four-state-gates-top` (signoff-5) |
-| Flat timing, both corners and modes | met | missed in mission mode at the slow corner by 0.015 ns on one path into tile 3 (listed); the fast corner +2.752 ns, shift mode +1.168 ns, hold +0.032 ns (signoff-7: +0.112 ns) | `make flat-timing` (signoff-8) |
-| Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-18` (signoff-8) |
+| Scan shift, every chain | passes | every chain of both routed levels passes | `make scan-shift` (signoff-9) |
+| Four-state reset | no control output unknown | pass on the RTL (signoff-9) and on both routed netlists of release 1.1 | `make four-state` (signoff-9), `four-state-gates`, `four-state-gates-top` (signoff-5) |
+| Flat timing, both corners and modes | met | met: mission mode +0.200 ns at the slow corner, +2.802 ns at the fast one, shift mode +1.092 ns, hold +0.033 ns (signoff-8: -0.015 ns) | `make flat-timing` (signoff-9) |
+| Tile cells | about 18,000 (estimate) | 40,628 at 12 bins, synthesis | `tile-full-19` (signoff-9) |
 | Top cells | about 12,000 (estimate) | 7,457 at the floorplan | `top-place-21` |
 
 Closed:
@@ -246,17 +248,17 @@ Closed:
 - The top's shift-mode reset bound in its mode constraints and hand-off
   SDC: 2.0 ns at each tile's pin, less the tile view's setup arc, and the
   whole period to the top's own units through their reset stages' bypass
-  (handoff-6).
+  (handoff-7).
 - The top's reset stages beside their units with balanced trees, and the
-  top of signoff-8 routed and timed on the tile's views: setup and hold in
+  top of signoff-9 routed and timed on the tile's views: setup and hold in
   both modes at every corner, DRC, LVS, electrical limits, sign-off's
-  clock checks, the clock latency spread, IR drop and the record
-  (top-full-19).
+  clock checks, the clock latency mean and spread, IR drop and the record
+  (top-record-4, top-full-20).
 - Antenna diodes beside every input pin of a tile or an SRAM and beside
   every gate on their nets, in the tile's ECO and before the top's global
-  route (`flow/cleat_tile/eco_diodes.tcl`): no gate inside a tile or an
-  SRAM, and no macro input, is over the kit's ratio in the strict check of
-  the whole top GDS (antenna-6).
+  route (`flow/cleat_tile/eco_diodes.tcl`), which left no gate inside a
+  tile or an SRAM over the kit's ratio on signoff-8's layout (antenna-6);
+  the top's ECO takes some of them off their targets (listed below).
 - The tile at 57.3% in its outline of 998.88 x 1319.22 um, routed with no
   violation, with the cluster buffer's pin registers under its pins and
   every pin inside its span; its layout targets pass, its ECO repairs timing
@@ -272,13 +274,19 @@ Closed:
   final views: no overflow, no detailed-route violation, no antenna net
   that sign-off reads, DRC, LVS, IR drop, electrical limits and timing in
   both modes at every corner (top-full-19; top-full-16 in release 1.1).
-- Flat timing in shift mode and at the fast corner, with the reset's
-  shift-mode bound (signoff-8: +1.168 ns in shift mode, +2.752 ns at the
-  fast corner, hold +0.032 ns).
+- Flat timing of the routed top with its routed tiles in both modes at
+  both corners (signoff-9: +0.200 ns in mission mode at the slow corner,
+  +2.802 ns at the fast one, +1.092 ns in shift mode, hold +0.033 ns),
+  with timing views that read the tiles' inputs 0.04 to 0.09 ns worse
+  than flat at both corners, and the
+  top's registers clocked with the tiles' (mean 3.086 ns against 3.095 to
+  3.194 ns, flat).
+- The top's clock tree targets: latency mean 3.047 ns, spread 0.435 ns,
+  tree slew 0.374 ns at the slow corner (signoff-9, `make targets`).
 - Scan shift through every chain of both routed levels and the four-state
-  reset of the RTL (signoff-8), the four-state reset of both routed
+  reset of the RTL (signoff-9), the four-state reset of both routed
   netlists of release 1.1 (signoff-5), and the kit's Metal1 grid
-  (signoff-8).
+  (signoff-9).
 - The hand-off views of signoff-8, with the hand-off SDC in plain SDC,
   read back alone and checked against four bad inputs (handoff-6).
 
@@ -298,29 +306,29 @@ targets read it):
   8.2); revision B is the work on them.
 - Antennas: sign-off reads each tile and SRAM as a black box, and the
   strict antenna check of the whole top GDS (`make antenna-strict`) fails
-  in signoff-8 on one gate, the input of the repair repeater `wire14669`
-  (`sg13g2_buf_1`) on `tile_trk_data[52]`, a net that a tile output drives,
-  at 233.8 from Metal4 (antenna-6, record of signoff-8, section 5). The
-  top's ECO places no diode of its own: its repairs put 260 gates on the
-  macros' nets after the global route's diodes and took 717 macro input
-  pins off theirs, mostly behind repair buffers. Diodes for them in the
-  ECO stopped its incremental global route on congestion (976 diodes in
-  the first session) or left its detailed route at about 2,350 violations
-  after seven iterations (977 diodes in a session of their own), so they
-  are not placed. Of those targets only `wire14669`'s input is over the
-  ratio.
-- Flat timing misses in mission mode at the slow corner by 0.015 ns, on
-  the one path from the feeder's conversion register `conv_hit1[9]` into
-  tile 3's hit link register `link_data[41]` (signoff-8, `make
-  flat-timing`); the top with the tile's Liberty view reads the same path
-  family at +0.562 ns at tile 3's hit inputs, 0.577 ns more than flat
-  timing, and sign-off's +0.279 ns does not see it. signoff-7's layout
-  met it at +0.112 ns. Not repaired.
-- The top's clock latency mean is 3.584 ns against the target of 3.5 ns or
-  less (signoff-8, `make targets`; 3.437 ns in signoff-7). The ECO's clock
-  step pads the early registers up to a lower bound of 3.442 ns on its
-  estimates, and the registers' latest arrival after its route is
-  3.880 ns; the rise against signoff-7 was not traced. Not repaired.
+  in signoff-9 on 15 gate polygons on 7 gates (antenna-7, pending row
+  `antenna_strict`; `make antenna-trace` names them): gates inside tiles 0,
+  1 and 2 behind the inputs `hit_data[39]` (tile 1, 435.6 from Metal3),
+  `cst_data[76]` (tile 2, 326.1), `hit_data[40]` (tile 2, 304.5) and
+  `cst_data[32]` (tile 0, 269.1 from Metal2), whose top nets keep no diode
+  by the pin, and the top gates `place10494` (300.6), `place10298` (200.5)
+  and `_6221_` (200.3), which have no diode of their own. signoff-8's
+  layout had one such gate, at 233.8 (antenna-6), so this figure slipped
+  back with the new layout. The top's ECO places no diode of its own: its
+  repairs put gates on the macros' nets after the global route's diodes
+  and take macro input pins off theirs behind repair buffers (717 pins
+  and 260 gates in signoff-8). Diodes for them in the ECO stopped its
+  incremental global route on congestion (976 diodes in the first session)
+  or left its detailed route at about 2,350 violations after seven
+  iterations (977 diodes in a session of their own, signoff-8), so they
+  are not placed; no third way was tried in signoff-9.
+- The tile's view reads the hold of the tiles' outputs 0.021 to 0.044 ns
+  better than flat timing (signoff-9, both corners), since its
+  clock-to-output arcs are single tables and its clk pin a lumped
+  capacitance, and the path bound of `rst_n` 0.011 to 0.015 ns better. The
+  top's ECO times the tiles' cells with an early derate of 0.92 for it;
+  sign-off, which reads the view, does not, and flat timing is the check
+  that covers it.
 - Cell counts stand above their estimates: the tile synthesizes to 40,628
   cells at the smallest bin count of 12, against about 18,000.
 - Mutants that survive, which no test of the locked bench kills (the
